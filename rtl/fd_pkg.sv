@@ -2,7 +2,7 @@
 package fd_pkg;
 
   // SIZING
-  localparam int UNITS = 3;                 // flipping units, 3 or 4
+  localparam int UNITS = 4;                 // flipping units, 3 or 4; 4 is nearer the planned size
   localparam int MAX_UNITS = 4;
 
   // CODE
@@ -25,6 +25,33 @@ package fd_pkg;
       2: shift = 6'(odd * 3);
       default: shift = 6'd0;
     endcase
+  endfunction
+
+  // STEP PIPELINE
+  typedef struct packed {
+    logic valid;
+    logic [5:0] column;
+    logic parity;                           // slot number modulo 2, picks the slot's settings
+    logic [2:0] phase;                      // slot number modulo UNITS + 1, picks the memory pairs
+    logic [2:0] level;                      // slot number, saturating at UNITS + 2
+  } step_t;
+
+  // distance from a pair or agent index back to the slot phase, modulo the number of pairs
+  function automatic logic [2:0] phase_minus(input logic [2:0] phase, input int amount, input int pairs);
+    logic [3:0] sum;
+    sum = 4'(phase) + 4'(pairs - amount);
+    phase_minus = (sum >= 4'(pairs)) ? 3'(sum - 4'(pairs)) : 3'(sum);
+  endfunction
+
+  function automatic logic [ROWS-1:0] row_select(input logic [2:0] row);
+    row_select = ROWS'(1) << row;
+  endfunction
+
+  // bits of a counter that reaches value
+  function automatic int count_bits(input int value);
+    count_bits = 1;
+    while ((1 << count_bits) <= value)
+      count_bits++;
   endfunction
 
 endpackage
