@@ -1,0 +1,618 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import statistics
+import sys
+from collections import defaultdict
+
+# TARGETS
+ASPECT_RATIO = 4.0
+ASPECT_TOLERANCE = 0.02
+UTILIZATION = 48.0
+THIRD_SPREAD = 10.0            # points that a third may differ from the whole
+SIGNAL_LAYERS = ("M2", "M7")
+PIN_LAYERS = {"M4", "M6"}
+FORBIDDEN_LAYERS = {"M8", "M9", "V7", "V8", "Pad"}
+SCAN_CHAINS = {"core_clk": 8, "pclk": 1}
+EAST_PORTS = re.compile(r"^(retire_|fallback)")
+GROUP_NAME = re.compile(r"(?:^|\.)[^.]*group[^.]*\[(\d+)\]")
+UNIT_NAME = re.compile(r"(?:^|\.)[^.]*unit[^.]*\[(\d+)\]")
+PAIR_NAME = re.compile(r"\[(\d+)\]")
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
+READ_REGISTER_REACH = 10.0      # um from a macro's read data pin to its register
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^([A-Z_0-9]+): ?(.*)$", line.rstrip("\n"))
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def tokens(path):
+    with open(path) as handle:
+        for line in handle:
+            if line.lstrip().startswith("#"):
+                continue
+            for token in line.split():
+                yield token
+
+
+class Library:
+    def __init__(self):
+        self.size = {}
+        self.kind = {}
+        self.pins = defaultdict(dict)
+        self.pin_origin = defaultdict(dict)
+        self.layers = []
+
+    def read(self, path):
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                keyword = words[0]
+                if keyword == "MACRO":
+                    macro = words[1]
+                elif keyword == "LAYER" and macro is None and len(words) == 2:
+                    self.layers.append(words[1])
+                elif macro and keyword == "CLASS" and pin is None:
+                    self.kind[macro] = words[1]
+                elif macro and keyword == "SIZE":
+                    self.size[macro] = (float(words[1]), float(words[3]))
+                elif macro and keyword == "PIN":
+                    pin = words[1]
+                elif macro and pin and keyword == "DIRECTION":
+                    self.pins[macro][pin] = words[1]
+                elif macro and pin and keyword == "RECT" and pin not in self.pin_origin[macro]:
+                    self.pin_origin[macro][pin] = (float(words[1]), float(words[2]))
+                elif keyword == "END" and len(words) == 2:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+
+
+class Design:
+    def __init__(self, path):
+        self.units = 1000
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.special_layers = set()
+        self.read(path)
+
+    def read(self, path):
+        stream = tokens(path)
+        section = None
+        for token in stream:
+            if section is None:
+                if token == "UNITS":
+                    next(stream)
+                    next(stream)
+                    self.units = int(next(stream))
+                elif token == "DIEAREA":
+                    values = []
+                    for item in stream:
+                        if item == ";":
+                            break
+                        if item not in "()":
+                            values.append(int(item))
+                    self.die = values[:4]
+                elif token == "ROW":
+                    fields = []
+                    for item in stream:
+                        if item == ";":
+                            break
+                        fields.append(item)
+                    x, y = int(fields[2]), int(fields[3])
+                    count = int(fields[fields.index("DO") + 1])
+                    step = int(fields[fields.index("STEP") + 1])
+                    self.rows.append((x, y, x + count * step))
+                elif token in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                    section = token
+                    next(stream)
+                    next(stream)
+            elif token == "END":
+                next(stream)
+                section = None
+            elif token == "-":
+                statement = []
+                for item in stream:
+                    if item == ";":
+                        break
+                    statement.append(item)
+                getattr(self, "_" + section.lower())(statement)
+
+    def _components(self, statement):
+        name, master = statement[0], statement[1]
+        place = None
+        for index, item in enumerate(statement):
+            if item in ("PLACED", "FIXED", "COVER"):
+                place = (int(statement[index + 2]), int(statement[index + 3]), statement[index + 5])
+        self.components[name] = (master, place)
+
+    def _pins(self, statement):
+        name = statement[0]
+        pin = {"layers": set(), "place": None, "direction": None, "use": None}
+        for index, item in enumerate(statement):
+            if item == "LAYER":
+                pin["layers"].add(statement[index + 1])
+            elif item in ("PLACED", "FIXED", "COVER"):
+                pin["place"] = (int(statement[index + 2]), int(statement[index + 3]))
+            elif item == "DIRECTION":
+                pin["direction"] = statement[index + 1]
+            elif item == "USE":
+                pin["use"] = statement[index + 1]
+        self.pins.setdefault(name, pin)
+        if pin is not self.pins[name]:
+            self.pins[name]["layers"] |= pin["layers"]
+
+    def _nets(self, statement):
+        name = statement[0]
+        members = []
+        index = 1
+        while index < len(statement) and statement[index] == "(":
+            members.append((statement[index + 1], statement[index + 2]))
+            index += 4
+        self.nets[name] = members
+        for position, item in enumerate(statement):
+            if item in ("ROUTED", "NEW", "FIXED") and position + 1 < len(statement):
+                self.special_layers.add(statement[position + 1])
+
+    def _specialnets(self, statement):
+        for position, item in enumerate(statement):
+            if item in ("ROUTED", "NEW", "FIXED", "LAYER") and position + 1 < len(statement):
+                self.special_layers.add(statement[position + 1])
+
+
+class Checker:
+    def __init__(self, design, library, settings):
+        self.design = design
+        self.library = library
+        self.settings = settings
+        self.results = []
+        scale = design.units
+        self.die = [value / scale for value in design.die]
+        self.core = [
+            min(row[0] for row in design.rows) / scale,
+            min(row[1] for row in design.rows) / scale,
+            max(row[2] for row in design.rows) / scale,
+            (max(row[1] for row in design.rows) / scale) + self.row_height(),
+        ]
+
+    def row_height(self):
+        for master, (width, height) in self.library.size.items():
+            if self.library.kind.get(master) == "CORE":
+                return height
+        return 0.27
+
+    def record(self, name, passed, figure):
+        self.results.append((name, passed, figure))
+
+    def rectangle(self, name):
+        master, place = self.design.components[name]
+        width, height = self.library.size[master]
+        if place[2] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = place[0] / self.design.units, place[1] / self.design.units
+        return x, y, x + width, y + height
+
+    def macros(self):
+        return sorted(name for name, (master, _) in self.design.components.items()
+                      if self.library.kind.get(master) == "BLOCK")
+
+    def outline(self):
+        width = self.die[2] - self.die[0]
+        height = self.die[3] - self.die[1]
+        ratio = width / height
+        self.record("outline 4:1, long edges east-west",
+                    abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO,
+                    f"die {width:.2f} x {height:.2f} um, {ratio:.3f}:1")
+
+    def utilization(self, placed):
+        setting = float(self.settings.get("FLOORPLAN_UTILIZATION", "nan"))
+        self.record("starting utilization setting", setting == UTILIZATION, f"{setting:g}%")
+
+        west, south, east, north = self.core
+        third = (east - west) / 3
+        bounds = [(west + index * third, west + (index + 1) * third) for index in range(3)]
+        used = [0.0, 0.0, 0.0]
+        for name, (master, place) in placed.components.items():
+            if place is None or master not in self.library.size:
+                continue
+            kind = self.library.kind.get(master)
+            if kind not in ("CORE", "BLOCK"):
+                continue
+            left, bottom, right, top = self.rectangle_in(placed, name)
+            for index, (low, high) in enumerate(bounds):
+                overlap = min(right, high) - max(left, low)
+                if overlap > 0:
+                    used[index] += overlap * (top - bottom)
+        area = (east - west) * (north - south)
+        overall = 100 * sum(used) / area
+        thirds = [100 * value / (third * (north - south)) for value in used]
+        density = 100 * float(self.settings.get("PLACE_DENSITY", "nan"))
+        self.record("utilization after global placement, under the placement density",
+                    overall <= density, f"{overall:.1f}% of {density:.0f}%")
+        spread = max(abs(value - overall) for value in thirds)
+        self.record("utilization by thirds west to east", spread <= THIRD_SPREAD,
+                    " / ".join(f"{value:.1f}%" for value in thirds))
+
+    def rectangle_in(self, design, name):
+        master, place = design.components[name]
+        width, height = self.library.size[master]
+        if place[2] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = place[0] / design.units, place[1] / design.units
+        return x, y, x + width, y + height
+
+    def macro_placement(self):
+        macros = self.macros()
+        west, south, east, north = self.core
+        wrong = [name for name in macros if self.design.components[name][1][2] != "N"]
+        self.record("macros unrotated (R0)", macros and not wrong,
+                    f"{len(macros)} macros" + (f", turned: {', '.join(wrong)}" if wrong else ""))
+
+        edges = {}
+        for name in macros:
+            left, bottom, right, top = self.rectangle(name)
+            if abs(top - north) < 0.01:
+                edges[name] = "north"
+            elif abs(bottom - south) < 0.01:
+                edges[name] = "south"
+            else:
+                edges[name] = "inside"
+        loose = [name for name, edge in edges.items() if edge == "inside"]
+        self.record("macros flush with the north or south core edge", not loose,
+                    ", ".join(loose) if loose else "all flush")
+
+        pairs = defaultdict(list)
+        for name in macros:
+            match = PAIR_NAME.search(name.replace("\\", ""))
+            pairs[int(match.group(1)) if match else -1].append(name)
+        order = sorted(pairs, key=lambda index: min(self.rectangle(name)[0] for name in pairs[index]))
+        sides = []
+        for index in order:
+            members = pairs[index]
+            side = {edges[name] for name in members}
+            sides.append(side.pop() if len(side) == 1 and len(members) == 2 else "split")
+        alternate = all(side in ("north", "south") for side in sides) and all(
+            first != second for first, second in zip(sides, sides[1:]))
+        self.record("memory pairs alternate north and south", alternate,
+                    " ".join(f"{index}:{side}" for index, side in zip(order, sides)))
+
+        groups = len(pairs) + 2
+        zone = (east - west) / groups
+        outside = []
+        for index in order:
+            left = min(self.rectangle(name)[0] for name in pairs[index])
+            right = max(self.rectangle(name)[2] for name in pairs[index])
+            if left < west + zone - 1.0 or right > east - zone + 1.0:
+                outside.append(str(index))
+        self.record("memory pairs beside groups 1 to G-2", not outside,
+                    f"zone {zone:.1f} um" + (f", outside: pair {' '.join(outside)}" if outside else ""))
+
+        halo_x = float(self.settings.get("MACRO_ROWS_HALO_X", "0"))
+        halo_y = float(self.settings.get("MACRO_ROWS_HALO_Y", "0"))
+        intruders = 0
+        boxes = [self.rectangle(name) for name in macros]
+        for name, (master, place) in self.design.components.items():
+            if place is None or self.library.kind.get(master) != "CORE":
+                continue
+            left, bottom, right, top = self.rectangle(name)
+            for box_left, box_bottom, box_right, box_top in boxes:
+                if (left < box_right + halo_x - 0.001 and right > box_left - halo_x + 0.001
+                        and bottom < box_top + halo_y - 0.001 and top > box_bottom - halo_y + 0.001):
+                    intruders += 1
+                    break
+        self.record("keep-out around macros", halo_x > 0 and halo_y > 0 and intruders == 0,
+                    f"halo {halo_x:g} x {halo_y:g} um, {intruders} cells inside")
+
+    def read_registers(self):
+        design = self.design
+        macros = set(self.macros())
+        worst = 0.0
+        count = 0
+        for net, members in design.nets.items():
+            sources = [(inst, pin) for inst, pin in members if inst in macros
+                       and self.library.pins[design.components[inst][0]].get(pin) == "OUTPUT"]
+            if not sources:
+                continue
+            macro, pin = sources[0]
+            master, place = design.components[macro]
+            offset_x, offset_y = self.library.pin_origin[master][pin]
+            pin_x = place[0] / design.units + offset_x
+            pin_y = place[1] / design.units + offset_y
+            for inst, load in members:
+                if load == "D" and design.components[inst][0].startswith("SDF"):
+                    left, bottom, right, top = self.rectangle(inst)
+                    distance = abs(pin_x - right) + abs(pin_y - (bottom + top) / 2)
+                    worst = max(worst, distance)
+                    count += 1
+        self.record("read registers at the macro pins", count > 0 and worst <= READ_REGISTER_REACH,
+                    f"{count} registers, farthest {worst:.1f} um from its pin")
+
+    def spine(self, placed):
+        positions = defaultdict(list)
+        for name, (master, place) in placed.components.items():
+            if place is None:
+                continue
+            plain = name.replace("\\", "")
+            group = GROUP_NAME.search(plain)
+            unit = UNIT_NAME.search(plain)
+            if group:
+                positions[("group", int(group.group(1)))].append(place[0] / placed.units)
+            elif unit:
+                positions[("unit", int(unit.group(1)))].append(place[0] / placed.units)
+        groups = sorted(index for kind, index in positions if kind == "group")
+        medians = [statistics.median(positions[("group", index)]) for index in groups]
+        ordered = len(groups) >= 2 and all(a < b for a, b in zip(medians, medians[1:]))
+        self.record("check groups in order west to east", ordered,
+                    " ".join(f"g{index}:{median:.0f}" for index, median in zip(groups, medians)))
+
+        text = []
+        for kind, index in sorted(positions):
+            if kind == "unit":
+                median = statistics.median(positions[(kind, index)])
+                text.append(f"u{index}:{median:.0f}")
+        self.record("unit positions", None, " ".join(text))
+
+    def pin_sides(self):
+        west, south, east, north = self.die
+        wrong = []
+        layers = set()
+        for name, pin in self.design.pins.items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            if pin["place"] is None:
+                wrong.append(f"{name} unplaced")
+                continue
+            x, y = (value / self.design.units for value in pin["place"])
+            distance = {"west": x - west, "east": east - x, "south": y - south, "north": north - y}
+            side = min(distance, key=distance.get)
+            expected = "east" if EAST_PORTS.match(name) else "west"
+            if side != expected:
+                wrong.append(f"{name} {side}")
+            layers |= pin["layers"]
+            if not pin["layers"] <= PIN_LAYERS:
+                wrong.append(f"{name} on {' '.join(sorted(pin['layers']))}")
+        count = sum(1 for pin in self.design.pins.values() if pin["use"] not in ("POWER", "GROUND"))
+        self.record("signal pins west and east on M4 and M6", count > 0 and not wrong,
+                    f"{count} pins on {' '.join(sorted(layers))}"
+                    + (f", wrong: {', '.join(wrong[:8])}" if wrong else ""))
+
+        supply = [name for name, pin in self.design.pins.items() if pin["use"] in ("POWER", "GROUND")]
+        supply_layers = set()
+        for name in supply:
+            supply_layers |= self.design.pins[name]["layers"]
+        self.record("supply pins on M7", bool(supply) and supply_layers == {"M7"},
+                    f"{' '.join(sorted(supply))} on {' '.join(sorted(supply_layers))}")
+
+    def routing_layers(self):
+        low = self.settings.get("MIN_ROUTING_LAYER")
+        high = self.settings.get("MAX_ROUTING_LAYER")
+        self.record("signal routing layers", (low, high) == SIGNAL_LAYERS, f"{low} to {high}")
+        used = set(self.design.special_layers)
+        for pin in self.design.pins.values():
+            used |= pin["layers"]
+        above = used & FORBIDDEN_LAYERS
+        defined = set(self.library.layers) & FORBIDDEN_LAYERS
+        self.record("nothing above M7", not above and not defined,
+                    f"layers in use: {' '.join(sorted(used))}"
+                    + (f"; technology still defines {' '.join(sorted(defined))}" if defined else ""))
+
+    def scan(self):
+        design = self.design
+        library = self.library
+        driver = {}
+        loads = defaultdict(list)
+        net_of = {}
+        for net, members in design.nets.items():
+            for inst, pin in members:
+                if inst == "PIN":
+                    if design.pins.get(pin, {}).get("direction") == "INPUT":
+                        driver[net] = ("PIN", pin)
+                    continue
+                master = design.components[inst][0]
+                net_of[(inst, pin)] = net
+                direction = library.pins[master].get(pin)
+                if direction == "OUTPUT":
+                    driver[net] = (inst, pin)
+                elif direction == "INPUT":
+                    loads[net].append((inst, pin))
+
+        def master(inst):
+            return design.components[inst][0]
+
+        def clock_of(inst):
+            net = net_of.get((inst, "CLK"))
+            for _ in range(64):
+                source = driver.get(net)
+                if source is None:
+                    return None
+                cell, pin = source
+                if cell == "PIN":
+                    return pin
+                if master(cell).startswith("ICG"):
+                    net = net_of.get((cell, "CLK"))
+                elif PASS_THROUGH.match(master(cell)):
+                    net = net_of.get((cell, "A"))
+                else:
+                    return None
+            return None
+
+        flops = [inst for inst, (cell, _) in design.components.items() if cell.startswith("SDF")]
+        plain = [inst for inst, (cell, _) in design.components.items()
+                 if cell.startswith("DFF") and "RESETN" not in library.pins[cell]]
+        self.record("every flop but the reset synchronizers scanned", flops and not plain,
+                    f"{len(flops)} scan flops" + (f", {len(plain)} plain, such as {plain[0]}" if plain else ""))
+
+        clocks = {inst: clock_of(inst) for inst in flops}
+        registers = dict(clocks)
+        for inst, (cell, _) in design.components.items():
+            if cell.startswith("DFF"):
+                registers[inst] = clock_of(inst)
+
+        def first_stage(inst):
+            net = net_of.get((inst, "D"))
+            for _ in range(4):
+                source = driver.get(net)
+                if source is None or source[0] == "PIN":
+                    return False
+                cell, _ = source
+                if cell in registers:
+                    return registers[cell] != clocks[inst]
+                if not PASS_THROUGH.match(master(cell)):
+                    return False
+                net = net_of.get((cell, "A"))
+            return False
+
+        def follow(net):
+            # scan inputs reached from a net through buffers and inverters
+            found = []
+            queue = [net]
+            seen = set()
+            while queue:
+                current = queue.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                for inst, pin in loads.get(current, []):
+                    if pin == "SI":
+                        found.append(inst)
+                    elif PASS_THROUGH.match(master(inst)):
+                        output = next((net_of[(inst, name)] for name, direction in
+                                       library.pins[master(inst)].items()
+                                       if direction == "OUTPUT" and (inst, name) in net_of), None)
+                        if output:
+                            queue.append(output)
+            return found
+
+        def reaches_port(net, port):
+            queue = [net]
+            seen = set()
+            while queue:
+                current = queue.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                if ("PIN", port) in [(kind, name) for kind, name in design.nets.get(current, [])]:
+                    return True
+                for inst, pin in loads.get(current, []):
+                    if PASS_THROUGH.match(master(inst)):
+                        for name, direction in library.pins[master(inst)].items():
+                            if direction == "OUTPUT" and (inst, name) in net_of:
+                                queue.append(net_of[(inst, name)])
+            return False
+
+        port_net = {}
+        for net, members in design.nets.items():
+            for inst, pin in members:
+                if inst == "PIN":
+                    port_net[pin] = net
+
+        chains = []
+        problems = []
+        visited = set()
+        index = 0
+        while f"scan_in[{index}]" in design.pins:
+            start = port_net.get(f"scan_in[{index}]")
+            chain = []
+            net = start
+            while net is not None:
+                following = [inst for inst in follow(net) if inst not in visited]
+                if not following:
+                    break
+                if len(following) > 1:
+                    problems.append(f"chain {index} forks")
+                    break
+                inst = following[0]
+                visited.add(inst)
+                chain.append(inst)
+                net = net_of.get((inst, "QN"))
+            if not chain:
+                problems.append(f"chain {index} is empty")
+            elif not reaches_port(net_of.get((chain[-1], "QN")), f"scan_out[{index}]"):
+                problems.append(f"chain {index} does not reach scan_out[{index}]")
+            chain_clocks = {clocks[inst] for inst in chain}
+            if len(chain_clocks) != 1:
+                problems.append(f"chain {index} crosses clocks {sorted(map(str, chain_clocks))}")
+            if chain and first_stage(chain[-1]):
+                problems.append(f"chain {index} ends on a synchronizer first stage")
+            chains.append((index, chain_clocks.pop() if len(chain_clocks) == 1 else None, len(chain)))
+            index += 1
+
+        missing = len(flops) - len(visited)
+        if missing:
+            problems.append(f"{missing} scan flops on no chain")
+        counts = defaultdict(list)
+        for _, clock, length in chains:
+            counts[clock].append(length)
+        expected = {clock: count for clock, count in SCAN_CHAINS.items()}
+        found = {clock: len(lengths) for clock, lengths in counts.items()}
+        if found != expected:
+            problems.append(f"chains by clock {found}, expected {expected}")
+        for clock, lengths in counts.items():
+            if max(lengths) - min(lengths) > 1:
+                problems.append(f"{clock} chains unbalanced, {min(lengths)} to {max(lengths)}")
+        setting = self.settings.get("SCAN_CHAINS", "")
+        if setting.split() != [str(item) for pair in SCAN_CHAINS.items() for item in pair]:
+            problems.append(f"SCAN_CHAINS setting is '{setting}'")
+        summary = ", ".join(f"{clock}: {len(lengths)} of {min(lengths)}-{max(lengths)}"
+                            for clock, lengths in sorted(counts.items(), key=lambda item: str(item[0])))
+        self.record("scan chains by clock, balanced, ends clear of synchronizers",
+                    not problems, summary + ("; " + "; ".join(problems[:6]) if problems else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Holds the placed design and the flow's settings to the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed design")
+    parser.add_argument("--global-placement", required=True, help="design after global placement")
+    parser.add_argument("--settings", required=True, help="the flow's variables, NAME: value")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    library = Library()
+    lefs = [settings.get("TECH_LEF", "")] + settings.get("SC_LEF", "").split() \
+        + settings.get("ADDITIONAL_LEFS", "").split()
+    for path in lefs:
+        if path:
+            library.read(path)
+    if not library.size:
+        print("FAIL: no LEF read from the settings")
+        return 1
+
+    design = Design(arguments.def_file)
+    placed = Design(arguments.global_placement)
+    checker = Checker(design, library, settings)
+    checker.outline()
+    checker.utilization(placed)
+    checker.macro_placement()
+    checker.read_registers()
+    checker.spine(placed)
+    checker.pin_sides()
+    checker.routing_layers()
+    checker.scan()
+
+    width = max(len(name) for name, _, _ in checker.results)
+    for name, passed, figure in checker.results:
+        verdict = "INFO" if passed is None else "PASS" if passed else "FAIL"
+        print(f"{verdict}  {name:<{width}}  {figure}")
+    failed = sum(1 for _, passed, _ in checker.results if passed is False)
+    passed = sum(1 for _, passed, _ in checker.results if passed)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

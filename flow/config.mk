@@ -1,0 +1,68 @@
+# DESIGN
+export DESIGN_NAME = flip_decoder
+export DESIGN_NICKNAME = flip_decoder
+export PLATFORM = asap7
+export FLOW_DIR_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# The constraints leave scan_en free in the flow, so that shift paths are
+# timed and get hold repair.
+export SCAN_EN_FREE = 1
+
+# The platform bars every SDF* and ICG* cell. Scan needs the SDFH family and
+# the clock gates need ICGx1, so the list is replaced here, not appended to.
+# DFFHQx4 has no scan twin, and the *xp* bars stay for congestion.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* \
+  SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# FLOORPLAN
+export FLOORPLAN_UTILIZATION = 48
+export FLOORPLAN_ASPECT_RATIO = 4
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR_PROJECT)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR_PROJECT)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR_PROJECT)/pins.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR_PROJECT)/macros.tcl
+export MACRO_HALO = 2
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+export MACRO_PIN_CHANNEL = 10
+
+# TAPS AND POWER
+export TAPCELL_TCL = $(FLOW_DIR_PROJECT)/tapcell.tcl
+export TAP_DISTANCE = 25
+export PDN_TCL = $(FLOW_DIR_PROJECT)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR_PROJECT)/supply_pins.tcl
+export POWER_PIN_PITCH = 3.6
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR_PROJECT)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_PROJECT)/read_registers.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR_PROJECT)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR_PROJECT)/place_checks.tcl
+export SCAN_CHAINS = core_clk 8 pclk 1
+
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -exclude top:* -exclude bottom:* -corner_avoidance 2
+
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

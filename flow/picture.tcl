@@ -1,0 +1,10 @@
+# LAYOUT PICTURE
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/$::env(LAYOUT_STAGE).def
+
+# The dense M7 straps would hide the cells, so nets are left out.
+save_image -resolution 0.15 -display_option {Nets/* false} $::env(PICTURE)
