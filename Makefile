@@ -1,0 +1,149 @@
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+# SETTINGS
+UNITS ?= $(shell sed -n 's/.*localparam int UNITS = \([0-9]*\).*/\1/p' rtl/fd_pkg.sv)
+TRIAL_UNITS := 3 4
+THREADS ?= 4
+PYTHON3 ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+
+# SOURCES
+RTL_FILES := rtl/fd_pkg.sv $(filter-out rtl/fd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_FILES := $(sort $(wildcard sim/*.sv))
+BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh))
+SDC_FUNC := constraints/func.sdc
+SIGNOFF_CONFIG := signoff/flip_decoder.toml
+
+# PLATFORM
+KIT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+STACK_DIR := build/platform/asap7_m7
+STACK_STAMP := build/platform/asap7_m7.stamp
+export PLATFORM_DIR := $(abspath $(STACK_DIR))
+
+# RESULTS
+# The layout include reads these names, and the sign-off configuration names the same files.
+SYNTH_DIR = build/synth/u$(UNITS)
+SYNTH_NETLIST = $(SYNTH_DIR)/flip_decoder.v
+LAYOUT_DIR := build/flow
+LAYOUT_SDC := $(SDC_FUNC)
+LAYOUT_NETLIST = $(SYNTH_NETLIST)
+LAYOUT_PLATFORM := $(STACK_DIR)
+LAYOUT_THREADS := $(THREADS)
+LAYOUT_RESULTS = $(abspath $(LAYOUT_DIR))/results/asap7/flip_decoder/base
+PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
+PLACED_DB = $(LAYOUT_RESULTS)/3_place.odb
+PLACED_NETLIST = build/eqcheck/place/flip_decoder.v
+KEYS := build/keys
+.SECONDARY:
+
+# CONTENT KEYS
+# A key file holds the hash of a stage's input files and settings. It is rewritten only when that hash
+# changes, so a stage runs again when the content of its inputs changes and never for a date alone.
+define content_key
+@mkdir -p $(@D)
+@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(KEYS)/stack.key: flow/stack/derive_platform.py FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $<; cd $(KIT_PLATFORM) && find . -type f -print0 | sort -z | xargs -0 sha256sum; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(KEYS)/synth-u%.key: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(STACK_STAMP) FORCE
+	$(call content_key,units=$*)
+
+$(KEYS)/eqcheck-synth-u%.key: build/synth/u%/flip_decoder.v $(RTL_FILES) tools/equivalence.sh FORCE
+	$(call content_key,units=$*)
+
+$(KEYS)/eqcheck-place.key: $(PLACED_NETLIST) $(RTL_FILES) tools/equivalence.sh FORCE
+	$(call content_key,units=$(UNITS))
+
+$(KEYS)/bench.key: design.json $(RTL_FILES) $(SIM_FILES) $(BENCH_FILES) tools/bench.py FORCE
+	$(call content_key,bench)
+
+# STACK
+$(STACK_STAMP): $(KEYS)/stack.key
+	$(PYTHON3) flow/stack/derive_platform.py derive $(STACK_DIR) --kit $(KIT_PLATFORM)
+	cp $< $@
+
+# The seven-layer check must refuse the kit as installed and a derived copy with one via put back.
+build/platform/check-test.log: $(STACK_STAMP)
+	rm -rf build/platform/bad
+	cp -a $(STACK_DIR) build/platform/bad
+	echo "set_layer_rc -via V7 -resistance 8.20E-03" >> build/platform/bad/setRC.tcl
+	! $(PYTHON3) flow/stack/derive_platform.py check build/platform/bad --kit $(KIT_PLATFORM) > $@.new 2>&1
+	! $(PYTHON3) flow/stack/derive_platform.py check $(KIT_PLATFORM) --kit $(KIT_PLATFORM) >> $@.new 2>&1
+	$(PYTHON3) flow/stack/derive_platform.py check $(STACK_DIR) --kit $(KIT_PLATFORM) >> $@.new 2>&1
+	rm -rf build/platform/bad
+	mv $@.new $@
+
+# SYNTHESIS TRIAL
+build/synth/trial.txt: $(foreach units,$(TRIAL_UNITS),build/synth/u$(units)/flip_decoder.v)
+	$(PYTHON3) tools/trial_table.py $(TRIAL_UNITS) > $@
+	cat $@
+
+# LAYOUT AND TOOL RULES
+include $(sort $(wildcard tools/*.mk))
+
+# TARGETS
+.PHONY: all stack stack-test synth synth-trial eqcheck eqcheck-place bench early signoff-function ci clean
+
+stack: $(STACK_STAMP)
+
+stack-test: build/platform/check-test.log
+	cat $<
+
+synth: $(SYNTH_NETLIST)
+
+synth-trial: build/synth/trial.txt
+
+eqcheck: build/eqcheck/synth-u$(UNITS)/pass
+
+eqcheck-place: build/eqcheck/place/pass
+
+bench: build/bench/pass
+
+signoff-function:
+	@grep -q '^units = "$(UNITS)"' $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) names other UNITS than rtl/fd_pkg.sv ($(UNITS))"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# CI
+# Each step runs once; a step whose input step failed is counted as failed without running.
+CI_STEPS := signoff-function stack-test synth place eqcheck-place early check-floorplan
+CI_NEEDS := place:synth eqcheck-place:place early:place check-floorplan:place
+
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  need=""; \
+	  for pair in $(CI_NEEDS); do [[ $${pair%%:*} == $$step ]] && need=$${pair#*:}; done; \
+	  if [[ -n $$need && " $$failures " == *" $$need "* ]]; then \
+	    echo "ci: $$step not run, because $$need failed"; failed=$$((failed + 1)); failures="$$failures $$step"; continue; \
+	  fi; \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    tail -3 build/ci/$$step.log; echo "ci: $$step passed"; passed=$$((passed + 1)); \
+	  else \
+	    tail -30 build/ci/$$step.log; echo "ci: $$step failed (build/ci/$$step.log)"; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" > build/ci/summary.txt; \
+	cat build/ci/summary.txt; \
+	[[ $$failed -eq 0 ]]
+
+# Every result from the committed files
+ALL_TARGETS += stack stack-test synth eqcheck bench
+all: $(ALL_TARGETS)
+
+clean:
+	rm -rf build/platform build/synth build/eqcheck build/bench build/keys build/ci build/signoff $(LAYOUT_DIR)

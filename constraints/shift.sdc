@@ -1,0 +1,76 @@
+# CLOCKS
+# The tester drives both clocks at 100 MHz while the chains shift.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memory has a typical view only, so it takes twice the cells' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# TEST CONTROLS
+# Shift mode: the resets come from the ports, past their synchronizers, and every flop takes its scan input.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The tester holds both resets released while it shifts, so that no chain is cleared.
+set_case_analysis 1 [get_ports {core_rst_n presetn}]
+
+# DRIVERS AND LOADS
+set clock_ports [get_ports {core_clk pclk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival pclk]
+
+# SCAN CHAINS
+# Chains 0 to 7 shift on core_clk and chain 8 on pclk.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 5000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 5000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max 5000 [get_ports {scan_in[8]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[8]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
+
+# CORE PORTS
+set core_inputs [get_ports {ingest_valid ingest_data* ingest_last retire_ready}]
+set core_outputs [get_ports {ingest_ready retire_valid retire_data* retire_last retire_weight* fallback}]
+set_input_delay {*}$core -max 5000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# APB
+set apb_inputs [get_ports {psel penable pwrite paddr* pwdata*}]
+set apb_outputs [get_ports {prdata* pready pslverr}]
+set_input_delay {*}$apb -max 5000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 5000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# CROSSINGS
+# No chain crosses clocks, but the functional crossings keep the bound they have in functional mode,
+# because the two clock trees are not balanced against each other.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]

@@ -1,0 +1,95 @@
+{
+  "top": "flip_decoder",
+  "files": [
+    "rtl/fd_pkg.sv",
+    "rtl/fd_apb_regs.sv",
+    "rtl/fd_check_group.sv",
+    "rtl/fd_clock_gate.sv",
+    "rtl/fd_config_loop.sv",
+    "rtl/fd_core.sv",
+    "rtl/fd_counters.sv",
+    "rtl/fd_fifo.sv",
+    "rtl/fd_flip_unit.sv",
+    "rtl/fd_ingest.sv",
+    "rtl/fd_mem_1r1w.sv",
+    "rtl/fd_memory_pair.sv",
+    "rtl/fd_popcount.sv",
+    "rtl/fd_reset_sync.sv",
+    "rtl/fd_retire.sv",
+    "rtl/fd_rotate.sv",
+    "rtl/fd_step_control.sv",
+    "rtl/fd_sync_bit.sv",
+    "rtl/fd_test_mux.sv",
+    "rtl/flip_decoder.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "flip_decoder_tb",
+    "files": [
+      "tb/fd_code_pkg.sv",
+      "tb/fd_model_pkg.sv",
+      "tb/flip_decoder_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=flush",
+      "+test=core_reset",
+      "+test=core_reset +seed=2",
+      "+test=apb_reset",
+      "+test=thresholds",
+      "+test=thresholds +seed=2",
+      "+test=counters",
+      "+test=framing",
+      "+test=cases"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/fd_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
