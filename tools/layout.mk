@@ -1,0 +1,88 @@
+# SETTINGS
+UNITS ?= $(shell sed -n 's/.*localparam int UNITS = \([0-9]*\).*/\1/p' rtl/fd_pkg.sv)
+LAYPNR ?= $(shell command -v laypnr)
+OPENROAD ?= $(shell command -v openroad)
+PYTHON3 ?= python3
+
+LAYOUT_DIR ?= build/flow
+LAYOUT_NETLIST ?= build/synth/u$(UNITS)/flip_decoder.v
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_PLATFORM ?= build/platform/asap7_m7
+LAYOUT_THREADS ?= 4
+
+# FLOW
+# ORFS runs with laypnr in place of openroad, on the netlist of gatesyn.
+LAYOUT_WORK = $(abspath $(LAYOUT_DIR))
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/flip_decoder/base
+LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/flip_decoder/base
+LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/flip_decoder/base
+
+# ORFS would run its own synthesis on every call. The copies of the netlist
+# and constraints below stand in for it, so both are marked old with -o.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(LAYOUT_WORK) \
+  PLATFORM_DIR=$(abspath $(LAYOUT_PLATFORM)) \
+  SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(LAYOUT_THREADS) \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# The top Makefile's stamp stands for the derived platform where it is known.
+LAYOUT_PLATFORM_READY ?= $(if $(STACK_STAMP),$(STACK_STAMP),$(LAYOUT_PLATFORM)/config.mk)
+LAYOUT_SOURCES = flow/config.mk $(LAYOUT_PLATFORM_READY) \
+  $(filter-out flow/picture.tcl flow/write_def.tcl,$(wildcard flow/*.tcl))
+
+.PHONY: floorplan place check-floorplan place-picture layout-clean
+
+# STAGES
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+	rm -rf $(LAYOUT_RESULTS) $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_SOURCES)
+	rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/2_* $(LAYOUT_RESULTS)/3_*
+	$(LAYOUT_FLOW) floorplan
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb
+	rm -f $(LAYOUT_RESULTS)/3_*
+	$(LAYOUT_FLOW) place
+
+# signoff --early and the checks read the placement as DEF
+$(LAYOUT_RESULTS)/3_place.def: $(LAYOUT_RESULTS)/3_place.odb
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/write_def.tcl) \
+	  RUN_LOG_NAME_STEM=3_write_def LAYOUT_STAGE=3_place
+
+$(LAYOUT_WORK)/settings.txt: $(LAYOUT_RESULTS)/3_place.odb
+	$(LAYOUT_FLOW) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
+	  print-MIN_CLK_ROUTING_LAYER print-FLOORPLAN_UTILIZATION \
+	  print-FLOORPLAN_ASPECT_RATIO print-MACRO_ROWS_HALO_X print-MACRO_ROWS_HALO_Y \
+	  print-IO_PLACER_H print-PLACE_DENSITY print-SCAN_CHAINS print-TECH_LEF print-SC_LEF \
+	  print-ADDITIONAL_LEFS > $@
+
+# TARGETS
+floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
+
+place: $(LAYOUT_RESULTS)/3_place.def
+
+check-floorplan: $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_WORK)/settings.txt
+	$(PYTHON3) flow/check_floorplan.py --def $(LAYOUT_RESULTS)/3_place.def \
+	  --settings $(LAYOUT_WORK)/settings.txt \
+	  --global-placement $(LAYOUT_RESULTS)/3_3_place_gp.def
+
+$(LAYOUT_RESULTS)/3_3_place_gp.def: $(LAYOUT_RESULTS)/3_place.odb
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/write_def.tcl) \
+	  RUN_LOG_NAME_STEM=3_3_write_def LAYOUT_STAGE=3_3_place_gp
+
+check-floorplan: $(LAYOUT_RESULTS)/3_3_place_gp.def
+
+place-picture: $(LAYOUT_RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(OPENROAD) \
+	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=3_picture \
+	  LAYOUT_STAGE=3_place PICTURE=$(LAYOUT_WORK)/place.png
+
+layout-clean:
+	rm -rf $(LAYOUT_WORK)
