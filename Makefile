@@ -90,9 +90,10 @@ build/synth/trial.txt: $(foreach units,$(TRIAL_UNITS),build/synth/u$(units)/flip
 
 # LAYOUT AND TOOL RULES
 include $(sort $(wildcard tools/*.mk))
+include checks/checks.mk
 
 # TARGETS
-.PHONY: all stack stack-test synth synth-trial eqcheck eqcheck-place bench early signoff-function ci clean
+.PHONY: all stack stack-test synth synth-trial eqcheck eqcheck-place bench early placed-checks signoff-function ci clean
 
 stack: $(STACK_STAMP)
 
@@ -111,15 +112,19 @@ bench: build/bench/pass
 
 signoff-function:
 	@grep -q '^units = "$(UNITS)"' $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) names other UNITS than rtl/fd_pkg.sv ($(UNITS))"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# scan shift, four-state reset and SLVT share of the placed design; its clock tree is not built yet
+placed-checks: $(PLACED_DEF)
+	$(MAKE) --no-print-directory scan-shift four-state slvt-share
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # CI
 # Each step runs once; a step whose input step failed is counted as failed without running.
-CI_STEPS := signoff-function stack-test synth place eqcheck-place early check-floorplan
-CI_NEEDS := place:synth eqcheck-place:place early:place check-floorplan:place
+CI_STEPS := signoff-function stack-test synth place eqcheck-place early check-floorplan placed-checks
+CI_NEEDS := place:synth eqcheck-place:place early:place check-floorplan:place placed-checks:place
 
 ci:
 	@mkdir -p build/ci

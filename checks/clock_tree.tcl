@@ -1,0 +1,147 @@
+# LOAD
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+foreach liberty $::env(LIBERTY_FILES) {
+  read_liberty $liberty
+}
+read_def $::env(DEF)
+
+# The constraints propagate the clocks only where a tree is built.
+if { $::env(CLOCKS) ni {ideal propagated} } {
+  error "CLOCKS is $::env(CLOCKS), and must be ideal or propagated"
+}
+set ideal [expr { $::env(CLOCKS) eq "ideal" }]
+set ::clock_tree_built [expr { !$ideal }]
+read_sdc $::env(SDC)
+
+# The figures are the tree's own, so the margins of the constraints are taken off.
+unset_timing_derate
+
+if { $::env(SPEF) ne "" } {
+  read_spef $::env(SPEF)
+  set wires "extracted ($::env(SPEF))"
+} else {
+  source $::env(SET_RC)
+  estimate_parasitics -placement
+  set wires "estimated from placement"
+}
+
+# TREE STRUCTURE
+# Walks from each clock port through buffers, inverters and clock gates to the sinks.
+proc tree_structure { port_name } {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  if { $port == "NULL" || [$port getNet] == "NULL" } {
+    return {}
+  }
+  set buffers 0
+  set gates 0
+  set sinks 0
+  set levels 0
+  set nets [list [$port getNet]]
+  while { [llength $nets] > 0 } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { [regexp {^(BUF|INV|HB|CKINV)} $master] } {
+          incr buffers
+        } elseif { [regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK" } {
+          incr gates
+        } else {
+          incr sinks
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    if { [llength $next] > 0 } {
+      incr levels
+    }
+    set nets $next
+  }
+  return [list $buffers $gates $sinks $levels]
+}
+
+# Rising-edge latency and skew of each clock, from report_clock_latency, which lists every clock.
+proc clock_latencies {} {
+  sta::with_output_to_variable text report_clock_latency -digits 1
+  set found {}
+  set clock ""
+  set edge ""
+  foreach line [split $text "\n"] {
+    if { [regexp {^Clock\s+(\S+)} $line -> clock] } {
+      set edge ""
+    } elseif { [regexp {^(rise|fall) ->} $line -> edge] } {
+    } elseif { $edge eq "rise" && [regexp {^\s*([-\d.]+)\s+([-\d.]+)\s+latency\s*$} $line -> low high] } {
+      dict set found $clock low $low
+      dict set found $clock high $high
+    } elseif { $edge eq "rise" && [regexp {^\s*([-\d.]+)\s+skew\s*$} $line -> skew] } {
+      dict set found $clock skew $skew
+    }
+  }
+  return $found
+}
+
+# FIGURES
+set limit_pct $::env(MAX_SKEW_PCT)
+set failures {}
+set latencies [clock_latencies]
+if { $ideal } {
+  puts "clock tree: ideal clocks, so timing sees no insertion delay, and the latencies below are those of the network as it stands"
+} else {
+  puts "clock tree: propagated clocks"
+}
+puts "clock tree: wires $wires, no derates"
+puts [format "%-9s %8s %6s %6s %6s %10s %10s %10s" clock buffers gates sinks levels \
+  "min (ps)" "max (ps)" "skew (ps)"]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set structure [tree_structure [get_full_name [lindex [get_property $clock sources] 0]]]
+  if { $structure eq {} } {
+    lappend failures "$name has no source port in the DEF"
+    continue
+  }
+  lassign $structure buffers gates sinks levels
+  if { ![dict exists $latencies $name low] || ![dict exists $latencies $name skew] } {
+    error "report_clock_latency gave no rising-edge latency or skew for $name"
+  }
+  set low [dict get $latencies $name low]
+  set high [dict get $latencies $name high]
+  set skew [dict get $latencies $name skew]
+  puts [format "%-9s %8d %6d %6d %6d %10s %10s %10s" $name $buffers $gates $sinks $levels $low $high $skew]
+
+  if { $sinks == 0 } {
+    lappend failures "$name reaches no sink"
+  }
+  if { $ideal } {
+    continue
+  }
+  if { $buffers == 0 } {
+    lappend failures "$name has no buffer between its port and its sinks, so no tree is built"
+    continue
+  }
+  set limit [expr { [get_property $clock period] * $limit_pct / 100.0 }]
+  if { $skew > $limit } {
+    lappend failures [format "%s skew %.1f ps is above %.1f ps (%s%% of the period)" $name $skew $limit $limit_pct]
+  }
+}
+
+# VERDICT
+foreach failure $failures {
+  puts "clock tree: $failure"
+}
+if { [llength $failures] > 0 } {
+  puts "CLOCK TREE FAIL"
+  exit 1
+}
+puts [expr { $ideal ? "CLOCK TREE NOT JUDGED: ideal clocks" : "CLOCK TREE PASS" }]

@@ -38,7 +38,7 @@ Figures come from the runs in `runs/runs.rst`, each with its commit.
 
 ## Use
 
-The test command is `make ci`. It runs the sign-off's lock, design and bench checks, synthesis, the
+The test command is `make ci`. It runs the sign-off's lock, design, bench and mutant checks, synthesis, the
 layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed
 DEF and the floorplan check, and ends with a line `N passed, N failed`. `make` builds every result from
 the committed files into `build/`.
