@@ -361,7 +361,9 @@ keeps answering. From at most 4 ``pclk`` cycles after ``core_rst_n`` falls
 until a snapshot taken after the core's release arrives, CONFIG_POSITION and
 every counter read 0. A snapshot from before the reset is never returned after
 it. The core starts with the default thresholds, and a programmed value reaches
-it through the loop and takes effect at a slot start, as a write does.
+it through the loop and takes effect at a slot start, as a write does. With
+traffic waiting at the release, that start can be position 0 or 1, which
+CONFIG_POSITION shows. Positions 0 and 1 retire with ``fallback`` either way.
 
 An APB reset alone returns UNIT_THRESHOLD and FALLBACK_THRESHOLD to their
 reset values. The defaults reach the core through the loop and take effect at
