@@ -561,12 +561,15 @@ Both unit counts are synthesized, and ``UNITS`` is set to the one nearer the
 partition's estimate of 48,000 instances. On these figures that is U = 4, with
 ten macros.
 
-Standard cells come to about 6,700 um2 for U = 3 and the eight macros to
-8 x 8.36 x 28.0 = 1,873 um2. At the starting utilization of 48% the core is
-about 17,900 um2, about 267 x 67 um at 4:1. With U = 4 and the hold buffers the
-core grows to about 21,000 um2, about 290 x 72 um. The floorplan script sizes
+The plan's figures put the standard cells at about 6,700 um2 for U = 3 and the
+eight macros at 8 x 8.36 x 28.0 = 1,873 um2. Synthesis came in lower (run r01
+of the runs table): 22,206 cells for U = 3 and 26,752 for U = 4, so we chose
+U = 4. Its cells and ten macros take 7,013 um2, and at the starting
+utilization of 48% the core takes about 14,600 um2. The floorplan script sizes
 the core from the synthesized cell and macro area at 48% and rounds its height
-to whole row pairs.
+to whole row pairs, which gave a die of 247.59 x 62.10 um in run r03. The
+placed design there holds 34,014 instances, about 14,000 short of the
+partition's estimate of 48,000 before the clock tree and hold repair.
 
 
 Floorplan
@@ -579,16 +582,18 @@ at RTL freeze. The placement follows the data flow, which runs west to east:
   their pins.
 - The check groups form a spine along the middle of the core in the order
   g = 0 to G - 1.
-- Unit k sits over group k + 1, the middle one of the three it writes. The
-  core is cut into G equal zones, and each group with the unit over it is
-  guided into its own zone and half of each neighbour's.
+- Unit k should sit over group k + 1, the middle one of the three it writes.
+  The placer is left to find this from the connections. Region guides were
+  not used, because the placer treats every region as a fence, and the
+  floorplan check reports where the units end up.
 - Retire and the output FIFO sit at the east edge.
 - The memory pairs change users every slot, so no place suits one pair better
   than another. Pair j is placed beside group j + 1, which spreads the pairs
   along groups 1 to G - 2, on the north edge for even j and the south edge for
   odd j, flush with the core edge. Both macros of a pair stay in R0 with their
-  pins facing west, 18 um apart so that the rows between them keep their taps,
-  and the read registers sit at the pins.
+  pins facing west, with a 10 um channel between them that holds the east
+  macro's read registers. The read registers of the west macro sit in the
+  channel in front of it.
 
 Packing the pairs into the middle third instead would put that third near 75%
 utilization and leave a spine of 7 um between halos. Spread out, no third of
