@@ -152,6 +152,7 @@ module flip_decoder_tb;
   bit checks_on = 0;
   int core_cycle = 0;
   int release_cycles = 0;
+  int reset_cycles = 0;
   word_t source_queue [$];
   word_t presented = '0;
   bit presenting = 0;
@@ -162,6 +163,7 @@ module flip_decoder_tb;
   int sink_drop_permille = 0;
   int sink_pause_max = 1;
   int sink_pause = 0;
+  int stall_period = 0;                 // sink and source each skip one cycle in every stall_period
   bit sink_enable = 1;
   int idle_cycles = 0;
   int open_cycles = 0;
@@ -290,6 +292,8 @@ module flip_decoder_tb;
     in_reset = (core_rst_n !== 1'b1);
     if (in_reset) release_cycles = 0;
     else if (release_cycles < 1_000_000) release_cycles++;
+    if (!in_reset) reset_cycles = 0;
+    else if (reset_cycles < 1_000_000) reset_cycles++;
 
     // handshakes low in reset
     if (checks_on && (in_reset || (release_cycles <= 3 && !scan_mode))) begin
@@ -326,13 +330,19 @@ module flip_decoder_tb;
           report_error($sformatf("retire_weight is %0d on a beat without retire_last", retire_weight));
       end else if (retire_valid !== 1'b0) begin
         report_error("retire_valid unknown");
+      end else if (retire_last !== 1'b0 || retire_weight !== 10'd0) begin
+        report_error($sformatf("retire_last %b and retire_weight %0d while retire_valid is low", retire_last, retire_weight));
       end
     end
+
+    // The output FIFO is cleared a few cycles into a reset.
+    if (checks_on && in_reset && reset_cycles > 6 && (retire_last !== 1'b0 || retire_weight !== 10'd0))
+      report_error($sformatf("retire_last %b and retire_weight %0d in core reset", retire_last, retire_weight));
     retire_held = 0;
     if (sink_pause > 0) sink_pause--;
     else if (sink_drop_permille > 0 && sink_random.chance(sink_drop_permille)) sink_pause = 1 + sink_random.below(sink_pause_max);
     else if (sink_drop_permille > 0 && pulse_now && sink_random.chance(300)) sink_pause = 1;
-    retire_ready = sink_enable && (sink_pause == 0);
+    retire_ready = sink_enable && (sink_pause == 0) && !(stall_period > 0 && core_cycle % stall_period == 0);
     if (checks_on && !in_reset && retire_valid === 1'b1) begin
       if (retire_ready) begin
         out_data.push_back(retire_data);
@@ -358,7 +368,7 @@ module flip_decoder_tb;
         source_pause--;
       end else if (source_gap_permille > 0 && source_random.chance(source_gap_permille)) begin
         source_pause = source_random.below(source_pause_max);
-      end else if (source_enable && source_queue.size() > 0) begin
+      end else if (source_enable && source_queue.size() > 0 && !(stall_period > 0 && core_cycle % stall_period == stall_period / 2)) begin
         presented = source_queue.pop_front();
         presenting = 1;
       end
@@ -465,6 +475,17 @@ module flip_decoder_tb;
     @(negedge pclk);
     apb_idle_bus();
     apb_end_time = $realtime;
+  endtask
+
+  // Idle bus with psel low, holding an address and write data that no transfer uses
+  task automatic park_bus(input logic [7:0] address, input logic [31:0] data, input int cycles);
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = address;
+    pwdata = data;
+    repeat (cycles) @(negedge pclk);
   endtask
 
   function automatic bit register_writable(input logic [7:0] address);
@@ -935,6 +956,7 @@ module flip_decoder_tb;
   // CORE RESET TEST
   task automatic test_core_reset();
     int columns [4];
+    int stalls;
     columns = '{0, 21, 56, 63};
     reset_all();
     write_random_config(1, 2, 0, 24);
@@ -957,6 +979,14 @@ module flip_decoder_tb;
       read_check(REG_CONFIG);
       read_all_counters();
     end
+
+    // the shortest reset, with the pipeline frozen behind a full output FIFO
+    sink_enable = 0;
+    stalls = count_ingest_stalls_all;
+    wait (count_ingest_stalls_all > stalls + 20);
+    core_reset_in_traffic(16.0 * core_period, 0);
+    repeat (100) @(negedge core_clk);
+    sink_enable = 1;
     finish_epoch("after the last core reset");
   endtask
 
@@ -989,6 +1019,29 @@ module flip_decoder_tb;
     queue_positions(UNITS, 0, 0);
     change_config(REG_UNIT, unit_value);
     finish_epoch("apb_reset");
+
+    // A core reset while the APB side is held in reset. The core starts on the defaults and not on
+    // the last copy that the loop brought, and the defaults that arrive after the APB release
+    // change nothing, so CONFIG_POSITION stays at the start.
+    assert_core_reset();
+    #50.0;
+    release_core_reset();
+    start_epoch();
+    write_config(unit_value_of(4, 1, 1), 32'd1023);
+    queue_alignment();
+    queue_positions(6, 0, 5);
+    wait (track_words >= 3 * 64);
+    assert_apb_reset();
+    #100.0;
+    core_reset_in_traffic(400.0, 0);
+    queue_positions(12, 0, 5);
+    wait (track_words >= 10 * 64);
+    release_apb_reset();
+    #(CONFIG_SETTLE_NS);
+    read_check(REG_UNIT);
+    read_check(REG_CONFIG);
+    queue_positions(UNITS, 0, 0);
+    finish_epoch("core reset under APB reset");
   endtask
 
   // THRESHOLDS TEST
@@ -1086,6 +1139,7 @@ module flip_decoder_tb;
   // COUNTERS AND REGISTER MAP TEST
   task automatic test_counters();
     logic [7:0] read_only [10];
+    int stalls;
     reset_all();
     #(CONFIG_SETTLE_NS);
     for (int a = 0; a < 256; a += 4) read_check(8'(a));
@@ -1117,6 +1171,12 @@ module flip_decoder_tb;
       read_check(REG_FALLBACK);
     end
 
+    // an idle bus on a writable register
+    park_bus(REG_FALLBACK, ~reg_fallback, 4);
+    read_check(REG_FALLBACK);
+    park_bus(REG_UNIT, ~reg_unit, 4);
+    read_check(REG_UNIT);
+
     // counting in traffic, then a core reset
     write_config(unit_value_of(4, 1, 1), 32'(4 + bus_random.below(24)));
     source_gap_permille = 150;
@@ -1138,7 +1198,44 @@ module flip_decoder_tb;
     sink_drop_permille = 0;
     source_gap_permille = 0;
     finish_epoch("counters");
+
+    // Unit 1 alone flips 32 bits in each of columns 0 to 7. Once a long stall has filled the
+    // output FIFO, a retire_ready drop in every period makes advance fall for one cycle with no
+    // event around it, and the source skips a cycle per period to keep pace.
+    assert_core_reset();
+    #50.0;
+    release_core_reset();
+    start_epoch();
+    write_config(unit_value_of(0, 4, 4), 32'(bus_random.below(8)));
+    sink_enable = 0;
+    queue_alignment();
+    queue_spike_positions(14 + UNITS, 2, 14);
+    stalls = count_ingest_stalls_all;
+    wait (count_ingest_stalls_all > stalls + 10);
+    stall_period = 11;
+    sink_enable = 1;
+    finish_epoch("flips while advance falls");
+    stall_period = 0;
   endtask
+
+  // Zero positions, except that columns 0 to 7 of positions first to last - 1 carry 32 ones each.
+  // Every position before them being zero, each spike column is the only unsatisfied word of its
+  // row, and a unit 1 at threshold 0 flips exactly its 32 bits.
+  function automatic void queue_spike_positions(input int count, input int first, input int last);
+    for (int p = 0; p < count; p++) begin
+      for (int c = 0; c < 64; c++) begin
+        word_t word;
+        word.column = 6'(c);
+        word.last = (c == 63);
+        word.data = '0;
+        if (p >= first && p < last && c < 8) begin
+          while ($countones(word.data) < 32) word.data[data_random.below(64)] = 1'b1;
+        end
+        word.codeword = '0;
+        source_queue.push_back(word);
+      end
+    end
+  endfunction
 
   // Toggles ingest_last of a queued word, counted from the head of the queue
   function automatic void corrupt_framing(input int index);
