@@ -32,7 +32,13 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The top Makefile's stamp stands for the derived platform where it is known.
 LAYOUT_PLATFORM_READY ?= $(if $(STACK_STAMP),$(STACK_STAMP),$(LAYOUT_PLATFORM)/config.mk)
 LAYOUT_SOURCES = flow/config.mk $(LAYOUT_PLATFORM_READY) \
-  $(filter-out flow/picture.tcl flow/write_def.tcl,$(wildcard flow/*.tcl))
+  $(addprefix flow/,floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl supply_pins.tcl \
+  scan_stitch.tcl read_registers.tcl place_repair.tcl place_checks.tcl)
+
+# The stages below go by dates, so each stands behind a key that changes only with the content of its
+# scripts and settings.
+$(KEYS)/layout-place.key: $(LAYOUT_SOURCES) FORCE
+	$(call content_key,place)
 
 .PHONY: floorplan place check-floorplan place-picture layout-clean
 
@@ -43,7 +49,7 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_SOURCES)
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(KEYS)/layout-place.key
 	rm -f $(LAYOUT_RESULTS)/1_synth.* $(LAYOUT_RESULTS)/2_* $(LAYOUT_RESULTS)/3_*
 	$(LAYOUT_FLOW) floorplan
 

@@ -9,9 +9,9 @@ build/synth/u%/flip_decoder.v: $(KEYS)/synth-u%.key
 	grep -E "FLOW-04[0-2]|PROOF-001" $(@D)/synth.log || true
 
 # EQUIVALENCE
-build/eqcheck/synth-u%/pass: $(KEYS)/eqcheck-synth-u%.key
+build/equivalence/synth-u%/pass: $(KEYS)/equivalence-synth-u%.key
 	rm -f $@
-	tools/equivalence.sh $* build/synth/u$*/flip_decoder.v build/synth/u$*/files.f build/eqcheck/synth-u$* \
+	tools/equivalence.sh $* build/synth/u$*/flip_decoder.v build/synth/u$*/files.f build/equivalence/synth-u$* \
 	  build/synth/u$*/stages
 	touch $@
 
@@ -22,9 +22,9 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 	  tools/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
 	mv $@.new $@
 
-build/eqcheck/place/pass: $(KEYS)/eqcheck-place.key
+build/equivalence/place/pass: $(KEYS)/equivalence-place.key
 	rm -f $@
-	tools/equivalence.sh $(UNITS) $(PLACED_NETLIST) $(SYNTH_DIR)/files.f build/eqcheck/place $(SYNTH_DIR)/stages --scan
+	tools/equivalence.sh $(UNITS) $(PLACED_NETLIST) $(SYNTH_DIR)/files.f build/equivalence/place $(SYNTH_DIR)/stages --scan
 	touch $@
 
 # TESTBENCH

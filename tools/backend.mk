@@ -1,0 +1,162 @@
+# SETTINGS
+# The thread counts are fixed, because the router's result depends on them.
+LAYOUT_DIR ?= build/flow
+LAYOUT_RESULTS ?= $(abspath $(LAYOUT_DIR))/results/asap7/flip_decoder/base
+KIT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+BACKEND_THREADS := 4
+ROUTE_THREADS := 8
+BACKEND_WORK = $(abspath $(LAYOUT_DIR))
+BACKEND_REPORTS = $(BACKEND_WORK)/reports/asap7/flip_decoder/base
+VIEWS_DIR = $(BACKEND_WORK)/views
+VIEW_CORNERS := slow typical fast
+KIT_LYT = $(KIT_PLATFORM)/KLayout/asap7.lyt
+
+BACKEND_FLOW = $(LAYOUT_FLOW) NUM_CORES=$(BACKEND_THREADS)
+ROUTE_FLOW = $(LAYOUT_FLOW) NUM_CORES=$(ROUTE_THREADS)
+
+CTS_SOURCES := flow/cts_prepare.tcl flow/cts.tcl flow/config.mk constraints/func.sdc
+GRT_SOURCES := flow/grt_layers.tcl flow/grt_check.tcl
+ROUTE_SOURCES := flow/route.tcl
+ECO_SOURCES := flow/eco.tcl
+
+.PHONY: cts grt route eco final gds gds-test views route-picture timing-summary
+
+$(KEYS)/layout-cts.key: $(CTS_SOURCES) FORCE
+	$(call content_key,cts)
+
+$(KEYS)/layout-grt.key: $(GRT_SOURCES) FORCE
+	$(call content_key,grt)
+
+$(KEYS)/layout-route.key: $(ROUTE_SOURCES) FORCE
+	$(call content_key,route)
+
+$(KEYS)/layout-eco.key: $(ECO_SOURCES) FORCE
+	$(call content_key,eco)
+
+# CLOCK TREE
+# ORFS goes by file dates alone, so the results of a stage and of every later
+# one are removed before the stage runs again.
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(KEYS)/layout-cts.key
+	rm -f $(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_* $(LAYOUT_RESULTS)/route.guide
+	$(BACKEND_FLOW) do-cts
+
+# GLOBAL ROUTE
+# The stage fails on overflow or a clock missed by far, so that detailed
+# routing starts only from a clean global route. The congestion reports of
+# an earlier run would be taken for overflow, so they go first.
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(KEYS)/layout-grt.key
+	rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_* $(LAYOUT_RESULTS)/route.guide
+	rm -f $(BACKEND_REPORTS)/congestion*.rpt
+	$(ROUTE_FLOW) do-5_1_grt
+
+# DETAILED ROUTE
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(KEYS)/layout-route.key
+	rm -f $(LAYOUT_RESULTS)/5_2_* $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route.* $(LAYOUT_RESULTS)/6_*
+	$(ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ECO
+# The ECO stands where the flow's density fill would, and writes its result
+# under that name, so that the final report and the GDS follow unchanged.
+$(LAYOUT_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/5_route.odb $(KEYS)/layout-eco.key
+	rm -f $(LAYOUT_RESULTS)/6_*
+	$(ROUTE_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+
+# FINAL REPORT AND DEF
+# signoff reads the layout as DEF, written again from the final database.
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/6_1_fill.odb
+	$(BACKEND_FLOW) do-6_final.sdc do-6_report
+
+$(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_final.spef: $(LAYOUT_RESULTS)/6_final.odb ;
+
+$(LAYOUT_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/6_final.odb flow/write_def.tcl
+	$(BACKEND_FLOW) run RUN_SCRIPT=$(abspath flow/write_def.tcl) \
+	  RUN_LOG_NAME_STEM=6_write_def LAYOUT_STAGE=6_final
+
+# GDS
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.def flow/gds_layers.py
+	rm -f $(LAYOUT_RESULTS)/6_1_merged.gds $@
+	$(BACKEND_FLOW) do-gds
+	$(PYTHON3) flow/gds_layers.py check $@ --lyt $(KIT_LYT)
+
+# The layer check must refuse a copy of the GDS with one box on M8, and one with a V7 cut.
+$(BACKEND_WORK)/gds_layers-test.log: $(LAYOUT_RESULTS)/6_final.gds flow/gds_layers.py
+	rm -rf $(BACKEND_WORK)/gds_bad
+	mkdir -p $(BACKEND_WORK)/gds_bad
+	$(PYTHON3) flow/gds_layers.py plant $< $(BACKEND_WORK)/gds_bad/m8.gds --layer M8 --lyt $(KIT_LYT)
+	$(PYTHON3) flow/gds_layers.py plant $< $(BACKEND_WORK)/gds_bad/v7.gds --layer V7 --lyt $(KIT_LYT)
+	! $(PYTHON3) flow/gds_layers.py check $(BACKEND_WORK)/gds_bad/m8.gds --lyt $(KIT_LYT) > $@.new 2>&1
+	! $(PYTHON3) flow/gds_layers.py check $(BACKEND_WORK)/gds_bad/v7.gds --lyt $(KIT_LYT) >> $@.new 2>&1
+	$(PYTHON3) flow/gds_layers.py check $< --lyt $(KIT_LYT) >> $@.new 2>&1
+	rm -rf $(BACKEND_WORK)/gds_bad
+	mv $@.new $@
+
+# HAND-OFF VIEWS
+# Each corner's Liberty is written in a session that loads that corner alone,
+# from constraints without the ports' driving cells, which would otherwise be
+# counted into every arc of the model.
+$(VIEWS_DIR)/func.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	{ echo "# $< without its driving cells, written by tools/backend.mk"; sed '/set_driving_cell/d' $<; } > $@
+
+$(VIEWS_DIR)/flip_decoder_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef \
+  $(VIEWS_DIR)/func.sdc flow/views.tcl
+	$(BACKEND_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=6_views_$* \
+	  CORNERS=$* SCAN_EN_FREE=0 VIEW_SDC=$(VIEWS_DIR)/func.sdc VIEWS_DIR=$(VIEWS_DIR)
+
+$(VIEWS_DIR)/flip_decoder.lef: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef \
+  $(VIEWS_DIR)/func.sdc flow/views.tcl
+	$(BACKEND_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=6_views_abstract \
+	  CORNERS=slow SCAN_EN_FREE=0 VIEW_SDC=$(VIEWS_DIR)/func.sdc VIEWS_DIR=$(VIEWS_DIR) VIEW_ABSTRACT=1
+
+$(VIEWS_DIR)/flip_decoder.v: $(LAYOUT_RESULTS)/6_final.v
+	cp $< $@
+
+$(VIEWS_DIR)/flip_decoder.spef: $(LAYOUT_RESULTS)/6_final.spef
+	cp $< $@
+
+$(VIEWS_DIR)/flip_decoder.gds: $(LAYOUT_RESULTS)/6_final.gds
+	cp $< $@
+
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/flip_decoder_$(corner).lib) \
+  $(addprefix $(VIEWS_DIR)/flip_decoder.,lef v spef gds)
+
+# PICTURE
+$(BACKEND_WORK)/route.png: $(LAYOUT_RESULTS)/6_final.def flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(BACKEND_FLOW) run OPENROAD_EXE=$(OPENROAD) \
+	  RUN_SCRIPT=$(abspath flow/route_picture.tcl) RUN_LOG_NAME_STEM=6_picture \
+	  LAYOUT_STAGE=6_final PICTURE=$@
+
+# TIMING SUMMARY
+# Slack of both modes, clocks and cell counts of one stage, named by STAGE
+# (4_cts, 5_1_grt, 5_route or 6_final). Each mode and corner is timed in a
+# session of its own, as sign-off does, because the port budgets follow the
+# mean clock arrival of the corners that are loaded.
+STAGE ?= 6_final
+timing-summary: $(LAYOUT_RESULTS)/$(STAGE).odb
+	rm -f $(BACKEND_REPORTS)/$(STAGE)_summary.txt
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(BACKEND_FLOW) run RUN_SCRIPT=$(abspath flow/timing_summary.tcl) \
+	  RUN_LOG_NAME_STEM=$(STAGE)_summary_$(mode)_$(corner) LAYOUT_STAGE=$(STAGE) \
+	  MODE=$(mode) CORNERS=$(corner) MODE_SDC=$(abspath constraints/$(mode).sdc) SCAN_EN_FREE=0 \
+	  SUMMARY=$(BACKEND_REPORTS)/$(STAGE)_summary.txt > /dev/null &&)) true
+	cat $(BACKEND_REPORTS)/$(STAGE)_summary.txt
+
+# TARGETS
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+
+route: $(LAYOUT_RESULTS)/5_route.odb
+
+eco: $(LAYOUT_RESULTS)/6_1_fill.odb
+
+final: $(LAYOUT_RESULTS)/6_final.def
+
+gds: $(LAYOUT_RESULTS)/6_final.gds
+
+gds-test: $(BACKEND_WORK)/gds_layers-test.log
+	cat $<
+
+views: $(VIEW_FILES)
+
+route-picture: $(BACKEND_WORK)/route.png
