@@ -34,7 +34,7 @@ LAYOUT_THREADS := $(THREADS)
 LAYOUT_RESULTS = $(abspath $(LAYOUT_DIR))/results/asap7/flip_decoder/base
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 PLACED_DB = $(LAYOUT_RESULTS)/3_place.odb
-PLACED_NETLIST = build/eqcheck/place/flip_decoder.v
+PLACED_NETLIST = build/equivalence/place/flip_decoder.v
 KEYS := build/keys
 .SECONDARY:
 
@@ -58,10 +58,10 @@ $(KEYS)/stack.key: flow/stack/derive_platform.py FORCE
 $(KEYS)/synth-u%.key: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(STACK_STAMP) FORCE
 	$(call content_key,units=$*)
 
-$(KEYS)/eqcheck-synth-u%.key: build/synth/u%/flip_decoder.v $(RTL_FILES) tools/equivalence.sh FORCE
+$(KEYS)/equivalence-synth-u%.key: build/synth/u%/flip_decoder.v $(RTL_FILES) tools/equivalence.sh FORCE
 	$(call content_key,units=$*)
 
-$(KEYS)/eqcheck-place.key: $(PLACED_NETLIST) $(RTL_FILES) tools/equivalence.sh FORCE
+$(KEYS)/equivalence-place.key: $(PLACED_NETLIST) $(RTL_FILES) tools/equivalence.sh FORCE
 	$(call content_key,units=$(UNITS))
 
 $(KEYS)/bench.key: design.json $(RTL_FILES) $(SIM_FILES) $(BENCH_FILES) tools/bench.py FORCE
@@ -93,7 +93,7 @@ include $(sort $(wildcard tools/*.mk))
 include checks/checks.mk
 
 # TARGETS
-.PHONY: all stack stack-test synth synth-trial eqcheck eqcheck-place bench early placed-checks signoff-function ci clean
+.PHONY: all stack stack-test synth synth-trial equivalence equivalence-place bench early placed-checks signoff-function signoff ci clean
 
 stack: $(STACK_STAMP)
 
@@ -104,9 +104,9 @@ synth: $(SYNTH_NETLIST)
 
 synth-trial: build/synth/trial.txt
 
-eqcheck: build/eqcheck/synth-u$(UNITS)/pass
+equivalence: build/equivalence/synth-u$(UNITS)/pass
 
-eqcheck-place: build/eqcheck/place/pass
+equivalence-place: build/equivalence/place/pass
 
 bench: build/bench/pass
 
@@ -123,8 +123,8 @@ early: $(PLACED_DEF)
 
 # CI
 # Each step runs once; a step whose input step failed is counted as failed without running.
-CI_STEPS := signoff-function stack-test synth place eqcheck-place early check-floorplan placed-checks
-CI_NEEDS := place:synth eqcheck-place:place early:place check-floorplan:place placed-checks:place
+CI_STEPS := signoff-function stack-test synth place equivalence-place early check-floorplan placed-checks
+CI_NEEDS := place:synth equivalence-place:place early:place check-floorplan:place placed-checks:place
 
 ci:
 	@mkdir -p build/ci
@@ -147,8 +147,18 @@ ci:
 	[[ $$failed -eq 0 ]]
 
 # Every result from the committed files
-ALL_TARGETS += stack stack-test synth eqcheck bench
+ALL_TARGETS += stack stack-test synth equivalence bench gds gds-test views
 all: $(ALL_TARGETS)
 
+# SIGN-OFF
+# The whole sign-off run on the routed layout, then the own checks on its netlist and parasitics.
+FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
+
+signoff: gds gds-test views
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
+	$(MAKE) --no-print-directory scan-shift four-state slvt-share clock-tree \
+	  DEF=$(FINAL_DEF) NETLIST=build/checks/netlist/6_final.v SPEF=$(LAYOUT_RESULTS)/6_final.spef || status=1; \
+	exit $$status
+
 clean:
-	rm -rf build/platform build/synth build/eqcheck build/bench build/keys build/ci build/signoff $(LAYOUT_DIR)
+	rm -rf build/platform build/synth build/equivalence build/bench build/keys build/ci build/signoff $(LAYOUT_DIR)

@@ -81,6 +81,10 @@ if {$scan_en_free} {
     set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
     set_output_delay {*}$apb -max 5000 [get_ports {scan_out[8]}]
     set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
+
+    # scan_en is static while the functional clock runs and changes only with the tester's 10 ns clocks,
+    # which shift mode times. Its setup at 1 ns is not a real path, so only its hold is kept here.
+    set_false_path -setup -from [get_ports scan_en]
 } else {
     set_output_delay {*}$core 0 $core_scan_out
     set_output_delay {*}$apb 0 [get_ports {scan_out[8]}]

@@ -44,6 +44,7 @@ export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 export MACRO_PIN_CHANNEL = 10
+export MACRO_GAP_MARGIN = 3
 
 # TAPS AND POWER
 export TAPCELL_TCL = $(FLOW_DIR_PROJECT)/tapcell.tcl
@@ -66,3 +67,36 @@ export PLACE_PINS_ARGS = -exclude top:* -exclude bottom:* -corner_avoidance 2
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+# SDC_FILE is unset from this stage on, so the constraints are passed again
+# under a name of their own and read after the tree is built.
+export FLOW_SDC_FILE := $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR_PROJECT)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR_PROJECT)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# LVT buffers took the latest flop's clock at SS from 412 to 342 ps against
+# the RVT family that the tree picks on its own. Only the root nets keep the
+# double-spacing rule, because ruled nets took scarce M6 tracks at group 3.
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only \
+  -buf_list {$(CLOCK_BUFFERS)}
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+
+# GLOBAL ROUTE
+# Detailed routing starts only without overflow and within 2% of the period.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR_PROJECT)/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR_PROJECT)/grt_check.tcl
+export GRT_SETUP_FLOOR = -20
+
+# DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR_PROJECT)/route.tcl
+
+# ECO
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 2
+
+# FINISH
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -27,6 +27,19 @@ set zone [expr { ([$core xMax] - [$core xMin]) / double($dbu) / $groups }]
 set site_width [expr { [[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu) }]
 set channel $::env(MACRO_PIN_CHANNEL)
 
+# M4 tracks and the first signal pin of the macro
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_y [lindex [$m4_grid getGridY] 0]
+set track_pitch [expr { [lindex [$m4_grid getGridY] 1] - $track_y }]
+set memory_master [[lindex [dict get $pairs [lindex $pair_indices 0]] 0] getMaster]
+foreach mterm [$memory_master getMTerms] {
+  if { [$mterm getSigType] == "SIGNAL" } {
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    break
+  }
+}
+
 set position 0
 foreach index $pair_indices {
   set members [dict get $pairs $index]
@@ -49,6 +62,19 @@ foreach index $pair_indices {
     set edge south
   }
 
+  # The pins sit on a 0.048 um grid inside the macro, so the macro is moved
+  # inward until they meet the M4 tracks; off-track pins stop the router.
+  set y_dbu [expr { round($y * $dbu) }]
+  set off [expr { ($y_dbu + $pin_y - $track_y) % $track_pitch }]
+  if { $off != 0 } {
+    if { $edge == "north" } {
+      set y_dbu [expr { $y_dbu - $off }]
+    } else {
+      set y_dbu [expr { $y_dbu + $track_pitch - $off }]
+    }
+  }
+  set y [expr { $y_dbu / double($dbu) }]
+
   foreach inst $members x [list $west [expr { $west + $width + $channel }]] {
     $inst setOrient R0
     $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
@@ -56,4 +82,43 @@ foreach index $pair_indices {
     puts [format "Macro %s: pair %d, %s edge, at %.3f %.3f" [$inst getName] $index $edge $x $y]
   }
   incr position
+}
+
+# GAPS BETWEEN NORTH AND SOUTH MEMORIES
+# Where a north and a south macro face each other across a gap under 15 um,
+# only M6 and M7 cross the gap above the macros. Soft blockages keep the placer
+# from filling it with logic whose wires would overflow it.
+set north {}
+set south {}
+set middle [expr { ([$core yMin] + [$core yMax]) / 2 }]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  if { [[$inst getBBox] yMin] > $middle } {
+    lappend north [$inst getBBox]
+  } else {
+    lappend south [$inst getBBox]
+  }
+}
+
+set margin [expr { round($::env(MACRO_GAP_MARGIN) * $dbu) }]
+set reach [expr { 15 * $dbu }]
+foreach top $north {
+  foreach bottom $south {
+    if { [$bottom xMin] >= [$top xMax] && [$bottom xMin] - [$top xMax] < $reach } {
+      set x0 [$top xMax]
+      set x1 [$bottom xMin]
+    } elseif { [$top xMin] >= [$bottom xMax] && [$top xMin] - [$bottom xMax] < $reach } {
+      set x0 [$bottom xMax]
+      set x1 [$top xMin]
+    } else {
+      continue
+    }
+    set blockage [odb::dbBlockage_create $block $x0 [expr { [$bottom yMax] - $margin }] $x1 [expr { [$top yMin] + $margin }]]
+    $blockage setSoft
+    puts [format "Gap blockage %.3f %.3f %.3f %.3f" [expr { $x0 / double($dbu) }] \
+      [expr { ([$bottom yMax] - $margin) / double($dbu) }] [expr { $x1 / double($dbu) }] \
+      [expr { ([$top yMin] + $margin) / double($dbu) }]]
+  }
 }

@@ -1,0 +1,31 @@
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets count from the mean clock arrival at the registers, which the
+# constraints can find only once the tree exists, so they are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+report_clock_skew
+report_clock_latency
+
+# SETUP AND HOLD REPAIR
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# TREE REPORT
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match hold* [$inst getName]] } {
+    incr hold_buffers
+  }
+}
+puts "Hold buffers after the tree: $hold_buffers"
+report_clock_skew
+report_clock_skew -hold
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,113 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extraction gives one set of parasitics, and each corner reads it on its
+# own. A file read once for all corners leaves the fast corner's hold off.
+proc extract_wires { name } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_wires $name
+}
+
+proc read_wires { name } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc report_state { title } {
+  puts "ECO $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Pins and places of every net, to find the nets whose wires the edits broke.
+proc net_shapes { block } {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+# ROUTED TIMING
+# The port budgets follow the mean clock arrival, which routing has moved
+# since the tree was built, so the constraints are read again on extracted
+# wires, and the parasitics once more after their loads.
+define_process_corner -ext_model_index 0 X
+extract_wires 5_4_eco_before
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+read_wires 5_4_eco_before
+report_state "before repair"
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_short [expr { [sta::worst_slack -max] < $setup_margin }]
+set hold_short [expr { [sta::worst_slack -min] < $hold_margin }]
+set limits_broken [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 }]
+
+if { !$setup_short && !$hold_short && !$limits_broken } {
+  puts "ECO: timing and limits are met, and the routed design is kept as it is"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# REPAIR
+set before [net_shapes $block]
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+
+if { $limits_broken } {
+  repair_design
+}
+if { $setup_short } {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Wires whose pins were moved, sized or rewired are dropped, so that the
+# router routes those nets anew and keeps the rest.
+set after [net_shapes $block]
+set dropped 0
+dict for {name pins} $after {
+  if { [dict exists $before $name] && [dict get $before $name] eq $pins } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+puts "ECO: wires of $dropped nets dropped for routing"
+global_route -end_incremental
+
+# ROUTE
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+extract_wires 5_4_eco_after
+report_state "after repair"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

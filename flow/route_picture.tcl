@@ -1,0 +1,12 @@
+# ROUTED LAYOUT PICTURE
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/$::env(LAYOUT_STAGE).def
+
+# The supply straps on M5 to M7 would cover the signal wires, so they are hidden.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -resolution 0.15 $::env(PICTURE)
