@@ -18,6 +18,7 @@ EAST_PORTS = re.compile(r"^(retire_|fallback)")
 GROUP_NAME = re.compile(r"(?:^|\.)[^.]*group[^.]*\[(\d+)\]")
 UNIT_NAME = re.compile(r"(?:^|\.)[^.]*unit[^.]*\[(\d+)\]")
 PAIR_NAME = re.compile(r"\[(\d+)\]")
+TRACK_SNAP_UM = 0.048
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 READ_REGISTER_REACH = 10.0      # um from a macro's read data pin to its register
 
@@ -262,12 +263,14 @@ class Checker:
         self.record("macros unrotated (R0)", macros and not wrong,
                     f"{len(macros)} macros" + (f", turned: {', '.join(wrong)}" if wrong else ""))
 
+        # A macro may stand in from the edge by less than one M4 track pitch, which puts its pins on the
+        # tracks and leaves no room for a row.
         edges = {}
         for name in macros:
             left, bottom, right, top = self.rectangle(name)
-            if abs(top - north) < 0.01:
+            if -0.001 < north - top < TRACK_SNAP_UM:
                 edges[name] = "north"
-            elif abs(bottom - south) < 0.01:
+            elif -0.001 < bottom - south < TRACK_SNAP_UM:
                 edges[name] = "south"
             else:
                 edges[name] = "inside"
