@@ -92,6 +92,22 @@ proc clock_latencies {} {
   return $found
 }
 
+# Rising-edge arrival spread over the clock pins of flip-flops alone, and over those of the memories,
+# whose clocks are tapped early on purpose to give their inputs hold margin.
+proc sink_spread { clock } {
+  set spread [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set kind [expr { [get_property [get_cells -of_objects $pin] is_memory] ? "memories" : "registers" }]
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![dict exists $spread $kind] } {
+      dict set spread $kind [list $arrival $arrival]
+    }
+    lassign [dict get $spread $kind] low high
+    dict set spread $kind [list [expr { min($low, $arrival) }] [expr { max($high, $arrival) }]]
+  }
+  return $spread
+}
+
 # FIGURES
 set limit_pct $::env(MAX_SKEW_PCT)
 set failures {}
@@ -130,9 +146,22 @@ foreach clock [all_clocks] {
     lappend failures "$name has no buffer between its port and its sinks, so no tree is built"
     continue
   }
+  set spread [sink_spread $clock]
+  foreach kind {registers memories} {
+    if { [dict exists $spread $kind] } {
+      lassign [dict get $spread $kind] low high
+      puts [format "%-9s %-9s arrival %.1f to %.1f ps, spread %.1f ps" $name $kind $low $high [expr { $high - $low }]]
+    }
+  }
+  if { ![dict exists $spread registers] } {
+    lappend failures "$name clocks no flip-flop"
+    continue
+  }
+  lassign [dict get $spread registers] low high
   set limit [expr { [get_property $clock period] * $limit_pct / 100.0 }]
-  if { $skew > $limit } {
-    lappend failures [format "%s skew %.1f ps is above %.1f ps (%s%% of the period)" $name $skew $limit $limit_pct]
+  if { $high - $low > $limit } {
+    lappend failures [format "%s skew at the flip-flops %.1f ps is above %.1f ps (%s%% of the period)" \
+      $name [expr { $high - $low }] $limit $limit_pct]
   }
 }
 
