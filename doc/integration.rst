@@ -64,3 +64,36 @@ The straps of a column of slices join only through M7, so a column fed at its en
 than 3%. The chip must feed every slice at the M7 pins of its own edges. The block's own static drop is
 analysed with every M7 pin as a supply point, and that drop is the block's share of the 3% limit. The
 top's own drop comes on top of it.
+
+Supply currents
+===============
+
+Run r05 of the runs table gives 69.0 mW at TT on the sustained workload, with 3 mW a memory added to the
+memories' own Liberty power. That is 98.6 mA on each net, shared between 68 pins on each long edge. The
+current of each pin is listed in ``doc/supply_pin_currents.csv``, which ``checks/pin_currents.py`` writes
+from the sign-off's static IR analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - South edge (68 pins)
+     - North edge (68 pins)
+   * - ``VDD``
+     - 49.3 mA, 0.19 to 2.35 mA a pin
+     - 49.3 mA, 0.14 to 1.71 mA a pin
+   * - ``VSS``
+     - 49.9 mA, 0.19 to 2.52 mA a pin
+     - 48.7 mA, 0.13 to 1.47 mA a pin
+
+The pins near the memories carry the most, because the memories are the largest loads. The static drop
+inside the block is 12.0 mV (1.71% of 0.7 V) with ideal supplies at every pin. The memories' power rests
+on their Liberty view and the assumed 3 mW, so these currents are estimates.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the routed block to ``build/flow/views``: the GDS, the LEF abstract,
+Liberty for the slow, typical and fast corners (each written in a session of its own, from the
+constraints without ``set_driving_cell``), the final netlist, the SPEF and the SDC. The mode constraints
+are ``constraints/func.sdc`` and ``constraints/shift.sdc``.

@@ -569,7 +569,11 @@ utilization of 48% the core takes about 14,600 um2. The floorplan script sizes
 the core from the synthesized cell and macro area at 48% and rounds its height
 to whole row pairs, which gave a die of 247.59 x 62.10 um in run r03. The
 placed design there holds 34,014 instances, about 14,000 short of the
-partition's estimate of 48,000 before the clock tree and hold repair.
+partition's estimate of 48,000 before the clock tree and hold repair. The
+routed design of run r05 holds 36,348 instances with its taps and macros,
+of which 1,973 are hold buffers. That is under the hold budget, because each
+memory clock is tapped from the register tree about 150 ps ahead of the
+flip-flops, which gives the memory inputs their hold margin without buffers.
 
 
 Floorplan
@@ -790,6 +794,14 @@ instead of 128 P, which saves 128 wires at the inner boundaries.
 Global route of the floorplan checks this budget. It must show no overflow,
 and the run records the use of M4 and M6 at each boundary.
 
+The built core is lower than these figures assume, 59.94 um in run r05,
+because the synthesized area came out smaller than the plan's. Beside a macro
+that leaves about 620 M4 and 790 M6 tracks, and the worst boundary at U = 4
+uses about 86% of them. Global route overflowed over the memories of group 3
+with the stock layer reserves, and came out clean only with lower reserves on
+M2 to M4, none on M5 to M7, and soft blockages in the gaps between facing
+memories (run r04). The use of each layer at each boundary was not recorded.
+
 
 Power grid
 ==========
@@ -816,3 +828,13 @@ to it. A column of sixteen slices joined only through M7 would drop far more
 if it were fed at its ends, so the chip must feed every slice at its own
 edges. The integration notes give the current of each supply pin from the
 power run.
+
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit that declares the freeze in the README. The
+RTL files have not changed since commit b4379a0, and the outline, the starting
+utilization and the pin sides are fixed with it. A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded in the runs
+table.

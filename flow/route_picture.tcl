@@ -7,6 +7,5 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(RESULTS_DIR)/$::env(LAYOUT_STAGE).def
 
 # The supply straps on M5 to M7 would cover the signal wires, so they are hidden.
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.15 $::env(PICTURE)
+save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE)

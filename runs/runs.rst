@@ -3,7 +3,7 @@ Runs
 
 One line a run that reached a stage. Slack is setup at SS in ``func`` with ideal clocks before the clock
 tree, and the worst of SS setup and FF hold after it. Area is standard cells and macros as the placer
-reports them.
+reports them (for r05 the sign-off's cell area, without taps, fill and decap, plus the macros).
 
 =====  ==========  =======  ============  ======  =======  ======  ========  =====  ==========  ============================================
 Run    Date        Commit   Stage         WNS ps  TNS ps   Hold    Overflow  DRC    Area um2    Note
@@ -13,6 +13,12 @@ r01    2026-12-20  e2357b8  synthesis     -34.8   n/a      n/a     n/a       n/a
 r02    2026-12-20  e2357b8  placement     -213    n/a      n/a     n/a       n/a    7,004       stall counters in the ingest cycle
 r02    2026-12-20  e2357b8  placement     +31.3   0        n/a     n/a       n/a    7,004       setup repair at placement
 r03    2026-12-20  0538dbd  placement     +65.8   0        n/a     n/a       n/a    8,160       CI run, counters fed from registers
+r04    2026-12-20  9b9d428  route (trial) +110.5  0        +4.7    0         0      n/a         scratch route, sign-off timing checks only
+r05    2026-12-20  9b9d428  sign-off      +89.2   0        +5.4    0         0      8,296       whole sign-off: SIGNOFF PASS
 =====  ==========  =======  ============  ======  =======  ======  ========  =====  ==========  ============================================
 
-Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`.
+Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`,
+:doc:`r04_first_route`, :doc:`r05_signoff`.
+
+The sign-off's own record of the main figures is ``runs/signoff.csv``, written by ``signoff run --record``
+in r05.

@@ -8,40 +8,49 @@ chip's soft decoder. Four flipping units work on a window of five positions, wit
 macros and seven check groups in flops. The block is built flat on ASAP7 with the metal stack cut to
 M1 to M7.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-Placed layout of the CI run r03 (commit 0538dbd): memory pairs alternate along the north and south
-edges, the check groups run west to east along the middle.
+Routed layout of run r05 without the supply straps: memory pairs alternate along the north and south
+edges, the check groups run west to east along the middle, and the buses between them use M6 and M7.
 
 ## Status
 
-The block is **not signed off**. Placement meets the clock with ideal clocks. The clock tree, routing,
-GDS, the power and IR checks and the whole sign-off run are still open, and every known miss is listed in
-`signoff/pending`.
+The sign-off command gave SIGNOFF PASS on run r05 (layout of commit 9b9d428), and the own checks passed
+on the same layout. The RTL is frozen at the commit that declares it here (RTL files unchanged since
+b4379a0); later RTL changes need a reason from a report, a review or a failing test. The one known
+weakness of the function, the weight-6 codewords of the same-row code, is listed in `signoff/pending`
+and in the design review.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, 30 ps setup uncertainty | WNS +65.8 ps, TNS 0 (placement, ideal clocks) | r03 |
-| Hold at FF | 8 ps uncertainty | not measured yet (no clock tree) | open |
-| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns | in the constraints, early sign-off passes | r03 |
-| SLVT share | at most 25% of cells | 3.1% | r03 |
-| Outline | 4:1, long edges east-west | 247.59 x 62.10 um (3.99:1) | r03 |
-| Starting utilization | 48% | 48% (55.5% after placement with scan, taps and repair) | r03 |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +89.2 ps, TNS 0 (func); +823.3 ps (shift) | r05 |
+| Hold at FF | 8 ps uncertainty | +5.4 ps, TNS 0 (both modes) | r05 |
+| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns | met from the mean clock arrival, port skew 18.1 ps | r05 |
+| SLVT share | at most 25% of cells | 1.27% | r05 |
+| Outline | 4:1, long edges east-west | 247.59 x 62.10 um (3.99:1) | r05 |
+| Starting utilization | 48% | 48% (57.0% routed, with scan, taps, tree and repair) | r05 |
 | Signal pins | west and east only, M4 and M6 | 246 pins, all west or east | r03 |
-| Supply pins | M7 on both long edges | M7 straps at 3.6 um pitch, pins north and south | r03 |
-| Routing | signals M2 to M7, nothing on M8 or M9 | stack derived without M8, M9, V7, V8; not routed yet | open |
-| Static IR drop | 3% per rail, 3 mW a macro | not measured yet | open |
-| Throughput | 64 cycles a position in and out | 64.00 and 64.00 | bench at 0538dbd |
-| Size | about 48,000 instances | 34,014 placed before the tree and hold repair | r03 |
+| Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south | r05 |
+| Routing | signals M2 to M7, nothing on M8 or M9 | 0 overflow, 0 router and 0 DRC violations, GDS layer check passes | r05 |
+| Static IR drop | 3% per rail, 3 mW a macro | 1.71% (12.0 mV), 69.0 mW at TT | r05 |
+| Throughput | 64 cycles a position in and out | 64.00 and 64.00 | r05 |
+| Size | about 48,000 instances | 36,348 with taps and macros (33,148 cells) | r05 |
+
+Short excerpts of the sign-off report are in `runs/r05_signoff.rst`. The instance count stays about
+12,000 under the plan's estimate, since the synthesized logic came out smaller than the plan's inventory;
+`UNITS = 4` is the larger of the two allowed sizes.
 
 Figures come from the runs in `runs/runs.rst`, each with its commit.
 
 ## Use
 
-The test command is `make ci`. It runs the sign-off's lock, design, bench and mutant checks, synthesis, the
-layout through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed
-DEF and the floorplan check, and ends with a line `N passed, N failed`. `make` builds every result from
-the committed files into `build/`.
+The test command is `make ci`. It runs the sign-off's lock, design, bench, coverage and mutant checks,
+synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early
+sign-off on the placed DEF, the floorplan check and the own checks of the placed design, and ends with a
+line `N passed, N failed`. `make` builds every result from the committed files into `build/`, the GDS and
+hand-off views included (`make views`). `make signoff` builds the routed layout, runs the whole sign-off
+and then the own checks on the routed layout (scan shift through every chain, four-state reset, SLVT
+share, clock skew and insertion delay); the GDS layer check runs whenever the GDS is written.
 
 The project needs the installed sign-off command `signoff` (configuration in `signoff/`); only its
 verdict SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools and the
@@ -60,6 +69,7 @@ hooks in `flow/`.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | seven-layer stack set-up, floorplan, pins, macros, power grid, scan and placement scripts |
 | `tools/` | synthesis script, make includes and notes of the tools |
+| `checks/` | own checks of what the sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
