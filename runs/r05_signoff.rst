@@ -51,3 +51,9 @@ judges the flip-flops and reports the memories apart.
 Weak points that stay: the FF hold margin is 5.4 ps, global route is clean only with the low layer
 reserves and the gap blockages of r04, every figure that touches the memories rests on their
 typical-only view, and the instance count is about 12,000 under the planned 48,000.
+
+Run r06 repeated the whole of ``make signoff`` from a clean checkout of commit 19a7582, with the locked
+limits beside it, in 23 minutes. The layout and every figure above came out the same, ``record`` passed
+against ``runs/signoff.csv`` (19 of 19 items), and the verdict was ``SIGNOFF PASS flip_decoder: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The scan shift, four-state, SLVT,
+clock-tree and GDS layer checks passed in the same run.

@@ -15,6 +15,7 @@ r02    2026-12-20  e2357b8  placement     +31.3   0        n/a     n/a       n/a
 r03    2026-12-20  0538dbd  placement     +65.8   0        n/a     n/a       n/a    8,160       CI run, counters fed from registers
 r04    2026-12-20  9b9d428  route (trial) +110.5  0        +4.7    0         0      n/a         scratch route, sign-off timing checks only
 r05    2026-12-20  9b9d428  sign-off      +89.2   0        +5.4    0         0      8,296       whole sign-off: SIGNOFF PASS
+r06    2026-12-20  19a7582  sign-off      +89.2   0        +5.4    0         0      8,296       make signoff from a clean checkout: PASS
 =====  ==========  =======  ============  ======  =======  ======  ========  =====  ==========  ============================================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`,

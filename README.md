@@ -15,26 +15,26 @@ edges, the check groups run west to east along the middle, and the buses between
 
 ## Status
 
-The sign-off command gave SIGNOFF PASS on run r05 (layout of commit 9b9d428), and the own checks passed
-on the same layout. The RTL is frozen at the commit that declares it here (RTL files unchanged since
+`make signoff` from a clean checkout of commit 19a7582 (run r06) gave SIGNOFF PASS, and the own checks
+passed on the same routed layout. The RTL is frozen at the commit that declares it here (RTL files unchanged since
 b4379a0); later RTL changes need a reason from a report, a review or a failing test. The one known
 weakness of the function, the weight-6 codewords of the same-row code, is listed in `signoff/pending`
 and in the design review.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +89.2 ps, TNS 0 (func); +823.3 ps (shift) | r05 |
-| Hold at FF | 8 ps uncertainty | +5.4 ps, TNS 0 (both modes) | r05 |
-| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns | met from the mean clock arrival, port skew 18.1 ps | r05 |
-| SLVT share | at most 25% of cells | 1.27% | r05 |
-| Outline | 4:1, long edges east-west | 247.59 x 62.10 um (3.99:1) | r05 |
-| Starting utilization | 48% | 48% (57.0% routed, with scan, taps, tree and repair) | r05 |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +89.2 ps, TNS 0 (func); +823.3 ps (shift) | r05, r06 |
+| Hold at FF | 8 ps uncertainty | +5.4 ps, TNS 0 (both modes) | r05, r06 |
+| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns | met from the mean clock arrival, port skew 18.1 ps | r05, r06 |
+| SLVT share | at most 25% of cells | 1.27% | r05, r06 |
+| Outline | 4:1, long edges east-west | 247.59 x 62.10 um (3.99:1) | r05, r06 |
+| Starting utilization | 48% | 48% (57.0% routed, with scan, taps, tree and repair) | r05, r06 |
 | Signal pins | west and east only, M4 and M6 | 246 pins, all west or east | r03 |
-| Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south | r05 |
-| Routing | signals M2 to M7, nothing on M8 or M9 | 0 overflow, 0 router and 0 DRC violations, GDS layer check passes | r05 |
-| Static IR drop | 3% per rail, 3 mW a macro | 1.71% (12.0 mV), 69.0 mW at TT | r05 |
-| Throughput | 64 cycles a position in and out | 64.00 and 64.00 | r05 |
-| Size | about 48,000 instances | 36,348 with taps and macros (33,148 cells) | r05 |
+| Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south | r05, r06 |
+| Routing | signals M2 to M7, nothing on M8 or M9 | 0 overflow, 0 router and 0 DRC violations, GDS layer check passes | r05, r06 |
+| Static IR drop | 3% per rail, 3 mW a macro | 1.71% (12.0 mV), 69.0 mW at TT | r05, r06 |
+| Throughput | 64 cycles a position in and out | 64.00 and 64.00 | r05, r06 |
+| Size | about 48,000 instances | 36,348 with taps and macros (33,148 cells) | r05, r06 |
 
 Short excerpts of the sign-off report are in `runs/r05_signoff.rst`. The instance count stays about
 12,000 under the plan's estimate, since the synthesized logic came out smaller than the plan's inventory;
