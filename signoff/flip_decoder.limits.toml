@@ -87,3 +87,9 @@ max = 64.0
 [[goal]]
 figure = "bench_retire_cycles_per_position"
 max = 64.0
+
+# Outline fixed at RTL freeze: 247.59 x 62.10 um, 48% of the synthesized area
+[[goal]]
+figure = "die_area_um2"
+min = 15370.0
+max = 15380.0
