@@ -8,7 +8,7 @@ from collections import defaultdict
 # TARGETS
 ASPECT_RATIO = 4.0
 ASPECT_TOLERANCE = 0.02
-UTILIZATION = 48.0
+DIE_AREA_RANGE = (15370.0, 15380.0)   # um2, locked at RTL freeze
 THIRD_SPREAD = 10.0            # points that a third may differ from the whole
 SIGNAL_LAYERS = ("M2", "M7")
 PIN_LAYERS = {"M4", "M6"}
@@ -219,10 +219,22 @@ class Checker:
                     abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO,
                     f"die {width:.2f} x {height:.2f} um, {ratio:.3f}:1")
 
-    def utilization(self, placed):
-        setting = float(self.settings.get("FLOORPLAN_UTILIZATION", "nan"))
-        self.record("starting utilization setting", setting == UTILIZATION, f"{setting:g}%")
+        low, high = DIE_AREA_RANGE
+        self.record("die area fixed at RTL freeze", low <= width * height <= high,
+                    f"{width * height:.1f} um2, locked {low:,.0f} to {high:,.0f}")
 
+        # The layout must be built from the fixed figures, not sized by the netlist.
+        built = {"DIE_AREA": self.die, "CORE_AREA": self.core}
+        wrong = []
+        for name, box in built.items():
+            setting = [float(value) for value in self.settings.get(name, "").split()]
+            if len(setting) != 4 or max(abs(a - b) for a, b in zip(setting, box)) > 0.0005:
+                wrong.append(f"{name} '{self.settings.get(name, '')}'")
+        self.record("die and core as set", not wrong,
+                    "core " + " ".join(f"{value:.3f}" for value in self.core)
+                    + (", differs from " + ", ".join(wrong) if wrong else ""))
+
+    def utilization(self, placed):
         west, south, east, north = self.core
         third = (east - west) / 3
         bounds = [(west + index * third, west + (index + 1) * third) for index in range(3)]

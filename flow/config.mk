@@ -25,9 +25,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* \
   SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 # FLOORPLAN
-export FLOORPLAN_UTILIZATION = 48
-export FLOORPLAN_ASPECT_RATIO = 4
-export CORE_MARGIN = 1.08
+# The outline is fixed at RTL freeze (die and core of run r05). A larger
+# netlist raises the starting utilization, which the floorplan script prints.
+export DIE_AREA = 0 0 247.590 62.100
+export CORE_AREA = 1.080 1.080 246.510 61.020
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR_PROJECT)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR_PROJECT)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR_PROJECT)/pins.tcl
@@ -83,7 +84,9 @@ CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only \
   -buf_list {$(CLOCK_BUFFERS)}
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired to 12 ps, so that the block keeps 4 to 6 ps in hand for
+# the clock of the chip top, where a block's hold reads that much worse.
+export HOLD_SLACK_MARGIN = 12
 
 # GLOBAL ROUTE
 # Detailed routing starts only without overflow and within 2% of the period.
@@ -96,7 +99,7 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR_PROJECT)/route.tcl
 
 # ECO
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 2
+export ECO_HOLD_MARGIN = 10
 
 # FINISH
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

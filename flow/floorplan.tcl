@@ -1,9 +1,16 @@
-# CORE SIZE FROM THE NETLIST
-# The core is sized from the synthesized cells and macros at the starting
-# utilization, with the die at the outline's aspect ratio. Scan and repair
-# cells come later and raise the utilization from there.
+# FIXED OUTLINE
+# The die and core come from DIE_AREA and CORE_AREA. Only the starting
+# utilization follows the netlist.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+foreach name {DIE_AREA CORE_AREA} {
+  if { ![info exists ::env($name)] || [llength $::env($name)] != 4 } {
+    utl::error FLW 903 "$name must hold the fixed outline as four figures in um."
+  }
+}
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
 
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
@@ -11,9 +18,19 @@ foreach lib [[ord::get_db] getLibs] {
     break
   }
 }
-set site_width [expr { [$site getWidth] / double($dbu) }]
-set row_height [expr { [$site getHeight] / double($dbu) }]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
 
+# The core must start on the site grid and hold whole row pairs, so that
+# the rows, taps and rails come out as in the frozen floorplan.
+set core_width [expr { round(($core_x1 - $core_x0) * $dbu) }]
+set core_height [expr { round(($core_y1 - $core_y0) * $dbu) }]
+if { $core_width % $site_width != 0 || $core_height % (2 * $row_height) != 0 } {
+  utl::error FLW 904 "CORE_AREA $::env(CORE_AREA) is not a whole number of sites and row pairs."
+}
+set rows [expr { $core_height / $row_height }]
+
+# STARTING UTILIZATION
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,28 +43,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization [expr { $::env(FLOORPLAN_UTILIZATION) / 100.0 }]
-set ratio $::env(FLOORPLAN_ASPECT_RATIO)
-set margin $::env(CORE_MARGIN)
-set core_area [expr { ($cell_area + $macro_area) / $utilization }]
+set die_width [expr { $die_x1 - $die_x0 }]
+set die_height [expr { $die_y1 - $die_y0 }]
+set core_area [expr { $core_width * double($core_height) / ($dbu * $dbu) }]
+set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
 
-# die width = ratio * die height, core width * core height = core area
-set b [expr { 2.0 * $margin * ($ratio - 1) }]
-set core_height [expr { (-$b + sqrt($b * $b + 4.0 * $ratio * $core_area)) / (2.0 * $ratio) }]
-set rows [expr { 2 * int(round($core_height / (2.0 * $row_height))) }]
-set core_height [expr { $rows * $row_height }]
-set sites [expr { int(round($core_area / $core_height / $site_width)) }]
-set core_width [expr { $sites * $site_width }]
-
-set margin_x [expr { round($margin / $site_width) * $site_width }]
-set margin_y [expr { round($margin / $row_height) * $row_height }]
-set die_width [expr { $core_width + 2 * $margin_x }]
-set die_height [expr { $core_height + 2 * $margin_y }]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-  [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]]
-
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows), die %.3f x %.3f um, aspect %.3f" \
-  $cell_area $macro_area $core_width $core_height $rows $die_width $die_height \
+puts [format "Floorplan: die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um (%d rows, %.1f um2), aspect %.3f" \
+  $die_width $die_height [expr { $die_width * $die_height }] \
+  [expr { $core_width / double($dbu) }] [expr { $core_height / double($dbu) }] $rows $core_area \
   [expr { $die_width / $die_height }]]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, starting utilization %.1f%%" \
+  $cell_area $macro_area $utilization]
