@@ -13,6 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES := rtl/fd_pkg.sv $(filter-out rtl/fd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_FILES := $(sort $(wildcard sim/*.sv))
 BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh))
+CASE_FILES := $(sort $(wildcard tests/cases/*.hex))
 SDC_FUNC := constraints/func.sdc
 SIGNOFF_CONFIG := signoff/flip_decoder.toml
 
@@ -64,7 +65,7 @@ $(KEYS)/equivalence-synth-u%.key: build/synth/u%/flip_decoder.v $(RTL_FILES) too
 $(KEYS)/equivalence-place.key: $(PLACED_NETLIST) $(RTL_FILES) tools/equivalence.sh FORCE
 	$(call content_key,units=$(UNITS))
 
-$(KEYS)/bench.key: design.json $(RTL_FILES) $(SIM_FILES) $(BENCH_FILES) tools/bench.py FORCE
+$(KEYS)/bench.key: design.json $(RTL_FILES) $(SIM_FILES) $(BENCH_FILES) $(CASE_FILES) tools/bench.py FORCE
 	$(call content_key,bench)
 
 # STACK
@@ -121,9 +122,25 @@ placed-checks: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+# MODEL
+# The code check, the schedule checks, the pipeline model and the model's tests all run, and the
+# target fails if any of them fails.
+build/model/code_search: model/code_search.c
+	@mkdir -p $(@D)
+	gcc -O2 -Wall -o $@ $<
+
+.PHONY: model
+model: build/model/code_search
+	status=0; \
+	$(PYTHON3) model/fd_code.py --program build/model/code_search || status=1; \
+	$(PYTHON3) model/fd_schedule.py || status=1; \
+	$(PYTHON3) model/fd_pipeline.py || status=1; \
+	$(PYTHON3) model/test_model.py || status=1; \
+	exit $$status
+
 # CI
 # Each step runs once; a step whose input step failed is counted as failed without running.
-CI_STEPS := signoff-function stack-test synth place equivalence-place early check-floorplan placed-checks
+CI_STEPS := model signoff-function stack-test synth place equivalence-place early check-floorplan placed-checks
 CI_NEEDS := place:synth equivalence-place:place early:place check-floorplan:place placed-checks:place
 
 ci:

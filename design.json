@@ -66,12 +66,12 @@
       "+test=stalls +seed=2",
       "+test=flush",
       "+test=core_reset",
-      "+test=core_reset +seed=2",
       "+test=apb_reset",
       "+test=thresholds",
-      "+test=thresholds +seed=2",
       "+test=counters",
       "+test=framing",
+      "+test=merge",
+      "+test=boundary",
       "+test=cases"
     ]
   },

@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it. They worked concrete cases through the plan
 step by step, recomputed its budgets and reported only faults they could show.
 That review gave findings 1 to 14. A second review of the plan added cases 15
-to 17. Every fix below is part of *Flip decoder specification*, and the last
+to 17. The revision of the code and schedule that fixes case 15 was reviewed in
+the same way (18 to 20), the model's code check found case 21 in it, and the
+change of the shift tables that fixes 21 had a review of its own (22 and 23). Every fix below is part of *Flip decoder specification*, and the last
 column names the run that covers it.
 
 .. list-table::
@@ -140,16 +142,13 @@ column names the run that covers it.
        formula. Three channel errors on column c's three bits make unit 3
        (thresholds 4, 2, 2) flip column d's three bits, which leaves six wrong
        bits, weight 0 and no fallback. 14,336 such words start at every
-       position. The model's code check finds 26,624 words of weight 6 per
-       position, this family included.
+       position.
      - serious
-     - Not fixed. Different rows per offset would give up the one row per
-       group per step that allows one read port and one merged write per
-       group. A staggered schedule keeps that, but a row arriving by the
-       slide can then meet a live row in its east neighbour, which needs a
-       staging word per group and a new retire order. This needs an
-       architecture change with its own review.
-     - model weight6, testbench cases
+     - Fixed by the revised code: a column meets different rows at its three
+       offsets, each group keeps one active row per step for the units, and
+       the units take their columns in a rotated order inside each block.
+       Rows 18 and 21 complete the fix.
+     - model code check, model and testbench case weight6 (corrected)
    * - 16
      - Two wrong bits of a position in columns 0 and 8 that share a check of
        its own group leave that check satisfied. Each still fails its checks
@@ -172,3 +171,63 @@ column names the run that covers it.
        copies release.
      - testbench apb_reset and core_reset, timing of the reset copy as a
        synchronous path
+   * - 18
+     - With rows and shifts both linear in the block, one bit in each of eight
+       columns meets every check twice, a codeword of weight 8 (35,840 per
+       position with the old shifts q_i(2a + 1)). Four channel errors on half
+       of it can retire as eight silent ones.
+     - serious
+     - The shifts come from tables chosen by the model's search, which fails
+       on any 4-cycle and on any codeword of weight 8 or less over one, two
+       and three positions.
+     - model code check (fails on the old shifts), model and testbench case
+       weight8 (flagged)
+   * - 19
+     - If unit U took a rotated order, retire would have to reorder a block in
+       one block of storage, and a later block's column overwrites an unsent
+       one (block 1's column 14 over block 0's column 6, U = 3).
+     - minor
+     - The code is defined by unit U's order, so unit U and retire run in
+       column order with no reorder buffer. The ingest, which takes columns as
+       they arrive, writes groups 1 and 2 through a second write port, and
+       both ports XOR into one word when their rows meet.
+     - testbench merge (ingest and units 1 and 2 on one row of groups 1 and 2
+       in one step, counted), flush and workload; model case ingest_merge
+   * - 20
+     - At step 63 the memory read is for the next step, whose pair owner is
+       the next slot's unit. Decoded from the current owner it reads column k
+       instead of k + 1, or nothing when the ingest hands the pair to unit 1.
+     - minor
+     - Each memory's read address, read enable and clock gate are decoded from
+       the owner of the step being fetched.
+     - model schedule and pipeline checks (fail on the current owner),
+       testbench boundary (bubbles and freezes at steps 63 and 64, counted)
+   * - 21
+     - With shifts that depend on the block only, columns X_j = 8a + ((C +
+       (3 - j)(a' + 1)) mod 8) and Y_j = 8a' + ((C + (3 - j)(a + 1)) mod 8) of
+       positions t + j, j = 0 to 2, give a codeword of weight 6 for any table,
+       14,336 per position. Three channel errors on the higher block's half
+       retire as six silent bits.
+     - serious
+     - The shifts depend on the whole column: s_1(c) and s_2(c) are 64-entry
+       tables with values below 16, built to avoid every 4-cycle and checked
+       for codewords of weight 10 or less over one, two and three positions.
+       The lightest codewords found have weight 12 (three positions). Each
+       agent rotates by its own column's shift.
+     - model code check (family check fails on any block-only table), model
+       and testbench case light6 (corrected)
+   * - 22
+     - The cost statement counted 18 rotators. Offset 0 needs none, so U = 4
+       has 15 (5 to align, 8 to rotate back, 2 in the ingest).
+     - minor
+     - The specification's size table counts 15.
+     - synthesis cell count (run r07)
+   * - 23
+     - One shift decode per agent cannot serve both the S2 and the S4
+       rotators, which need the shifts of columns two steps apart in the same
+       cycle. A rotate-back with the S2 step's shift puts mask bit j on the
+       wrong check.
+     - minor
+     - Each rotator registers its own shift, decoded from the column of the
+       stage it serves (S1 for the align, S3 for the rotate-back).
+     - model pipeline check (fails on a shared decode), every testbench run

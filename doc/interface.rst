@@ -166,7 +166,7 @@ Ports
      -
      -
      - north and south
-     - M7 pins at a pitch of 10.8 um
+     - M7 pins every 3.6 um for each net (see the integration notes)
 
 Minimum port delays are 0, and every delay counts from the mean clock arrival
 at the registers. Inputs are driven by ``BUFx2_ASAP7_75t_R`` (the clocks by

@@ -19,47 +19,266 @@ in *Design review*.
 Code
 ====
 
-A position holds 4,096 bits as 64 columns (c = 0 to 63) of 64 bits (b = 0 to
-63). A check group holds 512 checks as 8 rows (r = 0 to 7) of 64 checks
-(j = 0 to 63). Column c of position t meets row r = c mod 8 of the check groups
-t, t+1 and t+2, which we call offsets i = 0, 1 and 2. Bit b of the column
-meets check j of that row::
+A position holds 4,096 bits as 64 columns of 64 bits. We write a column as
+c = 8a + b, with block a = c div 8 and lane b = c mod 8. A check group holds
+512 checks as 8 rows (r = 0 to 7) of 64 checks. Column c of position t meets
+the check groups t, t+1 and t+2, which we call offsets i = 0, 1 and 2. At
+offset i it meets one row through one circulant shift, and bit j of the column
+meets check (j + s_i(c)) mod 64 of that row::
 
-    j      = (b + s_i(c)) mod 64
-    s_i(c) = q_i * (2 * floor(c / 8) + 1) mod 64,    q = (0, 1, 3)
+    r_i(c) = (b + (3 - i)(a + 1)) mod 8
+    s_0(c) = 0,   s_1(c) and s_2(c) from the tables below
 
-So s_0 is always 0, s_1 takes the odd values 1 to 15 and s_2 the values 3, 9,
-15 up to 45. Every bit has degree 3 and every check degree 24 (eight columns
-from each of three positions), so the rate is 7/8. The reference model's encoder is
-systematic. Columns 0 to 55 carry data, and column 56 + r closes row r of the
-position's own group.
+.. list-table:: Rows by block (the row is the lane plus the offset given)
+   :header-rows: 1
 
-The hardware uses two rotations of a 64-bit word by s = s_i(c):
+   * - Block a
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - r_0 - b
+     - 3
+     - 6
+     - 1
+     - 4
+     - 7
+     - 2
+     - 5
+     - 0
+   * - r_1 - b
+     - 2
+     - 4
+     - 6
+     - 0
+     - 2
+     - 4
+     - 6
+     - 0
+   * - r_2 - b
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 0
 
-- Alignment: ``aligned_i[b] = check_word_i[(b + s) mod 64]``, a right rotation
-  of the check word, puts the check of bit b at index b.
+.. table:: Shift s_1(c) of column c = 8a + b
+
+   ======= === === === === === === === ===
+   a \\ b   0   1   2   3   4   5   6   7
+   ======= === === === === === === === ===
+   0        10   1   6  13  12   3  10   3
+   1        10   1   3  12  14   1   7   1
+   2         5  12   4   3   6   3  12   1
+   3         4   9  11  12   0   7   0  11
+   4         5   9  14  13  12  14   8   6
+   5         3   4  10  10  13  10   7  11
+   6         4  15   6   8  13  12  11   5
+   7        14   0   3  15   9   4  10  12
+   ======= === === === === === === === ===
+
+.. table:: Shift s_2(c) of column c = 8a + b
+
+   ======= === === === === === === === ===
+   a \\ b   0   1   2   3   4   5   6   7
+   ======= === === === === === === === ===
+   0         3  12   1   0   9   1   1  10
+   1         8   1   6   3  11   2  14   8
+   2         3  13   3   5   5   8   3   0
+   3        13   6  10   3   1   0   2   9
+   4        15  15   0  12   4   6   3   1
+   5        14   8  12   2   5  13   9  12
+   6        12  11  11  11  11   1   1  11
+   7        14   8   5   0   6   5  12  11
+   ======= === === === === === === === ===
+
+Every row of a group takes one column from each block of each of three
+positions, so every bit has degree 3 and every check degree 24, and the rate
+is 7/8. The reference model's encoder is systematic. Columns 0 to 55 carry
+data, and column 56 + r, the only column of block 7 on row r at offset 0,
+closes row r of the position's own group.
+
+The shifts depend on the whole column, so every agent decodes the shifts of
+the column it takes (see Step schedule). Every table value is below 16, so a
+rotator needs only four 2:1 levels, spanning 1, 2, 4 and 8 bits. We chose that
+bound because the units' routing is short of tracks, and a full six-level
+rotator made global routing overflow. The hardware uses two rotations of a
+64-bit word by s = s_i(c):
+
+- Alignment: ``aligned_i[j] = check_word_i[(j + s) mod 64]``, a right rotation
+  of the check word, puts the check of bit j at index j.
 - Update: a mask m indexed by bit lands on the check word as
-  ``update[(b + s) mod 64] = m[b]``, a left rotation.
+  ``update[(j + s) mod 64] = m[j]``, a left rotation.
 
-The graph has no 4-cycles. Write a_c = 2 floor(c/8) + 1, so that
-s_i(c) = q_i a_c. Two bits of one position in columns c and d of one row share
-checks at two offsets i and i' only if (q_i - q_i') (a_c - a_d) = 0 mod 64,
-that is (q_i - q_i') (floor(c/8) - floor(d/8)) = 0 mod 32. That product is
-non-zero and at most 21 in magnitude, so this never holds. Bits of
-neighbouring positions share two groups only through offsets (1, 0) and
-(2, 1), which would need 2 a_c = a_d mod 64, and a_d is odd. The model's code check confirms this over groups 2 to 6 of a
-window of seven positions.
+Two different columns never meet the same rows at all three offsets. Two
+columns share a row at two offsets only in these pairs:
 
-The code has codewords of weight 6, and any code that uses the same row at all
-three offsets has them. For columns c and d of one row and any rotation z, the
-bits s_k(d) + z of column c and s_k(c) + z of column d (mod 64) in positions
-t + k (k = 0, 1, 2) form a codeword. That gives 8 rows x 28 column pairs x 64
-rotations = 14,336 such words starting at every position. Three channel
-errors on one half of such a word can be decoded into the other half, which
-leaves six wrong bits, weight 0 and no fallback. The model's exhaustive search
-finds no codeword lighter than 6 and 3,328 of weight 6 per row starting at a
-given position (26,624 per position), of which 1,792 per row belong to this
-family. We keep this as a known weakness. The reasons are in *Design review*.
+- inside a position, (a, b) and (a+4, b+4) at offsets 0 and 2,
+- column (a, b) of position t and column d = (a, b-a-1) of position t+1, in
+  groups t+1 and t+2.
+
+A 4-cycle through the first pair needs s_2(a, b) = s_2(a+4, b+4), and one
+through the second needs s_2(c) = s_1(c) + s_1(d) mod 64. These are 96
+conditions, and the tables meet none of them, so the graph has no 4-cycles. The
+code check confirms this bit by bit over groups 2 to 6 of a window of seven
+positions.
+
+
+Shift tables
+------------
+
+The tables are built by ``model/choose_shifts.py``. For seed n it draws from
+``random.Random(n)`` and sets s_1(c) and then s_2(c) for c = 0 to 63. Each
+value tries 0 to 15 in one shuffled order, depth first with backtracking, and
+is kept only when it meets none of the 96 conditions with the columns already
+set. A search that needs more than 200,000 steps gives up. A complete table is
+then rejected on any codeword of weight 10 or less over one, two or three
+positions, or of weight 12 or less over one position. The cheaper searches up
+to weight 8 run first. Seed 0 passes
+and gives the tables above. Seed 3 is the first to fail, with one class of
+weight-10 codewords over three positions (64 a position). Seeds 1, 2, 4, 5 and
+6 also pass.
+
+
+Light codewords
+---------------
+
+The searches below are depth-first searches of ``model/code_search.c`` for
+codewords whose bits lie in one, two or three consecutive positions, with the
+rest of the stream zero. Each is exhaustive up to the weight given. Words
+spread over four or more positions were not searched, and over three positions
+nothing above weight 12 was. Counts are of distinct codewords whose first
+position is a given one, every rotation counted.
+
+.. list-table:: Codewords of the code (``model/light_codewords.txt``, ``python3 model/light_codewords.py``)
+   :header-rows: 1
+
+   * - Positions
+     - Searched up to weight
+     - Lightest weight
+     - Codewords a position
+     - Search time, 8 threads
+   * - 1
+     - 14
+     - none found
+     - 0
+     - 57 s
+   * - 2
+     - 12
+     - none found
+     - 0
+     - 141 s
+   * - 3
+     - 12
+     - 12
+     - 128, in two classes
+     - 565 s
+
+The machine was shared with other searches during these runs, so the times
+are upper bounds. Both weight-12 classes put one bit in the same four columns
+of each of three positions (10, 24, 42 and 56, and 12, 26, 44 and 58). The
+plan asked for no codeword of weight 8 or less over one and over two
+positions. The code meets it with room to spare: no codeword was found up to
+weight 14 in one position or up to weight 12 over two, and the lightest over
+three positions has weight 12.
+
+The previous build's tables depended on the block only (s_1 = 49, 53, 5, 33,
+62, 51, 38, 61 and s_2 = 45, 27, 17, 36, 17, 12, 32, 18 for a = 0 to 7). Such a
+table always has 14,336 codewords of weight 6 a position over three positions,
+whatever its values. For two blocks a < a' and a lane C, take in position t+j
+the columns::
+
+    X_j = 8a  + ((C + (3 - j)(a' + 1)) mod 8)
+    Y_j = 8a' + ((C + (3 - j)(a + 1)) mod 8)
+
+X_j and Y_k meet the same row of group t+j+k, at offsets k and j. One bit x_j
+on X_j and one bit y_k on Y_k meet the same check of that row when::
+
+    x_j + s_k(X_j) = y_k + s_j(Y_k)   (mod 64)
+
+The six bits form a codeword when this holds for all nine pairs (j, k). The
+choice x_j = s_j(Y_0) and y_k = s_k(X_0) meets the five pairs with j = 0 or
+k = 0. With block shifts the other four pairs reduce to s_j(a') + s_k(a) on
+both sides and always hold, so every table by block has the word, for 28 block
+pairs times 8 lanes times 64 rotations. No choice of values can avoid it. With
+shifts by column the four pairs become four conditions on the shifts of six
+different columns, and our tables meet all four for none of the 224 column
+sets. The previous tables also had 57,344 codewords of weight 12 a
+position over two positions, and the present ones have none up to weight 12.
+
+The decoder met a weight-6 word at its block-a half first. Three channel errors
+on the block-a' half left all three checks of each correct bit unsatisfied, so
+the units flipped the correct half and the positions retired with six wrong
+bits and weight 0. The error-rate run tries three errors on either half of
+every such word, starting at position 2 or 3. With the previous table all 448
+patterns on the higher half went silent for both unit counts. With the present
+table all 896 patterns are corrected for both unit counts. The case ``light6``
+keeps one of them.
+
+Six errors on half of a weight-12 word leave the stream as far from the sent
+codeword as from its neighbour, so no decoder can be sure of either. The run
+places every choice of six of the twelve bits of both recorded words. None is
+corrected. With U = 3, 125 and 112 of the 924 choices retire silently, and
+with U = 4, 166 and 154. The case ``light12`` keeps one choice that falls back.
+
+
+Code check
+----------
+
+``make model`` runs the code check (``model/fd_code.py``), which passes only
+when all of these hold:
+
+- every shift is below 16, so four 2:1 levels suffice,
+- no 4-cycles in groups 2 to 6 of positions 0 to 6,
+- no two columns on the same rows at all three offsets, and the pairs that
+  share two rows exactly as listed above,
+- the encoder leaves every check satisfied over six positions,
+- none of the 224 column sets X_j, Y_j closes a weight-6 word,
+- no codeword of weight 10 or less over one, two or three positions, and none
+  of weight 12 or less over one position (all exhaustive, about 20 s),
+- ``model/light_codewords.txt`` was written for these tables, and its words
+  are codewords.
+
+The code passes every item. With ``--levels plan`` the check runs only the
+plan's searches for weight 8 or less over one, two and three positions, which
+take under a second. The next deeper search, weight 14 over one position,
+takes about a minute on its own and is left to ``model/light_codewords.py``.
+The model's tests also run the check on codes that must fail:
+
+.. list-table:: Code check on known bad codes
+   :header-rows: 1
+
+   * - Code
+     - Failing items
+     - Lightest codeword
+     - Codewords a position
+   * - revised rows, previous build's table by block
+     - rotators (six levels), family (all 224 sets), weight 8 over three positions
+     - 6, over three positions
+     - 14,336
+   * - revised rows, shifts s_1 = 2a + 1, s_2 = 3(2a + 1) of the first build
+     - rotators, family, weight 8 over one, two and three positions
+     - 8 in one position, 6 over three
+     - 35,840 in one position, 14,336 over three
+   * - row c mod 8 at every offset with those shifts (first build)
+     - rotators, rows, weight 8 over one, two and three positions
+     - 6, in one position, and every pair of columns of a row shares all three rows
+     - 1,024 in one position, 26,624 over three
+   * - revised rows, table of seed 3
+     - weight 10 over three positions
+     - 10, over three positions
+     - 64
+
+The tests search seed 3 from root column 43 alone, where its words start,
+which saves half a minute. The full search is the one ``model/choose_shifts.py
+--first 3`` runs.
 
 
 Window and agents
@@ -131,39 +350,151 @@ own group and retires with ``fallback`` forced.
 Step schedule
 =============
 
-All agents handle the same column c in the same step, through five stages:
+Step s of a slot is written s = 8a + b in the same way as a column. In every
+step each group has one active row, and every unit that touches group g uses
+it. Unit k, at offset i on group k + 2 - i, takes column pi_k(s), which meets
+exactly the active row in each of its three groups::
 
-- S0: column counter, row and shift decode, memory read address.
-- S1: read of row c mod 8 of every group with g >= 3 (one read port per group,
-  shared by every reader), and the memory read data registered beside each
-  macro.
-- S2: rotation of the check words right by s_i(c) (offset 0 needs no rotator),
-  memory words moved to the unit.
-- S3: flip mask and new decision word.
-- S4: each mask rotated left by s_i(c), the updates of up to three agents
-  XOR-merged into each group row and written, memory writes.
+    rho_g(s) = (b + (a + 1) E_g) mod 8,       E_g = (g + 1 - U) mod 8
+    pi_k(s)  = 8a + ((b + (k - U)(a + 1)) mod 8)
 
-A flip lands at the end of S4, four cycles after its check was read in S1,
-within the limit of five. Row c mod 8 is next read by column c + 8, eight
-steps later, so every read sees every earlier flip. Any latency up to eight
-cycles would keep this property. Bubbles and freezes only widen the gap
-between two touches of a row. In one cycle S1 reads the row of column c while
-S4 writes the row of a column one to three steps older, so a group row is never
-read and written in the same cycle.
+Unit U takes the columns in order, so retire sends them straight on. Every unit
+stays inside block a, and its lane, memory address and shifts differ from unit
+to unit. In block 7, (a + 1) is 8, so every agent takes columns 56 to 63 in
+order and every group's active row in step 56 + b is row b.
 
-Groups slide east one row at a time at the end of a slot. When the S4 of a
-column c >= 56 writes, row c mod 8 of every group g moves to group g + 1 with
-that step's merged updates folded in, and group 0's row is cleared. Column c
-is the last touch of that row in the slot. The row that leaves group G - 1 is a
-finished row of the retiring position's own group and is dropped, because
-retire has already taken its weight. After column 63 every row has moved once,
-so group g holds logical group n + 3 - g for slot n + 1.
+Each agent rotates by the shifts of its own column. The ingest uses s_i(s) in
+step s, and unit k uses s_i(pi_k(s)). The shift decode is therefore per agent,
+a lookup of the agent's column in the two 64-entry tables, and no agent can
+share another's. Offset 0 has no shift and no rotator. Every table value is
+below 16, so each rotator at offsets 1 and 2 has four 2:1 levels.
 
-Because only one row of a group moves in a step, the slide is a single 64-bit
+.. list-table:: E_g of each group
+   :header-rows: 1
+
+   * - Group g
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - U = 3
+     - 6
+     - 7
+     - 0
+     - 1
+     - 2
+     - 3
+     -
+   * - U = 4
+     - 5
+     - 6
+     - 7
+     - 0
+     - 1
+     - 2
+     - 3
+
+The ingest takes column s in step s, as it arrives, and writes row r_i(s) of
+group 2 - i. Group 0 is written by the ingest alone, on row r_2(s). In groups 1
+and 2 the ingest's row is the units' active row only where (a + 1) U = 0 mod 8,
+that is in block 7 for U = 3 and in blocks 1, 3, 5 and 7 for U = 4. These two
+groups therefore have a second write port for the ingest, and both ports XOR
+into one row when they meet. Groups 1 and 2 are never read, so this costs no
+read port and no stale read.
+
+The pipeline has five stages:
+
+- S0: step count, row decode per group, each unit's column and memory read
+  address.
+- S1: check read (the active row of each group with g >= 3), the memory words
+  registered beside each macro, and each unit's alignment shifts decoded from
+  its own column.
+- S2: rotation of each check word right by s_i(pi_k(s)) to line it up with
+  the bits, and the memory words moved to the unit.
+- S3: flip mask, new decision word, and the update shifts of each agent's
+  column.
+- S4: each mask rotated left by the shift of its agent's column (the ingest's
+  word by s_i(s)), all updates of a group row merged and written, memory
+  writes.
+
+A flip lands 4 steps after its check read, within the required 5. A row of
+group g is touched once in every block, at least 8 - E_g steps after its
+previous touch (8 when E_g = 0). The counted groups g = 3 to U + 2 have E_g
+from 4 - U to 3, so that gap is at least 5 steps, the slide included, and
+every check read sees every earlier flip. Up to three units update one group row in the
+same step, and their masks are XORed into the word in the same cycle. Each
+group has one read port, shared by every unit that reads it.
+
+Each memory's read address, read enable and clock gate are decoded from the
+agent that owns the pair in the step being fetched. At a slot boundary that is
+the next slot's owner, so the first column of a unit's slot is read at its own
+address, and a stall at the boundary reads the same word again.
+
+Every stage carries a valid bit. An empty input FIFO puts a bubble into S0 for
+every agent at once, and the stages behind it keep draining. A full output FIFO
+freezes every stage. Bubbles only widen the spacing between touches of a row,
+so the schedule stays free of stale reads. The model decides every agent of a
+step on the same state and then applies every update, and the decoded output
+depends only on the input stream and the registers, never on stalls.
+
+Groups slide east at the end of a slot one row at a time. In block 7 every
+group touches row b in step 56 + b, which is the row's last touch in the slot.
+When that step's S4 writes, row b of every group g moves to group g + 1 with
+the step's merged updates folded in, and group 0's row is cleared. The row that
+leaves group G - 1 is a finished row of the retiring position's own group and
+is dropped, because retire has already taken its weight. After step 63 every
+row has moved once, so group g holds logical group n + 3 - g for slot n + 1.
+
+Only one row of a group slides in a step, so the slide travels as one 64-bit
 word from each group to its east neighbour (the written row, selected and
-merged) rather than 512 wires. A group is therefore a register file of 8 rows
-of 64 bits with one merged write port, one slide input port and, for g >= 3,
+merged) rather than 512 wires. That keeps every group beside the units that
+use it and leaves the horizontal tracks at each group boundary to the unit
+buses. Each group is therefore a register file of 8 rows of 64 bits with one
+merged write port (two for groups 1 and 2), one slide port and, for g >= 3,
 one read port.
+
+
+Schedule checks
+---------------
+
+``make model`` also runs the schedule checks (``model/fd_schedule.py``) and
+the cycle model of the pipeline (``model/fd_pipeline.py``) for U = 3 and 4.
+
+.. list-table:: Schedule checks
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Each unit meets rho_g(s) in each of its groups in every step
+     - holds
+   * - Each unit takes every column once inside the block of the step, unit U in order
+     - holds
+   * - Block 7 in column order for every agent, row b active in step 56 + b and last touched there
+     - holds
+   * - Ingest row of groups 1 and 2 equal to the units' row
+     - exactly in block 7 (U = 3), blocks 1, 3, 5 and 7 (U = 4)
+   * - Least distance from any touch of a counted row to its next read, slide and slot boundary included
+     - 5 steps, against a flip latency of 4
+   * - Memory read of each step finds the owner's column, slot boundary included
+     - holds
+   * - A memory word read and written in one cycle, at 1 to 4 steps apart
+     - never
+
+The cycle model runs S0 to S4 with valid bits on streams with errors and low
+thresholds, so that every unit flips. It is run without stalls, with random
+bubbles and freezes of 30% each, and with two bubbles and two freezes at steps
+63 and 0 of every slot. Every check read and memory read must equal what the
+step model read in the same step, every beat must equal the step model's, and
+no macro may see a read and a write of one word in a cycle. All runs pass.
+The same model with two extra stages before S4 (a flip latency of 6) reads
+stale rows, and with the read owner decoded from the current step, as in the
+first draft, it reads the wrong column at the first step of every slot. With
+every unit rotating by the shifts of the ingest's column, the shared decode
+that suited the previous tables by block, its check reads and beats differ
+from the step model's from slot 4 on (``--shift-decode step``). The model's tests keep all three failures.
 
 
 Flip rule
@@ -175,8 +506,9 @@ For bit b of the column, unit k forms::
 
 where x is the current decision word from D and y the received word from R.
 The unit flips bit b when m(b) > T_k. The flipped bits form the mask, the new
-decision is x XOR mask, and the mask, rotated left by s_i(c), is the update
-to each of the unit's three offsets, whether the offset was counted or not.
+decision is x XOR mask, and the mask, rotated left by the shift s_i(c) of the
+unit's own column, is the update to each of the unit's three offsets, whether
+the offset was counted or not.
 
 Decisions within one step are parallel. Every agent decides on the state before
 any update of that step, and two units that share a check never see each
@@ -184,7 +516,8 @@ other's flip of the same step. Ordering them would need two more rotators per
 pair of units and would push the flip latency past five cycles.
 
 The ingest writes y to D and R of pair n mod P, and XORs y, rotated left by
-s_i(c), into row c mod 8 of groups 2, 1 and 0 for offsets 0, 1 and 2. Bits of
+s_i(s) of its column s, into row r_i(s) of groups 2, 1 and 0 for offsets 0, 1
+and 2. Bits of
 a position that was never ingested never flip, and such a position never
 retires.
 
@@ -200,7 +533,7 @@ have. U = 4 gives three passes with two or more checks.
 
 The model's error-rate run confirms this. With unit 1 at threshold 0, a single
 error in a position is corrected at only 12.5% of its 4,096 places and leaves
-10.5 wrong bits on average, mostly without fallback. With unit 1 at 4 every
+197.5 (U = 3) or 134.6 (U = 4) wrong bits on average, mostly without fallback. With unit 1 at 4 every
 single error is corrected, for both unit counts.
 
 
@@ -286,7 +619,7 @@ beat ``retire_weight`` carries::
   unsatisfied checks out of C counted ones before the decision, the count after
   it is C - u(b) when the bit flips and u(b) when it does not.
 
-W_group alone misses a pair of wrong bits in columns 0 and 8 that share a check
+W_group alone misses a pair of wrong bits in columns 0 and 13 that share a check
 of their own group. That check is satisfied, each bit still fails its checks in
 groups t + 1 and t + 2, and unit U at threshold 2 flips neither. W_bits counts
 both of them. The weight is also computed by the same rule for positions 0 and
@@ -300,8 +633,9 @@ decoder interface* (Fallback flag).
 Default thresholds
 ==================
 
-The register defaults are parameters of the RTL package, chosen with the
-model's error-rate run.
+The register defaults are parameters of the RTL package. They were chosen with
+the error-rate run on the shift tables by column, ``python3 model/fer.py
+--jobs 8``, which takes about 2 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -319,11 +653,11 @@ model's error-rate run.
      - 0
      - 0
 
-The run decodes streams with independent bit errors at input error rates of
-1e-4 to 2e-3 and counts, for the positions after the first four of each
-stream, those left with a wrong bit (FER), those that raise ``fallback``, and
-those left wrong without ``fallback`` (silent). Each point covers 139,264
-positions for U = 3 and 131,072 for U = 4.
+The run decodes streams of 24 positions with independent bit errors at input
+error rates of 1e-4 to 2e-3 and counts, for the positions after the first four
+of each stream, those left with a wrong bit (FER), those that raise
+``fallback``, and those left wrong without ``fallback`` (silent). Each point
+covers 139,264 positions for U = 3 and 131,072 for U = 4.
 
 .. list-table:: Error rates per position at the default thresholds
    :header-rows: 1
@@ -335,57 +669,66 @@ positions for U = 3 and 131,072 for U = 4.
      - Silent
    * - 3
      - 1e-4
-     - 2.6e-3
+     - 2.1e-3
      - 1.8e-2
-     - 1.4e-5
+     - below 7e-6
    * - 3
      - 3e-4
      - 2.1e-2
-     - 1.4e-1
+     - 1.5e-1
      - 5.0e-5
    * - 3
      - 1e-3
      - 2.1e-1
-     - 7.7e-1
-     - 3.4e-4
+     - 7.9e-1
+     - 2.2e-4
    * - 3
      - 2e-3
      - 6.2e-1
-     - 9.9e-1
-     - 6.5e-5
+     - 1.0
+     - 1.4e-5
    * - 4
      - 1e-4
-     - 2.5e-3
-     - 7.1e-3
-     - below 8e-6
+     - 2.4e-3
+     - 7.3e-3
+     - 7.6e-6
    * - 4
      - 3e-4
-     - 2.1e-2
-     - 6.3e-2
+     - 2.2e-2
+     - 6.6e-2
      - 3.8e-5
    * - 4
      - 1e-3
      - 2.1e-1
-     - 5.0e-1
-     - 7.2e-4
+     - 5.1e-1
+     - 8.1e-4
    * - 4
      - 2e-3
      - 6.2e-1
-     - 9.3e-1
-     - 9.4e-4
+     - 9.4e-1
+     - 7.7e-4
 
 The run also tried unit thresholds of 4,1,2 and 4,1,1 for U = 3, and 4,1,2,2,
 4,1,2,1 and 4,2,2,1 for U = 4. A threshold of 2 for every unit after the first
-gives the lowest FER for U = 3 at every error rate. For U = 4, 4,1,2,1 has a
-lower FER at 1e-4 and 3e-4, but about a hundred times more silent positions,
-so we keep 2 there too. A fallback threshold of 0 sends every position with
-any residual weight to the soft decoder. It gives the fewest silent positions
-at every point, and the fallback rate in the table is its cost. A fourth unit
-leaves the FER where it is and lowers the fallback rate.
+gives the lowest FER and the fewest silent positions for U = 3 at every error
+rate. For U = 4, 4,1,2,1 has a lower FER from 1e-4 to 1e-3 (1.3e-1 against
+2.1e-1 at 1e-3), but nine to thirty times more silent positions (1.8e-2
+against 8.1e-4 at 1e-3), so we keep 2 there too. A fallback threshold of 0
+sends every position with any residual weight to the soft decoder. It gives
+the fewest silent positions at every point, and the fallback rate in the table
+is its cost. A fourth unit leaves the FER where it is and lowers the fallback
+rate, but it lets more positions through silently at 1e-3 and above.
+
+None of the defaults moved from the run on the previous tables by block, whose
+figures at 1e-3 were FER 2.1e-1, fallback 7.9e-1 and silent 3.2e-4 for U = 3,
+and 2.1e-1, 5.1e-1 and 8.5e-4 for U = 4. Independent errors rarely land on half
+of a weight-6 word, so the tables by column change these figures little. Their
+gain is on the patterns of Light codewords, which the previous tables retired
+silently.
 
 Note that one slice retires 15.6 million positions a second, so a silent rate
-of 3.4e-4 at an input error rate of 1e-3 is about 5,300 undetected positions a
-second.
+of 8.1e-4 at an input error rate of 1e-3 is about 12,700 undetected positions a
+second with U = 4.
 
 
 Flow control
@@ -502,7 +845,8 @@ gates are the exception, with SE tied low. The kit's flow bars every ICG and
 SDF cell, so our flow frees ``ICGx1`` and the ``SDFH`` family on its own list
 of barred cells. The gates are:
 
-- one per group row, so one row in eight is clocked in a step,
+- one per group row, so one row in eight is clocked in a step, or two in groups
+  1 and 2 when the ingest's row is not the units' row,
 - one per pipeline stage, enabled by ``advance``,
 - one on the read clock and one on the write clock of every macro, enabled by
   the port's enable,
@@ -533,7 +877,7 @@ The synthesized figures of both unit counts are recorded in the runs table.
    * - check groups (6 x 512 bits)
      - 3,072
      - 6,900
-   * - units (18 rotators with the ingest's, decide, memory select)
+   * - units (15 rotators with the ingest's for U = 4, decide, memory select)
      - 1,600
      - 11,000
    * - memory read and write registers
@@ -619,13 +963,13 @@ M6. M2 carries the second set of rails and the cell connections, so the buses
 use M4 (pitch 0.048 um) and M6 (pitch 0.064 um), as given by the technology
 LEF and the platform's track definitions.
 
-A macro obstructs M1 to M4 over its full 28 um height. Each pair fills 34.7 um
-(two macros of 8.36 um and the 18 um gap) of a group's zone of about 44.5 um
-(U = 3) or 41.4 um (U = 4), so we hold the demand of each boundary against the
-tracks beside a macro. The M6 straps of the grid (two straps of 0.288 um,
-0.096 um apart, every 5.4 um) block about 13 of the 84 M6 tracks in each
-pitch, because a signal wire must keep 0.072 um from metal that wide. That
-leaves about 84% of M6.
+A macro obstructs M1 to M4 over its full 28 um height. Each pair fills 26.7 um
+(two macros of 8.36 um and the 10 um channel between them) of a group's zone of
+about 35 um (U = 4), so we hold the demand of each boundary against the tracks
+beside a macro. The M6 straps of the grid (two straps of 0.16 um, 0.096 um
+apart, every 10.8 um) block about 9 of the 169 M6 tracks in each pitch,
+because a signal wire must keep 0.072 um from metal that wide. That leaves
+about 95% of M6.
 
 .. list-table:: Horizontal tracks across the core height
    :header-rows: 1
@@ -794,13 +1138,14 @@ instead of 128 P, which saves 128 wires at the inner boundaries.
 Global route of the floorplan checks this budget. It must show no overflow,
 and the run records the use of M4 and M6 at each boundary.
 
-The built core is lower than these figures assume, 59.94 um in run r05,
-because the synthesized area came out smaller than the plan's. Beside a macro
-that leaves about 620 M4 and 790 M6 tracks, and the worst boundary at U = 4
-uses about 86% of them. Global route overflowed over the memories of group 3
-with the stock layer reserves, and came out clean only with lower reserves on
-M2 to M4, none on M5 to M7, and soft blockages in the gaps between facing
-memories (run r04). The use of each layer at each boundary was not recorded.
+The built core is lower than these figures assume, 59.94 um, because the
+synthesized area came out smaller than the plan's. Beside a macro that leaves
+about 620 M4 and 790 M6 tracks. Global route overflowed over the memories of
+group 3 with the stock layer reserves, and comes out clean only with lower
+reserves on M2 to M4, none on M5 to M7, and soft blockages in the gaps between
+facing memories. The measured use of M4 and M6 at each boundary, from the
+global route of the revised design, is in the run record of the closure
+(run r08) beside this budget.
 
 
 Power grid
@@ -810,13 +1155,17 @@ The grid is built by the power-grid script with these figures:
 
 - M1 and M2 rails of 0.018 um follow the cell rows at a pitch of 0.54 um.
 - M5 straps of 0.12 um run north and south, VDD and VSS 0.072 um apart, every
-  5.4 um.
-- M6 straps of 0.288 um run east and west, 0.096 um apart, every 5.4 um.
-- M7 straps of 0.544 um run north and south, 0.16 um apart, every 10.8 um, over
-  the whole die height. They end in M7 pins on both long edges, so the straps
-  of slices abutting above and below join. The power pin pitch for abutment is
-  therefore 10.8 um, which gives about 25 VDD and VSS pairs on each long edge
-  at U = 3.
+  1.8 um.
+- M6 straps of 0.16 um run east and west, 0.096 um apart, every 10.8 um. M6
+  only ties M5 to the M7 straps, which are 3.6 um apart, and it is the one
+  horizontal layer above the memories, so its straps take the second width of
+  the kit's width table and half the pitch of the first build (0.288 um every
+  5.4 um), which gives about 6% of M6 back to the buses.
+- M7 straps of 0.544 um run north and south, 0.16 um apart, every 3.6 um for
+  each net, over the whole die height. They end in M7 pins on both long edges,
+  so the straps of slices abutting above and below join. The power pin pitch
+  for abutment is therefore 3.6 um, which gives 68 VDD and 68 VSS pins on
+  each long edge.
 - Each macro gets M5 straps of 0.12 um every 1.6 um over its M4 supply rails,
   joined to the core's M6 straps.
 

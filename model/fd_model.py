@@ -4,7 +4,8 @@ from collections import namedtuple
 
 import numpy as np
 
-from fd_code import COLUMNS, OFFSETS, ROWS, SHIFTS, WORD_MASK, rotate_left, rotate_right, word_array
+from fd_code import CODE, COLUMNS, OFFSETS, PARITY_COLUMN, ROWS, WORD_MASK, rotate_left, rotate_right, word_array
+from fd_schedule import agent_shifts, group_row, unit_column
 
 FIRST_TRUSTED_POSITION = 2
 WEIGHT_LIMIT = 1023
@@ -42,24 +43,27 @@ def count_planes(inputs, limit, shape):
 
 
 class FlipDecoder:
-    """Window of UNITS flipping units, stepped one column at a time.
+    """Window of UNITS flipping units, stepped one step of a slot at a time.
 
     Every array has a leading batch axis, so one object runs many independent streams that
     share the schedule and thresholds. Words are uint64 with bit b of a column in bit b.
     configs maps a slot number to (unit thresholds, fallback threshold) in force from that slot.
+    With record set, each step keeps the group rows and memory words that its agents read.
     """
 
-    def __init__(self, units, batch=1, configs=None, shifts=SHIFTS):
+    def __init__(self, units, batch=1, configs=None, code=CODE, record=False):
         if units not in (3, 4):
             raise ValueError("UNITS is 3 or 4")
         self.units = units
         self.pairs = units + 1
         self.group_count = units + 3
         self.batch = batch
-        self.shifts = [[int(s) for s in line] for line in shifts]
+        self.code = code
         self.configs = sorted((configs or {0: default_config(units)}).items())
         if self.configs[0][0] != 0:
             raise ValueError("configs must start at slot 0")
+        self.record = record
+        self.reads = {}
 
         # state
         self.groups = np.zeros((batch, self.group_count, ROWS), np.uint64)
@@ -91,17 +95,16 @@ class FlipDecoder:
         return [i for i in range(min(unit, OFFSETS)) if self.slot >= unit + 2 - i]
 
     def step(self, data, last):
-        """One step of every agent on the next column; returns unit UNITS's beat or None."""
+        """One step of every agent; returns unit UNITS's beat or None."""
         n = self.slot
-        c = self.column
-        row = c % ROWS
-        shifts = [self.shifts[i][c] for i in range(OFFSETS)]
+        s = self.column
+        code = self.code
         shape = (self.batch,)
         data = np.broadcast_to(np.asarray(data, np.uint64), shape)
         last = np.broadcast_to(np.asarray(last, bool), shape)
 
         # slot start
-        if c == 0:
+        if s == 0:
             config = self.config_for(n)
             if config != self.config:
                 self.config_position = n
@@ -110,17 +113,18 @@ class FlipDecoder:
             self.bit_weight[:] = 0
         thresholds, fallback_threshold = self.config
 
-        # every agent decides on the rows as they stand before this step
-        rows = self.groups[:, :, row].copy()
-        updates = np.zeros_like(rows)
+        # every agent decides on the groups as they stand before this step
+        before = self.groups.copy()
+        updates = np.zeros_like(before)
         writes = []
         beat = None
+        self.reads = {}
 
         # ingest
-        self.framing_errors += last != (c == COLUMNS - 1)
-        for i in range(OFFSETS):
-            updates[:, 2 - i] ^= rotate_left(data, shifts[i])
-        writes.append((n % self.pairs, data, True))
+        self.framing_errors += last != (s == COLUMNS - 1)
+        for i, amount in enumerate(agent_shifts(0, s, self.units, code)):
+            updates[:, 2 - i, code.rows[i][s]] ^= rotate_left(data, amount)
+        writes.append((n % self.pairs, s, data, True))
 
         # units
         self.masks = {}
@@ -129,19 +133,29 @@ class FlipDecoder:
                 continue
             position = n - unit
             pair = position % self.pairs
-            decided = self.decided[:, pair, c]
-            received = self.received[:, pair, c]
-            counted = [rotate_right(rows[:, unit + 2 - i], shifts[i]) for i in self.counted_offsets(unit)]
+            column = unit_column(unit, s, self.units)
+            shifts = agent_shifts(unit, s, self.units, code)
+            rows = [group_row(unit + 2 - i, s, self.units) for i in range(OFFSETS)]
+            decided = self.decided[:, pair, column]
+            received = self.received[:, pair, column]
+            counted = []
+            for i in self.counted_offsets(unit):
+                word = before[:, unit + 2 - i, rows[i]]
+                counted.append(rotate_right(word, shifts[i]))
+                if self.record:
+                    self.reads[("group", unit + 2 - i, rows[i])] = int(word[0])
+            if self.record:
+                self.reads[("memory", pair, column)] = (int(decided[0]), int(received[0]))
             threshold = thresholds[unit - 1]
             votes = count_planes(counted + [decided ^ received], threshold + 1, shape)
             mask = votes[threshold + 1]
             new = decided ^ mask
             self.flips[:, unit - 1] += np.bitwise_count(mask)
             for i in range(OFFSETS):
-                updates[:, unit + 2 - i] ^= rotate_left(mask, shifts[i])
+                updates[:, unit + 2 - i, rows[i]] ^= rotate_left(mask, shifts[i])
             self.masks[unit] = mask
             if unit < self.units:
-                writes.append((pair, new, False))
+                writes.append((pair, column, new, False))
                 continue
 
             # retire weight
@@ -150,31 +164,32 @@ class FlipDecoder:
             stays = unsatisfied[2]
             remains = ~unsatisfied[size - 1] if size >= 2 else np.zeros(shape, np.uint64)
             self.bit_weight += np.bitwise_count((mask & remains) | (~mask & stays))
-            if c >= COLUMNS - ROWS:
-                own = rotate_right(rows[:, self.units + 2], shifts[0])
+            if s >= PARITY_COLUMN:
+                own = rotate_right(before[:, self.units + 2, rows[0]], shifts[0])
                 self.group_weight += np.bitwise_count(own ^ mask)
             weight = np.zeros(shape, np.int64)
             fallback = np.zeros(shape, bool)
-            if c == COLUMNS - 1:
+            if s == COLUMNS - 1:
                 weight = np.minimum(WEIGHT_LIMIT, self.group_weight + self.bit_weight)
                 fallback = (weight > fallback_threshold) | (position < FIRST_TRUSTED_POSITION)
                 self.retired += 1
                 self.fallbacks += fallback
-            beat = Beat(position, c, new, c == COLUMNS - 1, weight, fallback)
+            beat = Beat(position, column, new, s == COLUMNS - 1, weight, fallback)
 
         # memory writes
-        for pair, word, ingest in writes:
-            self.decided[:, pair, c] = word
+        for pair, column, word, ingest in writes:
+            self.decided[:, pair, column] = word
             if ingest:
-                self.received[:, pair, c] = word
+                self.received[:, pair, column] = word
 
-        # group writes and slide
-        self.groups[:, :, row] = rows ^ updates
-        if c >= COLUMNS - ROWS:
+        # group writes, then the slide of row b in step 56 + b
+        self.groups = before ^ updates
+        if s >= PARITY_COLUMN:
+            row = s - PARITY_COLUMN
             self.groups[:, 1:, row] = self.groups[:, :-1, row].copy()
             self.groups[:, 0, row] = 0
 
-        self.column = (c + 1) % COLUMNS
+        self.column = (s + 1) % COLUMNS
         if self.column == 0:
             self.slot += 1
         return beat
@@ -189,12 +204,12 @@ class FlipDecoder:
         }
 
 
-def decode_words(units, words, configs=None):
+def decode_words(units, words, configs=None, code=CODE):
     """Decode one stream of (data, last) ingest words that starts at column 0 of position 0.
 
     Returns the retire beats as (data, last, weight, fallback) and the counters.
     """
-    decoder = FlipDecoder(units, 1, configs)
+    decoder = FlipDecoder(units, 1, configs, code)
     data = word_array(d for d, _ in words)
     beats = []
     for index, (_, last) in enumerate(words):

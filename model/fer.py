@@ -1,10 +1,11 @@
 import argparse
+import itertools
 import multiprocessing
 import time
 
 import numpy as np
 
-from fd_code import BITS, COLUMNS
+from fd_code import BITS, CODE, CODES, COLUMNS, read_record, three_position_family
 from fd_model import (DEFAULT_FALLBACK_THRESHOLD, DEFAULT_UNIT_THRESHOLDS, FIRST_TRUSTED_POSITION,
                       WEIGHT_LIMIT, FlipDecoder)
 
@@ -27,14 +28,14 @@ def channel(rng, ber, batch):
     return words.reshape(batch, COLUMNS)
 
 
-def decode_errors(units, thresholds, errors):
+def decode_errors(units, thresholds, errors, code=CODE):
     """Decode error streams [batch, positions, 64] sent on the all-zero codeword.
 
     Returns residual wrong bits and weight [batch, retired positions]. The decoder acts on the
     syndrome and on x XOR y only, so the all-zero codeword stands for every codeword.
     """
     batch, positions, _ = errors.shape
-    decoder = FlipDecoder(units, batch, {0: (thresholds, WEIGHT_LIMIT)})
+    decoder = FlipDecoder(units, batch, {0: (thresholds, WEIGHT_LIMIT)}, code)
     retired = positions - units
     residual = np.zeros((batch, retired), np.int64)
     weight = np.zeros((batch, retired), np.int64)
@@ -80,6 +81,56 @@ def single_error_study(units, unit1_threshold, positions=16):
         "wrong positions": (residual > 0).sum(axis=1).mean(),
         "fallback": np.mean(fallback), "silent": np.mean((wrong > 0) & ~fallback), "unit 1 flips": flips[:, 0].mean(),
     }
+
+
+def light_word_study(units, code, starts=(2, 3), positions=12):
+    """Three errors on either half of every weight-6 word of the block table over three positions.
+
+    The patterns are decoded with code at the default thresholds. They are codewords only of the
+    block table, so with the column table their halves are ordinary three-error patterns.
+    """
+    patterns = [(name, half) for lower, higher in three_position_family(CODES["block"])
+                for name, half in (("lower", lower), ("higher", higher))]
+    errors = np.zeros((len(patterns) * len(starts), positions, COLUMNS), np.uint64)
+    names = []
+    for index, ((name, half), start) in enumerate((pattern, start) for pattern in patterns for start in starts):
+        names.append(name)
+        for p, c, b in half:
+            errors[index, start + p, c] ^= np.uint64(1 << b)
+    residual, weight, _ = decode_errors(units, DEFAULT_UNIT_THRESHOLDS[units], errors, code)
+    residual = residual[:, FIRST_TRUSTED_POSITION:]
+    fallback = weight[:, FIRST_TRUSTED_POSITION:] > DEFAULT_FALLBACK_THRESHOLD
+    silent = ((residual > 0) & ~fallback).any(axis=1)
+    wrong = residual.sum(axis=1)
+    names = np.array(names)
+    return {name: (int((names == name).sum()), int(((names == name) & (wrong == 0)).sum()),
+                   int(((names == name) & (wrong > 0) & ~silent).sum()), int(((names == name) & silent).sum()))
+            for name in ("lower", "higher")}
+
+
+def lightest_word_study(units, start=2, positions=12):
+    """Errors on every choice of half the bits of each recorded lightest word, at default thresholds.
+
+    Such a stream is as far from the sent codeword as from its neighbour, so a silent result
+    here is a property of the code and no fault of the decoder.
+    """
+    _, _, words = read_record()
+    lightest = min(len(word) for word in words)
+    results = []
+    for word in (sorted(word) for word in words if len(word) == lightest):
+        halves = list(itertools.combinations(word, lightest // 2))
+        errors = np.zeros((len(halves), positions, COLUMNS), np.uint64)
+        for index, half in enumerate(halves):
+            for p, c, b in half:
+                errors[index, start + p, c] ^= np.uint64(1 << b)
+        residual, weight, _ = decode_errors(units, DEFAULT_UNIT_THRESHOLDS[units], errors)
+        residual = residual[:, FIRST_TRUSTED_POSITION:]
+        fallback = weight[:, FIRST_TRUSTED_POSITION:] > DEFAULT_FALLBACK_THRESHOLD
+        silent = ((residual > 0) & ~fallback).any(axis=1)
+        corrected = residual.sum(axis=1) == 0
+        results.append((word[0], len(halves), int(corrected.sum()), int((~corrected & ~silent).sum()),
+                        int(silent.sum())))
+    return lightest, results
 
 
 def rate(value, count):
@@ -140,6 +191,28 @@ def main():
                 print(f"{units:>2} {','.join(map(str, r['thresholds'])):>10} {r['retired']:>9} {r['corrected']:>9.3f} "
                       f"{r['wrong bits']:>10.2f} {r['wrong positions']:>15.2f} {r['fallback']:>8.3f} "
                       f"{r['silent']:>8.3f} {r['unit 1 flips']:>12.2f}")
+
+    # weight-6 words of the block table
+    if not args.skip_single:
+        print()
+        print("three errors on one half of each weight-6 word of the block table over three positions, "
+              "starting at position 2 or 3")
+        print(f"{'U':>2} {'code':>8} {'half':>6} {'patterns':>8} {'corrected':>9} {'flagged':>7} {'silent':>6}")
+        for units in args.units:
+            for code in (CODES["block"], CODE):
+                for name, (count, corrected, flagged, silent) in light_word_study(units, code).items():
+                    print(f"{units:>2} {code.name:>8} {name:>6} {count:>8} {corrected:>9} {flagged:>7} {silent:>6}")
+
+    # lightest words of the column table
+    if not args.skip_single:
+        print()
+        print("errors on every half of each recorded lightest word, starting at position 2")
+        print(f"{'U':>2} {'weight':>6} {'first bit':>10} {'halves':>6} {'corrected':>9} {'flagged':>7} {'silent':>6}")
+        for units in args.units:
+            lightest, results = lightest_word_study(units)
+            for first, count, corrected, flagged, silent in results:
+                print(f"{units:>2} {lightest:>6} {':'.join(map(str, first)):>10} {count:>6} {corrected:>9} "
+                      f"{flagged:>7} {silent:>6}")
 
     print(f"time {time.time() - start:.0f} s")
 

@@ -1,5 +1,6 @@
 import filecmp
 import os
+import random
 import sys
 import tempfile
 import unittest
@@ -11,13 +12,25 @@ sys.path.insert(0, HERE)
 
 import fd_code  # noqa: E402
 import fd_model  # noqa: E402
+import fd_pipeline  # noqa: E402
+import fd_schedule  # noqa: E402
 import gen_cases  # noqa: E402
 
 
 # LOGICAL REFERENCE
 
+def logical_row(offset, column):
+    return (column % 8 + (3 - offset) * (column // 8 + 1)) % 8
+
+
 def logical_shift(offset, column):
-    return (0, 1, 3)[offset] * (2 * (column // 8) + 1) % 64
+    return ((0,) * 64, fd_code.SHIFT1, fd_code.SHIFT2)[offset][column]
+
+
+def logical_column(agent, units, step):
+    if agent == 0:
+        return step
+    return 8 * (step // 8) + (step % 8 + (agent - units) * (step // 8 + 1)) % 8
 
 
 def logical_decode(units, stream, configs):
@@ -40,32 +53,34 @@ def logical_decode(units, stream, configs):
             syndrome.setdefault(group, np.zeros((8, 64), bool))
         group_weight = 0
         bit_weight = 0
-        for c in range(64):
-            row = c % 8
-            shifts = [logical_shift(i, c) for i in range(3)]
-            before = {group: words[row].copy() for group, words in syndrome.items()}
-            toggles = [(n + i, np.roll(stream[n][c], shifts[i])) for i in range(3)]
+        for step in range(64):
+            before = {group: words.copy() for group, words in syndrome.items()}
+            toggles = [(n + i, logical_row(i, step), np.roll(stream[n][step], logical_shift(i, step)))
+                       for i in range(3)]
             for unit in range(1, units + 1):
                 p = n - unit
                 if p < 0:
                     continue
+                c = logical_column(unit, units, step)
+                rows = [logical_row(i, c) for i in range(3)]
+                shifts = [logical_shift(i, c) for i in range(3)]
                 counted = [i for i in range(3) if i < unit and p + i >= 2]
-                unsatisfied = sum(before[p + i][(bits + shifts[i]) % 64].astype(int) for i in counted)
+                unsatisfied = sum(before[p + i][rows[i]][(bits + shifts[i]) % 64].astype(int) for i in counted)
                 votes = unsatisfied + (decided[p][c] != received[p][c])
                 flip = votes > thresholds[unit - 1]
                 decided[p][c] = decided[p][c] ^ flip
-                toggles += [(p + i, np.roll(flip, shifts[i])) for i in range(3)]
+                toggles += [(p + i, rows[i], np.roll(flip, shifts[i])) for i in range(3)]
                 if unit < units:
                     continue
                 after = np.where(flip, len(counted) - unsatisfied, unsatisfied)
                 bit_weight += int((after >= 2).sum())
                 if c >= 56:
-                    group_weight += int((before[p][(bits + shifts[0]) % 64] ^ flip).sum())
+                    group_weight += int((before[p][rows[0]][(bits + shifts[0]) % 64] ^ flip).sum())
                 weight = min(1023, group_weight + bit_weight) if c == 63 else 0
                 fallback = c == 63 and (weight > fallback_threshold or p < 2)
                 data = int(sum(1 << b for b in range(64) if decided[p][c][b]))
                 beats.append((data, c == 63, weight, fallback))
-            for group, toggle in toggles:
+            for group, row, toggle in toggles:
                 syndrome[group][row] ^= toggle
     return beats
 
@@ -80,24 +95,154 @@ def single_error(stream, position, column, bit):
     return received
 
 
+def search_ready():
+    return os.access(fd_code.SEARCH_PROGRAM, os.X_OK)
+
+
 class CodeTest(unittest.TestCase):
 
     def test_no_four_cycles(self):
         self.assertEqual(fd_code.four_cycles(), [])
+        constraints = fd_code.cycle_constraints()
+        self.assertEqual(len(constraints), 96)
+        self.assertFalse([c for c in constraints if fd_code.closes_cycle(fd_code.CODE.shifts, c)])
 
-    def test_four_cycles_found_on_bad_formula(self):
-        cycles = fd_code.four_cycles(fd_code.shift_table(fd_code.linear_shift))
-        self.assertGreater(len(cycles), 0)
+    def test_four_cycles_found_on_bad_table(self):
+        # equal s_2 on (a, b) and (a+4, b+4) closes a 4-cycle through the pairs that share offsets 0 and 2
+        code = fd_code.Code(fd_code.SHIFT1, (5,) * 64)
+        self.assertGreater(len(fd_code.four_cycles(code)), 0)
+        inside = [c for c in fd_code.cycle_constraints() if c[2:] == ((0, 0), (2, 2))]
+        self.assertEqual(len(inside), 32)
+        self.assertTrue(all(fd_code.closes_cycle(code.shifts, c) for c in inside))
+
+    def test_construction(self):
+        self.assertEqual(fd_code.candidate_shifts(0), (fd_code.SHIFT1, fd_code.SHIFT2))
+        self.assertIsNone(fd_code.candidate_shifts(0, limit=10))
+
+    def test_rotators(self):
+        self.assertEqual(fd_code.CODE.rotator_levels(), fd_code.ROTATOR_LEVELS)
+        lines = []
+        self.assertTrue(fd_code.code_check(fd_code.CODES["block"], (), 8, fd_code.SEARCH_PROGRAM, lines.append))
+        self.assertTrue(any(line.startswith("FAIL rotators: largest shift 62 needs 6") for line in lines))
 
     def test_encoder(self):
         stream = fd_code.encode(np.random.default_rng(2), 5, batch=(3,))
         self.assertFalse(fd_code.stream_syndrome(stream).any())
         self.assertTrue(stream.any())
 
-    def test_same_row_family(self):
-        words = sorted(fd_code.same_row_pairs(3), key=sorted)[:200]
-        self.assertTrue(fd_code.are_codewords(words).all())
-        self.assertTrue(all(len(word) == 6 for word in words))
+    def test_shared_rows(self):
+        pairs = fd_code.shared_rows()
+        self.assertEqual(pairs, fd_code.expected_shared_rows())
+        self.assertFalse([pair for pair, groups in pairs[0].items() if len(groups) == 3])
+        same = fd_code.shared_rows(fd_code.CODES["same-row"])
+        self.assertEqual(len([pair for pair, groups in same[0].items() if len(groups) == 3]), 8 * 28)
+
+    def test_three_position_family(self):
+        block = fd_code.CODES["block"]
+        family = fd_code.three_position_family(block)
+        words = {tuple(sorted(lower + higher)) for lower, higher in family}
+        self.assertEqual(len(words), 224)
+        self.assertTrue(all(fd_code.is_codeword(word, block) for word in words))
+        self.assertEqual(fd_code.per_position(fd_code.rotation_classes(words)), 14336)
+        self.assertFalse(any(fd_code.is_codeword(word) for word in words))
+
+        # any table by block has the family, and the column table has none of it
+        rng = random.Random(11)
+        other = fd_code.Code(fd_code.by_block([rng.randrange(64) for _ in range(8)]),
+                             fd_code.by_block([rng.randrange(64) for _ in range(8)]))
+        self.assertEqual(len(fd_code.three_position_family(other)), 224)
+        self.assertTrue(all(fd_code.is_codeword(lower + higher, other)
+                            for lower, higher in fd_code.three_position_family(other)))
+        self.assertEqual(fd_code.three_position_family(), [])
+        lines = []
+        self.assertTrue(fd_code.code_check(block, (), 8, fd_code.SEARCH_PROGRAM, lines.append))
+        self.assertIn("FAIL family: 224 of the 224 column sets X_j, Y_j close, 14336 weight-6 words a position "
+                      "over 3 positions", lines)
+
+    @unittest.skipUnless(search_ready(), "build/model/code_search is not built")
+    def test_plan_levels_pass(self):
+        lines = []
+        self.assertFalse(fd_code.code_check(fd_code.CODE, fd_code.LEVELS["plan"], 8, fd_code.SEARCH_PROGRAM,
+                                            lines.append))
+
+    @unittest.skipUnless(search_ready(), "build/model/code_search is not built")
+    def test_check_fails_on_bad_codes(self):
+        codes = dict(fd_code.CODES)
+        codes["seed 3"] = fd_code.Code(*fd_code.candidate_shifts(3), name="seed 3")
+        # The words of seed 3 start in column 43, and searching that root alone saves half a minute.
+        expected = {"linear": ((8, 1), 8, 35840, range(64)), "same-row": ((8, 3), 6, 26624, range(64)),
+                    "block": ((8, 3), 6, 14336, range(64)), "seed 3": ((10, 3), 10, 64, [43])}
+        for name, ((max_weight, positions), weight, count, roots) in expected.items():
+            code = codes[name]
+            lines = []
+            self.assertTrue(fd_code.code_check(code, ((max_weight, positions),), 8, fd_code.SEARCH_PROGRAM,
+                                               lines.append, roots), name)
+            self.assertTrue(lines[-1].startswith(f"FAIL weight <= {max_weight} over {positions} position"), name)
+            counts, words = fd_code.search_codewords(code, max_weight, positions, listing=True, roots=roots)
+            self.assertEqual(min(counts), weight, name)
+            classes = fd_code.rotation_classes(word for word in words if len(word) == weight)
+            self.assertEqual(fd_code.per_position(classes), count, name)
+            self.assertTrue(all(fd_code.is_codeword(word, code) for word in classes), name)
+            self.assertFalse(any(fd_code.is_codeword(word) for word in classes), name)
+
+    def test_record(self):
+        lines = []
+        self.assertFalse(fd_code.record_check(fd_code.CODE, lines.append))
+        _, _, words = fd_code.read_record()
+        self.assertEqual(min(len(word) for word in words), 12)
+        self.assertTrue(fd_code.record_check(fd_code.CODES["block"], lines.append))
+        self.assertEqual(lines[-1], "FAIL record: the recorded search ran on other shift tables")
+
+
+class ScheduleTest(unittest.TestCase):
+
+    def test_claims(self):
+        for units in (3, 4):
+            for name, passed, text in fd_schedule.schedule_checks(units):
+                self.assertTrue(passed, f"U={units} {name}: {text}")
+
+    def test_gap(self):
+        for units in (3, 4):
+            least_any, least_reads, _ = fd_schedule.read_gaps(units, fd_code.CODE)
+            self.assertEqual((least_any, least_reads), (5, 5))
+
+    def test_checks_fail_on_bad_input(self):
+        results = {name: passed for name, passed, _ in fd_schedule.schedule_checks(4, latency=6)}
+        self.assertFalse(results["gaps"])
+        results = {name: passed for name, passed, _ in fd_schedule.schedule_checks(3, decode="current")}
+        self.assertFalse(results["memory reads"])
+        results = {name: passed for name, passed, _ in fd_schedule.schedule_checks(4, fd_code.CODES["same-row"])}
+        self.assertFalse(results["active rows"])
+
+
+class PipelineTest(unittest.TestCase):
+
+    def run_pipeline(self, units, stall, latency=fd_schedule.FLIP_LATENCY, decode="fetched", shift_decode="own"):
+        configs = {0: ((4,) + (1,) * (units - 1), 2), 2: ((0,) + (1,) * (units - 1), 0)}
+        words = fd_pipeline.test_stream(units, 5, 6)
+        counts, _ = fd_pipeline.compare(units, words, configs, stall, latency, decode, shift_decode)
+        return counts
+
+    def test_stalls_change_nothing(self):
+        for units in (3, 4):
+            for stall in (fd_pipeline.boundary_stalls(),
+                          fd_pipeline.random_stalls(random.Random(units), 0.4, 0.4)):
+                counts = self.run_pipeline(units, stall)
+                self.assertEqual((counts["wrong reads"], counts["wrong beats"], counts["port conflicts"]), (0, 0, 0))
+                self.assertEqual(counts["beats"], 384)
+
+    def test_late_flips_are_seen(self):
+        counts = self.run_pipeline(4, fd_pipeline.random_stalls(random.Random(1), 0.0, 0.0), latency=6)
+        self.assertGreater(counts["wrong reads"], 0)
+
+    def test_wrong_read_owner_is_seen(self):
+        counts = self.run_pipeline(3, fd_pipeline.boundary_stalls(), decode="current")
+        self.assertGreater(counts["wrong reads"], 0)
+
+    def test_shared_shift_decode_is_seen(self):
+        counts = self.run_pipeline(4, fd_pipeline.random_stalls(random.Random(2), 0.0, 0.0), shift_decode="step")
+        self.assertGreater(counts["wrong reads"], 0)
+        self.assertGreater(counts["wrong beats"], 0)
 
 
 class DecoderTest(unittest.TestCase):
@@ -132,7 +277,7 @@ class DecoderTest(unittest.TestCase):
         rng = np.random.default_rng(8)
         stream = fd_code.encode(rng, 8)
         errors = fd_code.zero_stream(8)
-        for position, column, bit in zip(rng.integers(2, 8, 40), rng.integers(0, 64, 40), rng.integers(0, 64, 40)):
+        for position, column, bit in zip(rng.integers(2, 8, 80), rng.integers(0, 64, 80), rng.integers(0, 64, 80)):
             errors[position, column] ^= np.uint64(1 << int(bit))
         for units in (3, 4):
             configs = {0: ((4,) + (1,) * (units - 1), 2)}
@@ -171,16 +316,43 @@ class DecoderTest(unittest.TestCase):
                 self.assertEqual(beats, logical_decode(units, to_bits(received), configs))
 
 
+class SilentTest(unittest.TestCase):
+
+    def test_light6_silent_only_with_block_table(self):
+        expected = {3: [3, 4], 4: [2, 3, 4]}
+        for units in (3, 4):
+            _, errors, thresholds, fallback = gen_cases.light6(units, np.random.default_rng(0))
+            configs = {0: (thresholds, fallback)}
+            for code, silent in ((fd_code.CODES["block"], expected[units]), (fd_code.CODE, [])):
+                stream = fd_code.encode(np.random.default_rng(0), gen_cases.DATA_POSITIONS + units, code=code)
+                words = fd_model.stream_words(gen_cases.with_errors(stream, errors))
+                beats, _ = fd_model.decode_words(units, words, configs, code)
+                self.assertEqual(gen_cases.silent_positions(beats, stream), silent, code.name)
+                if silent:
+                    with self.assertRaises(SystemExit):
+                        gen_cases.never_silent(units, beats, stream, errors)
+
+
 class CaseFilesTest(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.scratch = tempfile.TemporaryDirectory()
+        cls.summaries, cls.failures = gen_cases.write_all(cls.scratch.name)
+
+    @classmethod
+    def tearDownClass(cls):
+        cls.scratch.cleanup()
 
     def test_cases_current(self):
         committed = os.path.join(HERE, "..", "tests", "cases")
-        with tempfile.TemporaryDirectory() as scratch:
-            gen_cases.write_all(scratch)
-            names = sorted(os.listdir(scratch))
-            self.assertEqual(len(names), 2 * 3 * len(gen_cases.CASES))
-            _, mismatch, errors = filecmp.cmpfiles(scratch, committed, names, shallow=False)
-            self.assertEqual(mismatch + errors, [])
+        names = sorted(os.listdir(self.scratch.name))
+        self.assertEqual(len(names), 2 * 3 * len(gen_cases.CASES))
+        _, mismatch, errors = filecmp.cmpfiles(self.scratch.name, committed, names, shallow=False)
+        self.assertEqual(mismatch + errors, [])
+
+    def test_cases_hold(self):
+        self.assertEqual(self.failures, [])
 
 
 if __name__ == "__main__":

@@ -173,21 +173,32 @@ module fd_core
   assign slide[0] = '0;
 
   // Agent k touches group k + 2 - i through offset i, so up to three agents merge on one row.
+  // The ingest writes groups 1 and 2 through their own port, on rows of its own.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic [2:0][63:0] contribution;
+    logic [63:0] ingest_update;
 
     for (genvar offset = 0; offset < 3; offset++) begin : g_offset
-      if (group - 2 + offset >= 0 && group - 2 + offset <= UNITS) begin : g_agent
-        assign contribution[offset] = agent_update[group - 2 + offset][offset];
+      localparam int AGENT = group - 2 + offset;
+
+      if (AGENT >= 0 && AGENT <= UNITS && !(AGENT == 0 && group > 0)) begin : g_agent
+        assign contribution[offset] = agent_update[AGENT][offset];
       end else begin : g_none
         assign contribution[offset] = '0;
       end
     end
 
+    if (group == 1 || group == 2) begin : g_ingest
+      assign ingest_update = agent_update[0][2 - group];
+    end else begin : g_no_ingest
+      assign ingest_update = '0;
+    end
+
     assign group_update[group] = contribution[0] ^ contribution[1] ^ contribution[2];
 
     fd_check_group #(
-      .READ_PORT(group >= 3)
+      .UNITS(UNITS),
+      .GROUP(group)
     ) u_group (
       .clk(clk),
       .scan_en(scan_en),
@@ -197,6 +208,7 @@ module fd_core
       .s1(step[1]),
       .s3(step[3]),
       .update(group_update[group]),
+      .ingest_update(ingest_update),
       .slide_in(slide[group]),
       .slide_out(slide[group + 1]),
       .check_read(check_read[group])

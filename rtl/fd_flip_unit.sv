@@ -68,18 +68,17 @@ module fd_flip_unit
   assign aligned[0] = check_read[0];
 
   for (genvar offset = 1; offset < COUNTED; offset++) begin : g_align
-    logic [2:0] shift_select;
+    logic [fd_pkg::SHIFT_BITS-1:0] shift_amount;
 
     always_ff @(posedge s2_clock) begin
-      shift_select <= s1.column[5:3];
+      shift_amount <= fd_pkg::SHIFT_BITS'(fd_pkg::shift(offset, fd_pkg::unit_column(UNIT, s1.column, UNITS)));
     end
 
     fd_rotate #(
-      .OFFSET(offset),
       .LEFT(1'b0)
     ) u_align (
       .word(check_read[offset]),
-      .select(shift_select),
+      .amount(shift_amount),
       .rotated(aligned[offset])
     );
   end
@@ -139,18 +138,17 @@ module fd_flip_unit
   assign update[0] = mask;
 
   for (genvar offset = 1; offset < 3; offset++) begin : g_back
-    logic [2:0] shift_select;
+    logic [fd_pkg::SHIFT_BITS-1:0] shift_amount;
 
     always_ff @(posedge s4_clock) begin
-      shift_select <= s3.column[5:3];
+      shift_amount <= fd_pkg::SHIFT_BITS'(fd_pkg::shift(offset, fd_pkg::unit_column(UNIT, s3.column, UNITS)));
     end
 
     fd_rotate #(
-      .OFFSET(offset),
       .LEFT(1'b1)
     ) u_back (
       .word(mask),
-      .select(shift_select),
+      .amount(shift_amount),
       .rotated(update[offset])
     );
   end

@@ -135,18 +135,17 @@ module fd_ingest
   assign update[0] = word[4];
 
   for (genvar offset = 1; offset < 3; offset++) begin : g_rotate
-    logic [2:0] shift_select;
+    logic [fd_pkg::SHIFT_BITS-1:0] shift_amount;
 
     always_ff @(posedge stage_clock[4]) begin
-      shift_select <= s3.column[5:3];
+      shift_amount <= fd_pkg::SHIFT_BITS'(fd_pkg::shift(offset, s3.column));
     end
 
     fd_rotate #(
-      .OFFSET(offset),
       .LEFT(1'b1)
     ) u_rotate (
       .word(word[4]),
-      .select(shift_select),
+      .amount(shift_amount),
       .rotated(update[offset])
     );
   end

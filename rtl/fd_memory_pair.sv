@@ -2,6 +2,7 @@
 module fd_memory_pair
   import fd_pkg::step_t;
   import fd_pkg::phase_minus;
+  import fd_pkg::unit_column;
 #(
   parameter int UNITS = fd_pkg::UNITS,
   parameter int PAIR = 0,
@@ -26,6 +27,8 @@ module fd_memory_pair
   logic [2:0] write_agent;
   logic port_clock;
   logic data_clock;
+  logic [5:0] read_column;
+  logic [5:0] write_column;
   logic [5:0] read_address;
   logic read_request;
   logic read_pending;
@@ -42,6 +45,20 @@ module fd_memory_pair
   // memories, units below UNITS read both and write the decision, and the last unit only reads.
   assign read_agent = phase_minus(s0_next.phase, PAIR, PAIRS);
   assign write_agent = phase_minus(s3.phase, PAIR, PAIRS);
+
+  // The ingest takes columns in order and unit k in its own order inside each block. The read
+  // is decoded from the owner of the step being fetched, which at a slot boundary is already
+  // the next slot's owner.
+  always_comb begin
+    read_column = s0_next.column;
+    write_column = s3.column;
+    for (int agent = 1; agent <= UNITS; agent++) begin
+      if (read_agent == 3'(agent))
+        read_column = unit_column(agent, s0_next.column, UNITS);
+      if (write_agent == 3'(agent))
+        write_column = unit_column(agent, s3.column, UNITS);
+    end
+  end
 
   fd_clock_gate u_port_gate (
     .clk(clk),
@@ -62,8 +79,8 @@ module fd_memory_pair
       decision_write <= s3.valid && write_agent != 3'(UNITS) && s3.level >= write_agent;
       received_write <= s3.valid && write_agent == '0;
     end
-    read_address <= s0_next.column;
-    write_address <= s3.column;
+    read_address <= read_column;
+    write_address <= write_column;
     for (int agent = 0; agent < UNITS; agent++)
       writer_select[agent] <= write_agent == 3'(agent);
   end

@@ -16,15 +16,64 @@ package fd_pkg;
   localparam logic [2:0] UNIT_THRESHOLD_DEFAULT = 3'd2;
   localparam logic [9:0] FALLBACK_THRESHOLD_DEFAULT = 10'd0;
 
-  // circulant shift of column c at offset i: q_i * (2 * (c / 8) + 1) mod 64, q = 0, 1, 3
+  // Circulant shifts of offsets 1 and 2 by column, column 63 first, from the model's code search.
+  // Offset 0 has no shift.
+  localparam logic [63:0][3:0] SHIFT1 = {
+    4'd12, 4'd10, 4'd4, 4'd9, 4'd15, 4'd3, 4'd0, 4'd14,
+    4'd5, 4'd11, 4'd12, 4'd13, 4'd8, 4'd6, 4'd15, 4'd4,
+    4'd11, 4'd7, 4'd10, 4'd13, 4'd10, 4'd10, 4'd4, 4'd3,
+    4'd6, 4'd8, 4'd14, 4'd12, 4'd13, 4'd14, 4'd9, 4'd5,
+    4'd11, 4'd0, 4'd7, 4'd0, 4'd12, 4'd11, 4'd9, 4'd4,
+    4'd1, 4'd12, 4'd3, 4'd6, 4'd3, 4'd4, 4'd12, 4'd5,
+    4'd1, 4'd7, 4'd1, 4'd14, 4'd12, 4'd3, 4'd1, 4'd10,
+    4'd3, 4'd10, 4'd3, 4'd12, 4'd13, 4'd6, 4'd1, 4'd10
+  };
+
+  localparam logic [63:0][3:0] SHIFT2 = {
+    4'd11, 4'd12, 4'd5, 4'd6, 4'd0, 4'd5, 4'd8, 4'd14,
+    4'd11, 4'd1, 4'd1, 4'd11, 4'd11, 4'd11, 4'd11, 4'd12,
+    4'd12, 4'd9, 4'd13, 4'd5, 4'd2, 4'd12, 4'd8, 4'd14,
+    4'd1, 4'd3, 4'd6, 4'd4, 4'd12, 4'd0, 4'd15, 4'd15,
+    4'd9, 4'd2, 4'd0, 4'd1, 4'd3, 4'd10, 4'd6, 4'd13,
+    4'd0, 4'd3, 4'd8, 4'd5, 4'd5, 4'd3, 4'd13, 4'd3,
+    4'd8, 4'd14, 4'd2, 4'd11, 4'd3, 4'd6, 4'd1, 4'd8,
+    4'd10, 4'd1, 4'd1, 4'd9, 4'd0, 4'd1, 4'd12, 4'd3
+  };
+
   function automatic logic [5:0] shift(input int offset, input logic [5:0] column);
-    logic [5:0] odd;
-    odd = {2'b00, column[5:3], 1'b1};
     case (offset)
-      1: shift = odd;
-      2: shift = 6'(odd * 3);
+      1: shift = 6'(SHIFT1[column]);
+      2: shift = 6'(SHIFT2[column]);
       default: shift = 6'd0;
     endcase
+  endfunction
+
+  // bits of the largest shift, which set the rotators' mux levels
+  function automatic int shift_bits();
+    int bits = 1;
+    for (int column = 0; column < 64; column++)
+      while ((SHIFT1[column] >> bits) != 0 || (SHIFT2[column] >> bits) != 0)
+        bits++;
+    return bits;
+  endfunction
+
+  localparam int SHIFT_BITS = shift_bits();
+
+  // row that column 8a + b meets at one offset: (b + (3 - offset)(a + 1)) mod 8
+  function automatic logic [2:0] code_row(input int offset, input logic [5:0] column);
+    code_row = column[2:0] + 3'(3 - offset) * (column[5:3] + 3'd1);
+  endfunction
+
+  // active row of group g for the units in step 8a + b: (b + (a + 1) E) mod 8, E = g + 1 - UNITS
+  function automatic logic [2:0] group_row(input int group, input logic [5:0] step, input int units);
+    group_row = step[2:0] + 3'(group + 1 - units + 8) * (step[5:3] + 3'd1);
+  endfunction
+
+  // column of unit k in step 8a + b: 8a + ((b + (k - UNITS)(a + 1)) mod 8)
+  function automatic logic [5:0] unit_column(input int unit, input logic [5:0] step, input int units);
+    logic [2:0] lane;
+    lane = step[2:0] + 3'(unit - units + 8) * (step[5:3] + 3'd1);
+    unit_column = {step[5:3], lane};
   endfunction
 
   // STEP PIPELINE

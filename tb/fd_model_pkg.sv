@@ -8,6 +8,7 @@ package fd_model_pkg;
   // Transaction-level decoder. One call of take() is one step of every agent.
   class fd_model;
     int units;
+    int last_step;
 
     // configuration by slot
     int schedule_slot [$];
@@ -38,9 +39,14 @@ package fd_model_pkg;
     int fallbacks;
     int words_dropped;
     int words_taken;
+    int merges_group_one;               // ingest and unit 1 on one row of group 1
+    int merges_group_two;               // ingest, units 1 and 2 on one row of group 2
+    int merges_group_one_early;         // the same before block 7
+    int merges_group_two_early;
 
     function new(input int units);
       this.units = units;
+      last_step = COLUMNS - 1;
       clear();
     endfunction
 
@@ -69,6 +75,54 @@ package fd_model_pkg;
       fallbacks = 0;
       words_dropped = 0;
       words_taken = 0;
+      merges_group_one = 0;
+      merges_group_two = 0;
+      merges_group_one_early = 0;
+      merges_group_two_early = 0;
+    endfunction
+
+    // The model relies on these properties of the schedule, so the bench checks them first.
+    // The loops run to the member last_step rather than to a constant. Verilator unrolls
+    // loops with constant bounds, and unrolled these added minutes to every build.
+    function string schedule_fault();
+      for (int k = 1; k <= units; k++)
+        for (int s = 0; s <= last_step; s++)
+          for (int i = 0; i < 3; i++)
+            if (row(i, unit_column(k, units, s)) != active_row(k + 2 - i, units, s))
+              return $sformatf("unit %0d misses the active row of group %0d in step %0d", k, k + 2 - i, s);
+
+      for (int c = 0; c <= last_step; c++)
+        for (int d = c + 1; d <= last_step; d++)
+          if (row(0, c) == row(0, d) && row(1, c) == row(1, d) && row(2, c) == row(2, d))
+            return $sformatf("columns %0d and %0d share all three rows", c, d);
+
+      // block 7 in order, so a row slides at its last touch
+      for (int s = last_step - ROWS + 1; s <= last_step; s++) begin
+        if (unit_column(units, units, s) != s) return $sformatf("unit %0d takes no column %0d in step %0d", units, s, s);
+        for (int i = 0; i < 3; i++)
+          if (row(i, s) != s % ROWS) return $sformatf("the ingest misses row %0d in step %0d", s % ROWS, s);
+        for (int g = 0; g <= units + 2; g++)
+          if (active_row(g, units, s) != s % ROWS) return $sformatf("group %0d is off row %0d in step %0d", g, s % ROWS, s);
+      end
+
+      // Every touch of a counted row, the one before it in the west neighbour included, must
+      // be at least 5 steps after the previous one, which leaves room for a 4-step flip.
+      for (int g = 3; g <= units + 2; g++)
+        for (int r = 0; r < ROWS; r++) begin
+          int previous;
+          previous = -1;
+          for (int s = 0; s <= last_step; s++) begin
+            if (active_row(g - 1, units, s) == r) previous = s - COLUMNS;
+            if (g == 3 && row(0, s) == r) previous = s - COLUMNS;
+          end
+          for (int s = 0; s <= last_step; s++)
+            if (active_row(g, units, s) == r) begin
+              if (s - previous < 5)
+                return $sformatf("row %0d of group %0d is touched %0d steps apart in step %0d", r, g, s - previous, s);
+              previous = s;
+            end
+        end
+      return "";
     endfunction
 
     // A later entry for the same slot replaces the earlier one.
@@ -123,75 +177,106 @@ package fd_model_pkg;
     endfunction
 
     // ONE STEP OF EVERY AGENT
+    // Every unit decides on the groups as they were before the step, then every update is
+    // applied. Logical group t + 2 - g stands in physical group g in slot t. The slide never
+    // shows here, because in block 7 each row is touched last in the step that moves it.
     function void step(input logic [63:0] word);
-      int row;
-      int base;
-      logic [63:0] update [8];
+      int unit_position [5];
+      int taken_columns [5];
+      logic [63:0] mask [5];
       logic [63:0] new_decision [5];
-      row = column % ROWS;
-      base = slot - units;
-      foreach (update[i]) update[i] = '0;
 
-      // ingest
-      for (int offset = 0; offset < 3; offset++)
-        update[slot + offset - base] ^= rotate_left(word, shift(offset, column));
-
-      // units decide on the state before this step
+      // units
       for (int unit = 1; unit <= units; unit++) begin
         int position;
+        int taken_column;
         int counted;
         int limit;
         logic [63:0] aligned_word [3];
         logic [63:0] current;
         logic [63:0] disagree;
-        logic [63:0] mask;
-        new_decision[unit] = '0;
+        mask[unit] = '0;
+        unit_position[unit] = -1;
         if (slot < unit) continue;
         position = slot - unit;
+        taken_column = unit_column(unit, units, column);
+        unit_position[unit] = position;
+        taken_columns[unit] = taken_column;
         limit = (unit < 3) ? unit : 3;
         counted = 0;
         for (int offset = 0; offset < 3; offset++) begin
           aligned_word[offset] = '0;
           if (offset < limit && position + offset >= 2) begin
-            aligned_word[offset] = rotate_right(groups[((position + offset) % GROUP_SLOTS) * ROWS + row], shift(offset, column));
+            aligned_word[offset] = rotate_right(groups[group_index(position + offset, row(offset, taken_column))],
+                                                shift(offset, taken_column));
             counted++;
           end
         end
-        current = decision[(position % POSITION_SLOTS) * COLUMNS + column];
-        disagree = current ^ received[(position % POSITION_SLOTS) * COLUMNS + column];
-        mask = '0;
+        current = decision[word_index(position, taken_column)];
+        disagree = current ^ received[word_index(position, taken_column)];
         for (int b = 0; b < 64; b++) begin
           int unsatisfied;
           unsatisfied = int'(aligned_word[0][b]) + int'(aligned_word[1][b]) + int'(aligned_word[2][b]);
-          mask[b] = (unsatisfied + int'(disagree[b])) > threshold(unit);
+          mask[unit][b] = (unsatisfied + int'(disagree[b])) > threshold(unit);
           if (unit == units) begin
             int after;
-            after = mask[b] ? counted - unsatisfied : unsatisfied;
+            after = mask[unit][b] ? counted - unsatisfied : unsatisfied;
             if (after >= 2) bit_weight++;
           end
         end
-        new_decision[unit] = current ^ mask;
-        flips[unit] += $countones(mask);
-        for (int offset = 0; offset < 3; offset++)
-          update[position + offset - base] ^= rotate_left(mask, shift(offset, column));
+        new_decision[unit] = current ^ mask[unit];
+        flips[unit] += $countones(mask[unit]);
 
         // retire beat
         if (unit == units) begin
           if (column >= COLUMNS - ROWS)
-            group_weight += $countones(groups[(position % GROUP_SLOTS) * ROWS + row] ^ mask);
-          beat_data.push_back(current ^ mask);
+            group_weight += $countones(groups[group_index(position, row(0, taken_column))] ^ mask[unit]);
+          beat_data.push_back(current ^ mask[unit]);
           beat_last.push_back(column == COLUMNS - 1);
           beat_weight.push_back('0);
         end
       end
+      count_merges(word, mask);
 
-      // apply every update
-      decision[(slot % POSITION_SLOTS) * COLUMNS + column] = word;
-      received[(slot % POSITION_SLOTS) * COLUMNS + column] = word;
-      for (int unit = 1; unit <= units; unit++)
-        if (slot >= unit) decision[((slot - unit) % POSITION_SLOTS) * COLUMNS + column] = new_decision[unit];
-      for (int i = 0; i < units + 3; i++)
-        if (base + i >= 0) groups[((base + i) % GROUP_SLOTS) * ROWS + row] ^= update[i];
+      // ingest
+      decision[word_index(slot, column)] = word;
+      received[word_index(slot, column)] = word;
+      for (int offset = 0; offset < 3; offset++)
+        groups[group_index(slot + offset, row(offset, column))] ^= rotate_left(word, shift(offset, column));
+
+      // unit updates
+      for (int unit = 1; unit <= units; unit++) begin
+        if (unit_position[unit] < 0) continue;
+        decision[word_index(unit_position[unit], taken_columns[unit])] = new_decision[unit];
+        for (int offset = 0; offset < 3; offset++)
+          groups[group_index(unit_position[unit] + offset, row(offset, taken_columns[unit]))]
+            ^= rotate_left(mask[unit], shift(offset, taken_columns[unit]));
+      end
+    endfunction
+
+    // MERGES IN GROUPS 1 AND 2
+    // Counts the steps in which the ingest and the units write one row of group 2 (units 1
+    // and 2) or group 1 (unit 1), every writer with a non-zero update.
+    function void count_merges(input logic [63:0] word, input logic [63:0] mask [5]);
+      bit last_block;
+      last_block = (column / ROWS == ROWS - 1);
+      if (word == '0 || slot < 1 || mask[1] == '0) return;
+      if (row(1, column) == active_row(1, units, column)) begin
+        merges_group_one++;
+        if (!last_block) merges_group_one_early++;
+      end
+      if (slot >= 2 && units >= 2 && mask[2] != '0 && row(0, column) == active_row(2, units, column)) begin
+        merges_group_two++;
+        if (!last_block) merges_group_two_early++;
+      end
+    endfunction
+
+    function int group_index(input int logical_group, input int group_row);
+      return (logical_group % GROUP_SLOTS) * ROWS + group_row;
+    endfunction
+
+    function int word_index(input int position, input int word_column);
+      return (position % POSITION_SLOTS) * COLUMNS + word_column;
     endfunction
 
     // RETIRE

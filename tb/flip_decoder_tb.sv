@@ -26,6 +26,7 @@ module flip_decoder_tb;
   localparam realtime CONFIG_SETTLE_NS = 400.0;
 
   typedef struct packed {
+    logic [7:0] gap;                    // idle source cycles before the word
     logic [5:0] column;
     logic last;
     logic [63:0] data;
@@ -174,6 +175,11 @@ module flip_decoder_tb;
   logic [9:0] held_weight = '0;
   int error_pattern_column [$];
   int error_pattern_bit [$];
+  int freeze_beat = -1;                 // drop retire_ready on this beat of each position
+  int freeze_hold = 0;
+  int freeze_position = -1;
+  bit freeze_armed = 0;
+  int freeze_points [$];                // next column for the ingest at each freeze
 
   // what the ports saw since the last core reset (one epoch)
   word_t epoch_words [$];
@@ -183,6 +189,7 @@ module flip_decoder_tb;
   bit out_fallback [$];
   int ingest_cycle [$];
   int retire_cycle [$];
+  int beat_cycle [$];
   bit track_aligned = 0;
   int track_column = 0;
   int track_words = 0;
@@ -229,6 +236,7 @@ module flip_decoder_tb;
     out_fallback.delete();
     ingest_cycle.delete();
     retire_cycle.delete();
+    beat_cycle.delete();
     track_aligned = 0;
     track_column = 0;
     track_words = 0;
@@ -339,15 +347,25 @@ module flip_decoder_tb;
     if (checks_on && in_reset && reset_cycles > 6 && (retire_last !== 1'b0 || retire_weight !== 10'd0))
       report_error($sformatf("retire_last %b and retire_weight %0d in core reset", retire_last, retire_weight));
     retire_held = 0;
-    if (sink_pause > 0) sink_pause--;
-    else if (sink_drop_permille > 0 && sink_random.chance(sink_drop_permille)) sink_pause = 1 + sink_random.below(sink_pause_max);
-    else if (sink_drop_permille > 0 && pulse_now && sink_random.chance(300)) sink_pause = 1;
+    if (sink_pause > 0) begin
+      sink_pause--;
+    end else if (freeze_beat >= 0 && retire_valid === 1'b1 && out_data.size() % 64 == freeze_beat
+                 && out_data.size() / 64 != freeze_position) begin
+      sink_pause = freeze_hold;
+      freeze_position = out_data.size() / 64;
+      freeze_armed = 1;
+    end else if (sink_drop_permille > 0 && sink_random.chance(sink_drop_permille)) begin
+      sink_pause = 1 + sink_random.below(sink_pause_max);
+    end else if (sink_drop_permille > 0 && pulse_now && sink_random.chance(300)) begin
+      sink_pause = 1;
+    end
     retire_ready = sink_enable && (sink_pause == 0) && !(stall_period > 0 && core_cycle % stall_period == 0);
     if (checks_on && !in_reset && retire_valid === 1'b1) begin
       if (retire_ready) begin
         out_data.push_back(retire_data);
         out_last.push_back(retire_last === 1'b1);
         out_weight.push_back(retire_weight);
+        beat_cycle.push_back(core_cycle);
         if (retire_last === 1'b1) begin
           pulse_due = 1;
           count_positions++;
@@ -368,6 +386,9 @@ module flip_decoder_tb;
         source_pause--;
       end else if (source_gap_permille > 0 && source_random.chance(source_gap_permille)) begin
         source_pause = source_random.below(source_pause_max);
+      end else if (source_enable && source_queue.size() > 0 && source_queue[0].gap > 0) begin
+        source_pause = int'(source_queue[0].gap) - 1;
+        source_queue[0].gap = '0;
       end else if (source_enable && source_queue.size() > 0 && !(stall_period > 0 && core_cycle % stall_period == stall_period / 2)) begin
         presented = source_queue.pop_front();
         presenting = 1;
@@ -383,6 +404,12 @@ module flip_decoder_tb;
     end else if (presenting && !in_reset) begin
       count_ingest_stalls_all++;
       if (release_cycles > 8) count_ingest_stalls_late++;
+
+      // The input FIFO is full, so the ingest's next column is 4 behind the bench's count.
+      if (freeze_armed && track_aligned) begin
+        freeze_points.push_back((track_column + 60) % 64);
+        freeze_armed = 0;
+      end
     end
 
     // an idle source and an open sink leave the input FIFO empty
@@ -605,7 +632,7 @@ module flip_decoder_tb;
 
   // STIMULUS
   function automatic void queue_alignment();
-    word_t word;
+    word_t word = '0;
     word.column = 6'd63;
     word.last = 1'b1;
     word.data = data_random.next();
@@ -629,7 +656,7 @@ module flip_decoder_tb;
       end
       foreach (error_pattern_column[i]) error_mask[error_pattern_column[i]][error_pattern_bit[i]] ^= 1'b1;
       for (int c = 0; c < 64; c++) begin
-        word_t word;
+        word_t word = '0;
         word.column = 6'(c);
         word.last = (c == 63);
         word.data = encoder.codeword[c] ^ error_mask[c];
@@ -954,13 +981,13 @@ module flip_decoder_tb;
   endtask
 
   // CORE RESET TEST
-  task automatic test_core_reset();
+  task automatic test_core_reset(input bit busy);
     int columns [4];
     int stalls;
     columns = '{0, 21, 56, 63};
     reset_all();
     write_random_config(1, 2, 0, 24);
-    if (seed >= 2) begin
+    if (busy) begin
       source_gap_permille = 100;
       source_pause_max = 4;
       sink_drop_permille = 100;
@@ -1071,7 +1098,7 @@ module flip_decoder_tb;
     return value;
   endfunction
 
-  task automatic test_thresholds();
+  task automatic test_thresholds(input bit busy);
     logic [31:0] candidates [8];
     int weights [8];
     int counts [8];
@@ -1080,6 +1107,8 @@ module flip_decoder_tb;
     logic [31:0] value_a;
     logic [31:0] value_b;
     logic [31:0] value_c;
+    error_pattern_column.delete();
+    error_pattern_bit.delete();
     for (int c = 61; c < 67; c++) begin
       error_pattern_column.push_back(c % 64);
       error_pattern_bit.push_back(data_random.below(64));
@@ -1113,7 +1142,7 @@ module flip_decoder_tb;
     $display("INFO steady weights: 0x%03h gives %0d on %0d positions, 0x%03h gives %0d on %0d",
              value_a, weights[first], counts[first], value_b, weights[second], counts[second]);
 
-    if (seed >= 2) begin
+    if (busy) begin
       source_gap_permille = 150;
       source_pause_max = 3;
       sink_drop_permille = 100;
@@ -1224,7 +1253,7 @@ module flip_decoder_tb;
   function automatic void queue_spike_positions(input int count, input int first, input int last);
     for (int p = 0; p < count; p++) begin
       for (int c = 0; c < 64; c++) begin
-        word_t word;
+        word_t word = '0;
         word.column = 6'(c);
         word.last = (c == 63);
         word.data = '0;
@@ -1247,7 +1276,7 @@ module flip_decoder_tb;
     reset_all();
     write_random_config(1, 3, 0, 24);
     for (int i = 0; i < 5; i++) begin
-      word_t word;
+      word_t word = '0;
       word.column = 6'(50 + i);
       word.last = 1'b0;
       word.data = data_random.next();
@@ -1270,8 +1299,119 @@ module flip_decoder_tb;
     finish_epoch("framing");
   endtask
 
+  // MERGE TEST
+  // Units 1 and 2 at low thresholds flip in most steps, also in those where the ingest's row
+  // of groups 1 and 2 is the units' row. For UNITS = 4 that is every odd block, for 3 only
+  // block 7. The model counts these steps, and the run fails without them.
+  task automatic test_merge();
+    int late_one;
+    int late_two;
+    reset_all();
+    write_config(unit_value_of(0, 1, 2), 32'(bus_random.below(16)));
+    queue_alignment();
+    queue_positions(12, 1, 4);
+    queue_positions(12, 1, 4);
+    queue_positions(UNITS, 0, 0);
+    wait (track_words >= 10 * 64);
+    change_config(REG_UNIT, unit_value_of(0, 0, 2));
+    finish_epoch("merge");
+
+    late_one = last_model.merges_group_one - last_model.merges_group_one_early;
+    late_two = last_model.merges_group_two - last_model.merges_group_two_early;
+    $display("INFO merges in group 1: %0d before block 7, %0d in it; in group 2: %0d before block 7, %0d in it",
+             last_model.merges_group_one_early, late_one, last_model.merges_group_two_early, late_two);
+    if (late_one == 0 || late_two == 0)
+      report_error("merge: no step in block 7 with the ingest and units 1 and 2 on one row");
+    if (UNITS == 4 && (last_model.merges_group_one_early == 0 || last_model.merges_group_two_early == 0))
+      report_error("merge: no step before block 7 with the ingest and units 1 and 2 on one row");
+  endtask
+
+  // BOUNDARY TEST
+  // Bubbles and freezes where the pipeline crosses from one slot to the next, which is where
+  // each memory is read for the next slot's owner. A bubble shows as a gap between retire
+  // beats while the sink is open. A freeze fills the input FIFO, and the bench's word count
+  // less the FIFO's 4 words gives the column that the ingest takes next.
+  task automatic test_boundary();
+    int first;
+    int both;
+    int leading_only;
+    int trailing_only;
+    int offset;
+    int targets [8];
+    int at_last;
+    int at_first;
+    reset_all();
+    write_config(random_unit_value(1, 3), 32'(bus_random.below(16)));
+    queue_alignment();
+    first = source_queue.size();
+    queue_positions(24, 1, 6);
+    queue_positions(UNITS, 0, 0);
+    for (int p = 1; p < 24 + UNITS; p++) begin
+      int leading;
+      int trailing;
+      leading = (p % 4 == 2) ? 0 : 1 + data_random.below(5);
+      trailing = (p % 4 == 1) ? 0 : 1 + data_random.below(5);
+      source_queue[first + 64 * p - 1].gap = 8'(leading);
+      source_queue[first + 64 * p].gap = 8'(trailing);
+    end
+    finish_epoch("bubbles at the slot boundary");
+
+    both = 0;
+    leading_only = 0;
+    trailing_only = 0;
+    for (int p = 0; 64 * p + 64 < beat_cycle.size(); p++) begin
+      bit leading;
+      bit trailing;
+      leading = beat_cycle[64 * p + 63] - beat_cycle[64 * p + 62] > 1;
+      trailing = beat_cycle[64 * p + 64] - beat_cycle[64 * p + 63] > 1;
+      both += leading && trailing;
+      leading_only += leading && !trailing;
+      trailing_only += trailing && !leading;
+    end
+    $display("INFO bubbles before columns 63 and 0: %0d, before 63 only: %0d, before 0 only: %0d", both, leading_only, trailing_only);
+    if (both == 0 || leading_only == 0 || trailing_only == 0)
+      report_error("boundary: the bubbles missed the slot boundary");
+
+    // Freeze once a position, first far from the boundary to learn where a freeze lands,
+    // then so that the ingest waits at columns 62 to 1.
+    targets = '{63, 0, 62, 1, 63, 0, 63, 0};
+    freeze_points.delete();
+    freeze_position = -1;
+    freeze_hold = 48;
+    freeze_beat = 32;
+    queue_positions(2 + $size(targets), 1, 6);
+    queue_positions(UNITS, 0, 0);
+    wait_freeze(1);
+    offset = (freeze_points.size() == 1) ? (freeze_points[0] - freeze_beat + 64) % 64 : 0;
+    foreach (targets[i]) begin
+      freeze_beat = (targets[i] - offset + 64) % 64;
+      wait_freeze(i + 2);
+    end
+    freeze_beat = -1;
+    finish_epoch("freezes at the slot boundary");
+
+    at_last = 0;
+    at_first = 0;
+    foreach (freeze_points[i]) begin
+      at_last += freeze_points[i] == 63;
+      at_first += freeze_points[i] == 0;
+    end
+    $display("INFO %0d freezes, %0d before column 63 and %0d before column 0 (beat %0d of retire)",
+             freeze_points.size(), at_last, at_first, offset);
+    if (at_last == 0 || at_first == 0)
+      report_error("boundary: the freezes missed the slot boundary");
+  endtask
+
+  task automatic wait_freeze(input int count);
+    repeat (2000) begin
+      if (freeze_points.size() >= count) break;
+      @(negedge core_clk);
+    end
+  endtask
+
   // CASES TEST
-  string CASE_NAMES [$] = '{"clean", "decodable", "fallback", "paired", "same_step", "saturate", "unit1_t0", "unit1_t4", "weight6"};
+  string CASE_NAMES [$] = '{"clean", "decodable", "fallback", "paired", "same_step", "saturate", "unit1_t0", "unit1_t4", "weight6",
+                               "weight8", "light6", "light12", "ingest_merge"};
   localparam int CASE_WORDS = 16384;
   logic [67:0] case_input [0:CASE_WORDS];
   logic [79:0] case_output [0:CASE_WORDS];
@@ -1310,7 +1450,7 @@ module flip_decoder_tb;
     #(CONFIG_SETTLE_NS);
     queue_alignment();
     for (int i = 1; i <= words; i++) begin
-      word_t word;
+      word_t word = '0;
       word.column = 6'((i - 1) % 64);
       word.last = case_input[i][64];
       word.data = case_input[i][63:0];
@@ -1376,17 +1516,40 @@ module flip_decoder_tb;
     $display("INFO %s: config 0x%03h/%0d in effect from position %0d", label, reg_unit, reg_fallback, seen);
   endtask
 
+  function automatic void seed_sources(input int value);
+    data_random = new(64'(value) * 64'd1000003 + 64'd11);
+    source_random = new(64'(value) * 64'd1000033 + 64'd12);
+    sink_random = new(64'(value) * 64'd1000037 + 64'd13);
+    bus_random = new(64'(value) * 64'd1000039 + 64'd14);
+  endfunction
+
+  // Some runs repeat their test with source gaps and sink drops, from the next seed.
+  task automatic second_pass();
+    seed_sources(seed + 1);
+    $display("INFO second pass with seed %0d, source gaps and sink drops", seed + 1);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "stalls": test_stalls();
       "flush": test_flush();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset(0);
+        second_pass();
+        test_core_reset(1);
+      end
       "apb_reset": test_apb_reset();
-      "thresholds": test_thresholds();
+      "thresholds": begin
+        test_thresholds(0);
+        second_pass();
+        test_thresholds(1);
+      end
       "counters": test_counters();
       "cases": test_cases();
       "framing": test_framing();
+      "merge": test_merge();
+      "boundary": test_boundary();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1395,13 +1558,15 @@ module flip_decoder_tb;
     realtime limit;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    data_random = new(64'(seed) * 64'd1000003 + 64'd11);
-    source_random = new(64'(seed) * 64'd1000033 + 64'd12);
-    sink_random = new(64'(seed) * 64'd1000037 + 64'd13);
-    bus_random = new(64'(seed) * 64'd1000039 + 64'd14);
+    seed_sources(seed);
     apb_idle_bus();
     $timeformat(-9, 1, " ns", 0);
     $display("INFO test %s seed %0d units %0d core_clk %0.3f ns", test_name, seed, UNITS, core_period);
+    begin
+      fd_model schedule_model;
+      schedule_model = new(UNITS);
+      if (schedule_model.schedule_fault() != "") report_error({"schedule: ", schedule_model.schedule_fault()});
+    end
     limit = (test_name == "cases") ? 120_000.0 : 60_000.0;
     fork
       begin
