@@ -3,27 +3,68 @@ Integration notes
 =================
 
 ``flip_decoder`` is handed to chip integration as a hard block for the column of sixteen decoder
-slices. These notes give what the top needs to place it, feed it and time it. The function, ports and
-registers are given in *Flip decoder specification* and *Flip decoder interface*.
+slices. The slices abut north and south, take their data on the west edge and send it on from the east
+edge. Each is 247.59 x 62.10 um, built flat on ASAP7 with the metal stack cut to M1 to M7, and runs
+``core_clk`` at 1.0 GHz. These notes give what the top needs to place the block, feed it and time it.
+The function, ports and registers are given in *Flip decoder specification* and *Flip decoder
+interface*.
+
+The hand-off holds the views of the routed block (GDS, LEF abstract, final netlist, Liberty models,
+SPEF and the constraints of both modes), the stack set-up script ``flow/stack/derive_platform.py`` and
+the supply pin pitch and offsets given below.
+
 
 Metal stack
 ===========
 
-The block uses M1 to M7 only. ``flow/stack/derive_platform.py`` derives the technology at build time
-from the installed ASAP7 platform: it removes M8, M9, their vias (V7, V8) and the layers above them from
-the technology LEF, the RC data and the routing-layer settings, and changes nothing else, so the kit's
-decks still apply. The script refuses its own output if any of those layers is still named. ``make
-stack`` writes the derived platform to ``build/platform/asap7_m7``.
+The block uses M1 to M7 only, as does the whole chip on this SKU, where M8 and M9 are dropped. The technology the
+block was built with is derived from the installed ASAP7 platform by ``flow/stack/derive_platform.py``.
+We run it through the Makefile:
 
-Signals route on M2 to M7. The GDS holds no shape on M8, M9 or their vias, which ``flow/gds_layers.py``
-checks on every GDS that the flow writes.
+.. code-block:: text
+
+   make stack          # writes build/platform/asap7_m7 from $(FLOW_HOME)/platforms/asap7
+   make stack-test     # shows the check refusing the kit as installed and a copy with V7 put back
+
+It can also be run on its own, as ``derive_platform.py derive OUT --kit KIT`` or ``derive_platform.py
+check PLATFORM --kit KIT``.
+
+The script removes M8 and M9 with their vias V7 and V8, and also V9 and Pad, which sit on M9 and would
+otherwise land on M7. It edits five files of the kit and copies every other file unchanged:
+
+- the technology LEF loses those layers and every via and via rule that touches them,
+- ``setRC.tcl`` loses their resistance and capacitance lines,
+- ``rcx_patterns.rules`` keeps only the tables of metals 1 to 7 and states ``LayerCount 7``,
+- ``openRoad/make_tracks.tcl`` loses their tracks,
+- ``config.mk`` sets ``MAX_ROUTING_LAYER`` to M7.
+
+The GDS layer maps, the DRC deck and the cell views keep naming M8 and M9 as the kit has them, so the
+kit's decks still apply to the block.
+
+The script builds the new platform in a scratch folder and checks it before it replaces the old one.
+It refuses its own result, and leaves the old platform in place, when:
+
+- the routing layers of the technology LEF are anything but M1 to M7,
+- any file that the layout flow reads for layers, RC, tracks, taps or the grid names a removed layer
+  outside a comment,
+- ``MAX_ROUTING_LAYER`` is not M7, or the RC rules hold a table above metal 7,
+- a cell or macro LEF uses a removed layer,
+- any other file differs from the kit, or a file is not in the kit.
+
+It also stops when a LEF block has no ``END`` or ``config.mk`` holds other than one
+``MAX_ROUTING_LAYER``. The same check is run on any folder by ``check``.
+
+The routed GDS holds no shape on M8, M9, V7 or V8. ``flow/gds_layers.py check`` tests this on every GDS
+the flow writes and again on the GDS of the hand-off, and fails the target otherwise.
+
 
 Outline and pins
 ================
 
-The die is 4:1 with its long edges running east and west. Its size follows the synthesized area at a
-starting utilization of 48%, and it is fixed at RTL freeze. Signal pins are on the west and east edges
-only, on M4 and M6. North and south carry only the supply pins, so sibling slices abut there.
+The die is 247.59 x 62.10 um (4:1) with its long edges running east and west. It was sized from the
+synthesized area at a starting utilization of 48% and is fixed at RTL freeze. Signal pins are on the
+west and east edges only, on M4 and M6, 168 on the west edge and 78 on the east. North and south carry
+only the supply pins, so sibling slices abut there.
 
 .. list-table::
    :header-rows: 1
@@ -49,21 +90,24 @@ only, on M4 and M6. North and south carry only the supply pins, so sibling slice
      - 550 ps out, minimum 0
 
 Inputs are driven by a ``BUFx2`` (clocks by a ``BUFx4``) and outputs see 4 fF (``fallback`` 10 fF).
-The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+The budgets count from the mean clock arrival at the block's flip-flops, not from its clock port. The
+mode constraints of the hand-off name the flip-flop whose arrival is nearest that mean as the
+``-reference_pin`` of every port delay.
+
 
 Supply pins for abutment
 ========================
 
 ``VDD`` and ``VSS`` enter on M7 straps that run north and south across the whole die and end in pins on
-both long edges. The straps are 0.544 um wide and repeat every 3.6 um (``POWER_PIN_PITCH`` in
-``flow/config.mk``). In block coordinates the ``VDD`` straps are centred at x = 2.784 + 3.6 k um and the
-``VSS`` straps at x = 2.080 + 3.6 k um. A slice that abuts above or below, with the same pitch and
-offset, joins its straps to these end to end.
+both long edges. The straps are 0.544 um wide and repeat every 3.6 um for each net (``POWER_PIN_PITCH``
+in ``flow/config.mk``), with 0.16 um between a ``VSS`` strap and the ``VDD`` strap east of it. In block
+coordinates the ``VDD`` straps are centred at x = 2.784 + 3.6 k um and the ``VSS`` straps at x = 2.080 +
+3.6 k um, for k = 0 to 67. Each pin is a 0.544 x 1.08 um shape over the core margin, at y = 0 to 1.08
+and 61.02 to 62.10 um. That gives 68 ``VDD`` and 68 ``VSS`` pins on each long edge.
 
-The straps of a column of slices join only through M7, so a column fed at its ends would drop far more
-than 3%. The chip must feed every slice at the M7 pins of its own edges. The block's own static drop is
-analysed with every M7 pin as a supply point, and that drop is the block's share of the 3% limit. The
-top's own drop comes on top of it.
+A slice that abuts above or below, with the same pitch and offset, joins its straps to these end to
+end. A slice flipped about the x axis keeps the same x positions, so it joins as well.
+
 
 Supply currents
 ===============
@@ -86,14 +130,275 @@ from the sign-off's static IR analysis:
      - 49.9 mA, 0.19 to 2.52 mA a pin
      - 48.7 mA, 0.13 to 1.47 mA a pin
 
-The pins near the memories carry the most, because the memories are the largest loads. The static drop
-inside the block is 12.0 mV (1.71% of 0.7 V) with ideal supplies at every pin. The memories' power rests
-on their Liberty view and the assumed 3 mW, so these currents are estimates.
+The pins near the memories carry the most, because the memories are the largest loads (55.8 of the
+69.0 mW). The memories have a typical timing and power view only, and their extra 3 mW is assumed, so
+every current in these notes is an estimate.
+
+
+IR drop between the levels
+==========================
+
+Static drop must stay within 3% of 0.7 V (21.0 mV) on each rail, from the chip's supply to every cell.
+The block is analysed with every M7 pin held at the ideal supply, so its own drop is the part from the
+pins inward, and the chip's drop up to the pins adds to it.
+
+The whole sign-off of run r06, at commit 19a7582, measured 12.0 mV (1.71%) inside the block. That leaves
+9.0 mV (1.29%) for the chip. These figures will be updated after the next sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the 3% limit
+     - mV
+     - % of 0.7 V
+   * - Block, pins inward (r06)
+     - 12.0
+     - 1.71
+   * - Chip, supply to the block's pins
+     - 9.0
+     - 1.29
+
+Straps of one column
+--------------------
+
+The straps of the slices in a column meet only end to end on M7, so we estimated what a column fed only
+at its two outer edges would drop. The M7 sheet resistance is 0.401 ohm per square. The derived
+platform's technology LEF gives no resistance for M7, so it comes from ``setRC.tcl`` (12.53 ohm/um at
+the 0.032 um default width), which is also the figure the sign-off's IR analysis uses. A strap of
+0.544 um is then 0.737 ohm/um, or 45.8 ohm over the 62.10 um height of one slice. The 68 straps of a net
+in parallel make 0.673 ohm a slice.
+
+Each slice is taken as 98.6 mA a net, drawn at its two edges as the pin table gives. Every joint between
+two slices then draws the north pins of one and the south pins of the other. The worst joint is the
+middle one, which drops N\ :sup:`2` / 8 times the current and resistance of one slice for a column of
+N slices, 32 times for sixteen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column of sixteen slices
+     - ``VDD``
+     - ``VSS``
+   * - Current of a slice (estimate)
+     - 98.6 mA
+     - 98.6 mA
+   * - Resistance of the straps over one slice
+     - 0.673 ohm
+     - 0.673 ohm
+   * - Fed at the two outer edges only, straps sharing the current
+     - 2.12 V
+     - 2.12 V
+   * - Fed at the two outer edges only, worst strap alone
+     - 4.23 V
+     - 4.52 V
+   * - Fed at every second joint
+     - 33.2 mV
+     - 33.2 mV
+   * - Fed at every joint and both outer edges
+     - 0 in the straps
+     - 0 in the straps
+
+A column fed at its ends would drop three times the supply by this linear model, so it cannot work at
+all. Feeding every second joint still drops 33 mV at the joints between, more than three times the
+chip's share.
+
+Feed required from the chip
+---------------------------
+
+The chip must therefore feed every slice at both of its long edges:
+
+- Both nets are fed at all 17 lines of the column, the 15 joints between slices and the two outer edges.
+- Every M7 pin of a line is fed (68 ``VDD`` and 68 ``VSS``). With M8 and M9 dropped there is no grid
+  above the block, so the current must land on the M7 pin shapes at each line from the chip's package
+  connection on M7, not along the straps of the neighbouring slices.
+- An inner joint takes 98.6 mA a net. The south edge of the column takes 49.3 mA of ``VDD`` and 49.9 mA
+  of ``VSS``, and the north edge 49.3 mA and 48.7 mA.
+- A single pin pair at a joint takes at most 2.89 mA of ``VDD`` and 3.09 mA of ``VSS``. Where a flipped
+  slice puts two south edges together this rises to 4.70 mA and 5.04 mA, and where two north edges meet
+  to 3.43 mA and 2.95 mA.
+- The chip's drop from its supply to every line must stay within 9.0 mV, which is about 91 mohm at the
+  current of an inner joint.
+
+The figures come from ``checks/column_drop.py``, which reads the pin table, the derived platform and
+the M7 stripe of ``flow/pdn.tcl`` and stops on any missing or unreadable input:
+
+.. code-block:: text
+
+   python3 checks/column_drop.py --currents doc/supply_pin_currents.csv --platform build/platform/asap7_m7 \
+     --pdn flow/pdn.tcl --die-height 62.10 --power-mw 69.0 --supply 0.7 --limit-pct 3 --block-drop-mv 12.0
+
+The currents, the block's 12.0 mV and every drop and feed current above rest on the memories'
+typical-only view and the assumed 3 mW a memory, so they are estimates. The strap resistance is the
+kit's. The model takes no account of the chip's own grid, which is the chip's to analyse within its
+9.0 mV.
+
+
+Clocking
+========
+
+The block holds its own clock trees, one from the ``core_clk`` port and one from the ``pclk`` port,
+both on the west edge. The figures below were measured on the routed layout of run r06 with its SPEF,
+in ``func`` mode and without derates, by the clock-tree check (SS) and the same script with the FF
+Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and sinks
+     - SS, port to sink
+     - Spread at SS
+     - FF, port to sink
+     - Spread at FF
+   * - ``core_clk``, flip-flops
+     - 291.1 to 338.1 ps
+     - 47.0 ps
+     - 170.7 to 200.0 ps
+     - 29.3 ps
+   * - ``core_clk``, memory clock pins
+     - 163.1 to 301.7 ps
+     - 138.6 ps
+     - 97.8 to 176.9 ps
+     - 79.0 ps
+   * - ``pclk``, flip-flops
+     - 108.7 to 111.9 ps
+     - 3.2 ps
+     - 58.0 to 65.0 ps
+     - 7.0 ps
+
+The ``core_clk`` tree has 634 buffers and 154 clock gates in 9 levels, and the ``pclk`` tree 23 buffers
+in 3 levels. The sign-off of r06 reported a port skew of 18.1 ps for the registers on port paths.
+
+The memories are clocked early on purpose. Each memory clock passes its own clock gate, which hangs
+on the register tree and drives the macro pin directly, without the lower buffer levels that the
+flip-flops get. At SS a memory sees ``core_clk`` about 150 ps before the flip-flops that drive its
+inputs. That gives the memory inputs their hold margin without buffers. With a balanced clock they
+would be about 22 ps short of hold at FF behind a scan flop, which would cost about two buffers on each
+of the 78 inputs of every memory. The early memory clock is internal to the block and needs nothing from
+the chip.
+
+For the chip, the demapper and deframer registers should see ``core_clk`` about as late as the block's
+flip-flops (291 to 338 ps after the block's port at SS), since the port budgets count from their mean
+arrival. Any difference comes out of the budgets. The Liberty models time every port from the block's
+clock port, so a top-level run with them counts the block's tree.
+
+
+Resets and scan
+===============
+
+Each domain has an active-low reset port, ``core_rst_n`` and ``presetn``, asserted asynchronously and
+released through a synchronizer inside the block. The chip must meet these requirements:
+
+- A reset of either domain lasts at least 16 ``core_clk`` cycles (16 ns) with both clocks running.
+- The release of a reset needs no timing at the chip, because the block synchronizes it. The block
+  bounds the path from each reset port to its synchronizer at 1.0 ns.
+- In functional use ``scan_mode`` and ``scan_en`` are held low. ``scan_in`` is ignored and
+  ``scan_out`` carries no data.
+
+In test, ``scan_mode`` is held high, which takes both resets straight from their ports past the
+synchronizers. ``scan_en`` high shifts the chains, while the tester holds both resets released. Both
+clocks run at 10 ns (100 MHz) while shifting, and every scan port has 5 ns in and out. The ``shift``
+constraints time this mode. They do not time a reset in test, because the resets are held released
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports (west edge)
+     - Length
+   * - 0 to 7
+     - ``core_clk``
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 1,118 or 1,119 flip-flops
+   * - 8
+     - ``pclk``
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 407 flip-flops
+
+No chain crosses clocks. The scan flops have only an inverted output, so a chain of odd length delivers
+its pattern inverted. The first two flops of each reset synchronizer are the only registers outside the
+chains.
+
 
 Hand-off views
 ==============
 
-``make views`` writes the views of the routed block to ``build/flow/views``: the GDS, the LEF abstract,
-Liberty for the slow, typical and fast corners (each written in a session of its own, from the
-constraints without ``set_driving_cell``), the final netlist, the SPEF and the SDC. The mode constraints
-are ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+``make views`` writes the views of the routed block to ``build/flow/views`` from the committed files
+and the routed layout. Every view is written by the rules of the hand-off views section of
+``tools/backend.mk``, through ``flow/views.tcl`` where a timing session is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Built from
+     - Corner or mode
+   * - Layout
+     - ``flip_decoder.gds``
+     - the GDS of ``make gds``, copied once ``flow/gds_layers.py`` finds nothing on M8, M9, V7 or V8
+     - all
+   * - Abstract
+     - ``flip_decoder.lef``
+     - an abstract session on the final database
+     - all
+   * - Netlist
+     - ``flip_decoder.v``
+     - the final netlist, without fill, decap and tap cells
+     - all
+   * - Parasitics
+     - ``flip_decoder_nominal_rc.spef``
+     - the final extraction
+     - the kit's single RC model, for SS and FF alike
+   * - Timing model
+     - ``flip_decoder_func_slow.lib``
+     - a session that loads SS alone
+     - ``func``, SS, 0.63 V, 100 C
+   * - Timing model
+     - ``flip_decoder_func_typical.lib``
+     - a session that loads TT alone
+     - ``func``, TT, 0.70 V, 25 C
+   * - Timing model
+     - ``flip_decoder_func_fast.lib``
+     - a session that loads FF alone
+     - ``func``, FF, 0.77 V, 0 C
+   * - Constraints
+     - ``flip_decoder_func.sdc``
+     - ``constraints/func.sdc``, written out by the timing tool
+     - ``func``
+   * - Constraints
+     - ``flip_decoder_shift.sdc``
+     - ``constraints/shift.sdc``, written out by the timing tool
+     - ``shift``
+
+The kit has one extraction model for every process corner (``rcx_patterns.rules`` with a single
+density model, and one set of layer RC in ``setRC.tcl``), so the flow extracts once. There is no slow or
+fast SPEF, and the single SPEF is named for what it is. The SS and FF timing of the block, the
+sign-off's included, both use it.
+
+Each Liberty model is written in a session that loads its corner alone, because a session with several
+corners gives every model the slow clock-to-output. The models are written from ``constraints/func.sdc``
+without its ``set_driving_cell`` lines, since a driving cell at the clock port would be counted into every
+arc. The models leave out the exceptions that are given with ``-to`` or ``-through`` (the reset bound and
+the false path to ``scan_out``), so they can be tighter than the constraints.
+
+The mode constraints are the project's own, read on the final database and written out again. They
+hold plain delays with their reference pins and no ``source`` line, so they need nothing outside the
+views. The reference pins are clock pins of flip-flops inside the block, so these files apply with the
+netlist and SPEF and not with the Liberty models. The library name of each driving cell is taken out,
+so that they load at any corner. ``make views`` fails if a ``source`` line or a library name is left.
+
+The views of run r06 were written by these rules and checked:
+
+- The GDS passed the layer check.
+- Each Liberty model carries its own corner (0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C), and
+  the clock-to-output of ``retire_valid`` falls from 554 ps at SS to 397 ps at TT and 307 ps at FF at the
+  first point of its table.
+- Both mode SDCs were read back on the final database, one corner to a session, and gave the worst
+  setup and hold slack of the source constraints within 0.4 ps at SS and FF. The small difference comes
+  from the reference pin, which is chosen over both corners in the written files.
+- The LEF has 246 signal pins, and 136 M7 shapes on each supply pin.
+
+The sign-off does not judge the views. The Liberty models were not compared with a flat timing run of
+the block, and no chip-level run has read the views yet.
