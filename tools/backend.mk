@@ -93,32 +93,57 @@ $(BACKEND_WORK)/gds_layers-test.log: $(LAYOUT_RESULTS)/6_final.gds flow/gds_laye
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session that loads that corner alone,
 # from constraints without the ports' driving cells, which would otherwise be
-# counted into every arc of the model.
-$(VIEWS_DIR)/func.sdc: constraints/func.sdc
+# counted into every arc of the model. Sessions with several corners loaded
+# give every model the slow clock-to-output.
+VIEW_INPUTS = $(BACKEND_WORK)/view_inputs
+VIEW_MODES := func shift
+VIEW_SESSION = $(BACKEND_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) SCAN_EN_FREE=0
+
+$(VIEW_INPUTS)/func_undriven.sdc: constraints/func.sdc
 	mkdir -p $(@D)
-	{ echo "# $< without its driving cells, written by tools/backend.mk"; sed '/set_driving_cell/d' $<; } > $@
+	sed '/set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/flip_decoder_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef \
-  $(VIEWS_DIR)/func.sdc flow/views.tcl
-	$(BACKEND_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=6_views_$* \
-	  CORNERS=$* SCAN_EN_FREE=0 VIEW_SDC=$(VIEWS_DIR)/func.sdc VIEWS_DIR=$(VIEWS_DIR)
+$(VIEWS_DIR)/flip_decoder_func_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef \
+  $(VIEW_INPUTS)/func_undriven.sdc flow/views.tcl
+	mkdir -p $(@D)
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=6_views_lib_$* VIEW=liberty CORNERS=$* \
+	  VIEW_SDC=$(VIEW_INPUTS)/func_undriven.sdc VIEW_NAME=$(basename $(@F)) VIEW_FILE=$@
 
-$(VIEWS_DIR)/flip_decoder.lef: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef \
-  $(VIEWS_DIR)/func.sdc flow/views.tcl
-	$(BACKEND_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=6_views_abstract \
-	  CORNERS=slow SCAN_EN_FREE=0 VIEW_SDC=$(VIEWS_DIR)/func.sdc VIEWS_DIR=$(VIEWS_DIR) VIEW_ABSTRACT=1
+# The mode constraints are written out with the flow's corners loaded, so
+# that they name their reference pins instead of sourcing the procs that
+# chose them. write_sdc names the slow library of each driving cell, which a
+# session at another corner lacks, so the library name is taken out.
+$(VIEWS_DIR)/flip_decoder_%.sdc: constraints/%.sdc $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef \
+  flow/views.tcl
+	mkdir -p $(@D)
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=6_views_sdc_$* VIEW=sdc VIEW_SDC=$(abspath $<) VIEW_FILE=$@.new
+	sed -i -E '/^set_driving_cell/s/ -library [^ ]+//' $@.new
+	! grep -nE '^[[:space:]]*source[[:space:]]|-library' $@.new
+	mv $@.new $@
+
+$(VIEWS_DIR)/flip_decoder.lef: $(LAYOUT_RESULTS)/6_final.odb flow/views.tcl
+	mkdir -p $(@D)
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=6_views_abstract VIEW=abstract CORNERS=slow VIEW_FILE=$@
 
 $(VIEWS_DIR)/flip_decoder.v: $(LAYOUT_RESULTS)/6_final.v
+	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/flip_decoder.spef: $(LAYOUT_RESULTS)/6_final.spef
+# The kit has one extraction model and no RC corners, so one SPEF serves the
+# slow and the fast corner, and its name says so.
+$(VIEWS_DIR)/flip_decoder_nominal_rc.spef: $(LAYOUT_RESULTS)/6_final.spef
+	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/flip_decoder.gds: $(LAYOUT_RESULTS)/6_final.gds
-	cp $< $@
+$(VIEWS_DIR)/flip_decoder.gds: $(LAYOUT_RESULTS)/6_final.gds flow/gds_layers.py
+	mkdir -p $(@D)
+	cp $< $@.new
+	$(PYTHON3) flow/gds_layers.py check $@.new --lyt $(KIT_LYT)
+	mv $@.new $@
 
-VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/flip_decoder_$(corner).lib) \
-  $(addprefix $(VIEWS_DIR)/flip_decoder.,lef v spef gds)
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/flip_decoder_func_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/flip_decoder_$(mode).sdc) \
+  $(addprefix $(VIEWS_DIR)/flip_decoder,.gds .lef .v _nominal_rc.spef)
 
 # PICTURE
 $(BACKEND_WORK)/route.png: $(LAYOUT_RESULTS)/6_final.def flow/route_picture.tcl
