@@ -42,6 +42,88 @@ proc net_shapes { block } {
   return $shapes
 }
 
+# ROUTER VIOLATIONS
+# Violations left by detailed routing sit where the buses cross the gaps
+# between memories. The nets that the report names, and those near them,
+# lose their wires and are routed again, a few rounds at most, before the
+# timing is looked at.
+proc violating_nets { block report } {
+  set names {}
+  set boxes {}
+  if { [file exists $report] } {
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+      if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+        foreach source $sources {
+          if { [regexp {^net:(.+)$} $source -> name] } {
+            lappend names $name
+          }
+        }
+      } elseif { [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1] } {
+        lappend boxes [list $x0 $y0 $x1 $y1]
+      }
+    }
+    close $stream
+  }
+
+  # Nets with wires within a few microns of a violation are routed again
+  # too, which gives the router room that the violating nets alone lack.
+  set reach [expr { $::env(ECO_REROUTE_REACH) * [$block getDbUnitsPerMicron] }]
+  set dbu [$block getDbUnitsPerMicron]
+  if { [llength $boxes] > 0 } {
+    foreach net [$block getNets] {
+      if { [$net isSpecial] || [$net getWire] == "NULL" } {
+        continue
+      }
+      set wire_box [[$net getWire] getBBox]
+      if { $wire_box == "NULL" } {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if { [$wire_box xMax] > $x0 * $dbu - $reach && [$wire_box xMin] < $x1 * $dbu + $reach \
+          && [$wire_box yMax] > $y0 * $dbu - $reach && [$wire_box yMin] < $y1 * $dbu + $reach } {
+          lappend names [$net getName]
+          break
+        }
+      }
+    }
+  }
+
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      utl::error FLW 951 "Net $name of $report is not in the design."
+    }
+    if { ![$net isSpecial] } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+set nets [violating_nets $block $report]
+set round 0
+while { [llength $nets] > 0 } {
+  incr round
+  if { $round > 3 } {
+    utl::error FLW 952 "Routing violations remain on [llength $nets] nets after three rounds ($report)."
+  }
+  puts "ECO: round $round routes [llength $nets] nets with violations again"
+  global_route -start_incremental
+  foreach net $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set report $::env(REPORTS_DIR)/5_4_eco_reroute_$round.rpt
+  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set nets [violating_nets $block $report]
+}
+
 # ROUTED TIMING
 # The port budgets follow the mean clock arrival, which routing has moved
 # since the tree was built, so the constraints are read again on extracted

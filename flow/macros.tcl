@@ -51,8 +51,11 @@ foreach index $pair_indices {
   set width [expr { [$master getWidth] / double($dbu) }]
   set height [expr { [$master getHeight] / double($dbu) }]
 
+  # MACRO_PAIR_SPREAD moves each pair away from the middle one, which widens
+  # every gap between a north and a south pair.
   set footprint [expr { 2 * $width + $channel }]
-  set west [expr { $core_west + ($position + 1.5) * $zone - $footprint / 2.0 }]
+  set spread [expr { ($position - ([llength $pair_indices] - 1) / 2.0) * $::env(MACRO_PAIR_SPREAD) }]
+  set west [expr { $core_west + ($position + 1.5) * $zone - $footprint / 2.0 + $spread }]
   set west [expr { $core_west + round(($west - $core_west) / $site_width) * $site_width }]
   if { $position % 2 == 0 } {
     set y [expr { [$core yMax] / double($dbu) - $height }]
@@ -87,7 +90,8 @@ foreach index $pair_indices {
 # GAPS BETWEEN NORTH AND SOUTH MEMORIES
 # Where a north and a south macro face each other across a gap under 15 um,
 # only M6 and M7 cross the gap above the macros. Soft blockages keep the placer
-# from filling it with logic whose wires would overflow it.
+# from filling it with logic whose wires would overflow it. They reach the
+# margin past the macro corners too, where the buses turn into the gap.
 set north {}
 set south {}
 set middle [expr { ([$core yMin] + [$core yMax]) / 2 }]
@@ -115,7 +119,8 @@ foreach top $north {
     } else {
       continue
     }
-    set blockage [odb::dbBlockage_create $block $x0 [expr { [$bottom yMax] - $margin }] $x1 [expr { [$top yMin] + $margin }]]
+    set blockage [odb::dbBlockage_create $block [expr { $x0 - $margin }] [expr { [$bottom yMax] - $margin }] \
+      [expr { $x1 + $margin }] [expr { [$top yMin] + $margin }]]
     $blockage setSoft
     puts [format "Gap blockage %.3f %.3f %.3f %.3f" [expr { $x0 / double($dbu) }] \
       [expr { ([$bottom yMax] - $margin) / double($dbu) }] [expr { $x1 / double($dbu) }] \
