@@ -8,7 +8,8 @@ step by step, recomputed its budgets and reported only faults they could show.
 That review gave findings 1 to 14. A second review of the plan added cases 15
 to 17. The revision of the code and schedule that fixes case 15 was reviewed in
 the same way (18 to 20), the model's code check found case 21 in it, and the
-change of the shift tables that fixes 21 had a review of its own (22 and 23). Every fix below is part of *Flip decoder specification*, and the last
+change of the shift tables that fixes 21 had a review of its own (22 and 23).
+Case 24 came from the layout of the revised code. Every fix below is part of *Flip decoder specification*, and the last
 column names the run that covers it.
 
 .. list-table::
@@ -210,10 +211,9 @@ column names the run that covers it.
        retire as six silent bits.
      - serious
      - The shifts depend on the whole column: s_1(c) and s_2(c) are 64-entry
-       tables with values below 16, built to avoid every 4-cycle and checked
-       for codewords of weight 10 or less over one, two and three positions.
-       The lightest codewords found have weight 12 (three positions). Each
-       agent rotates by its own column's shift.
+       tables, built to avoid every 4-cycle and checked for codewords of
+       weight 8 or less over one, two and three positions. Each agent rotates
+       by its own column's shift.
      - model code check (family check fails on any block-only table), model
        and testbench case light6 (corrected)
    * - 22
@@ -231,3 +231,15 @@ column names the run that covers it.
      - Each rotator registers its own shift, decoded from the column of the
        stage it serves (S1 for the align, S3 for the rotate-back).
      - model pipeline check (fails on a shared decode), every testbench run
+   * - 24
+     - Per-column tables with values up to 15 need four rotator levels. With
+       them the detailed route left 31 violations at the two memory edges of
+       the gap at the middle of the core (run r07).
+     - serious
+     - The tables keep every value below 8, so each of the 15 rotators has
+       three 2:1 levels. No such table from seeds 0 to 95 is free of
+       codewords of weight 10 over both two and three positions, so the
+       lightest codewords have weight 10, against 12 with values up to 15.
+       Five errors on half of one can retire silently (144 of 1,764 halves
+       with U = 3, 224 with U = 4), which the error-rate run counts.
+     - model code check and deep search, case light10, run r07

@@ -74,14 +74,14 @@ meets check (j + s_i(c)) mod 64 of that row::
    ======= === === === === === === === ===
    a \\ b   0   1   2   3   4   5   6   7
    ======= === === === === === === === ===
-   0        10   1   6  13  12   3  10   3
-   1        10   1   3  12  14   1   7   1
-   2         5  12   4   3   6   3  12   1
-   3         4   9  11  12   0   7   0  11
-   4         5   9  14  13  12  14   8   6
-   5         3   4  10  10  13  10   7  11
-   6         4  15   6   8  13  12  11   5
-   7        14   0   3  15   9   4  10  12
+   0         4   5   0   2   4   2   3   0
+   1         6   4   1   5   7   5   3   1
+   2         2   6   2   5   5   7   1   7
+   3         5   2   2   4   3   6   1   0
+   4         5   3   4   7   4   3   3   5
+   5         6   4   5   4   5   3   5   2
+   6         4   7   2   6   3   5   3   3
+   7         0   3   3   0   0   2   4   3
    ======= === === === === === === === ===
 
 .. table:: Shift s_2(c) of column c = 8a + b
@@ -89,14 +89,14 @@ meets check (j + s_i(c)) mod 64 of that row::
    ======= === === === === === === === ===
    a \\ b   0   1   2   3   4   5   6   7
    ======= === === === === === === === ===
-   0         3  12   1   0   9   1   1  10
-   1         8   1   6   3  11   2  14   8
-   2         3  13   3   5   5   8   3   0
-   3        13   6  10   3   1   0   2   9
-   4        15  15   0  12   4   6   3   1
-   5        14   8  12   2   5  13   9  12
-   6        12  11  11  11  11   1   1  11
-   7        14   8   5   0   6   5  12  11
+   0         1   3   1   3   1   3   1   7
+   1         7   2   6   7   5   1   0   3
+   2         2   4   4   1   5   2   7   6
+   3         7   0   6   7   3   0   1   7
+   4         0   0   6   2   2   5   2   1
+   5         6   4   6   6   0   3   4   5
+   6         2   5   1   2   7   3   0   0
+   7         2   3   5   4   4   3   0   5
    ======= === === === === === === === ===
 
 Every row of a group takes one column from each block of each of three
@@ -106,11 +106,36 @@ data, and column 56 + r, the only column of block 7 on row r at offset 0,
 closes row r of the position's own group.
 
 The shifts depend on the whole column, so every agent decodes the shifts of
-the column it takes (see Step schedule). Every table value is below 16, so a
-rotator needs only four 2:1 levels, spanning 1, 2, 4 and 8 bits. We chose that
-bound because the units' routing is short of tracks, and a full six-level
-rotator made global routing overflow. The hardware uses two rotations of a
-64-bit word by s = s_i(c):
+the column it takes (see Step schedule). Every table value is below 8, so a
+rotator needs only three 2:1 levels, spanning 1, 2 and 4 bits. The bound comes
+from layout (run r07). The units' routing is short of tracks, and a full
+six-level rotator made global routing overflow. With values below 16 and four
+levels, global route passed, but detailed routing stopped after 20 minutes
+with 31 violations at the two memory edges in the middle of the core:
+
+.. list-table:: Rotator levels at layout (run r07)
+   :header-rows: 1
+
+   * - Table values
+     - 2:1 levels
+     - Cells after synthesis
+     - Detailed routing
+     - Setup at the router's estimate
+   * - below 16
+     - 4
+     - 30,548
+     - 31 violations after 20 minutes
+     - +36.8 ps
+   * - below 8
+     - 3
+     - 29,441
+     - 0 violations in about a minute
+     - +87.2 ps
+
+With three levels global route leaves one gcell edge over its reserve, with
+no cell in it. The cost is in the code, whose lightest codewords over two
+positions now have weight 10 instead of more than 12 (see Light codewords).
+The hardware uses two rotations of a 64-bit word by s = s_i(c):
 
 - Alignment: ``aligned_i[j] = check_word_i[(j + s) mod 64]``, a right rotation
   of the check word, puts the check of bit j at index j.
@@ -136,15 +161,25 @@ Shift tables
 
 The tables are built by ``model/choose_shifts.py``. For seed n it draws from
 ``random.Random(n)`` and sets s_1(c) and then s_2(c) for c = 0 to 63. Each
-value tries 0 to 15 in one shuffled order, depth first with backtracking, and
+value tries 0 to 7 in one shuffled order, depth first with backtracking, and
 is kept only when it meets none of the 96 conditions with the columns already
 set. A search that needs more than 200,000 steps gives up. A complete table is
-then rejected on any codeword of weight 10 or less over one, two or three
-positions, or of weight 12 or less over one position. The cheaper searches up
-to weight 8 run first. Seed 0 passes
-and gives the tables above. Seed 3 is the first to fail, with one class of
-weight-10 codewords over three positions (64 a position). Seeds 1, 2, 4, 5 and
-6 also pass.
+then rejected on any codeword of weight 8 or less over one, two or three
+positions, or of weight 10 or less over one position. The plan asked for
+weight 8 over one and two positions. We added three positions for the family
+of weight-6 words that tables by block have (see Light codewords), and
+weight 10 in one position.
+
+The tables with values below 16 also had to avoid every codeword of weight 10
+or less over two and three positions, and of weight 12 or less in one. With
+values below 8 no seed from 0 to 95 meets that, so we dropped those bars.
+Seeds 28 and 46 come closest, with weight-10 words over three positions only.
+Sixteen of these seeds pass the bars. Seed 0 passes and gives the tables
+above, and of seeds 1 to 12, seeds 1, 5 and 11 pass too. Seed 2 is the first
+to fail, with a weight-8 codeword in one position (64 a position) and a
+weight-6 codeword over three positions that is not of the block family. Seed
+4 passes every bar of weight 8 and fails on weight 10 in one position (128 a
+position). With values below 16, seed 0 gives the previous build's tables.
 
 
 Light codewords
@@ -153,9 +188,10 @@ Light codewords
 The searches below are depth-first searches of ``model/code_search.c`` for
 codewords whose bits lie in one, two or three consecutive positions, with the
 rest of the stream zero. Each is exhaustive up to the weight given. Words
-spread over four or more positions were not searched, and over three positions
-nothing above weight 12 was. Counts are of distinct codewords whose first
-position is a given one, every rotation counted.
+spread over four or more positions were not searched, and no search went
+beyond weight 14 in one position or weight 12 over two and three. Counts are
+of distinct codewords whose first position is a given one, every rotation
+counted, so the count over three positions includes the words that fit in two.
 
 .. list-table:: Codewords of the code (``model/light_codewords.txt``, ``python3 model/light_codewords.py``)
    :header-rows: 1
@@ -167,33 +203,34 @@ position is a given one, every rotation counted.
      - Search time, 8 threads
    * - 1
      - 14
-     - none found
-     - 0
-     - 57 s
+     - 12
+     - 192 of weight 12, 192 of weight 14
+     - 52 s
    * - 2
      - 12
-     - none found
-     - 0
-     - 141 s
+     - 10
+     - 192 of weight 10, 1,152 of weight 12
+     - 148 s
    * - 3
      - 12
-     - 12
-     - 128, in two classes
-     - 565 s
+     - 10
+     - 448 of weight 10, 4,864 of weight 12
+     - 766 s
 
-The machine was shared with other searches during these runs, so the times
-are upper bounds. Both weight-12 classes put one bit in the same four columns
-of each of three positions (10, 24, 42 and 56, and 12, 26, 44 and 58). The
-plan asked for no codeword of weight 8 or less over one and over two
-positions. The code meets it with room to spare: no codeword was found up to
-weight 14 in one position or up to weight 12 over two, and the lightest over
-three positions has weight 12.
+The machine was shared with layout runs during these searches, so the times
+are upper bounds. The weight-10 words fall into seven classes, three over two
+positions and four over three. The plan asked for no codeword of weight 8 or
+less over one and over two positions, and the code meets it with two to spare.
+The previous tables, with values below 16, had no codeword up to weight 14 in
+one position or up to weight 12 over two, and their lightest over three
+positions had weight 12 (128 a position). Three rotator levels therefore cost
+two in the lightest weight over two and three positions.
 
-The previous build's tables depended on the block only (s_1 = 49, 53, 5, 33,
-62, 51, 38, 61 and s_2 = 45, 27, 17, 36, 17, 12, 32, 18 for a = 0 to 7). Such a
-table always has 14,336 codewords of weight 6 a position over three positions,
-whatever its values. For two blocks a < a' and a lane C, take in position t+j
-the columns::
+The build before that had tables that depended on the block only (s_1 = 49,
+53, 5, 33, 62, 51, 38, 61 and s_2 = 45, 27, 17, 36, 17, 12, 32, 18 for a = 0
+to 7). Such a table always has 14,336 codewords of weight 6 a position over
+three positions, whatever its values. For two blocks a < a' and a lane C, take
+in position t+j the columns::
 
     X_j = 8a  + ((C + (3 - j)(a' + 1)) mod 8)
     Y_j = 8a' + ((C + (3 - j)(a + 1)) mod 8)
@@ -210,23 +247,25 @@ both sides and always hold, so every table by block has the word, for 28 block
 pairs times 8 lanes times 64 rotations. No choice of values can avoid it. With
 shifts by column the four pairs become four conditions on the shifts of six
 different columns, and our tables meet all four for none of the 224 column
-sets. The previous tables also had 57,344 codewords of weight 12 a
-position over two positions, and the present ones have none up to weight 12.
+sets. The tables by block also had 57,344 codewords of weight 12 a position
+over two positions, against 1,152 for the present ones.
 
 The decoder met a weight-6 word at its block-a half first. Three channel errors
 on the block-a' half left all three checks of each correct bit unsatisfied, so
 the units flipped the correct half and the positions retired with six wrong
 bits and weight 0. The error-rate run tries three errors on either half of
-every such word, starting at position 2 or 3. With the previous table all 448
+every such word, starting at position 2 or 3. With the table by block all 448
 patterns on the higher half went silent for both unit counts. With the present
 table all 896 patterns are corrected for both unit counts. The case ``light6``
 keeps one of them.
 
-Six errors on half of a weight-12 word leave the stream as far from the sent
-codeword as from its neighbour, so no decoder can be sure of either. The run
-places every choice of six of the twelve bits of both recorded words. None is
-corrected. With U = 3, 125 and 112 of the 924 choices retire silently, and
-with U = 4, 166 and 154. The case ``light12`` keeps one choice that falls back.
+Five errors on half of a weight-10 word leave the stream as far from the sent
+codeword as from its neighbour, so no decoder can be sure of either, and some
+such patterns must go through silently. The run places every choice of five of
+the ten bits of each of the seven weight-10 classes, 252 choices a class and
+1,764 in all. None is corrected. With U = 3, 144 of them retire silently (8 to
+38 a class), and with U = 4, 224 (17 to 56 a class). The case ``light10``
+keeps one choice that falls back.
 
 
 Code check
@@ -235,22 +274,26 @@ Code check
 ``make model`` runs the code check (``model/fd_code.py``), which passes only
 when all of these hold:
 
-- every shift is below 16, so four 2:1 levels suffice,
+- every shift is below 8, so three 2:1 levels suffice,
 - no 4-cycles in groups 2 to 6 of positions 0 to 6,
 - no two columns on the same rows at all three offsets, and the pairs that
   share two rows exactly as listed above,
 - the encoder leaves every check satisfied over six positions,
 - none of the 224 column sets X_j, Y_j closes a weight-6 word,
-- no codeword of weight 10 or less over one, two or three positions, and none
-  of weight 12 or less over one position (all exhaustive, about 20 s),
+- no codeword of weight 8 or less over one, two or three positions, and none
+  of weight 10 or less over one position (all exhaustive, under a second),
+- the searches for weight 12 or less in one position and weight 10 or less
+  over two and three positions find exactly the codewords that
+  ``model/light_codewords.txt`` records (all exhaustive, 20 to 30 s),
 - ``model/light_codewords.txt`` was written for these tables, and its words
   are codewords.
 
-The code passes every item. With ``--levels plan`` the check runs only the
-plan's searches for weight 8 or less over one, two and three positions, which
-take under a second. The next deeper search, weight 14 over one position,
-takes about a minute on its own and is left to ``model/light_codewords.py``.
-The model's tests also run the check on codes that must fail:
+The code passes every item, and the whole check takes about half a minute
+with 8 threads. ``--levels bars`` runs only the bars, and ``--levels plan``
+only the plan's searches for weight 8 or less over one, two and three
+positions. The record's deeper searches take from about one to thirteen
+minutes each and are left to ``model/light_codewords.py``. The model's tests
+also run the check on codes that must fail:
 
 .. list-table:: Code check on known bad codes
    :header-rows: 1
@@ -259,26 +302,35 @@ The model's tests also run the check on codes that must fail:
      - Failing items
      - Lightest codeword
      - Codewords a position
-   * - revised rows, previous build's table by block
+   * - revised rows, previous build's tables by column with values below 16
+     - rotators (four levels)
+     - 12, over three positions
+     - 128
+   * - revised rows, table by block of the build before
      - rotators (six levels), family (all 224 sets), weight 8 over three positions
      - 6, over three positions
      - 14,336
    * - revised rows, shifts s_1 = 2a + 1, s_2 = 3(2a + 1) of the first build
-     - rotators, family, weight 8 over one, two and three positions
+     - rotators, family, weight 8 over one, two and three positions, weight 10
+       in one position
      - 8 in one position, 6 over three
      - 35,840 in one position, 14,336 over three
    * - row c mod 8 at every offset with those shifts (first build)
-     - rotators, rows, weight 8 over one, two and three positions
+     - rotators, rows, weight 8 over one, two and three positions, weight 10 in
+       one position
      - 6, in one position, and every pair of columns of a row shares all three rows
      - 1,024 in one position, 26,624 over three
-   * - revised rows, table of seed 3
-     - weight 10 over three positions
-     - 10, over three positions
-     - 64
+   * - revised rows, table of seed 2
+     - weight 8 over one, two and three positions, weight 10 in one position
+     - 8 in one position, 6 over three
+     - 64 in one position, 64 over three
+   * - revised rows, table of seed 4
+     - weight 10 in one position
+     - 10, in one position
+     - 128
 
-The tests search seed 3 from root column 43 alone, where its words start,
-which saves half a minute. The full search is the one ``model/choose_shifts.py
---first 3`` runs.
+The tests also give the check a record whose count differs from the search,
+and one that lacks a search, and both fail.
 
 
 Window and agents
@@ -367,7 +419,7 @@ Each agent rotates by the shifts of its own column. The ingest uses s_i(s) in
 step s, and unit k uses s_i(pi_k(s)). The shift decode is therefore per agent,
 a lookup of the agent's column in the two 64-entry tables, and no agent can
 share another's. Offset 0 has no shift and no rotator. Every table value is
-below 16, so each rotator at offsets 1 and 2 has four 2:1 levels.
+below 8, so each rotator at offsets 1 and 2 has three 2:1 levels.
 
 .. list-table:: E_g of each group
    :header-rows: 1
@@ -634,8 +686,9 @@ Default thresholds
 ==================
 
 The register defaults are parameters of the RTL package. They were chosen with
-the error-rate run on the shift tables by column, ``python3 model/fer.py
---jobs 8``, which takes about 2 minutes.
+the error-rate run on the present tables (values below 8), ``python3
+model/fer.py --jobs 8``, which takes about two and a half minutes on a shared
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -669,65 +722,65 @@ covers 139,264 positions for U = 3 and 131,072 for U = 4.
      - Silent
    * - 3
      - 1e-4
-     - 2.1e-3
-     - 1.8e-2
+     - 2.5e-3
+     - 1.9e-2
      - below 7e-6
    * - 3
      - 3e-4
      - 2.1e-2
-     - 1.5e-1
+     - 1.4e-1
      - 5.0e-5
    * - 3
      - 1e-3
      - 2.1e-1
-     - 7.9e-1
-     - 2.2e-4
+     - 7.8e-1
+     - 2.4e-4
    * - 3
      - 2e-3
      - 6.2e-1
-     - 1.0
-     - 1.4e-5
+     - 9.9e-1
+     - 6.5e-5
    * - 4
      - 1e-4
-     - 2.4e-3
-     - 7.3e-3
-     - 7.6e-6
+     - 2.3e-3
+     - 7.1e-3
+     - below 8e-6
    * - 4
      - 3e-4
-     - 2.2e-2
-     - 6.6e-2
-     - 3.8e-5
+     - 2.1e-2
+     - 6.4e-2
+     - 4.6e-5
    * - 4
      - 1e-3
      - 2.1e-1
      - 5.1e-1
-     - 8.1e-4
+     - 7.6e-4
    * - 4
      - 2e-3
      - 6.2e-1
      - 9.4e-1
-     - 7.7e-4
+     - 9.2e-4
 
 The run also tried unit thresholds of 4,1,2 and 4,1,1 for U = 3, and 4,1,2,2,
 4,1,2,1 and 4,2,2,1 for U = 4. A threshold of 2 for every unit after the first
 gives the lowest FER and the fewest silent positions for U = 3 at every error
-rate. For U = 4, 4,1,2,1 has a lower FER from 1e-4 to 1e-3 (1.3e-1 against
-2.1e-1 at 1e-3), but nine to thirty times more silent positions (1.8e-2
-against 8.1e-4 at 1e-3), so we keep 2 there too. A fallback threshold of 0
+rate. For U = 4, 4,1,2,1 has a lower FER from 1e-4 to 1e-3 (1.7e-1 against
+2.1e-1 at 1e-3), but at least twenty times more silent positions (2.8e-2
+against 7.6e-4 at 1e-3), so we keep 2 there too. A fallback threshold of 0
 sends every position with any residual weight to the soft decoder. It gives
 the fewest silent positions at every point, and the fallback rate in the table
 is its cost. A fourth unit leaves the FER where it is and lowers the fallback
 rate, but it lets more positions through silently at 1e-3 and above.
 
-None of the defaults moved from the run on the previous tables by block, whose
-figures at 1e-3 were FER 2.1e-1, fallback 7.9e-1 and silent 3.2e-4 for U = 3,
-and 2.1e-1, 5.1e-1 and 8.5e-4 for U = 4. Independent errors rarely land on half
-of a weight-6 word, so the tables by column change these figures little. Their
-gain is on the patterns of Light codewords, which the previous tables retired
-silently.
+None of the defaults moved from the runs on the previous tables. At 1e-3 the
+tables with values below 16 gave FER 2.1e-1, fallback 7.9e-1 and silent
+2.2e-4 for U = 3, and 2.1e-1, 5.1e-1 and 8.1e-4 for U = 4. The tables by block
+gave 2.1e-1, 7.9e-1 and 3.2e-4 for U = 3, and 2.1e-1, 5.1e-1 and 8.5e-4 for
+U = 4. Independent errors rarely land on half of a light codeword, so the
+smaller shifts change these figures little.
 
 Note that one slice retires 15.6 million positions a second, so a silent rate
-of 8.1e-4 at an input error rate of 1e-3 is about 12,700 undetected positions a
+of 7.6e-4 at an input error rate of 1e-3 is about 11,900 undetected positions a
 second with U = 4.
 
 
@@ -909,9 +962,12 @@ The plan's figures put the standard cells at about 6,700 um2 for U = 3 and the
 eight macros at 8 x 8.36 x 28.0 = 1,873 um2. Synthesis came in lower (run r01
 of the runs table): 22,206 cells for U = 3 and 26,752 for U = 4, so we chose
 U = 4. Its cells and ten macros take 7,013 um2, and at the starting
-utilization of 48% the core takes about 14,600 um2. The floorplan script sizes
-the core from the synthesized cell and macro area at 48% and rounds its height
-to whole row pairs, which gave a die of 247.59 x 62.10 um in run r03. The
+utilization of 48% the core takes about 14,600 um2. The first floorplan sized
+the core from the synthesized cell and macro area at 48% and rounded its height
+to whole row pairs, which gave a die of 247.59 x 62.10 um in run r03. That
+outline is fixed at RTL freeze, and the floorplan script now takes the die and
+core from fixed figures and prints the starting utilization that the netlist
+gives in them (51.1% with the revised RTL, run r07). The
 placed design there holds 34,014 instances, about 14,000 short of the
 partition's estimate of 48,000 before the clock tree and hold repair. The
 routed design of run r05 holds 36,348 instances with its taps and macros,
@@ -1182,8 +1238,13 @@ power run.
 RTL freeze
 ==========
 
-The RTL is frozen from the commit that declares the freeze in the README. The
-RTL files have not changed since commit b4379a0, and the outline, the starting
-utilization and the pin sides are fixed with it. A later RTL change needs a
-reason from a report, a review or a failing test, and is recorded in the runs
-table.
+The RTL is frozen again at commit d661cd1, which revised the code and the
+schedule. The first freeze (commit 19a7582) held a code with weight-6
+codewords, which the second review of the plan found, so the one RTL change
+after it was the code revision, with the reasons given in the design review
+(cases 15 and 18 to 23). The outline, the pin sides and the memory places are
+fixed with the freeze: the die is 247.59 x 62.10 um, and its area is a locked
+goal of the sign-off. The starting utilization was 48% at the first freeze and
+is 51.1% with the revised RTL, since the outline is no longer sized from the
+netlist. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded in the runs table.

@@ -22,17 +22,27 @@ RECORD = os.path.join(HERE, "light_codewords.txt")
 
 # SHIFT TABLES
 # s_1 and s_2 by column c, seed 0 of choose_shifts.py; s_0 is 0
-SHIFT1 = (10, 1, 6, 13, 12, 3, 10, 3, 10, 1, 3, 12, 14, 1, 7, 1,
-          5, 12, 4, 3, 6, 3, 12, 1, 4, 9, 11, 12, 0, 7, 0, 11,
-          5, 9, 14, 13, 12, 14, 8, 6, 3, 4, 10, 10, 13, 10, 7, 11,
-          4, 15, 6, 8, 13, 12, 11, 5, 14, 0, 3, 15, 9, 4, 10, 12)
-SHIFT2 = (3, 12, 1, 0, 9, 1, 1, 10, 8, 1, 6, 3, 11, 2, 14, 8,
-          3, 13, 3, 5, 5, 8, 3, 0, 13, 6, 10, 3, 1, 0, 2, 9,
-          15, 15, 0, 12, 4, 6, 3, 1, 14, 8, 12, 2, 5, 13, 9, 12,
-          12, 11, 11, 11, 11, 1, 1, 11, 14, 8, 5, 0, 6, 5, 12, 11)
-ROTATOR_LEVELS = 4                          # 2:1 levels spanning 1, 2, 4 and 8 bits
+SHIFT1 = (4, 5, 0, 2, 4, 2, 3, 0, 6, 4, 1, 5, 7, 5, 3, 1,
+          2, 6, 2, 5, 5, 7, 1, 7, 5, 2, 2, 4, 3, 6, 1, 0,
+          5, 3, 4, 7, 4, 3, 3, 5, 6, 4, 5, 4, 5, 3, 5, 2,
+          4, 7, 2, 6, 3, 5, 3, 3, 0, 3, 3, 0, 0, 2, 4, 3)
+SHIFT2 = (1, 3, 1, 3, 1, 3, 1, 7, 7, 2, 6, 7, 5, 1, 0, 3,
+          2, 4, 4, 1, 5, 2, 7, 6, 7, 0, 6, 7, 3, 0, 1, 7,
+          0, 0, 6, 2, 2, 5, 2, 1, 6, 4, 6, 6, 0, 3, 4, 5,
+          2, 5, 1, 2, 7, 3, 0, 0, 2, 3, 5, 4, 4, 3, 0, 5)
+ROTATOR_LEVELS = 3                          # 2:1 levels spanning 1, 2 and 4 bits
 
-# table of the previous build, s_1 and s_2 by block a = c div 8
+# tables of the previous build, values below 16 by column
+WIDE_SHIFT1 = (10, 1, 6, 13, 12, 3, 10, 3, 10, 1, 3, 12, 14, 1, 7, 1,
+               5, 12, 4, 3, 6, 3, 12, 1, 4, 9, 11, 12, 0, 7, 0, 11,
+               5, 9, 14, 13, 12, 14, 8, 6, 3, 4, 10, 10, 13, 10, 7, 11,
+               4, 15, 6, 8, 13, 12, 11, 5, 14, 0, 3, 15, 9, 4, 10, 12)
+WIDE_SHIFT2 = (3, 12, 1, 0, 9, 1, 1, 10, 8, 1, 6, 3, 11, 2, 14, 8,
+               3, 13, 3, 5, 5, 8, 3, 0, 13, 6, 10, 3, 1, 0, 2, 9,
+               15, 15, 0, 12, 4, 6, 3, 1, 14, 8, 12, 2, 5, 13, 9, 12,
+               12, 11, 11, 11, 11, 1, 1, 11, 14, 8, 5, 0, 6, 5, 12, 11)
+
+# tables of the build before, s_1 and s_2 by block a = c div 8
 BLOCK_SHIFT1 = (49, 53, 5, 33, 62, 51, 38, 61)
 BLOCK_SHIFT2 = (45, 27, 17, 36, 17, 12, 32, 18)
 
@@ -87,6 +97,7 @@ class Code:
 
 CODES = {
     "revised": Code(),
+    "wide": Code(WIDE_SHIFT1, WIDE_SHIFT2, revised_row, "wide"),
     "block": Code(by_block(BLOCK_SHIFT1), by_block(BLOCK_SHIFT2), revised_row, "block"),
     "linear": Code(old_shifts(1), old_shifts(3), revised_row, "linear"),
     "same-row": Code(old_shifts(1), old_shifts(3), same_row, "same-row"),
@@ -406,12 +417,26 @@ def read_record(path=RECORD):
     return tables, levels, words
 
 
+def recorded_counts(levels, max_weight, positions):
+    """Codewords a position by weight up to max_weight from an exhaustive recorded level, or None."""
+    for level in levels:
+        if (level["exhaustive"] == "yes" and int(level["positions"]) == positions
+                and int(level["max_weight"]) >= max_weight):
+            return {int(key[5:]): int(value) for key, value in level.items()
+                    if key.startswith("count") and int(key[5:]) <= max_weight}
+    return None
+
+
 # CODE CHECK
 
-# weight and positions of each exhaustive search of the code check
+# A codeword at or below one of these (weight, positions) rejects a table.
+BARS = ((8, 1), (8, 2), (8, 3), (10, 1))
+# The code check also runs these deeper searches, and their counts must equal the record's.
+DEEPER = ((12, 1), (10, 2), (10, 3))
 LEVELS = {
-    "plan": ((8, 1), (8, 2), (8, 3)),
-    "ci": ((8, 1), (8, 2), (8, 3), (10, 1), (10, 2), (10, 3), (12, 1)),
+    "plan": (((8, 1), (8, 2), (8, 3)), ()),
+    "bars": (BARS, ()),
+    "ci": (BARS, DEEPER),
 }
 
 
@@ -419,10 +444,16 @@ def span(positions):
     return "1 position" if positions == 1 else f"{positions} positions"
 
 
-def code_check(code, levels, jobs, program, report, roots=range(COLUMNS)):
+def lightest_classes(counts, words):
+    lightest = min(counts)
+    return lightest, rotation_classes(word for word in words if len(word) == lightest)
+
+
+def code_check(code, bars, jobs, program, report, roots=range(COLUMNS), deeper=(), record=None):
     """Run every item of the code check; returns True when one fails.
 
-    A search is exhaustive only over all 64 root columns, and roots narrows it for a test.
+    A search is exhaustive only over all 64 root columns, and roots narrows it for a test. The
+    deeper searches are compared with record, the levels of read_record, when one is given.
     """
     failed = False
     scope = "exhaustive" if list(roots) == list(range(COLUMNS)) else f"roots {', '.join(map(str, roots))} only"
@@ -480,19 +511,40 @@ def code_check(code, levels, jobs, program, report, roots=range(COLUMNS)):
         else:
             report("pass family: none of the 224 column sets X_j, Y_j closes a weight-6 word over 3 positions")
 
-    # light codewords
-    for max_weight, positions in levels:
+    # bars
+    for max_weight, positions in bars:
         start = time.time()
         counts, words = search_codewords(code, max_weight, positions, jobs, program, listing=True, roots=roots)
         if counts:
-            lightest = min(counts)
-            classes = rotation_classes(word for word in words if len(word) == lightest)
+            lightest, classes = lightest_classes(counts, words)
             report(f"FAIL weight <= {max_weight} over {span(positions)}: lightest weight {lightest}, "
                    f"{per_position(classes)} a position, {counts[lightest]} root rotations "
                    f"({scope}, {time.time() - start:.1f} s)")
             failed = True
         else:
             report(f"pass weight <= {max_weight} over {span(positions)}: none ({scope}, {time.time() - start:.1f} s)")
+
+    # deeper searches
+    for max_weight, positions in deeper:
+        start = time.time()
+        counts, words = search_codewords(code, max_weight, positions, jobs, program, listing=True, roots=roots)
+        found = {weight: per_position(rotation_classes(word for word in words if len(word) == weight))
+                 for weight in counts}
+        text = ", ".join(f"weight {weight}: {found[weight]} a position" for weight in sorted(found)) or "none"
+        where = f"weight <= {max_weight} over {span(positions)}"
+        took = f"({scope}, {time.time() - start:.1f} s)"
+        if record is None:
+            report(f"found {where}: {text} {took}")
+            continue
+        expected = recorded_counts(record, max_weight, positions)
+        if expected is None:
+            report(f"FAIL {where}: {text}, and the record holds no exhaustive search this deep {took}")
+            failed = True
+        elif expected != found:
+            report(f"FAIL {where}: {text}, the record has {expected or 'none'} {took}")
+            failed = True
+        else:
+            report(f"pass {where}: {text}, as recorded {took}")
     return failed
 
 
@@ -507,12 +559,13 @@ def record_check(code, report, path=RECORD):
         return True
     for level in levels:
         where = f"weight <= {level['max_weight']} over {span(int(level['positions']))}"
+        scope = "exhaustive" if level["exhaustive"] == "yes" else f"roots {level['roots']} only"
         if level["lightest"] == "none":
-            report(f"recorded: {where}: none (exhaustive, {level['seconds']} s)")
+            report(f"recorded: {where}: none ({scope}, {level['seconds']} s)")
             continue
         weights = sorted(int(key[5:]) for key in level if key.startswith("count"))
         found = ", ".join(f"weight {w}: {level[f'count{w}']}" for w in weights)
-        report(f"recorded: {where}: {found} a position (exhaustive, {level['seconds']} s)")
+        report(f"recorded: {where}: {found} a position ({scope}, {level['seconds']} s)")
     report(f"pass record: {len(words)} recorded words are codewords, the lightest of weight "
            f"{min(len(word) for word in words)}")
     return False
@@ -525,7 +578,9 @@ def main():
     parser.add_argument("--code", choices=sorted(CODES), default="revised")
     parser.add_argument("--shifts", type=int, nargs=2 * COLUMNS, metavar="S", help="s_1 then s_2 by column")
     parser.add_argument("--levels", choices=sorted(LEVELS), default="ci",
-                        help="plan: weight 8 over 1, 2 and 3 positions; ci adds 10 over 1, 2 and 3 and 12 over 1")
+                        help="plan: weight 8 over 1, 2 and 3 positions; bars adds 10 over 1; "
+                             "ci adds 12 over 1 and 10 over 2 and 3, compared with the record")
+    parser.add_argument("--record", default=RECORD)
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--program", default=SEARCH_PROGRAM)
     args = parser.parse_args()
@@ -538,9 +593,11 @@ def main():
     print(f"  s_1 {' '.join(map(str, code.shifts[1]))}")
     print(f"  s_2 {' '.join(map(str, code.shifts[2]))}")
     start = time.time()
-    failed = code_check(code, LEVELS[args.levels], args.jobs, args.program, print)
+    bars, deeper = LEVELS[args.levels]
+    record = read_record(args.record)[1] if code is CODE else None
+    failed = code_check(code, bars, args.jobs, args.program, print, deeper=deeper, record=record)
     if code is CODE:
-        failed |= record_check(code, print)
+        failed |= record_check(code, print, args.record)
     print(f"time {time.time() - start:.1f} s")
     print("FAIL code check" if failed else "PASS code check")
     return 1 if failed else 0

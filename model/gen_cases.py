@@ -121,10 +121,12 @@ def check_decodable(units, beats, stream, errors):
 
 def fallback(units, rng):
     # the error on untrusted position 1 is never corrected and leaves a weight on position 2;
-    # position 4 is at 1%, position 5 and the flush at random
+    # position 4 takes 32 errors, position 5 and the flush are random
+    # With 35 or more errors on position 4 and UNITS = 4, units 3 and 4 flip a correct bit of
+    # position 2, which then retires wrong, so keep the count below that.
     stream = encode(rng, DATA_POSITIONS + units)
     errors = [(1, 40, 3), (2, 21, 9)]
-    errors += random_errors(rng, [4], 41)
+    errors += random_errors(rng, [4], 32)
     errors += [(p, column, bit) for p in range(5, DATA_POSITIONS + units)
                for column in range(COLUMNS) for bit in range(64) if rng.integers(2)]
     return stream, errors, DEFAULT_UNIT_THRESHOLDS[units], 4
@@ -132,6 +134,7 @@ def fallback(units, rng):
 
 def check_fallback(units, beats, stream, errors):
     weights = retires(beats)
+    require(not [bit for bit in wrong_bits(beats, stream) if bit[0] == 2], "fallback case retires position 2 wrong")
     require(weights[2][0] > 0 and not weights[2][1], "fallback case does not hold a weight below the threshold")
     require(all(f for _, f in weights[3:]), "fallback case does not raise fallback")
 
@@ -249,18 +252,20 @@ def weight8(units, rng):
     return stream, errors, DEFAULT_UNIT_THRESHOLDS[units], DEFAULT_FALLBACK_THRESHOLD
 
 
-def light12(units, rng):
-    """Six errors on half of a lightest codeword of the column table, over positions 2 to 4.
+def light10(units, rng):
+    """Errors on half of a lightest codeword of the column tables, and on parts of that half.
 
-    The word has one bit in each of columns 10, 24, 42 and 56 of three positions, and the errors
-    are its bits in columns 42 and 56. The stream is as far from the sent codeword as from its
-    neighbour, so the decoder cannot know which was sent, and the positions must fall back.
+    The word is the first weight-10 codeword of the record, over two positions, and the half is
+    its first five bits, all in the word's first position. Five errors on the half put the stream
+    as far from the sent codeword as from its neighbour, so no decoder can know which was sent
+    and the position must fall back. The first four bits of the half go on position 4 and the
+    first three on position 5.
     """
     stream = encode(rng, DATA_POSITIONS + units)
-    word = recorded_word(12)
-    columns = sorted({c for _, c, _ in word})[2:]
-    half = [bit for bit in word if bit[1] in columns]
-    return stream, placed(half, 2), DEFAULT_UNIT_THRESHOLDS[units], DEFAULT_FALLBACK_THRESHOLD
+    half = sorted(recorded_word(10))[:5]
+    require(len({p for p, _, _ in half}) == 1, "the half of the weight-10 word spans two positions")
+    errors = placed(half, 2) + placed(half[:4], 4) + placed(half[:3], 5)
+    return stream, errors, DEFAULT_UNIT_THRESHOLDS[units], DEFAULT_FALLBACK_THRESHOLD
 
 
 def light6(units, rng):
@@ -331,7 +336,7 @@ CASES = {
     "paired": (paired, check_paired, False),
     "weight6": (weight6, never_silent, True),
     "weight8": (weight8, never_silent, True),
-    "light12": (light12, never_silent, True),
+    "light10": (light10, never_silent, True),
     "light6": (light6, never_silent, True),
     "ingest_merge": (ingest_merge, check_ingest_merge, False),
 }

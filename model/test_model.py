@@ -117,13 +117,24 @@ class CodeTest(unittest.TestCase):
 
     def test_construction(self):
         self.assertEqual(fd_code.candidate_shifts(0), (fd_code.SHIFT1, fd_code.SHIFT2))
+        self.assertEqual(fd_code.candidate_shifts(0, values=16), (fd_code.WIDE_SHIFT1, fd_code.WIDE_SHIFT2))
         self.assertIsNone(fd_code.candidate_shifts(0, limit=10))
 
     def test_rotators(self):
         self.assertEqual(fd_code.CODE.rotator_levels(), fd_code.ROTATOR_LEVELS)
+        self.assertEqual(fd_code.ROTATOR_LEVELS, 3)
+        expected = {"block": "FAIL rotators: largest shift 62 needs 6 2:1 levels, the rotators have 3",
+                    "wide": "FAIL rotators: largest shift 15 needs 4 2:1 levels, the rotators have 3"}
+        for name, line in expected.items():
+            lines = []
+            self.assertTrue(fd_code.code_check(fd_code.CODES[name], (), 8, fd_code.SEARCH_PROGRAM, lines.append))
+            self.assertIn(line, lines)
+
+        # the 16-value table fails on its rotators alone
         lines = []
-        self.assertTrue(fd_code.code_check(fd_code.CODES["block"], (), 8, fd_code.SEARCH_PROGRAM, lines.append))
-        self.assertTrue(any(line.startswith("FAIL rotators: largest shift 62 needs 6") for line in lines))
+        self.assertTrue(fd_code.code_check(fd_code.CODES["wide"], fd_code.BARS, 8, fd_code.SEARCH_PROGRAM,
+                                           lines.append))
+        self.assertEqual([line for line in lines if line.startswith("FAIL")], [expected["wide"]])
 
     def test_encoder(self):
         stream = fd_code.encode(np.random.default_rng(2), 5, batch=(3,))
@@ -160,37 +171,68 @@ class CodeTest(unittest.TestCase):
                       "over 3 positions", lines)
 
     @unittest.skipUnless(search_ready(), "build/model/code_search is not built")
-    def test_plan_levels_pass(self):
+    def test_bars_pass(self):
         lines = []
-        self.assertFalse(fd_code.code_check(fd_code.CODE, fd_code.LEVELS["plan"], 8, fd_code.SEARCH_PROGRAM,
-                                            lines.append))
+        self.assertFalse(fd_code.code_check(fd_code.CODE, fd_code.BARS, 8, fd_code.SEARCH_PROGRAM, lines.append))
 
     @unittest.skipUnless(search_ready(), "build/model/code_search is not built")
     def test_check_fails_on_bad_codes(self):
         codes = dict(fd_code.CODES)
-        codes["seed 3"] = fd_code.Code(*fd_code.candidate_shifts(3), name="seed 3")
-        # The words of seed 3 start in column 43, and searching that root alone saves half a minute.
-        expected = {"linear": ((8, 1), 8, 35840, range(64)), "same-row": ((8, 3), 6, 26624, range(64)),
-                    "block": ((8, 3), 6, 14336, range(64)), "seed 3": ((10, 3), 10, 64, [43])}
-        for name, ((max_weight, positions), weight, count, roots) in expected.items():
+        for seed in (2, 4):
+            codes[f"seed {seed}"] = fd_code.Code(*fd_code.candidate_shifts(seed), name=f"seed {seed}")
+        expected = {"linear": ((8, 1), 8, 35840), "same-row": ((8, 1), 6, 1024), "block": ((8, 3), 6, 14336),
+                    "seed 2": ((8, 1), 8, 64), "seed 4": ((10, 1), 10, 128)}
+        for name, ((max_weight, positions), weight, count) in expected.items():
             code = codes[name]
             lines = []
             self.assertTrue(fd_code.code_check(code, ((max_weight, positions),), 8, fd_code.SEARCH_PROGRAM,
-                                               lines.append, roots), name)
+                                               lines.append), name)
             self.assertTrue(lines[-1].startswith(f"FAIL weight <= {max_weight} over {positions} position"), name)
-            counts, words = fd_code.search_codewords(code, max_weight, positions, listing=True, roots=roots)
+            counts, words = fd_code.search_codewords(code, max_weight, positions, listing=True)
             self.assertEqual(min(counts), weight, name)
             classes = fd_code.rotation_classes(word for word in words if len(word) == weight)
             self.assertEqual(fd_code.per_position(classes), count, name)
             self.assertTrue(all(fd_code.is_codeword(word, code) for word in classes), name)
             self.assertFalse(any(fd_code.is_codeword(word) for word in classes), name)
 
+        # seed 4 passes every item but the bar of weight 10 in one position
+        lines = []
+        self.assertTrue(fd_code.code_check(codes["seed 4"], fd_code.BARS, 8, fd_code.SEARCH_PROGRAM, lines.append))
+        failures = [line for line in lines if line.startswith("FAIL")]
+        self.assertEqual(len(failures), 1)
+        self.assertTrue(failures[0].startswith("FAIL weight <= 10 over 1 position: lightest weight 10, 128 a "
+                                               "position"), failures[0])
+
+    @unittest.skipUnless(search_ready(), "build/model/code_search is not built")
+    def test_deeper_levels_against_record(self):
+        _, levels, _ = fd_code.read_record()
+        lines = []
+        self.assertFalse(fd_code.code_check(fd_code.CODE, (), 8, fd_code.SEARCH_PROGRAM, lines.append,
+                                            deeper=((12, 1),), record=levels))
+        self.assertIn("pass weight <= 12 over 1 position: weight 12: 192 a position, as recorded", lines[-1])
+
+        changed = [dict(level) for level in levels]
+        for level in changed:
+            if level["positions"] == "1":
+                level["count12"] = "128"
+        lines = []
+        self.assertTrue(fd_code.code_check(fd_code.CODE, (), 8, fd_code.SEARCH_PROGRAM, lines.append,
+                                           deeper=((12, 1),), record=changed))
+        self.assertTrue(lines[-1].startswith("FAIL weight <= 12 over 1 position: weight 12: 192 a position, "
+                                             "the record has {12: 128}"), lines[-1])
+
+        lines = []
+        self.assertTrue(fd_code.code_check(fd_code.CODE, (), 8, fd_code.SEARCH_PROGRAM, lines.append,
+                                           deeper=((8, 3),), record=[]))
+        self.assertTrue(lines[-1].startswith("FAIL weight <= 8 over 3 positions: none, and the record holds no"))
+
     def test_record(self):
         lines = []
         self.assertFalse(fd_code.record_check(fd_code.CODE, lines.append))
-        _, _, words = fd_code.read_record()
-        self.assertEqual(min(len(word) for word in words), 12)
-        self.assertTrue(fd_code.record_check(fd_code.CODES["block"], lines.append))
+        _, levels, words = fd_code.read_record()
+        self.assertEqual(min(len(word) for word in words), 10)
+        self.assertEqual(fd_code.recorded_counts(levels, 10, 2), {10: 192})
+        self.assertTrue(fd_code.record_check(fd_code.CODES["wide"], lines.append))
         self.assertEqual(lines[-1], "FAIL record: the recorded search ran on other shift tables")
 
 

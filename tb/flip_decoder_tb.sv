@@ -1411,7 +1411,7 @@ module flip_decoder_tb;
 
   // CASES TEST
   string CASE_NAMES [$] = '{"clean", "decodable", "fallback", "paired", "same_step", "saturate", "unit1_t0", "unit1_t4", "weight6",
-                               "weight8", "light6", "light12", "ingest_merge"};
+                               "weight8", "light6", "light10", "ingest_merge"};
   localparam int CASE_WORDS = 16384;
   logic [67:0] case_input [0:CASE_WORDS];
   logic [79:0] case_output [0:CASE_WORDS];
