@@ -112,8 +112,8 @@ end. A slice flipped about the x axis keeps the same x positions, so it joins as
 Supply currents
 ===============
 
-Run r05 of the runs table gives 69.0 mW at TT on the sustained workload, with 3 mW a memory added to the
-memories' own Liberty power. That is 98.6 mA on each net, shared between 68 pins on each long edge. The
+Run r08 of the runs table gives 70.8 mW at TT on the sustained workload, with 3 mW a memory added to the
+memories' own Liberty power. That is 101.2 mA on each net, shared between 68 pins on each long edge. The
 current of each pin is listed in ``doc/supply_pin_currents.csv``, which ``checks/pin_currents.py`` writes
 from the sign-off's static IR analysis:
 
@@ -124,14 +124,14 @@ from the sign-off's static IR analysis:
      - South edge (68 pins)
      - North edge (68 pins)
    * - ``VDD``
-     - 49.3 mA, 0.19 to 2.35 mA a pin
-     - 49.3 mA, 0.14 to 1.71 mA a pin
+     - 50.5 mA, 0.20 to 2.73 mA a pin
+     - 50.7 mA, 0.11 to 2.05 mA a pin
    * - ``VSS``
-     - 49.9 mA, 0.19 to 2.52 mA a pin
-     - 48.7 mA, 0.13 to 1.47 mA a pin
+     - 51.3 mA, 0.21 to 2.78 mA a pin
+     - 49.9 mA, 0.10 to 1.93 mA a pin
 
 The pins near the memories carry the most, because the memories are the largest loads (55.8 of the
-69.0 mW). The memories have a typical timing and power view only, and their extra 3 mW is assumed, so
+70.8 mW). The memories have a typical timing and power view only, and their extra 3 mW is assumed, so
 every current in these notes is an estimate.
 
 
@@ -142,8 +142,10 @@ Static drop must stay within 3% of 0.7 V (21.0 mV) on each rail, from the chip's
 The block is analysed with every M7 pin held at the ideal supply, so its own drop is the part from the
 pins inward, and the chip's drop up to the pins adds to it.
 
-The whole sign-off of run r06, at commit 19a7582, measured 12.0 mV (1.71%) inside the block. That leaves
-9.0 mV (1.29%) for the chip. These figures will be updated after the next sign-off run.
+The whole sign-off of run r08 (the layout of commit 23ef696) measured 17.2 mV (2.46%) inside the block.
+That leaves 3.8 mV (0.54%) for the chip. The block's share rose from 12.0 mV in run r06, because the M6
+straps were thinned to give their tracks to the buses (run r07); the chip's share is small, and its
+feed must be close to every slice.
 
 .. list-table::
    :header-rows: 1
@@ -151,12 +153,12 @@ The whole sign-off of run r06, at commit 19a7582, measured 12.0 mV (1.71%) insid
    * - Share of the 3% limit
      - mV
      - % of 0.7 V
-   * - Block, pins inward (r06)
-     - 12.0
-     - 1.71
+   * - Block, pins inward (r08)
+     - 17.2
+     - 2.46
    * - Chip, supply to the block's pins
-     - 9.0
-     - 1.29
+     - 3.8
+     - 0.54
 
 Straps of one column
 --------------------
@@ -168,7 +170,7 @@ the 0.032 um default width), which is also the figure the sign-off's IR analysis
 0.544 um is then 0.737 ohm/um, or 45.8 ohm over the 62.10 um height of one slice. The 68 straps of a net
 in parallel make 0.673 ohm a slice.
 
-Each slice is taken as 98.6 mA a net, drawn at its two edges as the pin table gives. Every joint between
+Each slice is taken as 101.2 mA a net, drawn at its two edges as the pin table gives. Every joint between
 two slices then draws the north pins of one and the south pins of the other. The worst joint is the
 middle one, which drops N\ :sup:`2` / 8 times the current and resistance of one slice for a column of
 N slices, 32 times for sixteen.
@@ -180,20 +182,20 @@ N slices, 32 times for sixteen.
      - ``VDD``
      - ``VSS``
    * - Current of a slice (estimate)
-     - 98.6 mA
-     - 98.6 mA
+     - 101.2 mA
+     - 101.2 mA
    * - Resistance of the straps over one slice
      - 0.673 ohm
      - 0.673 ohm
    * - Fed at the two outer edges only, straps sharing the current
-     - 2.12 V
-     - 2.12 V
+     - 2.18 V
+     - 2.18 V
    * - Fed at the two outer edges only, worst strap alone
-     - 4.23 V
-     - 4.52 V
+     - 4.72 V
+     - 4.78 V
    * - Fed at every second joint
-     - 33.2 mV
-     - 33.2 mV
+     - 34.1 mV
+     - 34.1 mV
    * - Fed at every joint and both outer edges
      - 0 in the straps
      - 0 in the straps
@@ -211,12 +213,12 @@ The chip must therefore feed every slice at both of its long edges:
 - Every M7 pin of a line is fed (68 ``VDD`` and 68 ``VSS``). With M8 and M9 dropped there is no grid
   above the block, so the current must land on the M7 pin shapes at each line from the chip's package
   connection on M7, not along the straps of the neighbouring slices.
-- An inner joint takes 98.6 mA a net. The south edge of the column takes 49.3 mA of ``VDD`` and 49.9 mA
-  of ``VSS``, and the north edge 49.3 mA and 48.7 mA.
-- A single pin pair at a joint takes at most 2.89 mA of ``VDD`` and 3.09 mA of ``VSS``. Where a flipped
-  slice puts two south edges together this rises to 4.70 mA and 5.04 mA, and where two north edges meet
-  to 3.43 mA and 2.95 mA.
-- The chip's drop from its supply to every line must stay within 9.0 mV, which is about 91 mohm at the
+- An inner joint takes 101.2 mA a net. The south edge of the column takes 50.5 mA of ``VDD`` and 51.3
+  mA of ``VSS``, and the north edge 50.7 mA and 49.9 mA.
+- A single pin pair at a joint takes at most 3.22 mA of ``VDD`` and 3.26 mA of ``VSS``. Where a flipped
+  slice puts two south edges together this rises to 5.46 mA and 5.55 mA, and where two north edges meet
+  to 4.10 mA and 3.86 mA.
+- The chip's drop from its supply to every line must stay within 3.8 mV, which is about 38 mohm at the
   current of an inner joint.
 
 The figures come from ``checks/column_drop.py``, which reads the pin table, the derived platform and
@@ -225,21 +227,21 @@ the M7 stripe of ``flow/pdn.tcl`` and stops on any missing or unreadable input:
 .. code-block:: text
 
    python3 checks/column_drop.py --currents doc/supply_pin_currents.csv --platform build/platform/asap7_m7 \
-     --pdn flow/pdn.tcl --die-height 62.10 --power-mw 69.0 --supply 0.7 --limit-pct 3 --block-drop-mv 12.0
+     --pdn flow/pdn.tcl --die-height 62.10 --power-mw 70.8 --supply 0.7 --limit-pct 3 --block-drop-mv 17.2
 
-The currents, the block's 12.0 mV and every drop and feed current above rest on the memories'
+The currents, the block's 17.2 mV and every drop and feed current above rest on the memories'
 typical-only view and the assumed 3 mW a memory, so they are estimates. The strap resistance is the
 kit's. The model takes no account of the chip's own grid, which is the chip's to analyse within its
-9.0 mV.
+3.8 mV.
 
 
 Clocking
 ========
 
 The block holds its own clock trees, one from the ``core_clk`` port and one from the ``pclk`` port,
-both on the west edge. The figures below were measured on the routed layout of run r06 with its SPEF,
-in ``func`` mode and without derates, by the clock-tree check (SS) and the same script with the FF
-Liberty.
+both on the west edge. The figures below were measured on the routed layout of run r08 with its SPEF,
+in ``func`` mode at SS and without derates, by the clock-tree check. The FF figures of this layout were
+not measured; on run r06's layout they were about 0.6 times the SS figures.
 
 .. list-table::
    :header-rows: 1
@@ -247,39 +249,32 @@ Liberty.
    * - Clock and sinks
      - SS, port to sink
      - Spread at SS
-     - FF, port to sink
-     - Spread at FF
    * - ``core_clk``, flip-flops
-     - 291.1 to 338.1 ps
-     - 47.0 ps
-     - 170.7 to 200.0 ps
-     - 29.3 ps
+     - 247.0 to 295.6 ps
+     - 48.6 ps
    * - ``core_clk``, memory clock pins
-     - 163.1 to 301.7 ps
-     - 138.6 ps
-     - 97.8 to 176.9 ps
-     - 79.0 ps
+     - 251.1 to 282.9 ps
+     - 31.9 ps
    * - ``pclk``, flip-flops
-     - 108.7 to 111.9 ps
-     - 3.2 ps
-     - 58.0 to 65.0 ps
-     - 7.0 ps
+     - 104.5 to 107.5 ps
+     - 3.0 ps
 
-The ``core_clk`` tree has 634 buffers and 154 clock gates in 9 levels, and the ``pclk`` tree 23 buffers
-in 3 levels. The sign-off of r06 reported a port skew of 18.1 ps for the registers on port paths.
+The ``core_clk`` tree has 690 buffers and 154 clock gates in 8 levels, and the ``pclk`` tree 19 buffers
+and 2 gates in 3 levels. The sign-off of r08 reported a port skew of 14.3 ps for the registers on port
+paths, and a largest clock latency of 258 ps.
 
-The memories are clocked early on purpose. Each memory clock passes its own clock gate, which hangs
-on the register tree and drives the macro pin directly, without the lower buffer levels that the
-flip-flops get. At SS a memory sees ``core_clk`` about 150 ps before the flip-flops that drive its
-inputs. That gives the memory inputs their hold margin without buffers. With a balanced clock they
-would be about 22 ps short of hold at FF behind a scan flop, which would cost about two buffers on each
-of the 78 inputs of every memory. The early memory clock is internal to the block and needs nothing from
-the chip.
+Each memory clock passes its own clock gate, which is taken off the tree builder's sinks and hung on
+the register tree after it is built, so that the memories do not form a tree of their own. In run r06
+that left the memories about 150 ps ahead of the flip-flops. In run r08 the gates landed on lower
+branches, and the memories see ``core_clk`` within the flip-flops' spread, so hold at their inputs is
+met with buffers (1,310 hold buffers in all, hold +10.4 ps at FF). The memory clocks are internal to the
+block and need nothing from the chip.
 
 For the chip, the demapper and deframer registers should see ``core_clk`` about as late as the block's
-flip-flops (291 to 338 ps after the block's port at SS), since the port budgets count from their mean
+flip-flops (247 to 296 ps after the block's port at SS), since the port budgets count from their mean
 arrival. Any difference comes out of the budgets. The Liberty models time every port from the block's
-clock port, so a top-level run with them counts the block's tree.
+clock port, so a top-level run with them counts the block's tree. Hold inside a block can read a few
+picoseconds worse in flat timing at the top, which the 10.4 ps at FF leaves room for.
 
 
 Resets and scan
@@ -389,7 +384,28 @@ views. The reference pins are clock pins of flip-flops inside the block, so thes
 netlist and SPEF and not with the Liberty models. The library name of each driving cell is taken out,
 so that they load at any corner. ``make views`` fails if a ``source`` line or a library name is left.
 
-The views of run r06 were written by these rules and checked:
+``make views`` wrote the views of run r08 in under a minute. Their sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size
+   * - ``flip_decoder.gds``
+     - 62.8 MB
+   * - ``flip_decoder.lef``
+     - 58 kB
+   * - ``flip_decoder.v``
+     - 5.0 MB
+   * - ``flip_decoder_nominal_rc.spef``
+     - 62.7 MB
+   * - ``flip_decoder_func_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - 627, 617 and 619 kB
+   * - ``flip_decoder_func.sdc``, ``flip_decoder_shift.sdc``
+     - 109 and 112 kB
+
+The checks below were made on the views of run r06, written by the same rules. On run r08's views only
+the GDS layer check and the SDC rule's own guard ran:
 
 - The GDS passed the layer check.
 - Each Liberty model carries its own corner (0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C), and

@@ -967,13 +967,13 @@ the core from the synthesized cell and macro area at 48% and rounded its height
 to whole row pairs, which gave a die of 247.59 x 62.10 um in run r03. That
 outline is fixed at RTL freeze, and the floorplan script now takes the die and
 core from fixed figures and prints the starting utilization that the netlist
-gives in them (51.1% with the revised RTL, run r07). The
-placed design there holds 34,014 instances, about 14,000 short of the
-partition's estimate of 48,000 before the clock tree and hold repair. The
-routed design of run r05 holds 36,348 instances with its taps and macros,
-of which 1,973 are hold buffers. That is under the hold budget, because each
-memory clock is tapped from the register tree about 150 ps ahead of the
-flip-flops, which gives the memory inputs their hold margin without buffers.
+gives in them (50.2% with the revised RTL, run r07). The
+routed design of run r08 holds 29,441 synthesized cells, 37,325 cells after
+scan, the tree and repair (1,310 of them hold buffers) and 40,525 instances
+with its 3,190 taps and 10 macros, about 7,500 short of the partition's
+estimate of 48,000. The hold buffers stay under the budget because most
+scan links need none and each memory clock is tapped from the register tree
+by its own gate.
 
 
 Floorplan
@@ -1238,13 +1238,14 @@ power run.
 RTL freeze
 ==========
 
-The RTL is frozen again at commit d661cd1, which revised the code and the
-schedule. The first freeze (commit 19a7582) held a code with weight-6
-codewords, which the second review of the plan found, so the one RTL change
-after it was the code revision, with the reasons given in the design review
-(cases 15 and 18 to 23). The outline, the pin sides and the memory places are
-fixed with the freeze: the die is 247.59 x 62.10 um, and its area is a locked
-goal of the sign-off. The starting utilization was 48% at the first freeze and
-is 51.1% with the revised RTL, since the outline is no longer sized from the
-netlist. A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded in the runs table.
+The RTL is frozen again at commit 23ef696. The first freeze (commit 19a7582)
+held a code with weight-6 codewords, which the second review of the plan
+found. The code revision (commit d661cd1) fixed them, with the reasons given in
+the design review (cases 15 and 18 to 23), and its rotators of four levels
+then left detailed routing with 31 violations (run r07), so commit 23ef696
+keeps every shift below 8 (case 24). The outline, the pin sides and the memory
+places are fixed with the freeze: the die is 247.59 x 62.10 um, and its area
+is a locked goal of the sign-off. The starting utilization was 48% at the
+first freeze and is 50.2% with the revised RTL, since the outline is no longer
+sized from the netlist. A later RTL change needs a reason from a report, a
+review or a failing test, and is recorded in the runs table.

@@ -10,47 +10,73 @@ M1 to M7.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of run r05 without the supply straps: memory pairs alternate along the north and south
-edges, the check groups run west to east along the middle, and the buses between them use M6 and M7.
+Routed layout of run r08 without the supply straps: memory pairs alternate along the north and south
+edges, the check groups run west to east, and the buses between them use M4, M6 and M7.
+
+## Release 1.0
+
+This version is release 1.0 of the block. Its hand-off views (`make views`: GDS, abstract LEF, Liberty
+at SS, TT and FF, netlist, SPEF, resolved SDC of each mode) and what the chip must give it (supply feed,
+clocks, resets, scan) are in the integration notes, `doc/integration.rst`. The release runs, `make
+signoff` from a clean checkout and the sign-off's `--release` bars, are recorded as run r09.
 
 ## Status
 
-`make signoff` from a clean checkout of commit 19a7582 (run r06) gave SIGNOFF PASS, and the own checks
-passed on the same routed layout. The RTL is frozen at the commit that declares it here (RTL files unchanged since
-b4379a0); later RTL changes need a reason from a report, a review or a failing test. The one known
-weakness of the function, the weight-6 codewords of the same-row code, is listed in `signoff/pending`
-and in the design review.
+The whole sign-off of the frozen RTL gave SIGNOFF PASS (run r08), and the own checks passed on the same
+routed layout. The RTL is frozen at commit 23ef696 (starting utilization 50.2%; it was 48% at the first
+freeze, at commit 19a7582). The first freeze held a code with weight-6 codewords; the code revision gives
+each column different rows at its three offsets and per-column circulant shifts below 8, which remove
+them (the design review, cases 15 and 18 to 24). Later RTL changes need a reason from a report, a
+review or a failing test. Nothing stands in `signoff/pending`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +89.2 ps, TNS 0 (func); +823.3 ps (shift) | r05, r06 |
-| Hold at FF | 8 ps uncertainty | +5.4 ps, TNS 0 (both modes) | r05, r06 |
-| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns | met from the mean clock arrival, port skew 18.1 ps | r05, r06 |
-| SLVT share | at most 25% of cells | 1.27% | r05, r06 |
-| Outline | 4:1, long edges east-west | 247.59 x 62.10 um (3.99:1) | r05, r06 |
-| Starting utilization | 48% | 48% (57.0% routed, with scan, taps, tree and repair) | r05, r06 |
-| Signal pins | west and east only, M4 and M6 | 246 pins, all west or east | r03 |
-| Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south | r05, r06 |
-| Routing | signals M2 to M7, nothing on M8 or M9 | 0 overflow, 0 router and 0 DRC violations, GDS layer check passes | r05, r06 |
-| Static IR drop | 3% per rail, 3 mW a macro | 1.71% (12.0 mV), 69.0 mW at TT | r05, r06 |
-| Throughput | 64 cycles a position in and out | 64.00 and 64.00 | r05, r06 |
-| Size | about 48,000 instances | 36,348 with taps and macros (33,148 cells) | r05, r06 |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +57.5 ps func, +824.5 ps shift, TNS 0 | r08, 23ef696 |
+| Setup at FF | | +262.7 ps func, +918.2 ps shift, TNS 0 | r08, 23ef696 |
+| Hold at FF | 8 ps uncertainty | +10.4 ps func and shift, TNS 0 (+32.9 ps at SS) | r08, 23ef696 |
+| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns | met from the mean clock arrival, port skew 14.3 ps | r08, 23ef696 |
+| SLVT share | at most 25% of cells | 1.15% | r08, 23ef696 |
+| Outline | 4:1, long edges east-west, fixed at RTL freeze | 247.59 x 62.10 um (3.99:1), 15,375 um2 | r08, 23ef696 |
+| Starting utilization | 48% at freeze | 48% at the first freeze; 50.2% with the revised RTL (60.1% routed) | r07, r08 |
+| Signal pins | west and east only, M4 and M6 | 246 pins, all west or east | r08, 23ef696 |
+| Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south | r08, 23ef696 |
+| Routing | signals M2 to M7, nothing on M8 or M9 | 0 router and 0 DRC violations, LVS pass, GDS layer check passes | r08, 23ef696 |
+| Static IR drop | 3% per rail, 3 mW a macro | 2.46% (17.2 mV), 70.8 mW at TT (estimates) | r08, 23ef696 |
+| Throughput | 64 cycles a position in and out | 64.00 and 64.00 | r08, 23ef696 |
+| Code | no codeword of weight 8 or less over one and two positions | none up to weight 8 over one, two and three positions; lightest found weight 10 | model, 23ef696 |
+| Size | about 48,000 instances | 40,525 with taps and macros (29,441 synthesized cells) | r08, 23ef696 |
 
-Short excerpts of the sign-off report are in `runs/r05_signoff.rst`. The instance count stays about
-12,000 under the plan's estimate, since the synthesized logic came out smaller than the plan's inventory;
-`UNITS = 4` is the larger of the two allowed sizes.
+Short excerpts of the sign-off report are in `runs/r08_signoff.rst`. Figures come from the runs in
+`runs/runs.rst`, each with its commit. Memory timing and power rest on the macros' typical-only view, so
+the figures that depend on them (memory paths, power, IR drop, supply currents) are estimates.
 
-Figures come from the runs in `runs/runs.rst`, each with its commit.
+## Open and weak points
+
+- The lightest codewords of the revised code have weight 10 (192 a position over two positions), since
+  shifts below 8, which the routing needs, leave no table free of them (design review case 24). Five
+  channel errors on half of one can retire silently (144 of 1,764 halves with U = 3, 224 with U = 4);
+  at 1e-3 the model's silent rate is 7.6e-4 of positions with U = 4.
+- The block's IR drop takes 2.46% of the 3%, which leaves the chip 3.8 mV (0.54%) from its supply to every
+  joint of the column; the thinner M6 straps that the routing needed raised it from 1.71%.
+- Global route leaves one gcell edge over its layer reserve, in a gcell with no cell, which the check
+  allows; the routing relies on low reserves on M2 to M4 and on the gap blockages between memories.
+- Units 1 and 3 sit one memory compartment away from group k + 1 (run r07); no region guide was tried.
+- Memory timing, power and IR rest on a typical-only view (estimates). The kit has one RC set, so one
+  SPEF serves the slow and the fast corner.
+- 40,525 instances against the estimate of 48,000. Mutant survivors 10 and 96 have written reasons in
+  `tb/README.rst` instead of tests.
+- The clock-tree figures at FF were not measured on this layout.
 
 ## Use
 
-The test command is `make ci`. It runs the sign-off's lock, design, bench, coverage and mutant checks,
-synthesis, the layout through placement, equivalence of the placed netlist with the RTL, the early
-sign-off on the placed DEF, the floorplan check and the own checks of the placed design, and ends with a
-line `N passed, N failed`. `make` builds every result from the committed files into `build/`, the GDS and
-hand-off views included (`make views`). `make signoff` builds the routed layout, runs the whole sign-off
-and then the own checks on the routed layout (scan shift through every chain, four-state reset, SLVT
-share, clock skew and insertion delay); the GDS layer check runs whenever the GDS is written.
+The test command is `make ci`. It runs the model's code and schedule checks, the sign-off's lock, design,
+bench, coverage and mutant checks, synthesis, the layout through placement, equivalence of the placed
+netlist with the RTL, the early sign-off on the placed DEF, the floorplan check and the own checks of the
+placed design, and ends with a line `N passed, N failed`. `make` builds every result from the committed
+files into `build/`, the GDS and hand-off views included (`make views`, listed in the integration notes).
+`make signoff` builds the routed layout, runs the whole sign-off and then the own checks on the routed
+layout (scan shift through every chain, four-state reset, SLVT share, clock skew and insertion delay); the
+GDS layer check runs whenever the GDS is written.
 
 The project needs the installed sign-off command `signoff` (configuration in `signoff/`); only its
 verdict SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools and the
@@ -64,12 +90,12 @@ hooks in `flow/`.
 | `rtl/` | SystemVerilog RTL, one module per file, top `flip_decoder` |
 | `sim/` | simulation models of the memory macro and the kit cells that the RTL instantiates |
 | `tb/` | self-checking testbench with its own transaction-level model |
-| `model/` | reference model, code check, error-rate study, case generator |
+| `model/` | reference model, code search and check, schedule checks, error-rate study, case generator |
 | `tests/cases/` | test cases generated by `model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | seven-layer stack set-up, floorplan, pins, macros, power grid, scan and placement scripts |
+| `flow/` | seven-layer stack set-up, floorplan, pins, macros, power grid, scan, placement, routing, ECO and view scripts |
 | `tools/` | synthesis script, make includes and notes of the tools |
 | `checks/` | own checks of what the sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, placement picture |
 | `runs/` | table of runs and a record of each run that decided something |
