@@ -2,13 +2,13 @@
 # Each macro's read data is registered at once, in the rows in front of its
 # pins. Timed placement leaves these flops near the units that read them,
 # because the macro path has most of the period to spare, so they are moved
-# here, three to a row beside the read data pins, and detailed placement
-# makes them legal.
+# here, each into the row of its pin, and detailed placement makes them
+# legal.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr { round($::env(MACRO_HALO) * $dbu) }]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set columns 3
+set core_bottom [[$block getCoreArea] yMin]
 
 set moved 0
 foreach macro [$block getInsts] {
@@ -30,18 +30,22 @@ foreach macro [$block getInsts] {
   if { [llength $registers] == 0 } {
     continue
   }
-
-  set registers [lsort -integer -index 1 $registers]
-  set bottom [lindex $registers 0 1]
   set west [[$macro getBBox] xMin]
-  set index 0
-  foreach entry $registers {
-    set flop [lindex $entry 0]
+
+  # Each register goes into the row of its own pin, beside the others of that
+  # row, so that none lies far from its pin.
+  set used [dict create]
+  foreach entry [lsort -integer -index 1 $registers] {
+    lassign $entry flop pin_y
     set width [[$flop getMaster] getWidth]
-    set x [expr { $west - $halo - ($index % $columns + 1) * $width }]
-    set y [expr { $bottom + ($index / $columns) * $row_height }]
-    $flop setLocation $x $y
-    incr index
+    set row [expr { ($pin_y - $core_bottom) / $row_height }]
+    if { [dict exists $used $row] } {
+      dict incr used $row
+    } else {
+      dict set used $row 1
+    }
+    set x [expr { $west - $halo - [dict get $used $row] * $width }]
+    $flop setLocation $x [expr { $core_bottom + $row * $row_height }]
     incr moved
   }
 }
