@@ -8,11 +8,11 @@ flip_decoder,core_area_um2,14711.1
 flip_decoder,die_area_um2,15375.3
 flip_decoder,excepted_endpoints,1395
 flip_decoder,exceptions,17
-flip_decoder,hold_slack_ns,0.010417
+flip_decoder,hold_slack_ns,0.010354
 flip_decoder,max_delays_ns,1
 flip_decoder,period_ns,1
 flip_decoder,power_mw,70.8255
-flip_decoder,setup_slack_ns,0.057463
+flip_decoder,setup_slack_ns,0.092385
 flip_decoder,synth_cells,29431
 flip_decoder,timed_endpoints,38132
 flip_decoder,wire_length_um,391104
