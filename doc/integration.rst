@@ -112,7 +112,8 @@ end. A slice flipped about the x axis keeps the same x positions, so it joins as
 Supply currents
 ===============
 
-Run r08 of the runs table gives 70.8 mW at TT on the sustained workload, with 3 mW a memory added to the
+Run r08 of the runs table gives 70.8 mW at TT on the sustained workload (release 1.0, run r09, gives 70.6
+mW on a layout that differs only in the read registers' places), with 3 mW a memory added to the
 memories' own Liberty power. That is 101.2 mA on each net, shared between 68 pins on each long edge. The
 current of each pin is listed in ``doc/supply_pin_currents.csv``, which ``checks/pin_currents.py`` writes
 from the sign-off's static IR analysis:
@@ -142,8 +143,8 @@ Static drop must stay within 3% of 0.7 V (21.0 mV) on each rail, from the chip's
 The block is analysed with every M7 pin held at the ideal supply, so its own drop is the part from the
 pins inward, and the chip's drop up to the pins adds to it.
 
-The whole sign-off of run r08 (the layout of commit 23ef696) measured 17.2 mV (2.46%) inside the block.
-That leaves 3.8 mV (0.54%) for the chip. The block's share rose from 12.0 mV in run r06, because the M6
+The whole sign-off of release 1.0 (run r09, commit b0d11ac) measured 17.2 mV (2.45%) inside the block,
+as did run r08. That leaves 3.8 mV (0.54%) for the chip. The block's share rose from 12.0 mV in run r06, because the M6
 straps were thinned to give their tracks to the buses (run r07); the chip's share is small, and its
 feed must be close to every slice.
 
@@ -239,9 +240,9 @@ Clocking
 ========
 
 The block holds its own clock trees, one from the ``core_clk`` port and one from the ``pclk`` port,
-both on the west edge. The figures below were measured on the routed layout of run r08 with its SPEF,
-in ``func`` mode at SS and without derates, by the clock-tree check. The FF figures of this layout were
-not measured; on run r06's layout they were about 0.6 times the SS figures.
+both on the west edge. The figures below were measured on the routed layout of release 1.0 (run r09)
+with its SPEF, in ``func`` mode at SS and without derates, by the clock-tree check. The FF figures of
+this layout were not measured; on run r06's layout they were about 0.6 times the SS figures.
 
 .. list-table::
    :header-rows: 1
@@ -250,28 +251,29 @@ not measured; on run r06's layout they were about 0.6 times the SS figures.
      - SS, port to sink
      - Spread at SS
    * - ``core_clk``, flip-flops
-     - 247.0 to 295.6 ps
-     - 48.6 ps
+     - 260.1 to 308.1 ps
+     - 48.0 ps
    * - ``core_clk``, memory clock pins
-     - 251.1 to 282.9 ps
-     - 31.9 ps
+     - 188.9 to 262.4 ps
+     - 73.5 ps
    * - ``pclk``, flip-flops
-     - 104.5 to 107.5 ps
-     - 3.0 ps
+     - 105.8 to 108.3 ps
+     - 2.5 ps
 
-The ``core_clk`` tree has 690 buffers and 154 clock gates in 8 levels, and the ``pclk`` tree 19 buffers
-and 2 gates in 3 levels. The sign-off of r08 reported a port skew of 14.3 ps for the registers on port
-paths, and a largest clock latency of 258 ps.
+The ``core_clk`` tree has 621 buffers and 154 clock gates in 9 levels, and the ``pclk`` tree 22 buffers
+and 2 gates in 3 levels. The sign-off of r09 reported a port skew of 13.3 ps for the registers on port
+paths, and a largest clock latency of 273 ps.
 
 Each memory clock passes its own clock gate, which is taken off the tree builder's sinks and hung on
-the register tree after it is built, so that the memories do not form a tree of their own. In run r06
-that left the memories about 150 ps ahead of the flip-flops. In run r08 the gates landed on lower
-branches, and the memories see ``core_clk`` within the flip-flops' spread, so hold at their inputs is
-met with buffers (1,310 hold buffers in all, hold +10.4 ps at FF). The memory clocks are internal to the
-block and need nothing from the chip.
+the register tree after it is built, so that the memories do not form a tree of their own. The gates
+land where the register tree has room, so the memories see ``core_clk`` up to 70 ps ahead of the
+flip-flops in release 1.0 (about 150 ps in run r06, and within the flip-flops' spread in run r08). Hold
+at their inputs is met in every case, with repair buffers where the clock is not early (1,677 hold
+buffers in all, hold +10.4 ps at FF). The memory clocks are internal to the block and need nothing from
+the chip.
 
 For the chip, the demapper and deframer registers should see ``core_clk`` about as late as the block's
-flip-flops (247 to 296 ps after the block's port at SS), since the port budgets count from their mean
+flip-flops (260 to 308 ps after the block's port at SS), since the port budgets count from their mean
 arrival. Any difference comes out of the budgets. The Liberty models time every port from the block's
 clock port, so a top-level run with them counts the block's tree. Hold inside a block can read a few
 picoseconds worse in flat timing at the top, which the 10.4 ps at FF leaves room for.
@@ -384,7 +386,7 @@ views. The reference pins are clock pins of flip-flops inside the block, so thes
 netlist and SPEF and not with the Liberty models. The library name of each driving cell is taken out,
 so that they load at any corner. ``make views`` fails if a ``source`` line or a library name is left.
 
-``make views`` wrote the views of run r08 in under a minute. Their sizes:
+``make views`` wrote the views of release 1.0 (run r09). Their sizes:
 
 .. list-table::
    :header-rows: 1
@@ -392,20 +394,20 @@ so that they load at any corner. ``make views`` fails if a ``source`` line or a 
    * - File
      - Size
    * - ``flip_decoder.gds``
-     - 62.8 MB
+     - 63.5 MB
    * - ``flip_decoder.lef``
      - 58 kB
    * - ``flip_decoder.v``
-     - 5.0 MB
+     - 5.1 MB
    * - ``flip_decoder_nominal_rc.spef``
-     - 62.7 MB
+     - 63.0 MB
    * - ``flip_decoder_func_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - 627, 617 and 619 kB
+     - 603, 613 and 599 kB
    * - ``flip_decoder_func.sdc``, ``flip_decoder_shift.sdc``
-     - 109 and 112 kB
+     - 112 and 116 kB
 
-The checks below were made on the views of run r06, written by the same rules. On run r08's views only
-the GDS layer check and the SDC rule's own guard ran:
+The checks below were made on the views of run r06, written by the same rules. On release 1.0's views
+only the GDS layer check and the SDC rule's own guard ran:
 
 - The GDS passed the layer check.
 - Each Liberty model carries its own corner (0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C), and

@@ -21,12 +21,13 @@ r07    2026-12-20  draft    global route  n/a     n/a      n/a     465 edges n/a
 r07    2026-12-20  d661cd1  global route  +36.8   0        +12.0   9 listed  31     7,477       four levels, thin M6; router violations
 r07    2026-12-20  23ef696  route         +49.7   0        +10.4   1 listed  0      7,344       three levels: clean route
 r08    2026-12-21  23ef696  sign-off      +57.5   0        +10.4   1 listed  0      8,750       whole sign-off: SIGNOFF PASS
+r09    2026-12-21  b0d11ac  sign-off      +92.4   0        +10.4   1 listed  0      8,777       release 1.0, clean checkout: PASS
 =====  ==========  =======  ============  ======  =======  ======  ========  =====  ==========  ============================================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`,
-:doc:`r04_first_route`, :doc:`r05_signoff`, :doc:`r07_code_revision_route`, :doc:`r08_signoff`.
+:doc:`r04_first_route`, :doc:`r05_signoff`, :doc:`r07_code_revision_route`, :doc:`r08_signoff`, :doc:`r09_release`.
 
 The sign-off's own record of the main figures is ``runs/signoff.csv``, written by ``signoff run --record``
-in r05 and again in r08. For r07 the area is the synthesized cells and macros, and "listed" counts
+in r05, in r08 and, for the slack figures, on the layout of r09. For r07 the area is the synthesized cells and macros, and "listed" counts
 gcell edges over their layer reserve in gcells that hold no cell, which the global route check
 allows.

@@ -10,20 +10,22 @@ M1 to M7.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of run r08 without the supply straps: memory pairs alternate along the north and south
+Routed layout of release 1.0 (run r09) without the supply straps: memory pairs alternate along the north and south
 edges, the check groups run west to east, and the buses between them use M4, M6 and M7.
 
 ## Release 1.0
 
-This version is release 1.0 of the block. Its hand-off views (`make views`: GDS, abstract LEF, Liberty
+Release 1.0 is commit b0d11ac. Its hand-off views (`make views`: GDS, abstract LEF, Liberty
 at SS, TT and FF, netlist, SPEF, resolved SDC of each mode) and what the chip must give it (supply feed,
 clocks, resets, scan) are in the integration notes, `doc/integration.rst`. The release runs, `make
-signoff` from a clean checkout and the sign-off's `--release` bars, are recorded as run r09.
+signoff` from a clean checkout of b0d11ac and `signoff run signoff/flip_decoder.toml --release` on the same
+build, both gave SIGNOFF PASS (29 passed) and are recorded in run r09. The commit that records them adds
+only documents.
 
 ## Status
 
-The whole sign-off of the frozen RTL gave SIGNOFF PASS (run r08), and the own checks passed on the same
-routed layout. The RTL is frozen at commit 23ef696 (starting utilization 50.2%; it was 48% at the first
+`make signoff` from a clean checkout of commit b0d11ac gave SIGNOFF PASS (29 passed, run r09), and the
+own checks passed on the same routed layout. The RTL is frozen at commit 23ef696 (starting utilization 50.2%; it was 48% at the first
 freeze, at commit 19a7582). The first freeze held a code with weight-6 codewords; the code revision gives
 each column different rows at its three offsets and per-column circulant shifts below 8, which remove
 them (the design review, cases 15 and 18 to 24). Later RTL changes need a reason from a report, a
@@ -31,22 +33,22 @@ review or a failing test. Nothing stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +57.5 ps func, +824.5 ps shift, TNS 0 | r08, 23ef696 |
-| Setup at FF | | +262.7 ps func, +918.2 ps shift, TNS 0 | r08, 23ef696 |
-| Hold at FF | 8 ps uncertainty | +10.4 ps func and shift, TNS 0 (+32.9 ps at SS) | r08, 23ef696 |
-| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns | met from the mean clock arrival, port skew 14.3 ps | r08, 23ef696 |
-| SLVT share | at most 25% of cells | 1.15% | r08, 23ef696 |
-| Outline | 4:1, long edges east-west, fixed at RTL freeze | 247.59 x 62.10 um (3.99:1), 15,375 um2 | r08, 23ef696 |
-| Starting utilization | 48% at freeze | 48% at the first freeze; 50.2% with the revised RTL (60.1% routed) | r07, r08 |
-| Signal pins | west and east only, M4 and M6 | 246 pins, all west or east | r08, 23ef696 |
-| Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south | r08, 23ef696 |
-| Routing | signals M2 to M7, nothing on M8 or M9 | 0 router and 0 DRC violations, LVS pass, GDS layer check passes | r08, 23ef696 |
-| Static IR drop | 3% per rail, 3 mW a macro | 2.46% (17.2 mV), 70.8 mW at TT (estimates) | r08, 23ef696 |
-| Throughput | 64 cycles a position in and out | 64.00 and 64.00 | r08, 23ef696 |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +92.4 ps func, +829.1 ps shift, TNS 0 | r09, b0d11ac |
+| Setup at FF | | +262.9 ps func, +919.6 ps shift, TNS 0 | r09, b0d11ac |
+| Hold at FF | 8 ps uncertainty | +10.4 ps func and shift, TNS 0 (+32.8 ps at SS) | r09, b0d11ac |
+| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns | met from the mean clock arrival, port skew 13.3 ps | r09, b0d11ac |
+| SLVT share | at most 25% of cells | 1.35% | r09, b0d11ac |
+| Outline | 4:1, long edges east-west, fixed at RTL freeze | 247.59 x 62.10 um (3.99:1), 15,375 um2 | r09, b0d11ac |
+| Starting utilization | 48% at freeze | 48% at the first freeze; 50.2% with the revised RTL (60.3% routed) | r07, r09 |
+| Signal pins | west and east only, M4 and M6 | 246 pins, all west or east | r09, b0d11ac |
+| Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south | r09, b0d11ac |
+| Routing | signals M2 to M7, nothing on M8 or M9 | 0 router and 0 DRC violations, LVS pass, GDS layer check passes | r09, b0d11ac |
+| Static IR drop | 3% per rail, 3 mW a macro | 2.45% (17.2 mV), 70.6 mW at TT (estimates) | r09, b0d11ac |
+| Throughput | 64 cycles a position in and out | 64.00 and 64.00 | r09, b0d11ac |
 | Code | no codeword of weight 8 or less over one and two positions | none up to weight 8 over one, two and three positions; lightest found weight 10 | model, 23ef696 |
-| Size | about 48,000 instances | 40,525 with taps and macros (29,441 synthesized cells) | r08, 23ef696 |
+| Size | about 48,000 instances | 40,826 with taps and macros (29,441 synthesized cells) | r09, b0d11ac |
 
-Short excerpts of the sign-off report are in `runs/r08_signoff.rst`. Figures come from the runs in
+Short excerpts of the sign-off reports are in `runs/r08_signoff.rst` and `runs/r09_release.rst`. Figures come from the runs in
 `runs/runs.rst`, each with its commit. Memory timing and power rest on the macros' typical-only view, so
 the figures that depend on them (memory paths, power, IR drop, supply currents) are estimates.
 
@@ -56,7 +58,7 @@ the figures that depend on them (memory paths, power, IR drop, supply currents) 
   shifts below 8, which the routing needs, leave no table free of them (design review case 24). Five
   channel errors on half of one can retire silently (144 of 1,764 halves with U = 3, 224 with U = 4);
   at 1e-3 the model's silent rate is 7.6e-4 of positions with U = 4.
-- The block's IR drop takes 2.46% of the 3%, which leaves the chip 3.8 mV (0.54%) from its supply to every
+- The block's IR drop takes 2.45% of the 3%, which leaves the chip 3.8 mV (0.54%) from its supply to every
   joint of the column; the thinner M6 straps that the routing needed raised it from 1.71%.
 - Global route leaves one gcell edge over its layer reserve, in a gcell with no cell, which the check
   allows; the routing relies on low reserves on M2 to M4 and on the gap blockages between memories.
