@@ -57,7 +57,9 @@ the figures that depend on them (memory paths, power, IR drop, supply currents) 
 - The lightest codewords of the revised code have weight 10 (192 a position over two positions), since
   shifts below 8, which the routing needs, leave no table free of them (design review case 24). Five
   channel errors on half of one can retire silently (144 of 1,764 halves with U = 3, 224 with U = 4);
-  at 1e-3 the model's silent rate is 7.6e-4 of positions with U = 4.
+  at 1e-3 the model's silent rate is 7.6e-4 of positions with U = 4. In the model's fallback case, 35 to
+  49 errors on one position leave a neighbouring position wrong with U = 4, at some counts silently; the
+  case uses 32.
 - The block's IR drop takes 2.45% of the 3%, which leaves the chip 3.8 mV (0.54%) from its supply to every
   joint of the column; the thinner M6 straps that the routing needed raised it from 1.71%.
 - Global route leaves one gcell edge over its layer reserve, in a gcell with no cell, which the check
