@@ -7,7 +7,7 @@ foreach liberty $::env(LIBERTY_FILES) {
 }
 read_def $::env(DEF)
 
-# The constraints propagate the clocks only where a tree is built.
+# CONSTRAINTS
 if { $::env(CLOCKS) ni {ideal propagated} } {
   error "CLOCKS is $::env(CLOCKS), and must be ideal or propagated"
 }
@@ -15,7 +15,7 @@ set ideal [expr { $::env(CLOCKS) eq "ideal" }]
 set ::clock_tree_built [expr { !$ideal }]
 read_sdc $::env(SDC)
 
-# The figures are the tree's own, so the margins of the constraints are taken off.
+# the tree's own figures, without derates
 unset_timing_derate
 
 if { $::env(SPEF) ne "" } {
@@ -28,7 +28,6 @@ if { $::env(SPEF) ne "" } {
 }
 
 # TREE STRUCTURE
-# Walks from each clock port through buffers, inverters and clock gates to the sinks.
 proc tree_structure { port_name } {
   set block [ord::get_db_block]
   set port [$block findBTerm $port_name]
@@ -72,7 +71,7 @@ proc tree_structure { port_name } {
   return [list $buffers $gates $sinks $levels]
 }
 
-# Rising-edge latency and skew of each clock, from report_clock_latency, which lists every clock.
+# latency and skew of each clock
 proc clock_latencies {} {
   sta::with_output_to_variable text report_clock_latency -digits 1
   set found {}
@@ -92,8 +91,8 @@ proc clock_latencies {} {
   return $found
 }
 
-# Rising-edge arrival spread over the clock pins of flip-flops alone, and over those of the memories,
-# whose clocks are tapped early on purpose to give their inputs hold margin.
+# The memories' arrivals are kept apart from the flip-flops', because their clocks are tapped early on
+# purpose to give their inputs hold margin.
 proc sink_spread { clock } {
   set spread [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -108,9 +107,7 @@ proc sink_spread { clock } {
   return $spread
 }
 
-# Flip-flops on the paths of the ports with a budget: the ends of paths from such an input and the starts
-# of paths to such an output. A reset (bounded alone) and a port held by case analysis or a false path have
-# no clocked path, and are left out.
+# flip-flops at the budgeted ports
 proc budgeted_ports {} {
   set found {}
   foreach port [all_inputs -no_clocks] {
@@ -208,8 +205,7 @@ foreach clock [all_clocks] {
     continue
   }
 
-  # The port registers are reported against the mean arrival of all the clock's flip-flops, from which the
-  # port budgets count. They are not judged here.
+  # port registers against the mean arrival, not judged
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     if { ![get_property [get_cells -of_objects $pin] is_memory] } {

@@ -28,7 +28,7 @@ KINDS = {
 KIND_ORDER = ["setup", "hold", "out max", "out min"]
 TABLES = ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")
 
-# Liberty prints its values to 0.01 ps and the sessions print slack to 0.001 ps.
+# the views' tables print to 0.01 ps
 ROUNDING_PS = 0.01
 
 # A port passes when the model's slack is within this of flat timing's. The chip times the block's
@@ -254,7 +254,7 @@ def line_error(index, values, points):
 
 
 def table_bounds(axes, values, region):
-    # The interpolation error bound, and the largest slope along each variable, over the region.
+    # error bound and largest slopes over the region
     ranges = []
     for variable, index in axes:
         if variable not in region:
@@ -571,7 +571,7 @@ def compare(args):
         with open(args.report, "w") as report:
             report.write("\n".join(lines + details) + "\n")
 
-    # The terminal gets the table, about twenty of the largest misses and the verdict. The report gets all.
+    # shorter listing on the terminal
     shown = details
     if len(details) > 40:
         shown = details[:24] + [f"... {len(details) - 26} more lines in {args.report}"] + details[-2:]

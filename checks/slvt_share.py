@@ -36,7 +36,7 @@ def def_masters(path):
 
 
 def verilog_masters(path):
-    # Every statement of a flat netlist is a declaration, an assign or an instance.
+    # declarations, assigns and instances
     text = re.sub(r"//[^\n]*|/\*.*?\*/", "", open(path).read(), flags=re.S)
     masters = []
     modules = 0
@@ -74,7 +74,7 @@ def main():
     else:
         sys.exit(f"slvt share: {args.layout} is neither .def nor .v")
 
-    # Taps, fillers and decaps have no logic and stay out of both counts.
+    # no taps, fillers or decaps
     flavours = collections.Counter()
     others = collections.Counter()
     for master in masters:

@@ -19,13 +19,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # TEST CONTROLS
-# Functional mode: the reset synchronizers are in use and the flops capture their D inputs.
 set_case_analysis 0 [get_ports scan_mode]
 
-# The layout flow sets SCAN_EN_FREE so that shift paths are timed and repaired for hold there too.
+# SCAN_EN_FREE set by the layout flow
 set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
 if {!$scan_en_free} {
-    # Functional mode: no chain shifts, and the scan inputs carry no data.
+    # no shift in functional mode
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_in*]
 }
@@ -67,7 +66,6 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # SCAN PORTS
-# Chains 0 to 7 shift on core_clk and chain 8 on pclk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 if {$scan_en_free} {
@@ -82,8 +80,8 @@ if {$scan_en_free} {
     set_output_delay {*}$apb -max 5000 [get_ports {scan_out[8]}]
     set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 
-    # scan_en is static while the functional clock runs and changes only with the tester's 10 ns clocks,
-    # which shift mode times. Its setup at 1 ns is not a real path, so only its hold is kept here.
+    # Setup from scan_en is false, because it changes only with the tester's 10 ns clocks, which shift
+    # mode times. Its hold is kept.
     set_false_path -setup -from [get_ports scan_en]
 } else {
     set_output_delay {*}$core 0 $core_scan_out
@@ -94,8 +92,8 @@ if {$scan_en_free} {
 }
 
 # RESETS
-# Both resets assert asynchronously and reach only the first stages of their synchronizers. The bound
-# keeps the assertion within one core_clk period of the port; release is synchronized, so there is no hold.
+# The bound keeps each reset's asynchronous assertion at the first synchronizer stages within one
+# core_clk period of the port. Hold is false, because the release is synchronized.
 set resets [get_ports {core_rst_n presetn}]
 set_max_delay 1000 -ignore_clock_latency -from $resets -to [all_registers -async_pins]
 set_false_path -hold -from $resets

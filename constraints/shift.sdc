@@ -1,5 +1,5 @@
 # CLOCKS
-# The tester drives both clocks at 100 MHz while the chains shift.
+# tester clocks at 100 MHz
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -20,11 +20,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # TEST CONTROLS
-# Shift mode: the resets come from the ports, past their synchronizers, and every flop takes its scan input.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# The tester holds both resets released while it shifts, so that no chain is cleared.
+# resets held released by the tester
 set_case_analysis 1 [get_ports {core_rst_n presetn}]
 
 # DRIVERS AND LOADS
@@ -39,7 +38,6 @@ set core [at_mean_arrival core_clk]
 set apb [at_mean_arrival pclk]
 
 # SCAN CHAINS
-# Chains 0 to 7 shift on core_clk and chain 8 on pclk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 5000 $core_scan_in
@@ -68,8 +66,8 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # CROSSINGS
-# No chain crosses clocks, but the functional crossings keep the bound they have in functional mode,
-# because the two clock trees are not balanced against each other.
+# The functional crossings keep their bound, though no chain crosses clocks, because the two clock trees
+# are not balanced against each other.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]

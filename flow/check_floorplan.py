@@ -223,7 +223,7 @@ class Checker:
         self.record("die area fixed at RTL freeze", low <= width * height <= high,
                     f"{width * height:.1f} um2, locked {low:,.0f} to {high:,.0f}")
 
-        # The layout must be built from the fixed figures, not sized by the netlist.
+        # fixed outline
         built = {"DIE_AREA": self.die, "CORE_AREA": self.core}
         wrong = []
         for name, box in built.items():

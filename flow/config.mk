@@ -14,19 +14,17 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-# The constraints leave scan_en free in the flow, so that shift paths are
-# timed and get hold repair.
+# scan_en free for hold repair of the shift paths
 export SCAN_EN_FREE = 1
 
-# The platform bars every SDF* and ICG* cell. Scan needs the SDFH family and
-# the clock gates need ICGx1, so the list is replaced here, not appended to.
+# The platform's list is replaced, not appended to, because it bars every SDF*
+# and ICG* cell and scan needs the SDFH family and the clock gates ICGx1.
 # DFFHQx4 has no scan twin, and the *xp* bars stay for congestion.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* \
   SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 # FLOORPLAN
-# The outline is fixed at RTL freeze (die and core of run r05). A larger
-# netlist raises the starting utilization, which the floorplan script prints.
+# outline fixed at RTL freeze (run r05)
 export DIE_AREA = 0 0 247.590 62.100
 export CORE_AREA = 1.080 1.080 246.510 61.020
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR_PROJECT)/floorplan.tcl
@@ -54,9 +52,8 @@ export TAP_DISTANCE = 25
 export PDN_TCL = $(FLOW_DIR_PROJECT)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR_PROJECT)/supply_pins.tcl
 export POWER_PIN_PITCH = 3.6
-# M6 strap pairs from the core's south edge, three to a memory row at its
-# ends and middle: the rows stand 0.024 and 31.896 um above the core's edge
-# and are 28 um tall
+# Three M6 strap pairs lie at the ends and middle of each memory row. The rows
+# stand 0.024 and 31.896 um above the core's south edge and are 28 um tall.
 export M6_ROW_OFFSETS = 0.52 32.42
 export M6_ROW_PITCH = 13.5
 
@@ -76,16 +73,17 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
-# SDC_FILE is unset from this stage on, so the constraints are passed again
-# under a name of their own and read after the tree is built.
+# The constraints are passed again as FLOW_SDC_FILE, because the flow unsets
+# SDC_FILE from this stage on.
 export FLOW_SDC_FILE := $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_DIR_PROJECT)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR_PROJECT)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# LVT buffers took the latest flop's clock at SS from 412 to 342 ps against
-# the RVT family that the tree picks on its own. Only the root nets keep the
-# double-spacing rule, because ruled nets took scarce M6 tracks at group 3.
+# The tree is built of LVT buffers, which took the latest flop's clock at SS
+# from 412 to 342 ps against the RVT family that it picks on its own. Only the
+# root nets keep the double-spacing rule, because ruled nets took scarce M6
+# tracks at group 3.
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only \
   -buf_list {$(CLOCK_BUFFERS)}
@@ -95,7 +93,7 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 12
 
 # GLOBAL ROUTE
-# Detailed routing starts only without overflow and within 2% of the period.
+# no overflow, setup within 2% of the period
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR_PROJECT)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR_PROJECT)/grt_check.tcl
 export GRT_SETUP_FLOOR = -20

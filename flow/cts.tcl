@@ -1,6 +1,6 @@
 # CONSTRAINTS ON THE BUILT TREE
-# Port budgets count from the mean clock arrival at the registers, which the
-# constraints can find only once the tree exists, so they are read again.
+# The constraints are read again, because the port budgets count from the mean
+# clock arrival at the registers, which exists only once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement

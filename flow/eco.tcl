@@ -3,8 +3,9 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extraction gives one set of parasitics, and each corner reads it on its
-# own. A file read once for all corners leaves the fast corner's hold off.
+# PARASITICS
+# Each corner reads the SPEF on its own, because a file read once for all
+# corners leaves the fast corner's hold off.
 proc extract_wires { name } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
@@ -25,7 +26,7 @@ proc report_state { title } {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Pins and places of every net, to find the nets whose wires the edits broke.
+# pins and places of every net
 proc net_shapes { block } {
   set shapes [dict create]
   foreach net [$block getNets] {
@@ -43,10 +44,6 @@ proc net_shapes { block } {
 }
 
 # ROUTER VIOLATIONS
-# Violations left by detailed routing sit where the buses cross the gaps
-# between memories. The nets that the report names, and those near them,
-# lose their wires and are routed again, a few rounds at most, before the
-# timing is looked at.
 proc violating_nets { block report } {
   set names {}
   set boxes {}
@@ -66,8 +63,8 @@ proc violating_nets { block report } {
     close $stream
   }
 
-  # Nets with wires within a few microns of a violation are routed again
-  # too, which gives the router room that the violating nets alone lack.
+  # Nets within ECO_REROUTE_REACH of a violation are routed again too, which
+  # gives the router room that the violating nets alone lack.
   set reach [expr { $::env(ECO_REROUTE_REACH) * [$block getDbUnitsPerMicron] }]
   set dbu [$block getDbUnitsPerMicron]
   if { [llength $boxes] > 0 } {
@@ -125,9 +122,9 @@ while { [llength $nets] > 0 } {
 }
 
 # ROUTED TIMING
-# The port budgets follow the mean clock arrival, which routing has moved
-# since the tree was built, so the constraints are read again on extracted
-# wires, and the parasitics once more after their loads.
+# The constraints are read again on extracted wires, because routing has moved
+# the mean clock arrival that the port budgets follow. The parasitics are read
+# once more after the loads that the constraints set.
 define_process_corner -ext_model_index 0 X
 extract_wires 5_4_eco_before
 set ::clock_tree_built 1
@@ -164,8 +161,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
-# Wires whose pins were moved, sized or rewired are dropped, so that the
-# router routes those nets anew and keeps the rest.
+# drop the wires of edited nets
 set after [net_shapes $block]
 set dropped 0
 dict for {name pins} $after {

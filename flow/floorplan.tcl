@@ -1,6 +1,4 @@
 # FIXED OUTLINE
-# The die and core come from DIE_AREA and CORE_AREA. Only the starting
-# utilization follows the netlist.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -21,8 +19,7 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# The core must start on the site grid and hold whole row pairs, so that
-# the rows, taps and rails come out as in the frozen floorplan.
+# whole sites and row pairs
 set core_width [expr { round(($core_x1 - $core_x0) * $dbu) }]
 set core_height [expr { round(($core_y1 - $core_y0) * $dbu) }]
 if { $core_width % $site_width != 0 || $core_height % (2 * $row_height) != 0 } {

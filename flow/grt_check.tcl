@@ -1,11 +1,8 @@
 # OVERFLOW
-# The router writes a congestion report only where gcell edges exceed their
-# capacity less the layer reserves. The reserves on M2 to M4 leave room to
-# reach cell pins, so an edge over them still stops the flow wherever a cell
-# stands in its gcell. In a gcell with no cell (a memory's halo, the gap
-# between facing memories, the core margin) there is no pin to reach, and
-# the edge is only listed. An edge short of its real tracks stops the router
-# itself.
+# An edge over its layer reserve stops the flow only where a cell stands in
+# its gcell, because the M2 to M4 reserves are kept for reaching cell pins.
+# Gcells without cells (memory halos, gaps between memories, the core margin)
+# are only listed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report $::env(REPORTS_DIR)/congestion_post_recover_power.rpt

@@ -14,15 +14,11 @@ foreach file [list $database $parasitics $::env(MODE_SDC)] {
 read_db $database
 read_spef $parasitics
 
-# The constraints place the port budgets by the mean clock arrival, so they
-# are read after the wires are annotated.
+# constraints after the wires
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 
 # CLASSES
-# The module of an instance is the first level of its name below u_core, or
-# the top level where it is not in the core. GROUP_INSTANCES names the
-# check groups, with %d for the index.
 set group_expression ^[string map {%d [0-9]+ * .* ? . . \\. [ \\[ ] \\] ( \\( ) \\)} $::env(GROUP_INSTANCES)]$
 
 proc module_of { name } {
@@ -78,8 +74,8 @@ proc classify { start end } {
 }
 
 # WORST PATHS
-# The path count holds for each clock's group, so the groups are merged and
-# cut to the count again.
+# The paths of all clock groups are merged and cut to the count again,
+# because the count holds for each group.
 set count $::env(HOLD_PATHS)
 set paths {}
 foreach path [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1] {
@@ -118,7 +114,6 @@ with_output_to_variable worst_path { report_checks -path_delay min -format full_
 puts $report $worst_path
 
 # CLASSES FURTHER OUT
-# The worst path of each class among the worst endpoints of every clock.
 set survey $::env(HOLD_SURVEY)
 set worst [dict create]
 set members [dict create]

@@ -1,18 +1,3 @@
-# Static drop of one supply net, for judging a grid before sign-off
-#
-# IR_DB        DEF of the layout (a global-routed or final stage)
-# IR_LEFS      technology, cell and macro LEFs
-# IR_NET       VDD or VSS
-# IR_POWER     instance power table, tab-separated, columns instance and total_w with a header
-# IR_MACRO_MW  milliwatts added to each macro, as the sign-off's assumption for the memories
-# IR_RC        the platform's setRC.tcl, whose per-micron and per-cut figures give the resistances
-# IR_SCALE     optional LAYER=FACTOR list, which scales one layer's resistance
-# IR_VOLTAGES  voltage file to write
-# IR_CURRENTS  optional current file to write
-#
-# Current enters at the net's M7 pins. A layer's sheet resistance is its per-micron
-# figure times its default width, and a cut's resistance is its per-cut figure.
-
 proc ir_fail { message } {
   puts "IR GRID ERROR: $message"
   exit 1
@@ -33,6 +18,8 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # RESISTANCES
+# A layer's sheet resistance is its per-micron figure in setRC.tcl times its default width, and a cut's
+# resistance is its per-cut figure.
 set scale [dict create]
 if { [info exists ::env(IR_SCALE)] } {
   foreach item $::env(IR_SCALE) {
@@ -61,6 +48,7 @@ dict for {layer factor} $scale {
 }
 
 # POWER
+# IR_MACRO_MW added to each macro
 set scene [sta::cmd_scene]
 set table [open $::env(IR_POWER)]
 gets $table header
@@ -96,7 +84,7 @@ foreach inst [$block getInsts] {
 puts [format "ir grid: %d instances with power, %d cells not in the table, %.2f mW" $found $missing [expr { $total * 1e3 }]]
 if { $found == 0 } { ir_fail "no instance of the layout is in the power table" }
 
-# ANALYSIS
+# ANALYSIS FROM THE M7 PINS
 foreach net [$block getNets] {
   if { [$net getSigType] eq "POWER" } { set_pdnsim_net_voltage -net [$net getName] -voltage 0.7 }
   if { [$net getSigType] eq "GROUND" } { set_pdnsim_net_voltage -net [$net getName] -voltage 0 }

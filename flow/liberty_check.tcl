@@ -1,7 +1,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 
-# A session with several corners loaded gives the fast model the slow delays, so each corner has its own.
+# Each corner has a session of its own, because with several corners loaded the fast model gets the
+# slow delays.
 if { [llength $::env(CORNERS)] != 1 } {
   error "CORNERS is '$::env(CORNERS)', and must name one corner"
 }
@@ -30,9 +31,9 @@ switch $side {
 }
 
 # CONSTRAINTS
-# The budgets are read as counted from the clock ports on both sides. After the tree they would count
-# from a flip-flop inside the block, which a model cannot see. The derates stay on both sides, because
-# the model's delay arcs are written without them.
+# The budgets count from the clock ports on both sides, because after the tree they would count from a
+# flip-flop inside the block, which a model cannot see. The derates stay, since the model's delay arcs
+# are written without them.
 set ::clock_tree_built 0
 read_sdc $::env(LIBERTY_SDC)
 set_propagated_clock [all_clocks]
@@ -92,14 +93,14 @@ foreach name [lsort [dict keys $ports]] {
       }
     }
 
-    # The port's own arrival leaves out the driving cell, which the first point of its path holds.
+    # delay of the input's driving cell
     set points [get_property $worst points]
     set drive -
     if { $direction eq "input" } {
       set drive [expr { [get_property [lindex $points 0] arrival] - [get_property $port arrival_$delay] }]
     }
 
-    # A memory on the path takes a derate of its own, which the model's arcs cannot carry.
+    # memories on the path
     set memories {}
     foreach point $points {
       set pin [get_property $point pin]
@@ -115,8 +116,8 @@ foreach name [lsort [dict keys $ports]] {
 }
 
 # CLOCK PORT DRIVE
-# A clock port's driving cell shows only in expanded clock paths: late where the clock launches an output,
-# early where it captures an input.
+# A clock port's driving cell shows only in expanded clock paths, so it is read late from a path to an
+# output and early from a path from an input.
 with_output_to_variable launching {
   report_checks -path_delay max -to [all_outputs] -format full_clock_expanded -group_path_count 1 -digits 3
 }

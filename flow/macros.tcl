@@ -1,8 +1,7 @@
 # MEMORY PAIRS
-# Pair j sits beside check group j + 1, on the north edge for even j and the
-# south edge for odd j, flush with the core so that no short rows are left
-# between macro and edge. Both macros stay in R0 with their pins facing west,
-# and the gap between them holds the east macro's read registers.
+# The pairs sit flush with the core edge, so that no short rows are left
+# between macro and edge. The channel within a pair holds the east macro's
+# read registers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -51,8 +50,7 @@ foreach index $pair_indices {
   set width [expr { [$master getWidth] / double($dbu) }]
   set height [expr { [$master getHeight] / double($dbu) }]
 
-  # MACRO_PAIR_SPREAD moves each pair away from the middle one, which widens
-  # every gap between a north and a south pair.
+  # spread from the middle pair
   set footprint [expr { 2 * $width + $channel }]
   set spread [expr { ($position - ([llength $pair_indices] - 1) / 2.0) * $::env(MACRO_PAIR_SPREAD) }]
   set west [expr { $core_west + ($position + 1.5) * $zone - $footprint / 2.0 + $spread }]
@@ -65,8 +63,8 @@ foreach index $pair_indices {
     set edge south
   }
 
-  # The pins sit on a 0.048 um grid inside the macro, so the macro is moved
-  # inward until they meet the M4 tracks; off-track pins stop the router.
+  # The macro is moved inward until its pins, on a 0.048 um grid, meet the M4
+  # tracks, because off-track pins stop the router.
   set y_dbu [expr { round($y * $dbu) }]
   set off [expr { ($y_dbu + $pin_y - $track_y) % $track_pitch }]
   if { $off != 0 } {
@@ -88,10 +86,9 @@ foreach index $pair_indices {
 }
 
 # GAPS BETWEEN NORTH AND SOUTH MEMORIES
-# Where a north and a south macro face each other across a gap under 15 um,
-# only M6 and M7 cross the gap above the macros. Soft blockages keep the placer
-# from filling it with logic whose wires would overflow it. They reach the
-# margin past the macro corners too, where the buses turn into the gap.
+# A gap under 15 um gets a soft blockage, because only M6 and M7 cross it and
+# logic placed there would overflow it. The blockage reaches past the macro
+# corners, where the buses turn into the gap.
 set north {}
 set south {}
 set middle [expr { ([$core yMin] + [$core yMax]) / 2 }]

@@ -6,5 +6,5 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/$::env(LAYOUT_STAGE).def
 
-# The dense M7 straps would hide the cells, so nets are left out.
+# cells without nets
 save_image -resolution 0.15 -display_option {Nets/* false} $::env(PICTURE)

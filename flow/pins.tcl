@@ -1,5 +1,4 @@
 # PIN SIDES
-# Only the deframer and the fallback flag face east.
 set east_ports {}
 set west_ports {}
 foreach port [get_ports *] {

@@ -1,11 +1,8 @@
 # PLACEMENT CHECKS
-# The placed design must be fully constrained, with legal macros and every
-# supply pin on its net, or the stage fails here.
 set block [ord::get_db_block]
 set faults {}
 
-# The memory read registers were held on their sites through legalization;
-# later stages may move them again.
+# read registers released
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] } {
     $inst setPlacementStatus PLACED
@@ -60,7 +57,7 @@ foreach inst [$block getInsts] {
 }
 
 # supplies
-# Repair adds cells after the grid was built, so they are joined first.
+# cells added by repair joined first
 global_connect
 set loose 0
 foreach inst [$block getInsts] {

@@ -1,7 +1,6 @@
 # PORT BUFFERS
-# The buffers that the flow puts at the ports stay dont-touch from here on.
-# A later repair rebuilt the gate behind fallback with its buffer merged in,
-# so the port met logic directly.
+# The port buffers are set dont-touch, because a later repair once merged the
+# buffer of fallback into the gate behind it and left the port on logic.
 set port_buffers 0
 foreach port [get_ports *] {
   set net [get_nets -quiet -of_objects $port]
@@ -18,8 +17,6 @@ foreach port [get_ports *] {
 }
 puts "Port buffers kept: $port_buffers"
 
-# SETUP REPAIR ON PLACEMENT WIRES
-# Setup is repaired once here, as the flow's optional post-placement step
-# would, so that the clock tree is built on a placement that meets the clock.
+# SETUP REPAIR BEFORE THE TREE
 estimate_parasitics -placement
 repair_timing_helper -setup

@@ -175,8 +175,8 @@ def main():
             return 1
 
     # LOGIC BY THE REGISTERS IT FEEDS
-    # Synthesis and repair leave logic cells with flat names (_123_, hold45).
-    # Each takes the module of the nearest named cell that it feeds.
+    # A cell with a flat name (_123_, hold45) takes the module of the nearest
+    # named cell that it feeds, because synthesis and repair drop the module.
     drivers = defaultdict(list)
     for pins in design.nets:
         source = [inst for inst, pin in pins

@@ -1,15 +1,14 @@
 # READ REGISTERS AT THE PINS
-# Each macro's read data is registered at once, in the rows in front of its
-# pins. Timed placement leaves these flops near the units that read them,
-# because the macro path has most of the period to spare, so they are moved
-# here, each onto a legal site in the row of its pin.
+# Each read register is moved onto a legal site in the row of its macro pin,
+# because timed placement leaves it near the units that read it (the macro
+# path has most of the period to spare).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr { round($::env(MACRO_HALO) * $dbu) }]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core_bottom [[$block getCoreArea] yMin]
 
-# Sites that fixed cells (taps, macros) take, by row
+# sites taken by fixed cells
 set taken [dict create]
 proc take { rows row x0 x1 } {
   upvar $rows taken
@@ -73,11 +72,9 @@ foreach macro [$block getInsts] {
   }
   set west [expr { [[$macro getBBox] xMin] - $halo }]
 
-  # Each register takes the free site nearest the macro in the row of its own
-  # pin, beside the others of that row, so that none lies far from its pin.
-  # It stays there (FIRM) through legalization, which moves the cells that
-  # global placement left on those sites instead; the checks after detailed
-  # placement release it.
+  # Each register is held FIRM through legalization, which then moves the
+  # cells that global placement left on its site instead. The checks after
+  # detailed placement release it.
   foreach entry [lsort -integer -index 1 $registers] {
     lassign $entry flop pin_y
     set width [[$flop getMaster] getWidth]

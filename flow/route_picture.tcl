@@ -6,6 +6,6 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/$::env(LAYOUT_STAGE).def
 
-# The supply straps on M5 to M7 would cover the signal wires, so they are hidden.
+# signal wires without supply straps
 save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE)

@@ -1,8 +1,7 @@
 # SCAN STITCHING BY LOCATION
-# Chains follow the first global placement. Each clock's scan flops are cut
-# into bands by height, one band a chain, and each chain runs east along the
-# lower half of its band and back west along the upper half, so that it
-# starts and ends at the west edge where the scan ports are.
+# Each chain takes a band of its clock's flops by height and runs east along
+# its lower half and back west along its upper half, so that both ends lie at
+# the west edge with the scan ports.
 set block [ord::get_db_block]
 
 proc driver_inst { net } {
@@ -17,8 +16,7 @@ proc driver_inst { net } {
   return "NULL"
 }
 
-# Removes the cells that drove a net which no longer has any load, such as
-# the tie cell and port buffer left on a scan output.
+# drivers left without loads
 proc remove_dead_drivers { net } {
   if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
     return
@@ -78,9 +76,8 @@ if { [llength $unclocked] > 0 } {
 }
 
 # SYNCHRONIZER FIRST STAGES
-# A flop whose D comes from a register of another clock, through buffers or
-# inverters at most, is the first stage of a synchronizer. No chain may end
-# on one, because its output would then reach a port.
+# No chain may end on a synchronizer's first stage, because its output would
+# then reach a port.
 set first_stage [dict create]
 foreach name $scan_flops {
   set net [[[$block findInst $name] findITerm D] getNet]

@@ -1,7 +1,6 @@
 # SCAN FLOP SWAP
-# Every flop becomes its mux-D scan twin, which has only QN, like the
-# DFFHQN family it replaces. Flops with an asynchronous reset are the reset
-# synchronizers and stay as they are, because no scan flop has a reset pin.
+# Flops with an asynchronous reset are the reset synchronizers and stay as
+# they are, because no scan flop has a reset pin.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]

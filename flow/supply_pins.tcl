@@ -1,7 +1,6 @@
 # SUPPLY PINS
-# Each M7 strap ends in a pin on the north and on the south edge, over the
-# core margin. Slices that abut above and below join there, and nowhere
-# else, so the pins are kept short rather than covering the whole strap.
+# Each M7 strap gets a short pin over the core margin at both ends, because
+# abutting slices join there and nowhere else.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set margin [expr { [[$block getCoreArea] yMin] - [$die yMin] }]

@@ -7,7 +7,6 @@ set block [ord::get_db_block]
 set summary [open $::env(SUMMARY) a]
 
 # CELLS
-# Fillers, decaps, taps and macros are left out of the cell count.
 set corner $::env(CORNERS)
 set first [expr { $::env(MODE) == "func" && $corner == "slow" }]
 if { $first } {
@@ -44,8 +43,6 @@ if { $first } {
 }
 
 # PARASITICS AND CONSTRAINTS
-# The constraints place the port budgets by the mean clock arrival, so the
-# wires are annotated before they are read, and again after their loads.
 source $::env(PLATFORM_DIR)/setRC.tcl
 switch -glob $stage {
   3_* - 4_* { set wires placement }

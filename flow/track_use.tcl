@@ -20,10 +20,8 @@ proc microns { value } {
 }
 
 # GROUP EXTENTS
-# GROUP_INSTANCES names the cells of group N with %d for N. Only registers
-# and clock gates keep their module in the name after synthesis. A few of
-# them stray far from their group, so an extent drops the outer 2% of its
-# cells at each side.
+# An extent leaves out the outer 2% of its group's cells at each side, because
+# a few registers stray far from their group.
 set pattern $::env(GROUP_INSTANCES)
 if { [string first %d $pattern] < 0 } {
   utl::error FLW 953 "GROUP_INSTANCES '$pattern' has no %d for the group index."
@@ -49,8 +47,7 @@ foreach group $groups {
   puts "Group $group: $count cells, [microns $west($group)] to [microns $east($group)] um"
 }
 
-# Each boundary is moved to the nearest gcell edge, where the router keeps
-# its capacity and usage.
+# boundaries on gcell edges
 set boundaries {}
 foreach previous [lrange $groups 0 end-1] group [lrange $groups 1 end] {
   set middle [expr { ($east($previous) + $west($group)) / 2 }]
@@ -90,8 +87,6 @@ foreach layer $routing {
 }
 
 # BLOCKING SHAPES
-# Macro obstructions and pins, supply wires and vias, routing obstructions.
-# Placement blockages leave the wires free and are not counted.
 proc add_shape { layer kind x0 y0 x1 y1 } {
   lappend ::shapes([$layer getName]) [list $kind $x0 $y0 $x1 $y1]
 }
@@ -144,10 +139,7 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# Tracks of a layer that cross a cut line inside the core, and the shapes
-# on that line that take them. A track is taken when a wire of the layer's
-# width on it would come closer to the shape than the spacing rule allows
-# for the shape's width.
+# tracks across a cut line, and those taken
 proc cut_tracks { layer position } {
   global block core shapes
   set width [$layer getWidth]
@@ -195,9 +187,6 @@ proc cut_tracks { layer position } {
 }
 
 # DEMAND
-# Each guide box of a net on a horizontal layer that spans a boundary is one
-# wire across it. The whole-layer figure counts every gcell edge a guide
-# crosses, in its own direction.
 foreach layer $routing {
   set crossings([$layer getName]) 0
 }
@@ -236,11 +225,8 @@ foreach net [$block getNets] {
 }
 
 # BOUNDARY TABLE
-# Free tracks are those of the cut line less the ones taken by shapes. The
-# router keeps, for every gcell and layer, the tracks toward the next gcell
-# east (or north) and their use, in which the tracks lost to blockages and
-# to the layer reserves count as used. Its columns are summed over the
-# gcell edge on the boundary.
+# The router's own columns count the tracks lost to blockages and layer
+# reserves as used, so they differ from the free tracks of the cut line.
 set csv [open $::env(TRACK_USE) w]
 puts $csv "boundary,x_um,layer,tracks,macro,supply,other,free,demand,use_pct,router_tracks,router_used"
 set report {}
@@ -281,9 +267,6 @@ foreach boundary $boundaries {
 close $csv
 
 # WHOLE LAYERS
-# The supply share is taken on a cut through the middle of the core, across
-# the tracks. The router's share of blocked tracks (supply, macros and the
-# layer reserve) and the use of what is left cover every gcell edge.
 set middle_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
 set middle_y [expr { ([$core yMin] + [$core yMax]) / 2 }]
 lappend report ""

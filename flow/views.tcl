@@ -9,8 +9,8 @@ if { $view eq "abstract" } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
 } else {
   # CONSTRAINTS
-  # The port budgets follow the mean clock arrival, so the wires are read
-  # before the constraints, and again after the loads that these set.
+  # The wires are read before the constraints, because the port budgets
+  # follow the mean clock arrival, and again after the loads that these set.
   read_spef $::env(RESULTS_DIR)/6_final.spef
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
@@ -23,7 +23,6 @@ if { $view eq "abstract" } {
     }
     liberty {
       # TIMING MODEL
-      # CORNERS names a single corner here, so that the model holds only its delays.
       set_clock_latency -source 0 [all_clocks]
       write_timing_model -scene $::env(CORNERS) -library_name $::env(VIEW_NAME) $::env(VIEW_FILE)
     }
