@@ -519,7 +519,7 @@ below:
 - The LEF has 246 signal pins, and 136 M7 shapes on each supply pin.
 
 The sign-off does not judge the views, and no chip-level run has read them yet. The Liberty check below
-compares the SS and FF models with flat timing of the block.
+compares the SS, TT and FF models with flat timing of the block.
 
 Liberty check
 -------------
@@ -573,9 +573,9 @@ launch and capture with no common clock path. A path through a memory would need
 derate, which the model's arcs cannot carry, so the check refuses such a path. No port path passes one.
 
 ``make signoff`` of release 1.1 (run r11, commit e956f78) ran the check on the views that it had just
-written from the release layout: all 808 port checks (404 at each corner) lie within 1 ps, and the check
-passed. For each group and check, the table gives the difference at the port where it is largest and
-the model's error bound at that port, in ps:
+written from the release layout: all 808 port checks (404 at SS and 404 at FF) lie within 1 ps, and the
+check passed. For each group and check, the table gives the difference at the port where it is largest
+and the model's error bound at that port, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -686,8 +686,9 @@ the check to fail on the copy and then to pass on the views themselves:
 .. code-block:: text
 
    make liberty-check                      # the views of make views, report in build/checks/liberty/
-   make liberty-check LIBERTY_VIEWS=DIR    # other views: flip_decoder_func_slow.lib, _fast.lib, flip_decoder.lef
+   make liberty-check LIBERTY_VIEWS=DIR    # other views: flip_decoder_func_{slow,typical,fast}.lib, flip_decoder.lef
    make liberty-check-test                 # a copy with a late setup must fail, then the views must pass
 
-A check takes about 10 s (four sessions of 2 to 4 s each), and the test about 20 s. The TT model, the
-``shift`` mode and a top-level run with the views were not checked.
+A check takes about 20 s (six sessions of 2 to 4 s each), and the test about 40 s. The TT corner joined
+the check after run r11, so the TT model of release 1.1, the ``shift`` mode and a top-level run with the
+views were not checked.

@@ -173,7 +173,7 @@ timing-summary: $(LAYOUT_RESULTS)/$(STAGE).odb
 LIBERTY_VIEWS ?= $(VIEWS_DIR)
 LIBERTY_WORK ?= build/libcheck
 LIBERTY_REPORT ?= build/checks/liberty/liberty_check.txt
-LIBERTY_CORNERS := slow fast
+LIBERTY_CORNERS ?= slow typical fast
 LIBERTY_RESULTS = $(abspath $(LIBERTY_WORK))/results
 LIBERTY_SESSION = $(BACKEND_FLOW) WORK_HOME=$(abspath $(LIBERTY_WORK)) run \
   RUN_SCRIPT=$(abspath flow/liberty_check.tcl) SCAN_EN_FREE=0 LIBERTY_SDC=$(abspath constraints/func.sdc) \
@@ -208,7 +208,8 @@ liberty-check-test:
 	mkdir -p $(LIBERTY_BAD)/views
 	$(PYTHON3) checks/liberty_check.py shift $(LIBERTY_VIEWS)/flip_decoder_func_slow.lib \
 	  $(LIBERTY_BAD)/views/flip_decoder_func_slow.lib --pin ingest_valid --timing-type setup_rising --add-ps 30
-	cp $(LIBERTY_VIEWS)/flip_decoder_func_fast.lib $(LIBERTY_VIEWS)/flip_decoder.lef $(LIBERTY_BAD)/views
+	cp $(foreach corner,$(filter-out slow,$(LIBERTY_CORNERS)),$(LIBERTY_VIEWS)/flip_decoder_func_$(corner).lib) \
+	  $(LIBERTY_VIEWS)/flip_decoder.lef $(LIBERTY_BAD)/views
 	! $(MAKE) --no-print-directory liberty-check LIBERTY_VIEWS=$(LIBERTY_BAD)/views LIBERTY_WORK=$(LIBERTY_BAD) \
 	  LIBERTY_REPORT=$(LIBERTY_BAD)/liberty_check.txt > $(LIBERTY_BAD)/liberty_check.log 2>&1
 	grep -E '^slow +ingest_valid +setup ' $(LIBERTY_BAD)/liberty_check.txt
