@@ -49,11 +49,12 @@ def verdict(status, path):
 def main():
     parser = argparse.ArgumentParser(description="Runs every run of the testbench that design.json lists.")
     parser.add_argument("--simulator", choices=("poppy", "verilator"), default="poppy")
+    parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", default="build/bench")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
     args = parser.parse_args()
 
-    design = json.load(open("design.json"))
+    design = json.load(open(args.design))
     files, includes = sources(design)
     period = design["clocks"][0]["period_ns"]
     build = os.path.join(args.out, args.simulator)
