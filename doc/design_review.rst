@@ -9,7 +9,9 @@ That review gave findings 1 to 14. A second review of the plan added cases 15
 to 17. The revision of the code and schedule that fixes case 15 was reviewed in
 the same way (18 to 20), the model's code check found case 21 in it, and the
 change of the shift tables that fixes 21 had a review of its own (22 and 23).
-Case 24 came from the layout of the revised code. Every fix below is part of *Flip decoder specification*, and the last
+Case 24 came from the layout of the revised code. The change plan of release
+1.2, the counter CORRECTED_BITS added as a functional ECO, was reviewed in the
+same way before its RTL patch was written (25 to 31). Every fix below is part of *Flip decoder specification*, and the last
 column names the run that covers it.
 
 .. list-table::
@@ -243,3 +245,63 @@ column names the run that covers it.
        Five errors on half of one can retire silently (144 of 1,764 halves
        with U = 3, 224 with U = 4), which the error-rate run counts.
      - model code check and deep search, case light10, run r07
+   * - 25
+     - The plan left the ECO's new flops off the scan chains. About 210 flops
+       would then be untestable, where the specification leaves only the
+       synchronizers' first flops out.
+     - serious
+     - The new flops are scan flops. Each joins its clock's chain just before
+       the chain flop nearest to it, so that no port, chain end or existing
+       link order changes, and the ECO writes its own chain report.
+     - scan shift simulation through every chain of the ECO layout
+   * - 26
+     - The new flops join gated clocks that were balanced when the tree was
+       built (unit U's S4 gate from 262 to 326 sinks), and repair does not
+       touch clock nets, so the arrival at the existing S4 to S6 flops could
+       move unseen beside the worst setup path and the FF hold margin.
+     - moderate
+     - Each new sink joins the leaf net of its own gate's tree nearest to it,
+       so the load spreads over the leaves, and the sign-off's skew, hold and
+       the clock-tree check at SS and FF judge the ECO layout.
+     - ECO sign-off (clocks, slack), clock-tree check at SS and FF
+   * - 27
+     - The plan said the copied cones get new names. A renamed word-10 hold
+       register would fall outside the crossing rule for
+       ``u_loop.g_status*hold`` and show as an unqualified crossing.
+     - moderate
+     - Registers keep the names that synthesis gives them in the patched
+       netlist, and only gates and nets get new names.
+     - ECO sign-off (crossings, equivalence)
+   * - 28
+     - A 13-bit amount register loaded when ``retire_ready`` is high puts the
+       450 ps input port in front of a 13-bit multiplexer and a 13-bit OR
+       for its clock gate.
+     - minor
+     - A one-bit add flag is registered beside the other events, and the
+       counter adds the pending count on the next edge, when the pending
+       register cannot change.
+     - ECO sign-off (slack), testbench run corrected_bits
+   * - 29
+     - The plan's "two edges after the transfer" did not say which edge, and
+       FALLBACKS counts the registered pulse one edge later than
+       POSITIONS_RETIRED, so a snapshot can hold a position in one and not
+       the other.
+     - minor
+     - The interface states the edges: POSITIONS_RETIRED and CORRECTED_BITS
+       on E + 1, FALLBACKS on E + 2, and what a snapshot on each edge holds.
+     - testbench counter reads in every run
+   * - 30
+     - The plan said accesses to 0x31 to 0x33 complete with ``pslverr`` 0, but
+       a write there addresses FRAMING_ERRORS, which is read-only, and three
+       statements of the interface still ended the map at 0x30.
+     - minor
+     - The interface gives reads of 0x31 to 0x33 as FRAMING_ERRORS with
+       ``pslverr`` 0, writes there as ``pslverr`` 1, and 0x35 to 0xFF as
+       errors.
+     - testbench run corrected_bits (every byte address 0x2C to 0x3C)
+   * - 31
+     - Restarting the running count on ``s5.column == 0``, as the weight does,
+       adds load to the decode that feeds the worst setup path (``u_retire.weight_s6``).
+     - minor
+     - The restart has its own S5 register, loaded from ``s4.column == 0``.
+     - ECO sign-off setup paths to ``weight_s6``

@@ -223,19 +223,20 @@ APB
 ===
 
 The slave has no wait states, and ``pready`` is 1 whenever the APB domain is
-out of reset. ``paddr[7:2]`` selects the register and ``paddr[1:0]``
-are ignored. ``prdata`` and ``pslverr`` are registered from the setup phase, so
+out of reset. ``paddr[7:2]`` selects the register and, inside the
+map, ``paddr[1:0]`` are ignored. ``prdata`` and ``pslverr`` are registered from the setup phase, so
 a read returns the value at the end of the setup phase. Both are 0 outside a
 transfer.
 
 ``pslverr`` is 1, in the access phase, for:
 
-- any access with ``paddr`` above 0x30 (0x31 to 0xFF), which reads 0 and writes
+- any access with ``paddr`` above 0x34 (0x35 to 0xFF), which reads 0 and writes
   nothing,
 - a write to a read-only register, which changes nothing.
 
-A read of a read-only register and any access to 0x00 to 0x30 otherwise
-complete with ``pslverr`` 0.
+A read of a read-only register and any access to 0x00 to 0x34 otherwise
+complete with ``pslverr`` 0. Release 1.1 ended the map at 0x30, so 0x31 to 0x34
+gave ``pslverr`` 1 there.
 
 
 Registers
@@ -301,6 +302,12 @@ Registers
      - RO
      - 0
      - [31:0] words whose ``ingest_last`` disagreed with the column
+   * - 0x34
+     - CORRECTED_BITS
+     - RO
+     - 0
+     - [31:0] retired bits that differ from the received bits, over the
+       positions that retired with ``fallback`` low (from release 1.2)
 
 Bits not listed read 0 and ignore writes. The fields of absent units (T_4 and
 FLIPS_UNIT4 with ``UNITS`` = 3) read 0, and writes to them are ignored. The reset
@@ -313,6 +320,21 @@ belong to the core. They clear on a core reset only, count up by the event and
 wrap at 32 bits. Every counter that the APB side returns comes from a snapshot
 of all of them taken in one ``core_clk`` cycle, at most 10 ``pclk`` cycles
 before the read.
+
+CORRECTED_BITS adds, for each position that retires with ``fallback`` low, the
+number of its 4,096 retired bits that differ from the bits received for it.
+The received bits are those of the position's input words, taken at the
+ingest's own column count (a word with a framing error counts at that column).
+A position that retires with ``fallback`` high adds nothing, and so do the
+forced fallbacks of positions 0 and 1 after a core reset. A position's count
+is added in one step, so no read returns part of it.
+
+Let edge E be the rising edge of ``core_clk`` at which the ``retire_last``
+beat of a position is transferred. ``fallback`` is high from E to E + 1.
+POSITIONS_RETIRED and CORRECTED_BITS take their new values together on E + 1,
+and FALLBACKS on E + 2. A snapshot taken on E + 1 or earlier holds none of the
+three changes, one taken on E + 2 holds the first two and the old FALLBACKS,
+and one taken on E + 3 or later holds all three.
 
 A value written to UNIT_THRESHOLD or FALLBACK_THRESHOLD reads back at once. It
 reaches the core within 70 ns of the write and takes effect at the next slot
@@ -414,12 +436,22 @@ Requests that meet
    * - APB reset during an APB transfer
      - ``pready`` falls at once and the transfer waits. A transfer still held
        after the release completes then, on the default register values.
-   * - Access above 0x30
+   * - Access above 0x34
      - ``pslverr`` 1, the read returns 0, a write changes nothing.
-   * - Write to ID, CONFIG_POSITION or a counter
+   * - Write to ID, CONFIG_POSITION or a counter, CORRECTED_BITS included
      - ``pslverr`` 1, nothing changes.
-   * - Access to 0x01 to 0x30 not on a word boundary
-     - Treated as the word at ``paddr & 0xFC``, with ``pslverr`` 0.
+   * - Access to 0x01 to 0x34 not on a word boundary
+     - Treated as the word at ``paddr & 0xFC``. A read of 0x31 to 0x33
+       returns FRAMING_ERRORS with ``pslverr`` 0, and a write there gives
+       ``pslverr`` 1 and changes nothing, as for 0x30.
+   * - A position's count is added on the edge at which a core reset clears
+       the counters
+     - The reset wins, and CORRECTED_BITS reads 0. A count that was waiting
+       is never added after the reset.
+   * - The snapshot is taken on the edge at which a count is added
+     - The snapshot holds CORRECTED_BITS and POSITIONS_RETIRED both from before
+       the edge. Both come from one ``core_clk`` cycle, so a read never pairs a
+       position's count with the other counter's old value.
    * - Word offered in the cycle ``core_rst_n`` falls
      - Not taken.
    * - Beat waiting when ``core_rst_n`` falls

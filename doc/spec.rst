@@ -682,6 +682,42 @@ and positions 0 and 1 always do. The timing of the pulse is given in *Flip
 decoder interface* (Fallback flag).
 
 
+Corrected bits
+--------------
+
+Release 1.2 adds the counter CORRECTED_BITS, which the chip's link monitor
+reads as the slice's input error rate. ``FLIPS_UNIT1`` to ``FLIPS_UNIT4`` cannot
+serve for it, because a bit flipped by one unit and back by a later one counts
+twice, and positions sent to the soft decoder count too.
+
+The received bits are the word that unit U reads from the received-word memory
+of the retiring position's pair in S2, in the same read as the decision word,
+and holds in S3 for its flip rule. The ingest wrote that word at its own
+column count, so a word with a framing error counts at that column, and words
+dropped during the alignment after a core reset never count.
+
+In S3 unit U also forms the XOR of its new decision word (``decision_q ^
+flip``) with the received word, and a new S4 register keeps it. In S5 unit U
+counts its ones by quarter word, as it counts its flips. Only the four counts
+travel to retire, which lies at the other end of the core, and in S6 retire
+adds them to the position's count (13 bits, 0 to 4,096). A register loaded from
+``s4.column == 0`` in S5 restarts the count, so that the weight's S6 path
+carries no new load. When the column-63 beat is pushed into the output FIFO,
+the count is loaded into a pending register. When the ``retire_last`` beat is
+transferred (edge E), at most eight later beats are held in the FIFO and the
+output register, so the next column-63 push is at least 55 pushes away and one
+pending register is enough.
+
+In the cycle of the transfer, the beat's fallback bit low sets an add flag,
+registered beside the other events on edge E. On E + 1 the counter adds the
+pending count, the same edge on which POSITIONS_RETIRED counts the position.
+FALLBACKS counts the registered ``fallback`` pulse one edge later. A core
+reset clears the flag and the counter, and wins over an add on the same edge.
+A stale pending count is never added after a reset, because only a transfer
+with the flag set adds, and that needs a new column-63 push first. The running
+count, the S5 count and the pending register have no reset.
+
+
 Fallback case and heavy bursts
 ------------------------------
 
@@ -969,7 +1005,8 @@ S1 to S4 when the next slot starts. A testbench replays the model with the new
 values from slot ``CONFIG_POSITION`` on.
 
 The counter snapshot is taken in one ``core_clk`` cycle, so every counter in it
-refers to the same moment. The bounds that follow at the APB port are given in
+refers to the same moment. From release 1.2 the status bundle has 11 words,
+CORRECTED_BITS being word 10, held and loaded by the same gates as the others. The bounds that follow at the APB port are given in
 *Flip decoder interface* (Registers).
 
 

@@ -74,6 +74,7 @@ class FlipDecoder:
         self.config = self.configs[0][1]
         self.group_weight = np.zeros(batch, np.int64)
         self.bit_weight = np.zeros(batch, np.int64)
+        self.difference = np.zeros(batch, np.int64)
         self.masks = {}
 
         # counters
@@ -82,6 +83,7 @@ class FlipDecoder:
         self.fallbacks = np.zeros(batch, np.int64)
         self.flips = np.zeros((batch, units), np.int64)
         self.framing_errors = np.zeros(batch, np.int64)
+        self.corrected_bits = np.zeros(batch, np.int64)
 
     def config_for(self, slot):
         chosen = self.configs[0][1]
@@ -111,6 +113,7 @@ class FlipDecoder:
             self.config = config
             self.group_weight[:] = 0
             self.bit_weight[:] = 0
+            self.difference[:] = 0
         thresholds, fallback_threshold = self.config
 
         # every agent decides on the groups as they stand before this step
@@ -164,6 +167,7 @@ class FlipDecoder:
             stays = unsatisfied[2]
             remains = ~unsatisfied[size - 1] if size >= 2 else np.zeros(shape, np.uint64)
             self.bit_weight += np.bitwise_count((mask & remains) | (~mask & stays))
+            self.difference += np.bitwise_count(new ^ received)
             if s >= PARITY_COLUMN:
                 own = rotate_right(before[:, self.units + 2, rows[0]], shifts[0])
                 self.group_weight += np.bitwise_count(own ^ mask)
@@ -174,6 +178,7 @@ class FlipDecoder:
                 fallback = (weight > fallback_threshold) | (position < FIRST_TRUSTED_POSITION)
                 self.retired += 1
                 self.fallbacks += fallback
+                self.corrected_bits = (self.corrected_bits + np.where(fallback, 0, self.difference)) % (1 << 32)
             beat = Beat(position, column, new, s == COLUMNS - 1, weight, fallback)
 
         # memory writes
@@ -200,6 +205,7 @@ class FlipDecoder:
             "fallbacks": int(self.fallbacks[index]),
             "flips": tuple(int(f) for f in self.flips[index]),
             "framing_errors": int(self.framing_errors[index]),
+            "corrected_bits": int(self.corrected_bits[index]),
             "config_position": self.config_position,
         }
 

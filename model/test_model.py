@@ -316,6 +316,33 @@ class DecoderTest(unittest.TestCase):
                 self.assertFalse(lasts[3][3])
                 self.assertEqual(sum(counters["flips"]), 1)
 
+    def test_corrected_bits(self):
+        stream = fd_code.encode(np.random.default_rng(4), 9)
+        for units in (3, 4):
+            _, _, counters = self.decode(units, stream)
+            self.assertEqual(counters["corrected_bits"], 0)
+            received = single_error(stream, 3, 37, 21)
+            received = single_error(received, 4, 0, 0)
+            received = single_error(received, 4, 63, 63)
+            data, lasts, counters = self.decode(units, received)
+            self.assertTrue((data == stream[:9 - units]).all())
+            self.assertEqual(counters["corrected_bits"], 3)
+
+    def test_corrected_bits_skip_fallbacks(self):
+        # Errors on the forced fallbacks 0 and 1, and on a position over its threshold, add nothing.
+        stream = fd_code.encode(np.random.default_rng(4), 9)
+        received = single_error(stream, 0, 5, 5)
+        received = single_error(received, 1, 6, 6)
+        rng = np.random.default_rng(11)
+        for column, bit in zip(rng.integers(0, 64, 40), rng.integers(0, 64, 40)):
+            received[4, column] ^= np.uint64(1 << int(bit))
+        for units in (3, 4):
+            data, lasts, counters = self.decode(units, received)
+            counted = sum(int(np.bitwise_count(data[position] ^ received[position]).sum())
+                          for position, (*_, fallback) in enumerate(lasts) if not fallback)
+            self.assertTrue(lasts[0][3] and lasts[1][3] and lasts[4][3])
+            self.assertEqual(counters["corrected_bits"], counted)
+
     def test_zero_codeword_stands_for_any(self):
         rng = np.random.default_rng(8)
         stream = fd_code.encode(rng, 8)
