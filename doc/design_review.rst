@@ -11,7 +11,8 @@ the same way (18 to 20), the model's code check found case 21 in it, and the
 change of the shift tables that fixes 21 had a review of its own (22 and 23).
 Case 24 came from the layout of the revised code. The change plan of release
 1.2, the counter CORRECTED_BITS added as a functional ECO, was reviewed in the
-same way before its RTL patch was written (25 to 31). Every fix below is part of *Flip decoder specification*, and the last
+same way before its RTL patch was written (25 to 31), and case 32 came from its
+first layout. Every fix below is part of *Flip decoder specification*, and the last
 column names the run that covers it.
 
 .. list-table::
@@ -305,3 +306,12 @@ column names the run that covers it.
      - minor
      - The restart has its own S5 register, loaded from ``s4.column == 0``.
      - ECO sign-off setup paths to ``weight_s6``
+   * - 32
+     - The 13-bit add of the pending count across the 32-bit counter, with
+       the counter's clear behind it, missed setup by 21 ps at SS after the
+       ECO's repair, which may change only the patch's own cells.
+     - moderate
+     - The counter's next value is summed a cycle ahead into a register of
+       its own. The pending count and the counter are steady for at least two
+       cycles before an add, and an assertion checks the sum at every add.
+     - ECO sign-off (slack), assertion in the counters in every testbench run

@@ -717,6 +717,14 @@ A stale pending count is never added after a reset, because only a transfer
 with the flag set adds, and that needs a new column-63 push first. The running
 count, the S5 count and the pending register have no reset.
 
+The counter's next value, the sum of the counter and the pending count, is
+formed a cycle ahead in a register of its own, because a 13-bit add across 32
+bits does not fit in one cycle in front of the counter's clear (it missed setup
+by 21 ps in the first layout of the ECO). The pending count is loaded at least
+two edges before its add, and adds are at least 64 cycles apart, so the sum is
+current whenever it is taken. An assertion in the counters checks this at every
+add.
+
 
 Fallback case and heavy bursts
 ------------------------------
