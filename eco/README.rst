@@ -18,12 +18,14 @@ Files
      - Contents
    * - ``corrected_bits_rtl.patch``
      - RTL change: the S4 difference word and S5 counts of unit U, the
-       running and pending counts in retire, the add flag and counter, the
-       11th status word of the loop and the register map up to 0x34
+       running and pending counts in retire, the add flag, the counter and its
+       sum formed a cycle ahead, the 11th status word of the loop and the
+       register map up to 0x34
    * - ``corrected_bits_tb.patch``
      - testbench change: the bench's model counts CORRECTED_BITS, every
        counter read checks it, and the run ``corrected_bits`` tests the decode,
-       the resets and the reads after them
+       the resets and the reads after them, then repeats the counter test
+       (the sign-off takes at most 12 runs)
    * - ``design.json``
      - design description of the patched copy, for the ECO's sign-off
 
@@ -44,17 +46,20 @@ Flow
    the routed layout still carries is taken from the layout.
 3. ``flow/eco_apply.tcl`` adds the cones to release 1.1's routed database.
    Registers keep their synthesized names, and flops become their scan twins.
-   Gates that drove only the replaced logic are removed. New cells start at the
-   mean place of the cells they join and are legalized with every start cell
-   locked. New clock sinks hang on new leaf buffers, copies of the nearest
+   Gates that drove only the replaced logic are removed. A new register starts
+   by the existing logic that it samples (or, reading only new cells, by the
+   cells of its module), and a new gate by the registers that it feeds, so that
+   only nets between registers cross the core. New cells are legalized with
+   every start cell locked. New clock sinks hang on new leaf buffers, copies of the nearest
    leaf's buffer fed from the same net, and new scan enables on buffers of
    their own. Each new flop joins its clock's scan chain before the chain flop
    nearest to it. The nets that changed are routed again incrementally.
 4. ``flow/eco_timing.tcl`` extracts the routed patch and repairs setup, hold
    and slew with every start cell and start net held, so that only the patch's
    cells and nets change. The nets that the repair touched are routed again,
-   the layout is filled, and router markers near the memories' gap are routed
-   again for up to three rounds.
+   the layout is filled, and the nets that router markers name are routed
+   again, with the short nets around them in a growing reach, for up to three
+   rounds.
 5. The flow's own final stages then write the DEF, GDS and hand-off views of
    the ECO layout in ``build/eco/flow``.
 

@@ -319,11 +319,12 @@ while { [llength $queue] > 0 } {
 puts "ECO: [llength $removed_cells] cells that drove only the replaced logic removed"
 
 # FIRST PLACES
-# A new register or clock gate starts at the mean place of the existing cells of its module, and a
-# new gate at the mean place of the registers that its output reaches, so that each cone sits by the
-# register it feeds and only nets between registers cross the core. A cell that reaches no register
-# takes the mean place of the cells it connects to. Clock, scan enable and other tree pins, and nets
-# of more than 40 pins, do not pull.
+# A new register or clock gate starts at the mean place of the existing cells that its data cone
+# reads, or where it reads only new cells, of the existing cells of its module. A new gate starts at
+# the mean place of the registers that its output reaches. Each cone so sits by the register it
+# feeds, each register by the logic it samples, and only nets between registers cross the core. A
+# cell that reaches no register takes the mean place of the cells it connects to. Clock, scan
+# enable and other tree pins, and nets of more than 40 pins, do not pull.
 set tree_pins [dict create]
 foreach item $deferred {
   dict set tree_pins [[lindex $item 0] getInst] [[[lindex $item 0] getMTerm] getName] 1
@@ -347,9 +348,54 @@ proc is_register { inst } {
   return [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]
 }
 
+# Existing cells that a new register's data and enable cones read, through new gates only.
+proc read_places { inst } {
+  set seen [dict create $inst 1]
+  set queue [list $inst]
+  set found {}
+  while { [llength $queue] > 0 } {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [lsearch -exact {CLK SE SI} $pin] >= 0 } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { [$net isSpecial] || [llength [$net getITerms]] > 40 } {
+        continue
+      }
+      foreach source [$net getITerms] {
+        set peer [$source getInst]
+        if { ![$source isOutputSignal] || [dict exists $seen $peer] } {
+          continue
+        }
+        dict set seen $peer 1
+        if { ![dict exists $::new_insts [$peer getName]] } {
+          lappend found [$peer getLocation]
+        } elseif { ![is_register $peer] } {
+          lappend queue $peer
+        }
+      }
+    }
+  }
+  return $found
+}
+
 set places [dict create]
 dict for {name inst} $new_insts {
   if { ![is_register $inst] } {
+    continue
+  }
+  set found [read_places $inst]
+  if { [llength $found] > 0 } {
+    set xs 0
+    set ys 0
+    foreach place $found {
+      set xs [expr { $xs + [lindex $place 0] }]
+      set ys [expr { $ys + [lindex $place 1] }]
+    }
+    dict set places $name [list [expr { $xs / [llength $found] }] [expr { $ys / [llength $found] }]]
     continue
   }
   set module $name
