@@ -19,6 +19,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # TEST CONTROLS
+# Functional mode uses the reset synchronizers, so the test bypass is held off.
 set_case_analysis 0 [get_ports scan_mode]
 
 # SCAN_EN_FREE set by the layout flow

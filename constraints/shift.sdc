@@ -20,7 +20,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # TEST CONTROLS
+# Shift mode takes the resets from the ports, past their synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
+# Every flop takes its scan input while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
 
 # resets held released by the tester
