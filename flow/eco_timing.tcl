@@ -129,7 +129,7 @@ dict for {name unused} $added {
   }
 }
 foreach inst [$block getInsts] {
-  if { ![dict exists $added [$inst getName]] } {
+  if { ![dict exists $added [$inst getName]] && ![string match FILLER_* [$inst getName]] } {
     $inst setDoNotTouch 1
   }
 }
