@@ -24,8 +24,8 @@ Files
    * - ``corrected_bits_tb.patch``
      - testbench change: the bench's model counts CORRECTED_BITS, every
        counter read checks it, and the run ``corrected_bits`` tests the decode,
-       the resets and the reads after them, then repeats the counter test
-       (the sign-off takes at most 12 runs)
+       the resets and the reads after them. The sign-off takes at most 12
+       runs, so the two stall seeds run as one run with its second pass
    * - ``design.json``
      - design description of the patched copy, for the ECO's sign-off
 

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 5536783..c05e21a 100644
+index 5536783..4909a48 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -11,8 +11,16 @@ the ``CONFIG_POSITION`` that the block reports, and checks the counters exactly
@@ -64,7 +64,7 @@ index 5536783..c05e21a 100644
  Because the logical view depends on the schedule, every run first checks the
  schedule's properties and fails if one is missing. Every unit must meet the
  active row of each of its groups in every step, no two columns may share rows
-@@ -179,6 +203,53 @@ We ran every run on scratch copies of the RTL with one fault each.
+@@ -179,6 +203,52 @@ We ran every run on scratch copies of the RTL with one fault each.
       - boundary (freezes only), stalls, flush, core_reset, thresholds
       - workload, apb_reset, counters, framing, merge, cases
  
@@ -78,9 +78,8 @@ index 5536783..c05e21a 100644
 +     - Fails
 +     - Passes
 +   * - CORRECTED_BITS also adds the positions that fall back
-+     - every run but stalls with seed 2
-+     - stalls with seed 2, whose only fallbacks are positions 0 and 1,
-+       without differing bits
++     - every run
++     -
 +   * - a read of 0x34 completes with ``pslverr`` 1
 +     - every run
 +     -
@@ -203,7 +202,7 @@ index 3e49776..9b08205 100644
    endclass
  
 diff --git a/tb/flip_decoder_tb.sv b/tb/flip_decoder_tb.sv
-index c3f14d3..e40f039 100644
+index c3f14d3..4a9a695 100644
 --- a/tb/flip_decoder_tb.sv
 +++ b/tb/flip_decoder_tb.sv
 @@ -21,10 +21,19 @@ module flip_decoder_tb;
@@ -597,19 +596,15 @@ index c3f14d3..e40f039 100644
        "flush": test_flush();
        "core_reset": begin
          test_core_reset(0);
-@@ -1550,6 +1811,11 @@ module flip_decoder_tb;
+@@ -1550,6 +1811,7 @@ module flip_decoder_tb;
        "framing": test_framing();
        "merge": test_merge();
        "boundary": test_boundary();
-+      // The sign-off takes at most 12 runs, so this run also carries the counter test.
-+      "corrected_bits": begin
-+        test_corrected_bits();
-+        test_counters();
-+      end
++      "corrected_bits": test_corrected_bits();
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -1557,7 +1823,8 @@ module flip_decoder_tb;
+@@ -1557,7 +1819,8 @@ module flip_decoder_tb;
    initial begin
      realtime limit;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";

@@ -62,8 +62,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls",
       "+test=flush",
       "+test=core_reset",
       "+test=apb_reset",
@@ -72,6 +71,7 @@
       "+test=merge",
       "+test=boundary",
       "+test=cases",
+      "+test=counters",
       "+test=corrected_bits"
     ]
   },
