@@ -304,7 +304,9 @@ column names the run that covers it.
      - Restarting the running count on ``s5.column == 0``, as the weight does,
        adds load to the decode that feeds the worst setup path (``u_retire.weight_s6``).
      - minor
-     - The restart has its own S5 register, loaded from ``s4.column == 0``.
+     - The restart takes the FIFO's own column-63 decode at a push, kept
+       across bubbles by a flag register, so that the step words take no new
+       load.
      - ECO sign-off setup paths to ``weight_s6``
    * - 32
      - The 13-bit add of the pending count across the 32-bit counter, with
@@ -312,6 +314,20 @@ column names the run that covers it.
        ECO's repair, which may change only the patch's own cells.
      - moderate
      - The counter's next value is summed a cycle ahead into a register of
-       its own. The pending count and the counter are steady for at least two
-       cycles before an add, and an assertion checks the sum at every add.
+       its own, with carries from a parallel-prefix tree (a plain ripple add
+       there still missed by 200 ps at placement). The pending count is loaded at least one edge before the
+       sum that the add takes, and an assertion checks the sum at every add.
      - ECO sign-off (slack), assertion in the counters in every testbench run
+   * - 33
+     - Unit U's four counts crossing the core into retire's S6 sum of five
+       operands missed setup by 272 ps at placement, before repair, and a
+       pending register beside the counter, loaded from the running count
+       across the core, crowded M6 over the memories so that the ECO's route
+       did not close.
+     - moderate
+     - Retire registers the column count in S6 and adds it to the running
+       count at the push. The pending register loads the count on the edge
+       after the column-63 push, from a registered load flag, and only its
+       outputs cross the core, into the counter's sum a cycle ahead.
+     - ECO sign-off (slack), testbench runs (counter reads in every run,
+       run corrected_bits)

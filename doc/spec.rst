@@ -699,14 +699,20 @@ dropped during the alignment after a core reset never count.
 In S3 unit U also forms the XOR of its new decision word (``decision_q ^
 flip``) with the received word, and a new S4 register keeps it. In S5 unit U
 counts its ones by quarter word, as it counts its flips. Only the four counts
-travel to retire, which lies at the other end of the core, and in S6 retire
-adds them to the position's count (13 bits, 0 to 4,096). A register loaded from
-``s4.column == 0`` in S5 restarts the count, so that the weight's S6 path
-carries no new load. When the column-63 beat is pushed into the output FIFO,
-the count is loaded into a pending register. When the ``retire_last`` beat is
-transferred (edge E), at most eight later beats are held in the FIFO and the
-output register, so the next column-63 push is at least 55 pushes away and one
-pending register is enough.
+travel to retire, which lies at the other end of the core. In S6 retire sums
+them into a column count (0 to 64) in a register beside the beat, and each push
+into the output FIFO adds the pushed beat's column count to the position's
+running count (13 bits, 0 to 4,096). The running count restarts at the first
+push after a column-63 push: the FIFO's own column-63 decode gives that flag,
+and a register keeps it across bubbles, so that the step words, which run the
+length of the core, take no new load. The count is complete after the
+column-63 push (edge P), and on P + 1 a registered load flag copies it into a
+pending register in retire, which the counters read across the core. The
+``retire_last`` beat passes the FIFO and the output register, so its
+transfer (edge E) comes on P + 2 at the earliest. When it is transferred, at
+most eight later beats are held in the FIFO and the output register, so the
+next column-63 push is at least 55 pushes away and one pending register is
+enough.
 
 In the cycle of the transfer, the beat's fallback bit low sets an add flag,
 registered beside the other events on edge E. On E + 1 the counter adds the
@@ -715,15 +721,20 @@ FALLBACKS counts the registered ``fallback`` pulse one edge later. A core
 reset clears the flag and the counter, and wins over an add on the same edge.
 A stale pending count is never added after a reset, because only a transfer
 with the flag set adds, and that needs a new column-63 push first. The running
-count, the S5 count and the pending register have no reset.
+count, the column counts and the pending register have no reset.
 
 The counter's next value, the sum of the counter and the pending count, is
-formed a cycle ahead in a register of its own, because a 13-bit add across 32
-bits does not fit in one cycle in front of the counter's clear (it missed setup
-by 21 ps in the first layout of the ECO). The pending count is loaded at least
-two edges before its add, and adds are at least 64 cycles apart, so the sum is
-current whenever it is taken. An assertion in the counters checks this at every
-add.
+formed a cycle ahead in a register of its own, because the pending count
+crosses the core and a 13-bit add across 32 bits does not fit in one cycle
+behind it, in front of the counter's clear (it missed setup by 21 ps in the
+first layout of the ECO). The sum takes its carries from a
+parallel-prefix tree (five levels), since a ripple add of 13 bits followed by a
+19-bit increment missed setup by 200 ps at placement, before repair, in a later
+round of the ECO, and a sum in three parts with carries selecting upper parts
+still missed by 107 ps. The running count in retire uses the same tree. The pending count is loaded at least one edge before the
+sum that the add takes (P + 1 against E), and adds are at least 64 cycles
+apart, so the sum is current whenever it is taken. An assertion in the counters
+checks this at every add.
 
 
 Fallback case and heavy bursts

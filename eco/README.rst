@@ -17,10 +17,10 @@ Files
    * - File
      - Contents
    * - ``corrected_bits_rtl.patch``
-     - RTL change: the S4 difference word and S5 counts of unit U, the
-       running and pending counts in retire, the add flag, the counter and its
-       sum formed a cycle ahead, the 11th status word of the loop and the
-       register map up to 0x34
+     - RTL change: the S4 difference word and S5 counts of unit U, the S6
+       column count, running count and pending count in retire, the add
+       flag, the counter and its sum formed a cycle ahead by a carry tree, the
+       11th status word of the loop and the register map up to 0x34
    * - ``corrected_bits_tb.patch``
      - testbench change: the bench's model counts CORRECTED_BITS, every
        counter read checks it, and the run ``corrected_bits`` tests the decode,
@@ -53,7 +53,10 @@ Flow
    every start cell locked. New clock sinks hang on new leaf buffers, copies of the nearest
    leaf's buffer fed from the same net, and new scan enables on buffers of
    their own. Each new flop joins its clock's scan chain before the chain flop
-   nearest to it. The nets that changed are routed again incrementally.
+   nearest to it. Slew, load and setup are then repaired on the placed patch,
+   with every start cell and every net without a new pin held, and the
+   timing on the global routes is reported before the nets that changed are
+   routed again incrementally.
 4. ``flow/eco_timing.tcl`` extracts the routed patch and repairs setup, hold
    and slew with every start cell and start net held, so that only the patch's
    cells and nets change. The nets that the repair touched are routed again,

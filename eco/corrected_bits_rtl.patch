@@ -106,7 +106,7 @@ index 8f02df9..c0a0a5e 100644
  
  endmodule
 diff --git a/rtl/fd_counters.sv b/rtl/fd_counters.sv
-index ca8b21d..6d71751 100644
+index ca8b21d..42bc6c9 100644
 --- a/rtl/fd_counters.sv
 +++ b/rtl/fd_counters.sv
 @@ -12,12 +12,15 @@ module fd_counters #(
@@ -114,7 +114,7 @@ index ca8b21d..6d71751 100644
    input  logic framing_error,
    input  logic [UNITS-1:0][3:0][4:0] flips,          // S5 flips of each unit by quarter word, counted as the stage moves on
 +  input  logic corrected_event,
-+  input  logic [12:0] corrected_count,
++  input  logic [12:0] corrected_count,                // count of the retiring position, steady before its add
    output logic [31:0] count_positions_retired,
    output logic [31:0] count_fallbacks,
    output logic [3:0][31:0] count_flips,
@@ -132,7 +132,6 @@ index ca8b21d..6d71751 100644
  
 +  // CORRECTED BITS
 +  // The event is registered like the others, so the count and POSITIONS_RETIRED change on one edge.
-+  // The retiring position's count stays in retire until then.
 +  logic corrected_q;
 +  logic corrected_clock;
 +  logic [31:0] corrected_next;
@@ -144,11 +143,12 @@ index ca8b21d..6d71751 100644
 +      corrected_q <= corrected_event;
 +  end
 +
-+  // The sum is formed a cycle ahead, because a 13-bit add across 32 bits does not fit in front of the
-+  // counter's clear. The pending count is loaded at least two edges before its add, and adds are at
++  // The sum is formed a cycle ahead in a register of its own, by a carry tree, because the count
++  // crosses the core and a 13-bit ripple add across 32 bits does not fit in a cycle behind it. The
++  // pending count is loaded at least one edge before the sum that the add takes, and adds are at
 +  // least 64 cycles apart, so the sum is current whenever it is taken.
 +  always_ff @(posedge clk) begin
-+    corrected_next <= count_corrected_bits + 32'(corrected_count);
++    corrected_next <= fd_pkg::prefix_add(count_corrected_bits, 32'(corrected_count));
 +  end
 +
 +  fd_clock_gate u_corrected_gate (
@@ -221,8 +221,39 @@ index d6d5156..d18f880 100644
 +  end
 +
  endmodule
+diff --git a/rtl/fd_pkg.sv b/rtl/fd_pkg.sv
+index ca0a5fa..967cf39 100644
+--- a/rtl/fd_pkg.sv
++++ b/rtl/fd_pkg.sv
+@@ -96,6 +96,26 @@ package fd_pkg;
+     row_select = ROWS'(1) << row;
+   endfunction
+ 
++  // 32-bit sum by a parallel-prefix carry tree (Sklansky), for adds that a ripple of full adders
++  // does not fit in a cycle. Narrower operands are zero-extended, and unused upper bits fall away.
++  function automatic logic [31:0] prefix_add(input logic [31:0] a, input logic [31:0] b);
++    logic [31:0] generate_bits;
++    logic [31:0] propagate_bits;
++    generate_bits = a & b;
++    propagate_bits = a ^ b;
++    for (int level = 0; level < 5; level++) begin
++      for (int position = 0; position < 32; position++) begin
++        if (((position >> level) & 1) == 1) begin
++          generate_bits[position] = generate_bits[position]
++            | (propagate_bits[position] & generate_bits[((position >> level) << level) - 1]);
++          propagate_bits[position] = propagate_bits[position]
++            & propagate_bits[((position >> level) << level) - 1];
++        end
++      end
++    end
++    prefix_add = (a ^ b) ^ {generate_bits[30:0], 1'b0};
++  endfunction
++
+   // bits of a counter that reaches value
+   function automatic int count_bits(input int value);
+     count_bits = 1;
 diff --git a/rtl/fd_retire.sv b/rtl/fd_retire.sv
-index a27cd17..90f3937 100644
+index a27cd17..55f3ee4 100644
 --- a/rtl/fd_retire.sv
 +++ b/rtl/fd_retire.sv
 @@ -19,6 +19,7 @@ module fd_retire
@@ -244,69 +275,69 @@ index a27cd17..90f3937 100644
  );
  
    // Beats in flight are S0 to S6, so eight entries let a full pipeline drain into the FIFO.
-@@ -71,6 +74,11 @@ module fd_retire
+@@ -71,6 +74,12 @@ module fd_retire
    logic output_valid;
    beat_t output_beat;
    logic pop;
 +  logic after_last;
-+  logic [12:0] corrected_sum;
-+  logic [12:0] corrected_s6;
-+  logic pending_clock;
++  logic [6:0] column_difference;
++  logic [6:0] difference_s6;
++  logic [12:0] corrected_running;
++  logic corrected_loaded;
 +  logic [12:0] corrected_pending;
  
    // The last unit's words are beats once it is active (slot n >= UNITS).
    assign beat_s4 = s4.valid && s4.level >= UNIT_LEVEL;
-@@ -102,6 +110,7 @@ module fd_retire
-     weight_s5 <= column_weight;
-   end
- 
-+
-   // S6 POSITION WEIGHT
-   always_comb begin
-     sum = (s5.column == '0) ? '0 : 11'(weight_s6);
-@@ -121,6 +130,26 @@ module fd_retire
+@@ -121,6 +130,19 @@ module fd_retire
      weight_s6 <= sum[10] ? 10'd1023 : sum[9:0];
    end
  
-+  // S6 POSITION DIFFERENCE COUNT
-+  // The count restarts on the first beat after a column-63 beat. That beat's flag is decoded for the
-+  // FIFO already, and a register keeps it across bubbles, so that the step words, which run the
-+  // length of the core, take no new load. The count of the first position after a core reset starts
-+  // from no value, and that position always falls back.
-+  always_ff @(posedge clk) begin
-+    if (push)
-+      after_last <= last;
-+  end
-+
++  // S6 COLUMN DIFFERENCE COUNT
++  // Unit U's four counts travel the length of the core, so their sum is registered in S6 beside the
++  // beat, and the running count takes it at the push.
 +  always_comb begin
-+    corrected_sum = (push ? last : after_last) ? '0 : corrected_s6;
++    column_difference = '0;
 +    for (int part = 0; part < 4; part++)
-+      corrected_sum += 13'(difference[part]);
++      column_difference += 7'(difference[part]);
 +  end
 +
 +  always_ff @(posedge s6_clock) begin
-+    corrected_s6 <= corrected_sum;
++    difference_s6 <= column_difference;
 +  end
 +
    // OUTPUT FIFO
    // Positions 0 and 1 retire with fallback forced, because their own group was never trusted.
    assign last = s6.column == 6'd63;
-@@ -195,8 +224,24 @@ module fd_retire
+@@ -195,8 +217,38 @@ module fd_retire
  
    assign fallback = fallback_event & rst_async_n & rst_sync_n;
  
-+  // PENDING COUNT
-+  // The count waits here from the column-63 push to the add after the last pop. When that beat is
-+  // transferred, at most eight later beats are held, so the next column-63 push is 55 pushes away.
-+  fd_clock_gate u_pending_gate (
-+    .clk(clk),
-+    .enable(push & last),
-+    .scan_en(scan_en),
-+    .gated_clk(pending_clock)
-+  );
++  // POSITION DIFFERENCE COUNT
++  // Each push adds the beat's column count to the position's running count, which restarts at the
++  // first push after a column-63 push. The count is complete after the column-63 push, and the
++  // pending register loads it one edge later. The count of the first position after a core reset starts from
++  // no value, and that position always falls back.
++  always_ff @(posedge clk) begin
++    if (push) begin
++      after_last <= last;
++      corrected_running <= 13'(fd_pkg::prefix_add(32'(after_last ? '0 : corrected_running), 32'(difference_s6)));
++    end
++  end
 +
-+  always_ff @(posedge pending_clock) begin
-+    corrected_pending <= corrected_s6;
++  always_ff @(posedge clk) begin
++    if (!rst_sync_n)
++      corrected_loaded <= 1'b0;
++    else
++      corrected_loaded <= push & last;
++  end
++
++  // PENDING COUNT
++  // The count waits here from the edge after its column-63 push to the add. The transfer comes at
++  // least two edges after the push, through the FIFO and the output register, and then at most eight
++  // later beats are held, so the next column-63 push is 55 pushes away.
++  always_ff @(posedge clk) begin
++    if (corrected_loaded)
++      corrected_pending <= corrected_running;
 +  end
 +
    // EVENTS
