@@ -785,6 +785,60 @@ dict for {chain order} $chain_order {
 close $report
 puts "ECO: $stitched new flops stitched into the chains"
 
+# PLACED REPAIR
+# Slew, load and setup are repaired on the placed patch, so that the first route takes the buffered
+# nets and its timing can be read before the detailed route. Start cells, and nets with no pin on a
+# new cell, are held, so that only the patch changes. Hold waits for the extracted wires.
+set open_nets [dict create]
+dict for {name inst} $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set open_nets [$net getName] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { [dict exists $start_status [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && ![dict exists $open_nets [$net getName]] } {
+    $net setDoNotTouch 1
+  }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
+set repair_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $start_status $name] && ![dict exists $new_insts $name] } {
+    dict set new_insts $name $inst
+    incr repair_cells
+  }
+}
+puts "ECO: $repair_cells cells added by the placed repair"
+foreach inst [$block getInsts] {
+  if { [dict exists $start_status [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+check_placement -verbose
+dict for {name status} $start_status {
+  [$block findInst $name] setPlacementStatus $status
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+global_connect
+
 # ROUTE
 # Nets that gained or lost a pin lose their wires, so that the router routes them anew and keeps
 # the rest. Repair waits for the extracted wires of the next stage.
@@ -811,6 +865,14 @@ dict for {name unused} $rerouted {
 }
 puts "ECO: wires of [dict size $rerouted] nets dropped for routing"
 global_route -end_incremental
+
+# Timing on the global routes, read before the detailed route starts.
+estimate_parasitics -global_routing
+puts "ECO at global route"
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
 
 # Fill goes back before routing, as in the flow, so that the router sees its metal.
 filler_placement $::env(FILL_CELLS)
