@@ -107,13 +107,35 @@ proc route_marked { report stem } {
   }
 }
 
-route_marked $::env(REPORTS_DIR)/6_0_eco_drc.rpt 6_0_eco_reroute
+# FIRST ROUTE
+# Without markers, the first route's extracted wires give the parasitics for the repair. Markers
+# mean that the patch's nets crowd M6 over a memory, where local rounds of rerouting were seen to
+# add markers and the extraction refuses the shorts. Every signal net then loses its wires and is
+# routed again on new global routes, which give the repair its parasitics; the clock nets keep
+# their wires and every cell keeps its place.
+set first_markers [llength [marked_nets $::env(REPORTS_DIR)/6_0_eco_drc.rpt 0]]
+puts "ECO: the first route left markers on $first_markers nets"
+set rerouted_all {}
+if { $first_markers > 0 } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted_all [$net getName]
+    }
+  }
+  puts "ECO: wires of [llength $rerouted_all] signal nets dropped for a new route"
+  global_route {*}[expr { [info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "" }]
+}
 
 # ROUTED TIMING
 define_process_corner -ext_model_index 0 X
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
-extract_wires 6_0_eco_before
+if { $first_markers > 0 } {
+  estimate_parasitics -global_routing
+} else {
+  extract_wires 6_0_eco_before
+}
 report_state "before repair"
 
 # REPAIR
@@ -186,8 +208,9 @@ foreach net [$block getNets] {
 }
 
 # REROUTE
+# Nets whose pins changed are routed again, and after a new global route every signal net.
 set after [net_pins]
-set dropped {}
+set dropped $rerouted_all
 dict for {name pins} $after {
   if { [dict exists $before $name] && [dict get $before $name] eq $pins } {
     continue
@@ -198,6 +221,7 @@ dict for {name pins} $after {
   }
   lappend dropped $name
 }
+set dropped [lsort -unique $dropped]
 puts "ECO: wires of [llength $dropped] nets dropped for routing after repair"
 global_route -end_incremental
 filler_placement $::env(FILL_CELLS)

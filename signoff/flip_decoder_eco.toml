@@ -80,7 +80,7 @@ max = 1.5
 
 # ECO
 # The layout is release 1.1's routed database with the patch of eco/ added. Fill is taken out and put
-# back around the new cells, and the 194 cells that drove only the replaced read multiplexer are
+# back around the new cells, and the 193 cells that drove only the replaced read multiplexer are
 # removed; their names are those that the ECO record lists (build/eco/flow/eco_record.txt).
 [frozen]
 start = "$start/6_final.def"
@@ -91,27 +91,27 @@ except = [
     "_32412_", "_32413_", "_32414_", "_32415_", "_32416_", "_32417_", "_32424_", "_32428_",
     "_32432_", "_32433_", "_32434_", "_32435_", "_32437_", "_32438_", "_32439_", "_32440_",
     "_32441_", "_32442_", "_32443_", "_32444_", "_32445_", "_32446_", "_32447_", "_32448_",
-    "_32449_", "_32450_", "_32451_", "_32452_", "_32453_", "_32454_", "_32455_", "_32456_",
-    "_32457_", "_32458_", "_32459_", "_32460_", "_32461_", "_32462_", "_32463_", "_32464_",
-    "_32465_", "_32466_", "_32467_", "_32468_", "_32469_", "_32470_", "_32471_", "_32472_",
-    "_32473_", "_32474_", "_32475_", "_32476_", "_32477_", "_32478_", "_32479_", "_32480_",
-    "_32481_", "_32482_", "_32483_", "_32484_", "_32485_", "_32486_", "_32487_", "_32488_",
-    "_32489_", "_32490_", "_32491_", "_32492_", "_32493_", "_32494_", "_32495_", "_32496_",
-    "_32497_", "_32498_", "_32499_", "_32500_", "_32501_", "_32502_", "_32504_", "_32507_",
-    "_32508_", "_32509_", "_32510_", "_32511_", "_32512_", "_32513_", "_32514_", "_32515_",
-    "_32516_", "_32517_", "_32518_", "_32519_", "_32520_", "_32521_", "_32522_", "_32523_",
-    "_32524_", "_32525_", "_32526_", "_32527_", "_32528_", "_32529_", "_32530_", "_32531_",
-    "_32532_", "_32533_", "_32534_", "_32535_", "_32536_", "_32537_", "_32538_", "_32539_",
-    "_32540_", "_32541_", "_32542_", "_32543_", "_32544_", "_32545_", "_32546_", "_32547_",
-    "_32548_", "_32549_", "_32550_", "_32551_", "_32552_", "_32553_", "_32554_", "_32555_",
-    "_32556_", "_32557_", "_32558_", "_32559_", "_32560_", "_32561_", "_32562_", "_32563_",
-    "_32564_", "_32565_", "_32566_", "_32567_", "_32573_", "_32574_", "_32575_", "_32576_",
-    "_32577_", "_32578_", "_32579_", "_32580_", "_32581_", "_32582_", "_32583_", "_32584_",
-    "_32585_", "_32586_", "_32587_", "_32588_", "_32589_", "_32590_", "_32591_", "_32592_",
-    "_32593_", "_32594_", "_32595_", "_32596_", "_32597_", "_32598_", "_50649_", "_50650_",
-    "_50651_", "_50652_", "_50653_", "_50654_", "_50655_", "_50656_", "_50657_", "_50658_",
-    "_50659_", "_50660_", "_50661_", "_50662_", "_50663_", "_50664_", "_50665_", "_50744_",
-    "rebuffer3585", "rebuffer3713"
+    "_32449_", "_32451_", "_32452_", "_32453_", "_32454_", "_32455_", "_32456_", "_32457_",
+    "_32458_", "_32459_", "_32460_", "_32461_", "_32462_", "_32463_", "_32464_", "_32465_",
+    "_32466_", "_32467_", "_32468_", "_32469_", "_32470_", "_32471_", "_32472_", "_32473_",
+    "_32474_", "_32475_", "_32476_", "_32477_", "_32478_", "_32479_", "_32480_", "_32481_",
+    "_32482_", "_32483_", "_32484_", "_32485_", "_32486_", "_32487_", "_32488_", "_32489_",
+    "_32490_", "_32491_", "_32492_", "_32493_", "_32494_", "_32495_", "_32496_", "_32497_",
+    "_32498_", "_32499_", "_32500_", "_32501_", "_32502_", "_32504_", "_32507_", "_32508_",
+    "_32509_", "_32510_", "_32511_", "_32512_", "_32513_", "_32514_", "_32515_", "_32516_",
+    "_32517_", "_32518_", "_32519_", "_32520_", "_32521_", "_32522_", "_32523_", "_32524_",
+    "_32525_", "_32526_", "_32527_", "_32528_", "_32529_", "_32530_", "_32531_", "_32532_",
+    "_32533_", "_32534_", "_32535_", "_32536_", "_32537_", "_32538_", "_32539_", "_32540_",
+    "_32541_", "_32542_", "_32543_", "_32544_", "_32545_", "_32546_", "_32547_", "_32548_",
+    "_32549_", "_32550_", "_32551_", "_32552_", "_32553_", "_32554_", "_32555_", "_32556_",
+    "_32557_", "_32558_", "_32559_", "_32560_", "_32561_", "_32562_", "_32563_", "_32564_",
+    "_32565_", "_32566_", "_32567_", "_32573_", "_32574_", "_32575_", "_32576_", "_32577_",
+    "_32578_", "_32579_", "_32580_", "_32581_", "_32582_", "_32583_", "_32584_", "_32585_",
+    "_32586_", "_32587_", "_32588_", "_32589_", "_32590_", "_32591_", "_32592_", "_32593_",
+    "_32594_", "_32595_", "_32596_", "_32597_", "_32598_", "_50649_", "_50650_", "_50651_",
+    "_50652_", "_50653_", "_50654_", "_50655_", "_50656_", "_50657_", "_50658_", "_50659_",
+    "_50660_", "_50661_", "_50662_", "_50663_", "_50664_", "_50665_", "_50744_", "rebuffer3585",
+    "rebuffer3713",
 ]
 reason = "fill is removed and placed again around the new cells; the removed logic cells drove only the APB read multiplexer that the patch replaces"
 
