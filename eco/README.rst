@@ -57,12 +57,16 @@ Flow
    with every start cell and every net without a new pin held, and the
    timing on the global routes is reported before the nets that changed are
    routed again incrementally.
-4. ``flow/eco_timing.tcl`` extracts the routed patch and repairs setup, hold
-   and slew with every start cell and start net held, so that only the patch's
-   cells and nets change. The nets that the repair touched are routed again,
-   the layout is filled, and the nets that router markers name are routed
-   again, with the short nets around them in a growing reach, for up to three
-   rounds.
+4. ``flow/eco_timing.tcl`` repairs setup, hold and slew with every start cell
+   and start net held, so that only the patch's cells and nets change. Where
+   the first route left no marker, its extracted wires give the repair its
+   parasitics and only the nets that the repair touched are routed again.
+   Where it left markers, every signal net loses its wires and takes a new
+   global route, which gives the repair its parasitics, and is routed again
+   after the repair; clock nets that the patch did not touch keep their wires
+   and every cell keeps its place. The layout is filled, and the nets that
+   router markers name are routed again, with the short nets around them in a
+   growing reach, for up to three rounds.
 5. The flow's own final stages then write the DEF, GDS and hand-off views of
    the ECO layout in ``build/eco/flow``.
 

@@ -60,6 +60,10 @@ proc find_inst { name } {
 }
 
 # NEW CELLS AND NETS
+proc db_name { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 set new_insts [dict create]
 foreach cell $patch_cells {
   lassign $cell name master_name origin
@@ -74,6 +78,9 @@ foreach cell $patch_cells {
   if { [$block findInst $name] != "NULL" } {
     utl::error FLW 964 "Cell $name of the patch is already in the database."
   }
+  # Brackets in a flat name are escaped, as in the names that the flow read from the netlist, so
+  # that the DEF and the netlist name the cell alike. New cells are known by that name from here on.
+  set name [db_name $name]
   dict set new_insts $name [odb::dbInst_create $block $master $name]
 }
 
@@ -246,7 +253,7 @@ proc join_pin { inst pin reference } {
 
 foreach item $patch_pins {
   lassign $item name pin reference
-  join_pin [dict get $new_insts $name] $pin $reference
+  join_pin [dict get $new_insts [db_name $name]] $pin $reference
 }
 
 # REWIRED PINS
@@ -509,16 +516,45 @@ dict for {name inst} $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Tree references now move to the nearest net of their tree. Clock pins are gathered by that
-# leaf net and handled below.
+# Tree references now move to the nearest net of their tree. A clock pin takes the nearest net
+# that clocks a cell of its own kind, since the tree's depth differs between flop leaves and the
+# nets that feed clock gates. A new clock gate joins that net, at the depth of the existing gates;
+# new flops are gathered by their leaf net and handled below.
+proc clocks_kind { net pattern } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "CLK"
+         && [regexp $pattern [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set clock_groups [dict create]
 foreach item $deferred {
   lassign $item iterm nets
-  set net [nearest $nets [[$iterm getInst] getLocation]]
   if { [[$iterm getMTerm] getName] == "CLK" } {
-    dict lappend clock_groups [$net getName] $iterm
+    set gate [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]
+    set pattern [expr { $gate ? {^ICG} : {^(SDF|DFF)} }]
+    set alike {}
+    foreach net $nets {
+      if { [clocks_kind $net $pattern] } {
+        lappend alike $net
+      }
+    }
+    if { [llength $alike] > 0 } {
+      set nets $alike
+    }
+    set net [nearest $nets [[$iterm getInst] getLocation]]
+    if { $gate } {
+      $iterm disconnect
+      $iterm connect $net
+    } else {
+      dict lappend clock_groups [$net getName] $iterm
+    }
     continue
   }
+  set net [nearest $nets [[$iterm getInst] getLocation]]
   if { $net != [$iterm getNet] } {
     $iterm disconnect
     $iterm connect $net
@@ -808,6 +844,11 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+foreach inst [$block getInsts] {
+  if { [dict exists $start_status [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+  }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
@@ -892,7 +933,7 @@ foreach name $removed_cells {
   puts $record "removed $name"
 }
 dict for {name inst} $new_insts {
-  puts $record "added $name"
+  puts $record "added [$inst getName]"
 }
 dict for {name unused} $rerouted {
   puts $record "rerouted $name"

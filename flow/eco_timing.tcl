@@ -186,6 +186,10 @@ foreach inst [$block getInsts] {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
   }
 }
+# Start cells are also locked, so that the repair's own legalization moves none of them.
+dict for {name status} $start_status {
+  [$block findInst $name] setPlacementStatus LOCKED
+}
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_design

@@ -79,14 +79,13 @@ figure = "ir_drop_pct"
 max = 1.5
 
 # ECO
-# The layout is release 1.1's routed database with the patch of eco/ added. Fill is taken out and put
-# back around the new cells, and the 193 cells that drove only the replaced read multiplexer are
-# removed; their names are those that the ECO record lists (build/eco/flow/eco_record.txt).
+# The layout is release 1.1's routed database with the patch of eco/ added. The 193 cells that drove
+# only the replaced read multiplexer are removed; their names are those that the ECO record lists
+# (build/eco/flow/eco_record.txt). Fill, taken out and put back around the new cells, showed no change.
 [frozen]
 start = "$start/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
-    "FILLER_*",
     "_32385_", "_32393_", "_32396_", "_32398_", "_32402_", "_32403_", "_32410_", "_32411_",
     "_32412_", "_32413_", "_32414_", "_32415_", "_32416_", "_32417_", "_32424_", "_32428_",
     "_32432_", "_32433_", "_32434_", "_32435_", "_32437_", "_32438_", "_32439_", "_32440_",
@@ -113,7 +112,7 @@ except = [
     "_50660_", "_50661_", "_50662_", "_50663_", "_50664_", "_50665_", "_50744_", "rebuffer3585",
     "rebuffer3713",
 ]
-reason = "fill is removed and placed again around the new cells; the removed logic cells drove only the APB read multiplexer that the patch replaces"
+reason = "the removed logic cells drove only the APB read multiplexer that the patch replaces"
 
 [[goal]]
 figure = "cells_added"
