@@ -314,16 +314,17 @@ column names the run that covers it.
        ECO's repair, which may change only the patch's own cells.
      - moderate
      - The counter's next value is summed a cycle ahead into a register of
-       its own, with carries from a parallel-prefix tree (a plain ripple add
-       there still missed by 200 ps at placement). The pending count is loaded at least one edge before the
-       sum that the add takes, and an assertion checks the sum at every add.
+       its own; the RTL writes it with a parallel-prefix carry tree, which
+       synthesis maps as it chooses. The pending count is loaded at least
+       one edge before the sum that the add takes, and an assertion checks
+       the sum at every add.
      - ECO sign-off (slack), assertion in the counters in every testbench run
    * - 33
      - Unit U's four counts crossing the core into retire's S6 sum of five
        operands missed setup by 272 ps at placement, before repair, and a
        pending register beside the counter, loaded from the running count
-       across the core, crowded M6 over the memories so that the ECO's route
-       did not close.
+       across the core, missed by 200 ps there and its wires crowded M6 over
+       the memories so that the ECO's route did not close.
      - moderate
      - Retire registers the column count in S6 and adds it to the running
        count at the push. The pending register loads the count on the edge

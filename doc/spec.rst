@@ -727,11 +727,10 @@ The counter's next value, the sum of the counter and the pending count, is
 formed a cycle ahead in a register of its own, because the pending count
 crosses the core and a 13-bit add across 32 bits does not fit in one cycle
 behind it, in front of the counter's clear (it missed setup by 21 ps in the
-first layout of the ECO). The sum takes its carries from a
-parallel-prefix tree (five levels), since a ripple add of 13 bits followed by a
-19-bit increment missed setup by 200 ps at placement, before repair, in a later
-round of the ECO, and a sum in three parts with carries selecting upper parts
-still missed by 107 ps. The running count in retire uses the same tree. The pending count is loaded at least one edge before the
+first layout of the ECO). The RTL writes the sum, and the running count in
+retire, with a parallel-prefix carry tree (five levels); synthesis maps both to
+cells of its own choice, full adders among them. What met timing is the cycle
+of its own and the place of the pending register (run r12). The pending count is loaded at least one edge before the
 sum that the add takes (P + 1 against E), and adds are at least 64 cycles
 apart, so the sum is current whenever it is taken. An assertion in the counters
 checks this at every add.

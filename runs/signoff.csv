@@ -16,3 +16,20 @@ flip_decoder,setup_slack_ns,0.092385
 flip_decoder,synth_cells,29431
 flip_decoder,timed_endpoints,38132
 flip_decoder,wire_length_um,391104
+flip_decoder_eco,bench_ingest_cycles_per_position,64
+flip_decoder_eco,bench_retire_cycles_per_position,64
+flip_decoder_eco,bench_workload_end_ns,4930
+flip_decoder_eco,bench_workload_start_ns,707
+flip_decoder_eco,cell_area_um2,6583.85
+flip_decoder_eco,core_area_um2,14711.1
+flip_decoder_eco,die_area_um2,15375.3
+flip_decoder_eco,excepted_endpoints,1523
+flip_decoder_eco,exceptions,17
+flip_decoder_eco,hold_slack_ns,0.004222
+flip_decoder_eco,max_delays_ns,1
+flip_decoder_eco,period_ns,1
+flip_decoder_eco,power_mw,71.0651
+flip_decoder_eco,setup_slack_ns,0.104362
+flip_decoder_eco,synth_cells,30200
+flip_decoder_eco,timed_endpoints,39126
+flip_decoder_eco,wire_length_um,423375
