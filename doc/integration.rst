@@ -13,9 +13,16 @@ The hand-off holds the views of the routed block (GDS, LEF abstract, final netli
 SPEF and the constraints of both modes), the stack set-up script ``flow/stack/derive_platform.py`` and
 the supply pin pitch and offsets given below.
 
-These notes describe release 1.1 (commit e956f78, run r11). It has the outline, pins, supply pin pitch
-and offsets, interface and views of release 1.0 (commit b0d11ac, run r09); its power grid inside the
-block is new, so its supply currents and its share of the IR budget differ.
+These notes describe release 1.2 (run r12): release 1.1 (commit e956f78, run r11) with the register
+CORRECTED_BITS at 0x34 added by a functional ECO on its routed database (*Flip decoder interface*,
+Registers). Release 1.2 keeps the outline, pins, supply pin pitch and offsets, port budgets, power grid
+and the kinds of views of release 1.1. Its views are new, written from the ECO layout. Where a section
+gives a figure of run r11 (release 1.1), the r12 figure beside it is release 1.2's; sections that name
+only r11 were not measured again on release 1.2.
+
+Release 1.1 had the outline, pins, supply pin pitch and offsets, interface and views of release 1.0
+(commit b0d11ac, run r09); its power grid inside the block was new, so its supply currents and its share
+of the IR budget differed.
 
 
 Metal stack
@@ -116,10 +123,11 @@ end. A slice flipped about the x axis keeps the same x positions, so it joins as
 Supply currents
 ===============
 
-The sign-off of run r11 (release 1.1) gives 70.8 mW at TT on the sustained workload, with 3 mW a memory
-added to the memories' own Liberty power. That is 101.2 mA on each net, shared between 68 pins on each
-long edge. The current of each pin is listed in ``doc/supply_pin_currents.csv``, which
-``checks/pin_currents.py`` writes from the sign-off's static IR analysis:
+The sign-off of run r12 (release 1.2) gives 71.1 mW at TT on the sustained workload, with 3 mW a memory
+added to the memories' own Liberty power (release 1.1, run r11: 70.8 mW). That is 101.5 mA on each net,
+shared between 68 pins on each long edge. The current of each pin is listed in
+``doc/supply_pin_currents.csv``, which ``checks/pin_currents.py`` writes from the sign-off's static IR
+analysis of run r12; against release 1.1 each edge's current differs by at most 0.2 mA:
 
 .. list-table::
    :header-rows: 1
@@ -128,14 +136,14 @@ long edge. The current of each pin is listed in ``doc/supply_pin_currents.csv``,
      - South edge (68 pins)
      - North edge (68 pins)
    * - ``VDD``
-     - 46.2 mA, 0.18 to 3.00 mA a pin
-     - 55.0 mA, 0.10 to 3.40 mA a pin
+     - 46.3 mA, 0.20 to 2.99 mA a pin
+     - 55.2 mA, 0.10 to 3.40 mA a pin
    * - ``VSS``
-     - 45.3 mA, 0.18 to 2.76 mA a pin
-     - 55.8 mA, 0.09 to 3.00 mA a pin
+     - 45.5 mA, 0.20 to 2.76 mA a pin
+     - 56.0 mA, 0.10 to 3.00 mA a pin
 
-The pins near the memories carry the most, because the memories are the largest loads (55.8 of the
-70.8 mW). Release 1.1 feeds each memory's M5 straps from M6 at both of its ends, so the memories of the
+The pins near the memories carry the most, because the memories are the largest loads (55.7 of the
+71.1 mW). Release 1.1 feeds each memory's M5 straps from M6 at both of its ends, so the memories of the
 north row draw more of their current from the north edge than in release 1.0 (50.7 mA north, 50.5 mA
 south on ``VDD``). The memories have a typical timing and power view only, and their extra 3 mW is
 assumed, so every current in these notes is an estimate.
@@ -155,11 +163,12 @@ pins inward, and the chip's drop up to the pins adds to it. The specification (P
    * - Share of the 3% limit
      - mV
      - % of 0.7 V
-     - Release 1.1 (run r11)
+     - Measured
    * - Block, pins inward
      - 10.5
      - 1.5
-     - 9.66 mV on ``VSS``, 9.64 mV on ``VDD`` (1.38%)
+     - release 1.2 (run r12): 9.64 mV on ``VSS``, 9.63 mV on ``VDD`` (1.38%); release 1.1 (run
+       r11): 9.66 and 9.64 mV
    * - Chip, supply to the block's pins
      - 10.5
      - 1.5
@@ -209,7 +218,7 @@ the 0.032 um default width), which is also the figure the sign-off's IR analysis
 0.544 um is then 0.737 ohm/um, or 45.8 ohm over the 62.10 um height of one slice. The 68 straps of a net
 in parallel make 0.673 ohm a slice.
 
-Each slice is taken as 101.2 mA a net, drawn at its two edges as the pin table gives. Every joint between
+Each slice is taken as 101.5 mA a net (run r12), drawn at its two edges as the pin table gives. Every joint between
 two slices then draws the north pins of one and the south pins of the other. The worst joint is the
 middle one, which drops N\ :sup:`2` / 8 times the current and resistance of one slice for a column of
 N slices, 32 times for sixteen.
@@ -221,20 +230,20 @@ N slices, 32 times for sixteen.
      - ``VDD``
      - ``VSS``
    * - Current of a slice (estimate)
-     - 101.2 mA
-     - 101.2 mA
+     - 101.5 mA
+     - 101.5 mA
    * - Resistance of the straps over one slice
      - 0.673 ohm
      - 0.673 ohm
    * - Fed at the two outer edges only, straps sharing the current
-     - 2.18 V
-     - 2.18 V
+     - 2.19 V
+     - 2.19 V
    * - Fed at the two outer edges only, worst strap alone
-     - 5.75 V
-     - 5.13 V
+     - 5.74 V
+     - 5.12 V
    * - Fed at every second joint
-     - 34.1 mV
-     - 34.1 mV
+     - 34.2 mV
+     - 34.2 mV
    * - Fed at every joint and both outer edges
      - 0 in the straps
      - 0 in the straps
@@ -252,13 +261,13 @@ The chip must therefore feed every slice at both of its long edges:
 - Every M7 pin of a line is fed (68 ``VDD`` and 68 ``VSS``). With M8 and M9 dropped there is no grid
   above the block, so the current must land on the M7 pin shapes at each line from the chip's package
   connection on M7, not along the straps of the neighbouring slices.
-- An inner joint takes 101.2 mA a net. The south edge of the column takes 46.2 mA of ``VDD`` and 45.3
-  mA of ``VSS``, and the north edge 55.0 mA and 55.8 mA.
+- An inner joint takes 101.5 mA a net. The south edge of the column takes 46.3 mA of ``VDD`` and 45.5
+  mA of ``VSS``, and the north edge 55.2 mA and 56.0 mA.
 - A single pin pair at a joint takes at most 3.92 mA of ``VDD`` and 3.50 mA of ``VSS``. Where a flipped
-  slice puts two south edges together this is 5.99 mA and 5.52 mA, and where two north edges meet
-  6.81 mA and 6.01 mA.
-- The chip's drop from its supply to every line must stay within its 10.5 mV, which is about 104 mohm
-  at the current of an inner joint (38 mohm with release 1.0).
+  slice puts two south edges together this is 5.98 mA and 5.51 mA, and where two north edges meet
+  6.80 mA and 6.00 mA.
+- The chip's drop from its supply to every line must stay within its 10.5 mV, which is about 103 mohm
+  at the current of an inner joint (104 mohm with release 1.1, 38 mohm with release 1.0).
 
 The figures come from ``checks/column_drop.py``, which reads the pin table, the derived platform and
 the M7 stripe of ``flow/pdn.tcl``, stops on any missing or unreadable input, and fails if the block's
@@ -267,10 +276,10 @@ drop exceeds its share:
 .. code-block:: text
 
    python3 checks/column_drop.py --currents doc/supply_pin_currents.csv --platform build/platform/asap7_m7 \
-     --pdn flow/pdn.tcl --die-height 62.10 --power-mw 70.8 --supply 0.7 --limit-pct 3 \
-     --block-share-pct 1.5 --block-drop-mv 9.66
+     --pdn flow/pdn.tcl --die-height 62.10 --power-mw 71.1 --supply 0.7 --limit-pct 3 \
+     --block-share-pct 1.5 --block-drop-mv 9.64
 
-The currents, the block's 9.66 mV and every drop and feed current above rest on the memories'
+The currents, the block's 9.64 mV and every drop and feed current above rest on the memories'
 typical-only view and the assumed 3 mW a memory, so they are estimates. The strap resistance is the
 kit's. The model takes no account of the chip's own grid, which is the chip's to analyse within its
 10.5 mV.
@@ -281,8 +290,9 @@ Clocking
 
 The block holds its own clock trees, one from the ``core_clk`` port and one from the ``pclk`` port,
 both on the west edge. The figures in the two tables below were measured by the clock-tree check of
-``make signoff`` on the layout of release 1.1 (run r11, commit e956f78), with its SPEF, in ``func`` mode
-and without derates, once with the SS and once with the FF libraries of the cells.
+``make eco-checks`` on the ECO layout of release 1.2 (run r12), with its SPEF, in ``func`` mode and
+without derates, once with the SS and once with the FF libraries of the cells. Release 1.1's figures
+(run r11, commit e956f78, by the same check) are given in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -293,23 +303,26 @@ and without derates, once with the SS and once with the FF libraries of the cell
      - FF, port to sink
      - Spread at FF
    * - ``core_clk``, flip-flops
-     - 246.7 to 303.3 ps
-     - 56.6 ps
-     - 147.3 to 187.4 ps
-     - 40.1 ps
+     - 249.0 to 308.6 ps (246.7 to 303.3)
+     - 59.6 ps (56.6)
+     - 147.4 to 191.7 ps (147.3 to 187.4)
+     - 44.3 ps (40.1)
    * - ``core_clk``, memory clock pins
-     - 187.9 to 252.4 ps
-     - 64.6 ps
-     - 108.2 to 155.5 ps
-     - 47.3 ps
+     - 189.8 to 258.9 ps (187.9 to 252.4)
+     - 69.2 ps (64.6)
+     - 109.3 to 160.0 ps (108.2 to 155.5)
+     - 50.7 ps (47.3)
    * - ``pclk``, flip-flops
-     - 107.0 to 110.9 ps
-     - 3.9 ps
-     - 59.9 to 63.2 ps
-     - 3.2 ps
+     - 109.6 to 120.9 ps (107.0 to 110.9)
+     - 11.3 ps (3.9)
+     - 60.9 to 69.4 ps (59.9 to 63.2)
+     - 8.5 ps (3.2)
 
-The FF arrivals at the flip-flops are 0.57 to 0.62 times those at SS. The ``core_clk`` tree has 636
-buffers and 154 clock gates in 7 levels, and the ``pclk`` tree 27 buffers and 2 gates in 4 levels.
+The ``core_clk`` tree has 653 buffers and 155 clock gates in 7 levels, and the ``pclk`` tree 28 buffers
+and 2 gates in 4 levels (release 1.1: 636 and 154, 27 and 2). The ECO hangs its new flops on new leaf
+buffers, copies of a neighbouring leaf's buffer fed from the same net, and its clock gate beside the
+existing gates; its 32 new ``pclk`` flops of the snapshot, on their leaf buffers, are the latest
+``pclk`` sinks, which widens that spread.
 
 The port budgets count from the mean arrival at the flip-flops, so the registers on port paths matter
 most to the chip. The check takes them as the flip-flops at the ends of paths from inputs with a budget
@@ -327,32 +340,33 @@ judge them.
      - Latency at FF
      - Largest distance from the mean, FF
    * - ``core_clk``
-     - 359
-     - 257.9 to 276.6 ps (mean of all flip-flops 269.7 ps)
-     - 11.8 ps
-     - 153.7 to 174.0 ps (mean 165.4 ps)
-     - 11.6 ps
+     - 360
+     - 261.1 to 283.8 ps (mean of all flip-flops 275.2 ps)
+     - 14.1 ps
+     - 155.8 to 178.8 ps (mean 169.0 ps)
+     - 13.2 ps
    * - ``pclk``
      - 58
-     - 107.4 to 108.9 ps (mean 108.1 ps)
-     - 0.9 ps
-     - 60.1 to 61.5 ps (mean 61.9 ps)
-     - 1.8 ps
+     - 109.7 to 111.1 ps (mean 111.4 ps)
+     - 1.7 ps
+     - 61.1 to 62.6 ps (mean 63.6 ps)
+     - 2.6 ps
 
-The largest port register latency is therefore 276.6 ps at SS and 174.0 ps at FF. The sign-off of r11
-reported a port skew of 14.7 ps and a clock latency of 260.4 ps at SS. It measures them its own way,
-under the derates, so its figures are not the check's. Release 1.0 (run r09, commit b0d11ac) read
-260.1 to 308.1 ps at the ``core_clk`` flip-flops at SS and 153.6 to 191.7 ps at FF on the same check.
+The largest port register latency is therefore 283.8 ps at SS and 178.8 ps at FF in release 1.2
+(276.6 and 174.0 ps in release 1.1). The sign-off of r12 reported a port skew of 17.8 ps and a clock
+latency of 265.6 ps at SS (r11: 14.7 and 260.4 ps). It measures them its own way, under the derates,
+so its figures are not the check's. Release 1.0 (run r09, commit b0d11ac) read 260.1 to 308.1 ps at
+the ``core_clk`` flip-flops at SS and 153.6 to 191.7 ps at FF on the same check.
 
 Each memory clock passes its own clock gate, which is taken off the tree builder's sinks and hung on
 the register tree after it is built, so that the memories do not form a tree of their own. The gates
 land where the register tree has room, so the memories see ``core_clk`` up to 59 ps ahead of the
 flip-flops at SS and 39 ps at FF in release 1.1 (71 and 43 ps in release 1.0). Hold at their inputs
-is met in every case, with repair buffers where the clock is not early (hold +9.8 ps at FF in the
-sign-off of r11). The memory clocks are internal to the block and need nothing from the chip.
+is met in every case, with repair buffers where the clock is not early (hold +4.2 ps at FF in the
+sign-off of r12, on a scan link in unit 4; +9.8 ps in r11). The memory clocks are internal to the block and need nothing from the chip.
 
 For the chip, the demapper and deframer registers should see ``core_clk`` about as late as the block's
-flip-flops (247 to 303 ps after the block's port at SS and 147 to 187 ps at FF, from the table), since
+flip-flops (249 to 309 ps after the block's port at SS and 147 to 192 ps at FF, from the table), since
 the port budgets count from their mean arrival. Any difference comes out of the budgets. The Liberty
 models time every port from the block's clock port, so a top-level run with them counts the block's
 tree. Hold inside a block can read a few picoseconds worse in flat timing at the top, which the 9.8 ps
@@ -477,37 +491,45 @@ views. The reference pins are clock pins of flip-flops inside the block, so thes
 netlist and SPEF and not with the Liberty models. The library name of each driving cell is taken out,
 so that they load at any corner. ``make views`` fails if a ``source`` line or a library name is left.
 
-``make views`` wrote the views of release 1.1 (run r11, commit e956f78). Their sizes, with release
-1.0's (run r09) beside them:
+``make eco-views`` (part of ``make signoff``) wrote the views of release 1.2 (run r12) from the ECO
+layout, into ``build/eco/flow/views``; ``make views`` writes release 1.1's. Their sizes, with release
+1.1's (run r11) and 1.0's (run r09) beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - File
+     - Release 1.2
      - Release 1.1
      - Release 1.0
    * - ``flip_decoder.gds``
+     - 66.8 MB
      - 63.6 MB
      - 63.5 MB
    * - ``flip_decoder.lef``
+     - 58 kB, the same bytes as release 1.1's
      - 58 kB
      - 58 kB
    * - ``flip_decoder.v``
+     - 5.2 MB
      - 5.0 MB
      - 5.1 MB
    * - ``flip_decoder_nominal_rc.spef``
+     - 68.3 MB
      - 63.6 MB
      - 63.0 MB
    * - ``flip_decoder_func_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - 617, 621 and 614 kB
      - 620, 615 and 615 kB
      - 603, 613 and 599 kB
    * - ``flip_decoder_func.sdc``, ``flip_decoder_shift.sdc``
      - 112 and 116 kB
      - 112 and 116 kB
+     - 112 and 116 kB
 
 The checks below were made on the views of run r06, written by the same rules. On the views of releases
-1.0 and 1.1 the GDS layer check and the SDC rule's own guard ran, and on release 1.1's the Liberty check
-below:
+1.0, 1.1 and 1.2 the GDS layer check and the SDC rule's own guard ran, and on releases 1.1 and 1.2 the
+Liberty check below:
 
 - The GDS passed the layer check.
 - Each Liberty model carries its own corner (0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C), and
@@ -572,10 +594,17 @@ adds no term. Both sides apply the same 5% derates, and budgets counted from the
 launch and capture with no common clock path. A path through a memory would need a term for its 10%
 derate, which the model's arcs cannot carry, so the check refuses such a path. No port path passes one.
 
+``make eco-checks`` ran the check at SS, TT and FF on the views of release 1.2, written from the ECO
+layout (run r12): all 1,212 port checks (404 a corner) lie within 1 ps, and the check passed. The
+largest difference is -0.96 ps (``prdata[0]``, clock-to-output max at SS); two outputs differ by more
+than the model's error bound while within 1 ps (``ingest_ready``, -0.63 ps against 0.45, and
+``retire_valid``, -0.57 ps against 0.42, both clock-to-output max at SS). At TT the largest difference
+is -0.88 ps (``pready``).
+
 ``make signoff`` of release 1.1 (run r11, commit e956f78) ran the check on the views that it had just
 written from the release layout: all 808 port checks (404 at SS and 404 at FF) lie within 1 ps, and the
-check passed. For each group and check, the table gives the difference at the port where it is largest
-and the model's error bound at that port, in ps:
+check passed. For each group and check, the table gives release 1.1's difference at the port where it
+is largest and the model's error bound at that port, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -689,6 +718,6 @@ the check to fail on the copy and then to pass on the views themselves:
    make liberty-check LIBERTY_VIEWS=DIR    # other views: flip_decoder_func_{slow,typical,fast}.lib, flip_decoder.lef
    make liberty-check-test                 # a copy with a late setup must fail, then the views must pass
 
-A check takes about 20 s (six sessions of 2 to 4 s each), and the test about 40 s. The TT corner joined
-the check after run r11, so the TT model of release 1.1, the ``shift`` mode and a top-level run with the
-views were not checked.
+A check runs two timing sessions a corner, each loading that corner alone. The TT corner joined
+the check after run r11, so release 1.1's TT model was not checked; release 1.2's was (r12). The
+``shift`` mode and a top-level run with the views were not checked.

@@ -72,3 +72,11 @@ Flow
 
 ``signoff/flip_decoder_eco.toml`` signs the result off with the same locked
 limits, a ``[frozen]`` table on release 1.1's final DEF and its own goals.
+
+Bench of the ECO
+================
+
+The sign-off's mutant check on the patched copy (run r12) catches 29 of 30 mutants of the whole design
+and 19 of 20 of the control logic. Its survivors 10 and 97 are release 1.1's survivors 10 and 96, drawn
+one number later in the patched design; the testbench notes (``tb/README.rst``) give why no legal input
+shows them at the ports. Line and branch coverage of the patched RTL are 100% (r12).

@@ -10,17 +10,22 @@ M1 to M7.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of release 1.1 (run r11) without the supply straps: memory pairs alternate along the north and south
-edges, the check groups run west to east, and the buses between them use M4, M6 and M7.
+Routed layout of release 1.2 (run r12) without the supply straps, drawn by `flow/route_picture.tcl`:
+memory pairs alternate along the north and south edges, the check groups run west to east, and the
+buses between them use M4, M6 and M7.
 
 ## Releases
 
 | Release | Commit | Runs | What changed |
 |---|---|---|---|
+| 1.2 | f4d8d1d | r12 | register CORRECTED_BITS at 0x34 (input error count for the chip's link monitor), added as a functional ECO on release 1.1's routed database; Liberty check adds the TT view |
 | 1.1 | e956f78 | r10, r11 | power grid for half of the IR budget (block 9.66 mV, 1.38%, from 17.2 mV); read registers held on their sites; Liberty check against flat timing; clock figures at FF |
 | 1.0 | b0d11ac | r09 | first release of the revised code |
 
-Each release builds from its own commit (`git checkout COMMIT`, then `make signoff`). The hand-off views
+Each release builds from its own commit (`git checkout COMMIT`, then `make signoff`). Release 1.2 is
+built by `make signoff` too: the frozen RTL and scripts of release 1.1 build its layout, and the ECO
+of `eco/` (its RTL and testbench patches, `flow/eco_*` and `tools/eco.mk`) is applied to that routed
+database and signed off with `signoff/flip_decoder_eco.toml`. The hand-off views
 (`make views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, resolved SDC of each mode) and
 what the chip must give the block (supply feed, clocks, resets, scan) are in the integration notes,
 `doc/integration.rst`. For release 1.1, `make signoff` from a clean checkout of e956f78 and `signoff run
@@ -31,33 +36,41 @@ grows from 3.8 to 10.5 mV.
 
 ## Status
 
-`make signoff` from a clean checkout of commit e956f78 gave SIGNOFF PASS (29 passed, run r11), and the
-own checks passed on the same routed layout: scan shift, four-state reset, SLVT share, clock tree at SS
-and FF, the Liberty views against flat timing, and the split of the IR drop by layer. The RTL is frozen
-at commit 23ef696 (starting utilization 50.2%; it was 48% at the first freeze, at commit 19a7582). The
-first freeze held a code with weight-6 codewords; the code revision gives each column different rows at
-its three offsets and per-column circulant shifts below 8, which remove them (the design review, cases
-15 and 18 to 24). Later RTL changes need a reason from a report, a review or a failing test. Nothing
-stands in `signoff/pending`.
+Release 1.2 is release 1.1 with CORRECTED_BITS added by an ECO on its routed database (run r12). The
+ECO's sign-off, `signoff run signoff/flip_decoder_eco.toml`, gave SIGNOFF PASS (29 passed) on the ECO
+layout, with `[frozen]` holding release 1.1's pins, pin order, outline and placement (the 193 removed
+cells listed), and the own checks passed on the same layout: scan shift through every chain, four-state
+reset, SLVT share, clock tree at SS and FF, the Liberty views at SS, TT and FF against flat timing, and
+the split of the IR drop by layer. The RTL of release 1.1 stays frozen at commit 23ef696 (starting
+utilization 50.2%; it was 48% at the first freeze, at commit 19a7582); release 1.2's RTL change is the
+patch in `eco/`. The first freeze held a code with weight-6 codewords; the code revision gives each
+column different rows at its three offsets and per-column circulant shifts below 8, which remove them
+(the design review, cases 15 and 18 to 24). Later RTL changes need a reason from a report, a review or
+a failing test. Nothing stands in `signoff/pending`.
+
+The figures below are release 1.2's, from the ECO layout (run r12, commit f4d8d1d); release 1.1's are
+in `runs/r11_release.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +109.7 ps func, +828.4 ps shift, TNS 0 | r11, e956f78 |
-| Setup at FF | | +261.4 ps func, +919.5 ps shift, TNS 0 | r11, e956f78 |
-| Hold at FF | 8 ps uncertainty | +9.8 ps func and shift, TNS 0 (+33.3 ps at SS) | r11, e956f78 |
-| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns | met from the mean clock arrival, port skew 14.7 ps | r11, e956f78 |
-| SLVT share | at most 25% of cells | 2.12% | r11, e956f78 |
-| Outline | 4:1, long edges east-west, fixed at RTL freeze | 247.59 x 62.10 um (3.99:1), 15,375 um2 | r11, e956f78 |
-| Starting utilization | 48% at freeze | 48% at the first freeze; 50.2% with the revised RTL (60.1% routed) | r07, r11 |
-| Signal pins | west and east only, M4 and M6 | 246 pins, all west or east | r11, e956f78 |
-| Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south, as in release 1.0 | r11, e956f78 |
-| Routing | signals M2 to M7, nothing on M8 or M9 | 0 router and 0 DRC violations, LVS pass, GDS layer check passes | r11, e956f78 |
-| Static IR drop | 3% per rail from the chip's supply, 3 mW a macro; the block's share 1.5% | 1.38% (9.66 mV), 70.8 mW at TT (estimates) | r11, e956f78 |
-| Throughput | 64 cycles a position in and out | 64.00 and 64.00 | r11, e956f78 |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +104.4 ps func, +807.5 ps shift, TNS 0 (release 1.1: +109.7, +828.4) | r12, f4d8d1d |
+| Setup at FF | | +259.9 ps func, +910.7 ps shift, TNS 0 | r12, f4d8d1d |
+| Hold at FF | 8 ps uncertainty | +4.2 ps func and shift, TNS 0 (+30.3 ps at SS; release 1.1: +9.8) | r12, f4d8d1d |
+| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns | met from the mean clock arrival, port skew 17.8 ps | r12, f4d8d1d |
+| SLVT share | at most 25% of cells | 2.50% | r12, f4d8d1d |
+| Outline | 4:1, long edges east-west, fixed at RTL freeze | 247.59 x 62.10 um (3.99:1), 15,375 um2, as release 1.1 | r12, f4d8d1d |
+| Starting utilization | 48% at freeze | 48% at the first freeze; 50.2% with the revised RTL (61.3% routed with the ECO) | r07, r12 |
+| Signal pins | west and east only, M4 and M6 | 246 pins, all west or east, as release 1.1 | r12, f4d8d1d |
+| Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south, as release 1.1 | r12, f4d8d1d |
+| Routing | signals M2 to M7, nothing on M8 or M9 | 0 router and 0 DRC violations, LVS pass, GDS layer check passes | r12, f4d8d1d |
+| Static IR drop | 3% per rail from the chip's supply, 3 mW a macro; the block's share 1.5% | 1.38% (9.64 mV), 71.1 mW at TT (estimates) | r12, f4d8d1d |
+| Throughput | 64 cycles a position in and out | 64.00 and 64.00 | r12, f4d8d1d |
+| ECO on release 1.1 | pins, pin order, outline and placement of release 1.1 kept | kept; 1,269 cells added, 193 removed, none moved or resized; 17,036 nets rerouted | r12, f4d8d1d |
 | Code | no codeword of weight 8 or less over one and two positions | none up to weight 8 over one, two and three positions; lightest found weight 10 | model, 23ef696 |
-| Size | about 48,000 instances | 40,528 with taps and macros (29,431 synthesized cells, 37,328 cells) | r11, e956f78 |
+| Size | about 48,000 instances | 41,604 instances with taps and macros (38,404 cells, 30,200 synthesized) | r12, f4d8d1d |
 
-Short excerpts of the sign-off reports are in `runs/r09_release.rst` and `runs/r11_release.rst`.
+Short excerpts of the sign-off reports are in `runs/r09_release.rst`, `runs/r11_release.rst` and
+`runs/r12_release.rst`.
 Figures come from the runs in `runs/runs.rst`, each with its commit. Memory timing and power rest on
 the macros' typical-only view, so the figures that depend on them (memory paths, power, IR drop, supply
 currents) are estimates.
@@ -81,8 +94,12 @@ currents) are estimates.
 - The sign-off takes no second value of `ir_drop_pct` in `[limits]`, because the locked limits set it to
   3 (`SIGNOFF ERROR: ... limits.ir_drop_pct is already set, to another value, by an included file`);
   the block's 1.5% is held instead by a `[[goal]]` on the same figure, which the sign-off judges.
-- Hold at FF is +9.8 ps (r11), 0.6 ps below release 1.0's +10.4 ps (r09); hold inside the block can read a few picoseconds
-  worse in flat timing at the top.
+- Hold at FF is +4.2 ps in release 1.2 (r12), against +9.8 ps in release 1.1 (r11) and +10.4 ps in
+  release 1.0 (r09). The worst path is a scan link of release 1.1 inside unit 4
+  (`aligned_q[21]` to `decision[15]/SI`): the ECO's 64 new S4 flops hang on new leaf buffers fed from
+  the S4 gate's first clock buffer, whose extra load delays the capture clock. Neither end is an ECO
+  cell, so the ECO's hold repair, which may change only the patch, cannot pad it. Hold inside the
+  block can read a few picoseconds worse in flat timing at the top.
 - Global route leaves three gcell edges over their layer reserve, in gcells with no cell (r11), which the
   check allows; the routing relies on low reserves on M2 to M4 and on the gap blockages between memories.
 - The memory straps of 0.408 um take M5 over the memories: 30.7% of the M5 tracks are blocked, against
@@ -90,14 +107,29 @@ currents) are estimates.
 - Units 1 and 3 sit one memory compartment away from group k + 1 (run r07); no region guide was tried.
 - Memory timing, power and IR rest on a typical-only view (estimates). The kit has one RC set, so one
   SPEF serves the slow and the fast corner.
-- The Liberty check holds each port to 1 ps of flat timing at SS and FF, a tolerance derived from the
-  chip's margins (integration notes). Its largest difference in r11 is -0.96 ps (`prdata[3]`), and two
-  outputs differ by more than the model's own error bound while within 1 ps. The TT view, the `shift`
-  mode and a chip-level run with the views were not checked.
+- The Liberty check holds each port to 1 ps of flat timing at SS, TT and FF, a tolerance derived from
+  the chip's margins (integration notes). On release 1.2's views (r12) it made 1,212 port checks; the
+  largest difference is -0.96 ps (`prdata[0]`, SS), and two outputs (`ingest_ready`, `retire_valid`
+  at SS) differ by more than the model's own error bound while within 1 ps. The `shift` mode and a
+  chip-level run with the views were not checked.
+- The ECO's own route of the touched nets left 56 to 69 router markers where the patch's nets cross
+  M6 over the received memory of pair 2, and local rounds of rerouting raised them (r12). The repair
+  stage therefore routes every signal net again on new global routes, keeping every cell and the clock
+  nets that the patch left alone: 17,036 nets carry new wires, where only the touched ones would in a
+  strictly incremental route. Release 1.1's paths all took new parasitics; the sign-off timed them
+  again (setup at SS +104.4 ps against +109.7 ps).
+- The clock's worst slew is 56.2 ps in release 1.2 against the limit of 60 (36.8 ps in release 1.1),
+  on a net of the ECO's clock leaf buffers (r12).
+- The sign-off's equivalence of the ECO netlist with the resynthesized patched RTL passes, with a
+  note that 78 of 30,432 compare points rest on 20,000 random cycles rather than a proof
+  (`u_core.g_unit[1].u_unit.flips[*]` among them), r12.
+- The RTL patch writes the counter's sum and the running count with a parallel-prefix carry tree;
+  synthesis maps both to full adders and gates of its own choice, so the tree is not in the netlist.
 - The IR split's figures come from OpenROAD's solver, the sign-off's; the router's own solver read about
   20% more on the same layout and is not used for IR (`tools/README.rst`).
-- 40,528 instances against the estimate of 48,000 (r11). Mutant survivors 10 and 96 have written
-  reasons in `tb/README.rst` instead of tests.
+- 41,604 instances against the estimate of 48,000 (r12). Mutant survivors 10 and 96 have written
+  reasons in `tb/README.rst` instead of tests; the ECO's bench kills 29 of 30 mutants and 19 of 20
+  control mutants (r12).
 - No power was cut: the power report was not searched for waste, and the frozen RTL is unchanged.
 
 ## Use
