@@ -177,7 +177,7 @@ pins inward, and the chip's drop up to the pins adds to it. The specification (P
 Release 1.0 took 17.2 mV (2.45%) inside the block and left the chip 3.8 mV. In both releases the drop
 is worst at the decision memories, the largest loads, at the centre of a macro 15.1 um from the nearer
 edge. ``make ir-split`` splits the sign-off's worst drop by layer (run r10 for release 1.0, run r11 for
-release 1.1); on ``VSS``, in mV:
+release 1.1, run r12 for release 1.2); on ``VSS``, in mV:
 
 .. list-table::
    :header-rows: 1
@@ -185,24 +185,31 @@ release 1.1); on ``VSS``, in mV:
    * - Part of the worst drop
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - M7 straps
      - 7.41
      - 2.79
+     - 2.78
    * - V6 cuts and M6
      - 2.84
      - 2.48
+     - 2.47
    * - V5 cuts, memory M5 straps and V4 cuts
      - 4.88
      - 2.23
+     - 2.22
    * - The macro's own M4 rails
      - 1.94
      - 2.16
+     - 2.15
    * - The stacks down to M1
      - 0.10
+     - 0.01
      - 0.01
    * - Drop
      - 17.18
      - 9.66
+     - 9.64
 
 Release 1.1 feeds each memory's M5 straps from M6 pairs at both ends and the middle of its row, and
 widens those straps from 0.12 to 0.408 um. The M7 straps, pins, pitch and offsets, and the number and

@@ -127,3 +127,23 @@ The worst hold path at FF is a scan link of release 1.1 in unit 4 (``aligned_q[2
 ``decision[15]/SI``); its capture clock is later by the load of the new S4 flops' leaf buffers on the
 S4 gate's first clock buffer. The clock's worst slew (TT) is on ``corrected_next[13]``, on a new leaf
 buffer.
+
+Split of the worst drop of the ECO layout, by ``make ir-split`` on the ECO's sign-off (mV; the parts
+add to the drop; the solver reproduced the sign-off's 9.63 and 9.64 mV):
+
+=====  ==============  ==============  ==============  ==============
+Layer  VDD, memory     VDD, cell       VSS, memory     VSS, cell
+=====  ==============  ==============  ==============  ==============
+M7     2.76            3.07            2.78            2.98
+V6     0.66            0.29            0.64            0.29
+M6     1.85            0.41            1.83            0.04
+V5     0.67            0.26            0.60            0.26
+M5     1.66            1.60            1.37            1.50
+V4     0.36            0.24            0.25            0.14
+M4     1.61            0.30            2.15            0.29
+V3-M1  0.08            0.76            0.01            1.13
+Drop   9.63            6.90            9.64            6.59
+=====  ==============  ==============  ==============  ==============
+
+The worst instances are the decision memories of pair 0 (``VDD``) and pair 1 (``VSS``), as in release
+1.1; the ECO's cells change the drop by at most 0.02 mV.
