@@ -56,6 +56,60 @@ left markers, so the repair stage routed every signal net again: after repair th
 +97.1 ps and hold +5.6 ps, and the detailed route ended with 0 violations. The incremental global route
 after the repair had 125 gcell edges over their layer reserve, all with free tracks.
 
+Release runs
+------------
+
+``make signoff`` ran from a clean checkout of commit f4d8d1d, the release commit, in an empty build
+folder beside the locked limits, in 95 minutes: release 1.1's synthesis, layout, GDS and views, its
+whole sign-off and own checks; the ECO built on that routed database meanwhile; then the ECO's whole
+sign-off and its own checks. Both final DEFs are byte-identical to those of the working build below,
+so every figure of this record is also the release run's.
+
+.. code-block:: text
+
+   SIGNOFF PASS flip_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SCAN SHIFT PASS: 9 chains, 2306 cycles
+   RESET X PASS: 6 control outputs known from reset release to 874.5 ns     (RTL and netlist)
+   SLVT SHARE PASS: 2.12% (at most 25%)
+   CLOCK TREE PASS                                                          (SS and FF)
+   LIBERTY CHECK PASS: 1212 port checks within 1.0 ps
+   LIBERTY CHECK TEST PASS: the check failed on the late setup of ingest_valid, and passed on the models
+   IR SPLIT PASS                                                            (and its planted fault failed)
+
+   PASS  lock         2 of 2 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS flip_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SCAN SHIFT PASS: 9 chains, 2470 cycles
+   RESET X PASS: 6 control outputs known from reset release to 874.5 ns     (patched RTL and ECO netlist)
+   SLVT SHARE PASS: 2.50% (at most 25%)
+   CLOCK TREE PASS                                                          (SS and FF)
+   LIBERTY CHECK PASS: 1212 port checks within 1.0 ps                       (SS, TT and FF)
+   IR SPLIT PASS
+
+``signoff run signoff/flip_decoder_eco.toml --release --out build/signoff-eco-release`` then ran on
+the same build (the release bars, with nothing open), in 23 minutes, and its report reads ``"release":
+true, "verdict": "PASS"`` with no check left unrun:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS flip_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Sign-off of the ECO layout (working build)
 ------------------------------------------
 

@@ -29,12 +29,15 @@ r11    2026-12-21  e956f78  sign-off      +109.7  0        +9.8    3 listed   0 
 r12    2026-12-21  draft    placement     -470    n/a      n/a     n/a        n/a    n/a         ECO rounds 6 to 8, unrepaired (r12 record)
 r12    2026-12-21  fe80cb6  global route  -35.9   n/a      -16.8   0          n/a    n/a         ECO after the placed repair, before routing
 r12    2026-12-21  fe80cb6  sign-off      +104.4  0        +4.2    125 edges  0      8,925       ECO sign-off, working build: PASS
+r12    2026-12-21  f4d8d1d  sign-off      +104.4  0        +4.2    125 edges  0      8,925       release 1.2, clean checkout: PASS (and 1.1)
 =====  ==========  =======  ============  ======  =======  ======  =========  =====  ==========  ============================================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`,
 :doc:`r04_first_route`, :doc:`r05_signoff`, :doc:`r07_code_revision_route`, :doc:`r08_signoff`, :doc:`r09_release`, :doc:`r10_grid`, :doc:`r11_release`, :doc:`r12_release`.
 
 The sign-off's own record of the main figures is ``runs/signoff.csv``, written by ``signoff run --record``
-in r05, in r08 and, for the slack figures, on the layout of r09; r10 and r11 passed ``record`` against it. For r07 the area is the synthesized cells and macros, and "listed" counts
+in r05, in r08 and, for the slack figures, on the layout of r09; r10 and r11 passed ``record`` against it.
+The ECO's rows (``flip_decoder_eco``) were written in r12 on the working build, and r12's release runs
+passed ``record`` against them. For r07 the area is the synthesized cells and macros, and "listed" counts
 gcell edges over their layer reserve in gcells that hold no cell, which the global route check
 allows.
