@@ -62,17 +62,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls",
       "+test=flush",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=thresholds",
-      "+test=counters",
       "+test=framing",
       "+test=merge",
       "+test=boundary",
-      "+test=cases"
+      "+test=cases",
+      "+test=counters",
+      "+test=corrected_bits"
     ]
   },
   "spec": "doc/spec.rst",

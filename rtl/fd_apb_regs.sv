@@ -24,11 +24,11 @@ module fd_apb_regs #(
 
   // counter snapshot from the loop, CONFIG_POSITION first
   input  logic status_valid,
-  input  logic [9:0][31:0] status_snapshot
+  input  logic [10:0][31:0] status_snapshot
 );
 
   localparam logic [31:0] ID_VALUE = {fd_pkg::BLOCK_CODE, 16'(UNITS)};
-  localparam logic [7:0] LAST_OFFSET = 8'h30;
+  localparam logic [7:0] LAST_OFFSET = 8'h34;
   localparam logic [UNITS-1:0][2:0] THRESHOLD_DEFAULT = {
     {(UNITS - 1){fd_pkg::UNIT_THRESHOLD_DEFAULT}},
     fd_pkg::UNIT1_THRESHOLD_DEFAULT
@@ -92,7 +92,7 @@ module fd_apb_regs #(
       read_value = 32'(unit_threshold);
     if (word == WORD_FALLBACK_THRESHOLD)
       read_value = 32'(fallback_threshold);
-    for (int index = 0; index < 10; index++) begin
+    for (int index = 0; index < 11; index++) begin
       if (status_valid && status_index == 6'(index))
         read_value = status_snapshot[index];
     end

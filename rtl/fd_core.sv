@@ -36,7 +36,8 @@ module fd_core
   output logic [3:0][31:0] count_flips,
   output logic [31:0] count_ingest_stalls,
   output logic [31:0] count_retire_stalls,
-  output logic [31:0] count_framing_errors
+  output logic [31:0] count_framing_errors,
+  output logic [31:0] count_corrected_bits
 );
 
   localparam int PAIRS = UNITS + 1;
@@ -68,6 +69,10 @@ module fd_core
   logic [UNITS:1][3:0][4:0] unit_flips;
   logic [UNITS:1][63:0] unsatisfied;
   logic [UNITS:1][63:0] residual;
+  // Only the last unit's difference count is read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [UNITS:1][3:0][4:0] difference;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [GROUPS-1:0][63:0] group_update;
   // The row leaving the last group and the read words of groups 0 to 2 have no reader.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -79,6 +84,8 @@ module fd_core
   logic position_retired;
   logic fallback_event;
   logic retire_stall;
+  logic corrected_event;
+  logic [12:0] corrected_count;
 
   // STEP CONTROL
   fd_step_control #(
@@ -161,7 +168,8 @@ module fd_core
       .decision(decision[unit]),
       .flips(unit_flips[unit]),
       .unsatisfied(unsatisfied[unit]),
-      .residual(residual[unit])
+      .residual(residual[unit]),
+      .difference(difference[unit])
     );
 
     if (unit < UNITS) begin : g_writer
@@ -249,6 +257,7 @@ module fd_core
     .decision(decision[UNITS]),
     .unsatisfied(unsatisfied[UNITS]),
     .residual(residual[UNITS]),
+    .difference(difference[UNITS]),
     .fallback_threshold(fallback_threshold),
     .room(room),
     .retire_ready(retire_ready),
@@ -259,7 +268,9 @@ module fd_core
     .fallback(fallback),
     .position_retired(position_retired),
     .fallback_event(fallback_event),
-    .retire_stall(retire_stall)
+    .retire_stall(retire_stall),
+    .corrected_event(corrected_event),
+    .corrected_count(corrected_count)
   );
 
   // COUNTERS
@@ -276,12 +287,15 @@ module fd_core
     .retire_stall(retire_stall),
     .framing_error(framing_error),
     .flips(unit_flips),
+    .corrected_event(corrected_event),
+    .corrected_count(corrected_count),
     .count_positions_retired(count_positions_retired),
     .count_fallbacks(count_fallbacks),
     .count_flips(count_flips),
     .count_ingest_stalls(count_ingest_stalls),
     .count_retire_stalls(count_retire_stalls),
-    .count_framing_errors(count_framing_errors)
+    .count_framing_errors(count_framing_errors),
+    .count_corrected_bits(count_corrected_bits)
   );
 
 endmodule

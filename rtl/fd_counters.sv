@@ -12,12 +12,15 @@ module fd_counters #(
   input  logic retire_stall,
   input  logic framing_error,
   input  logic [UNITS-1:0][3:0][4:0] flips,          // S5 flips of each unit by quarter word, counted as the stage moves on
+  input  logic corrected_event,
+  input  logic [12:0] corrected_count,                // count of the retiring position, steady before its add
   output logic [31:0] count_positions_retired,
   output logic [31:0] count_fallbacks,
   output logic [3:0][31:0] count_flips,
   output logic [31:0] count_ingest_stalls,
   output logic [31:0] count_retire_stalls,
-  output logic [31:0] count_framing_errors
+  output logic [31:0] count_framing_errors,
+  output logic [31:0] count_corrected_bits
 );
 
   localparam int EVENTS = 5;
@@ -83,6 +86,47 @@ module fd_counters #(
       else
         value[counter] <= value[counter] + 32'(amount[counter]);
     end
+  end
+
+  // CORRECTED BITS
+  // The event is registered like the others, so the count and POSITIONS_RETIRED change on one edge.
+  logic corrected_q;
+  logic corrected_clock;
+  logic [31:0] corrected_next;
+
+  always_ff @(posedge input_clock) begin
+    if (!rst_sync_n)
+      corrected_q <= 1'b0;
+    else
+      corrected_q <= corrected_event;
+  end
+
+  // The sum is formed a cycle ahead in a register of its own, by a carry tree, because the count
+  // crosses the core and a 13-bit ripple add across 32 bits does not fit in a cycle behind it. The
+  // pending count is loaded at least one edge before the sum that the add takes, and adds are at
+  // least 64 cycles apart, so the sum is current whenever it is taken.
+  always_ff @(posedge clk) begin
+    corrected_next <= fd_pkg::prefix_add(count_corrected_bits, 32'(corrected_count));
+  end
+
+  fd_clock_gate u_corrected_gate (
+    .clk(clk),
+    .enable(corrected_q | ~rst_sync_n),
+    .scan_en(scan_en),
+    .gated_clk(corrected_clock)
+  );
+
+  always_ff @(posedge corrected_clock) begin
+    if (!rst_sync_n)
+      count_corrected_bits <= '0;
+    else
+      count_corrected_bits <= corrected_next;
+  end
+
+  // HAZARDS
+  always @(posedge clk) begin
+    if (rst_sync_n && corrected_q)
+      assert (corrected_next == count_corrected_bits + 32'(corrected_count));
   end
 
   // OUTPUTS

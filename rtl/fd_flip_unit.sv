@@ -27,7 +27,8 @@ module fd_flip_unit
   output logic [63:0] decision,                      // S4 new decision word
   output logic [3:0][4:0] flips,                     // S5 flips of the step, by quarter word
   output logic [63:0] unsatisfied,                   // S4, last unit: bits left with two or more unsatisfied checks
-  output logic [63:0] residual                       // S4, last unit: offset-0 checks left unsatisfied, columns 56 on
+  output logic [63:0] residual,                      // S4, last unit: offset-0 checks left unsatisfied, columns 56 on
+  output logic [3:0][4:0] difference                 // S5, last unit: decided bits unlike the received ones, by quarter word
 );
 
   localparam bit LAST = UNIT == UNITS;
@@ -208,6 +209,34 @@ module fd_flip_unit
       flips <= '0;
     else
       flips <= mask_count;
+  end
+
+  // S5 DIFFERENCE COUNT
+  // The last unit counts its decided bits that differ from the received ones here, beside both
+  // words, so that only the counts travel to retire. The new decision word is decision_q ^ flip,
+  // so the S4 register holds its difference from the received word.
+  if (LAST) begin : g_difference
+    logic [63:0] difference_s4;
+    logic [3:0][4:0] difference_count;
+
+    always_ff @(posedge s4_clock) begin
+      difference_s4 <= decision_q ^ flip ^ received_q;
+    end
+
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      fd_popcount #(
+        .LEVELS(4)
+      ) u_difference_count (
+        .bits(difference_s4[16*quarter +: 16]),
+        .count(difference_count[quarter])
+      );
+    end
+
+    always_ff @(posedge flips_clock) begin
+      difference <= difference_count;
+    end
+  end else begin : g_no_difference
+    assign difference = '0;
   end
 
 endmodule

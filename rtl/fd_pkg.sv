@@ -96,6 +96,26 @@ package fd_pkg;
     row_select = ROWS'(1) << row;
   endfunction
 
+  // 32-bit sum by a parallel-prefix carry tree (Sklansky), for adds that a ripple of full adders
+  // does not fit in a cycle. Narrower operands are zero-extended, and unused upper bits fall away.
+  function automatic logic [31:0] prefix_add(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    for (int level = 0; level < 5; level++) begin
+      for (int position = 0; position < 32; position++) begin
+        if (((position >> level) & 1) == 1) begin
+          generate_bits[position] = generate_bits[position]
+            | (propagate_bits[position] & generate_bits[((position >> level) << level) - 1]);
+          propagate_bits[position] = propagate_bits[position]
+            & propagate_bits[((position >> level) << level) - 1];
+        end
+      end
+    end
+    prefix_add = (a ^ b) ^ {generate_bits[30:0], 1'b0};
+  endfunction
+
   // bits of a counter that reaches value
   function automatic int count_bits(input int value);
     count_bits = 1;

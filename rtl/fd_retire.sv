@@ -19,6 +19,7 @@ module fd_retire
   input  logic [63:0] decision,                      // S4 words of the last unit
   input  logic [63:0] unsatisfied,
   input  logic [63:0] residual,
+  input  logic [3:0][4:0] difference,               // S5 counts of bits unlike the received ones
   input  logic [1:0][9:0] fallback_threshold,        // settings of slot parity 0 and 1
   output logic room,
   input  logic retire_ready,
@@ -29,7 +30,9 @@ module fd_retire
   output logic fallback,
   output logic position_retired,
   output logic fallback_event,
-  output logic retire_stall
+  output logic retire_stall,
+  output logic corrected_event,
+  output logic [12:0] corrected_count
 );
 
   // Beats in flight are S0 to S6, so eight entries let a full pipeline drain into the FIFO.
@@ -71,6 +74,12 @@ module fd_retire
   logic output_valid;
   beat_t output_beat;
   logic pop;
+  logic after_last;
+  logic [6:0] column_difference;
+  logic [6:0] difference_s6;
+  logic [12:0] corrected_running;
+  logic corrected_loaded;
+  logic [12:0] corrected_pending;
 
   // The last unit's words are beats once it is active (slot n >= UNITS).
   assign beat_s4 = s4.valid && s4.level >= UNIT_LEVEL;
@@ -119,6 +128,19 @@ module fd_retire
   always_ff @(posedge s6_clock) begin
     data_s6 <= data_s5;
     weight_s6 <= sum[10] ? 10'd1023 : sum[9:0];
+  end
+
+  // S6 COLUMN DIFFERENCE COUNT
+  // Unit U's four counts travel the length of the core, so their sum is registered in S6 beside the
+  // beat, and the running count takes it at the push.
+  always_comb begin
+    column_difference = '0;
+    for (int part = 0; part < 4; part++)
+      column_difference += 7'(difference[part]);
+  end
+
+  always_ff @(posedge s6_clock) begin
+    difference_s6 <= column_difference;
   end
 
   // OUTPUT FIFO
@@ -195,8 +217,38 @@ module fd_retire
 
   assign fallback = fallback_event & rst_async_n & rst_sync_n;
 
+  // POSITION DIFFERENCE COUNT
+  // Each push adds the beat's column count to the position's running count, which restarts at the
+  // first push after a column-63 push. The count is complete after the column-63 push, and the
+  // pending register loads it one edge later. The count of the first position after a core reset starts from
+  // no value, and that position always falls back.
+  always_ff @(posedge clk) begin
+    if (push) begin
+      after_last <= last;
+      corrected_running <= 13'(fd_pkg::prefix_add(32'(after_last ? '0 : corrected_running), 32'(difference_s6)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n)
+      corrected_loaded <= 1'b0;
+    else
+      corrected_loaded <= push & last;
+  end
+
+  // PENDING COUNT
+  // The count waits here from the edge after its column-63 push to the add. The transfer comes at
+  // least two edges after the push, through the FIFO and the output register, and then at most eight
+  // later beats are held, so the next column-63 push is 55 pushes away.
+  always_ff @(posedge clk) begin
+    if (corrected_loaded)
+      corrected_pending <= corrected_running;
+  end
+
   // EVENTS
   assign position_retired = pop & output_beat.last;
+  assign corrected_event = pop & output_beat.last & ~output_beat.fallback;
+  assign corrected_count = corrected_pending;
   assign retire_stall = output_valid & ~retire_ready;
 
   // HAZARDS

@@ -44,7 +44,7 @@ module flip_decoder #(
 );
 
   localparam int CONFIG_WIDTH = 22;
-  localparam int STATUS_WORDS = 10;
+  localparam int STATUS_WORDS = 11;
 
   // Counter words in register order from CONFIG_POSITION, with FLIPS_UNIT1 at word 3.
   localparam int FIRST_FLIPS_WORD = 3;
@@ -73,6 +73,7 @@ module flip_decoder #(
   logic [31:0] count_ingest_stalls;
   logic [31:0] count_retire_stalls;
   logic [31:0] count_framing_errors;
+  logic [31:0] count_corrected_bits;
   logic [STATUS_WORDS-1:0][31:0] core_status;
 
   // RESETS
@@ -120,11 +121,13 @@ module flip_decoder #(
     .count_flips(count_flips),
     .count_ingest_stalls(count_ingest_stalls),
     .count_retire_stalls(count_retire_stalls),
-    .count_framing_errors(count_framing_errors)
+    .count_framing_errors(count_framing_errors),
+    .count_corrected_bits(count_corrected_bits)
   );
 
   // CLOCK CROSSING
   assign core_status = {
+    count_corrected_bits,
     count_framing_errors,
     count_retire_stalls,
     count_ingest_stalls,

@@ -26,6 +26,7 @@ package fd_model_pkg;
     logic [9:0] fallback_threshold;
     int group_weight;
     int bit_weight;
+    int difference;                     // retiring bits that differ from the received bits
 
     // results
     logic [63:0] beat_data [$];
@@ -33,10 +34,12 @@ package fd_model_pkg;
     logic [9:0] beat_weight [$];
     bit position_fallback [$];
     logic [9:0] position_weight [$];
+    int position_difference [$];
     longint flips [5];
     int framing_errors;
     int positions_retired;
     int fallbacks;
+    logic [31:0] corrected_bits;
     int words_dropped;
     int words_taken;
     int merges_group_one;               // ingest and unit 1 on one row of group 1
@@ -64,15 +67,18 @@ package fd_model_pkg;
       fallback_threshold = '0;
       group_weight = 0;
       bit_weight = 0;
+      difference = 0;
       beat_data.delete();
       beat_last.delete();
       beat_weight.delete();
       position_fallback.delete();
       position_weight.delete();
+      position_difference.delete();
       foreach (flips[k]) flips[k] = 0;
       framing_errors = 0;
       positions_retired = 0;
       fallbacks = 0;
+      corrected_bits = '0;
       words_dropped = 0;
       words_taken = 0;
       merges_group_one = 0;
@@ -174,6 +180,7 @@ package fd_model_pkg;
       for (int r = 0; r < ROWS; r++) groups[newest * ROWS + r] = '0;
       group_weight = 0;
       bit_weight = 0;
+      difference = 0;
     endfunction
 
     // ONE STEP OF EVERY AGENT
@@ -231,6 +238,7 @@ package fd_model_pkg;
         if (unit == units) begin
           if (column >= COLUMNS - ROWS)
             group_weight += $countones(groups[group_index(position, row(0, taken_column))] ^ mask[unit]);
+          difference += $countones(current ^ mask[unit] ^ received[word_index(position, taken_column)]);
           beat_data.push_back(current ^ mask[unit]);
           beat_last.push_back(column == COLUMNS - 1);
           beat_weight.push_back('0);
@@ -293,6 +301,23 @@ package fd_model_pkg;
       position_fallback.push_back(fallback);
       positions_retired++;
       if (fallback) fallbacks++;
+      position_difference.push_back(difference);
+      if (!fallback) corrected_bits += 32'(difference);
+    endfunction
+
+    // The counts k from low to high for which the first k positions add up to value, or -1
+    function void corrected_span(input logic [31:0] value, input int low, input int high, output int first, output int last);
+      logic [31:0] sum;
+      sum = '0;
+      first = -1;
+      last = -1;
+      for (int k = 0; k <= high && k <= positions_retired; k++) begin
+        if (k >= low && sum == value) begin
+          if (first < 0) first = k;
+          last = k;
+        end
+        if (k < positions_retired && !position_fallback[k]) sum += 32'(position_difference[k]);
+      end
     endfunction
   endclass
 
