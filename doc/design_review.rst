@@ -9,11 +9,12 @@ That review gave findings 1 to 14. A second review of the plan added cases 15
 to 17. The revision of the code and schedule that fixes case 15 was reviewed in
 the same way (18 to 20), the model's code check found case 21 in it, and the
 change of the shift tables that fixes 21 had a review of its own (22 and 23).
-Case 24 came from the layout of the revised code. The change plan of release
-1.2, the counter CORRECTED_BITS added as a functional ECO, was reviewed in the
-same way before its RTL patch was written (25 to 31), and case 32 came from its
-first layout. Every fix below is part of *Flip decoder specification*, and the last
-column names the run that covers it.
+Case 24 came from the layout of the revised code. Release 1.2 added the
+counter CORRECTED_BITS as a functional ECO on the layout of release 1.1. Its
+change plan was reviewed in the same way before the RTL patch was written (25
+to 31), and cases 32 and 33 came from the ECO's layouts. Release 2.0 takes that
+patch into the RTL as it stood. Every fix below is part of *Flip decoder
+specification*, and the last column names the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -261,10 +262,17 @@ column names the run that covers it.
        touch clock nets, so the arrival at the existing S4 to S6 flops could
        move unseen beside the worst setup path and the FF hold margin.
      - moderate
-     - Each new sink joins the leaf net of its own gate's tree nearest to it,
-       so the load spreads over the leaves, and the sign-off's skew, hold and
-       the clock-tree check at SS and FF judge the ECO layout.
-     - ECO sign-off (clocks, slack), clock-tree check at SS and FF
+     - Release 1.2 did not spread the load over the leaves as planned. Its 64
+       new S4 flops hang on new leaf buffers fed from the S4 gate's first clock
+       buffer, and the hold loss came as foreseen. The capture clock of a
+       scan link of release 1.1 in unit 4 (``aligned_q[21]`` to
+       ``decision[15]/SI``) became later, and hold at FF fell from +9.8 ps
+       (run r11) to +4.2 ps (run r12). The worst clock slew rose from 36.8 to
+       56.2 ps against its limit of 60 ps, and the spread of the ``pclk``
+       flops from 3.9 to 11.3 ps. In release 2.0 the counter's flops are part
+       of the RTL, so the clock tree is built with them from the start.
+     - release 2.0 layout (run r13), sign-off (clocks, slack), clock-tree
+       check at SS and FF
    * - 27
      - The plan said the copied cones get new names. A renamed word-10 hold
        register would fall outside the crossing rule for

@@ -235,8 +235,7 @@ transfer.
 - a write to a read-only register, which changes nothing.
 
 A read of a read-only register and any access to 0x00 to 0x34 otherwise
-complete with ``pslverr`` 0. Release 1.1 ended the map at 0x30, so 0x31 to 0x34
-gave ``pslverr`` 1 there.
+complete with ``pslverr`` 0.
 
 
 Registers
@@ -307,7 +306,7 @@ Registers
      - RO
      - 0
      - [31:0] retired bits that differ from the received bits, over the
-       positions that retired with ``fallback`` low (from release 1.2)
+       positions that retired with ``fallback`` low
 
 Bits not listed read 0 and ignore writes. The fields of absent units (T_4 and
 FLIPS_UNIT4 with ``UNITS`` = 3) read 0, and writes to them are ignored. The reset
@@ -438,7 +437,7 @@ Requests that meet
        after the release completes then, on the default register values.
    * - Access above 0x34
      - ``pslverr`` 1, the read returns 0, a write changes nothing.
-   * - Write to ID, CONFIG_POSITION or a counter, CORRECTED_BITS included
+   * - Write to ID, CONFIG_POSITION or a counter
      - ``pslverr`` 1, nothing changes.
    * - Access to 0x01 to 0x34 not on a word boundary
      - Treated as the word at ``paddr & 0xFC``. A read of 0x31 to 0x33

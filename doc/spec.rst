@@ -685,10 +685,10 @@ decoder interface* (Fallback flag).
 Corrected bits
 --------------
 
-Release 1.2 adds the counter CORRECTED_BITS, which the chip's link monitor
-reads as the slice's input error rate. ``FLIPS_UNIT1`` to ``FLIPS_UNIT4`` cannot
-serve for it, because a bit flipped by one unit and back by a later one counts
-twice, and positions sent to the soft decoder count too.
+The chip's link monitor reads the counter CORRECTED_BITS as the slice's input
+error rate. ``FLIPS_UNIT1`` to ``FLIPS_UNIT4`` cannot serve for it, because a
+bit flipped by one unit and back by a later one counts twice, and positions
+sent to the soft decoder count too.
 
 The received bits are the word that unit U reads from the received-word memory
 of the retiring position's pair in S2, in the same read as the decision word,
@@ -697,7 +697,7 @@ column count, so a word with a framing error counts at that column, and words
 dropped during the alignment after a core reset never count.
 
 In S3 unit U also forms the XOR of its new decision word (``decision_q ^
-flip``) with the received word, and a new S4 register keeps it. In S5 unit U
+flip``) with the received word, and an S4 register keeps it. In S5 unit U
 counts its ones by quarter word, as it counts its flips. Only the four counts
 travel to retire, which lies at the other end of the core. In S6 retire sums
 them into a column count (0 to 64) in a register beside the beat, and each push
@@ -705,7 +705,7 @@ into the output FIFO adds the pushed beat's column count to the position's
 running count (13 bits, 0 to 4,096). The running count restarts at the first
 push after a column-63 push: the FIFO's own column-63 decode gives that flag,
 and a register keeps it across bubbles, so that the step words, which run the
-length of the core, take no new load. The count is complete after the
+length of the core, take no extra load. The count is complete after the
 column-63 push (edge P), and on P + 1 a registered load flag copies it into a
 pending register in retire, which the counters read across the core. The
 ``retire_last`` beat passes the FIFO and the output register, so its
@@ -724,16 +724,19 @@ with the flag set adds, and that needs a new column-63 push first. The running
 count, the column counts and the pending register have no reset.
 
 The counter's next value, the sum of the counter and the pending count, is
-formed a cycle ahead in a register of its own, because the pending count
-crosses the core and a 13-bit add across 32 bits does not fit in one cycle
-behind it, in front of the counter's clear (it missed setup by 21 ps in the
-first layout of the ECO). The RTL writes the sum, and the running count in
-retire, with a parallel-prefix carry tree (five levels); synthesis maps both to
-cells of its own choice, full adders among them. What met timing is the cycle
-of its own and the place of the pending register (run r12). The pending count is loaded at least one edge before the
-sum that the add takes (P + 1 against E), and adds are at least 64 cycles
-apart, so the sum is current whenever it is taken. An assertion in the counters
-checks this at every add.
+formed a cycle ahead in a register of its own. The pending count crosses the
+core, and a 13-bit add into the 32-bit counter, with the counter's clear behind
+it, does not fit in the same cycle as that wire (*Design review*, case 32).
+The RTL writes the sum, and the running count in retire, with a
+parallel-prefix carry tree of five levels. Synthesis maps both trees to cells
+of its own choice, full adders among them. The timing rests on the cycle of
+its own and on the place of the pending register, not on the form of the
+trees.
+
+The pending count is loaded at least one edge before the sum that the add
+takes (P + 1 against E), and adds are at least 64 cycles apart, so the sum is
+current whenever it is taken. An assertion in the counters checks this at
+every add.
 
 
 Fallback case and heavy bursts
@@ -1023,9 +1026,10 @@ S1 to S4 when the next slot starts. A testbench replays the model with the new
 values from slot ``CONFIG_POSITION`` on.
 
 The counter snapshot is taken in one ``core_clk`` cycle, so every counter in it
-refers to the same moment. From release 1.2 the status bundle has 11 words,
-CORRECTED_BITS being word 10, held and loaded by the same gates as the others. The bounds that follow at the APB port are given in
-*Flip decoder interface* (Registers).
+refers to the same moment. The status bundle has 11 words, with
+CORRECTED_BITS in word 10, and every word is held and loaded by the same gates.
+The bounds that follow at the APB port are given in *Flip decoder interface*
+(Registers).
 
 
 Clock gating and scan
@@ -1396,14 +1400,12 @@ chip's share asks for.
 RTL freeze
 ==========
 
-The RTL is frozen again at commit 23ef696. The first freeze (commit 19a7582)
-held a code with weight-6 codewords, which the second review of the plan
-found. The code revision (commit d661cd1) fixed them, with the reasons given in
-the design review (cases 15 and 18 to 23), and its rotators of four levels
-then left detailed routing with 31 violations (run r07), so commit 23ef696
-keeps every shift below 8 (case 24). The outline, the pin sides and the memory
-places are fixed with the freeze: the die is 247.59 x 62.10 um, and its area
-is a locked goal of the sign-off. The starting utilization was 48% at the
-first freeze and is 50.2% with the revised RTL, since the outline is no longer
-sized from the netlist. A later RTL change needs a reason from a report, a
-review or a failing test, and is recorded in the runs table.
+The RTL is frozen at commit f5d3350 for release 2.0. That commit takes
+CORRECTED_BITS into the RTL exactly as release 1.2's patch had it, and that
+patch passed release 1.2's sign-off (run r12). The RTL was first frozen at
+commit 19a7582, whose code had weight-6 codewords, and after the code revision
+(*Design review*, cases 15 and 18 to 23) commit 23ef696 froze it again with
+every shift below 8 (case 24). The outline, the pin sides and the memory
+places have been fixed since the first freeze, with a die of 247.59 x 62.10 um
+whose area is a locked goal of the sign-off. A later RTL change needs a reason
+from a report, a review or a failing test, and is recorded in the runs table.
