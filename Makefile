@@ -140,8 +140,8 @@ model: build/model/code_search
 
 # CI
 # Each step runs once; a step whose input step failed is counted as failed without running.
-CI_STEPS := model signoff-function eco-signoff-function stack-test synth place equivalence-place early \
-  check-floorplan placed-checks
+CI_STEPS := model signoff-function stack-test synth place equivalence-place early check-floorplan \
+  placed-checks
 CI_NEEDS := place:synth equivalence-place:place early:place check-floorplan:place placed-checks:place
 
 ci:
@@ -169,16 +169,13 @@ ALL_TARGETS += stack stack-test synth equivalence bench gds gds-test views
 all: $(ALL_TARGETS)
 
 # SIGN-OFF
-# Release 1.1 first: the whole sign-off run on its routed layout, then the own checks on its netlist,
-# parasitics and views (clock tree at SS and FF, Liberty views against flat timing after their planted
-# fault, the split of the IR drop by layer after its planted fault). The ECO of release 1.2 is built
-# on that layout meanwhile, and then takes its own sign-off run and the same own checks.
+# The whole sign-off runs on the routed layout, then the own checks on its netlist, parasitics and views:
+# clock tree at SS and FF, Liberty views against flat timing after their planted fault, and the split of
+# the IR drop by layer after its planted fault.
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 
 signoff: gds gds-test views
-	mkdir -p $(ECO_DIR)
 	status=0; \
-	{ $(MAKE) --no-print-directory eco-views > $(ECO_DIR)/views.log 2>&1; echo $$? > $(ECO_DIR)/views.status; } & \
 	signoff run $(SIGNOFF_CONFIG) || status=$$?; \
 	$(MAKE) --no-print-directory scan-shift four-state slvt-share clock-tree \
 	  DEF=$(FINAL_DEF) NETLIST=build/checks/netlist/6_final.v SPEF=$(LAYOUT_RESULTS)/6_final.spef || status=1; \
@@ -186,10 +183,6 @@ signoff: gds gds-test views
 	  DEF=$(FINAL_DEF) SPEF=$(LAYOUT_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory liberty-check-test || status=1; \
 	$(MAKE) --no-print-directory ir-split ir-split-test || status=1; \
-	wait; \
-	if [ "$$(cat $(ECO_DIR)/views.status)" != 0 ]; then tail -40 $(ECO_DIR)/views.log; exit 1; fi; \
-	signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 clean:

@@ -1,82 +1,97 @@
-===================================
-Corrected-bit counter (release 1.2)
-===================================
+Functional ECO
+==============
 
-Release 1.2 adds the register CORRECTED_BITS for the chip's link monitor, as a
-functional ECO on the routed database of release 1.1. The RTL, scripts and
-bench of release 1.1 stay as they are, so that ``make`` still rebuilds that
-release. The register is specified in *Flip decoder interface* (Registers) and
-its logic in *Flip decoder specification* (Corrected bits).
+A functional ECO changes the routed database of the main flow instead of laying the block out again.
+We write the change as patches of the RTL and the testbench, synthesize the patched copy, and add to
+the routed layout only the logic whose function differs. Every other cell keeps its place, and only
+the nets that change are routed again. Run r12 records the last ECO made with these stages.
 
-Files
-=====
+Defining an ECO
+---------------
+
+An ECO is named by ``ECO_NAME`` and has three inputs.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``corrected_bits_rtl.patch``
-     - RTL change: the S4 difference word and S5 counts of unit U, the S6
-       column count, running count and pending count in retire, the add
-       flag, the counter and its sum formed a cycle ahead by a carry tree, the
-       11th status word of the loop and the register map up to 0x34
-   * - ``corrected_bits_tb.patch``
-     - testbench change: the bench's model counts CORRECTED_BITS, every
-       counter read checks it, and the run ``corrected_bits`` tests the decode,
-       the resets and the reads after them. The sign-off takes at most 12
-       runs, so the two stall seeds run as one run with its second pass
-   * - ``design.json``
-     - design description of the patched copy, for the ECO's sign-off
+   * - ``eco/NAME/*.patch``
+     - patches of ``rtl/`` and ``tb/``, applied in name order with ``patch -p1``
+   * - ``eco/NAME/design.json``
+     - design description of the patched copy, whose files are in ``build/eco/NAME/src``
+   * - ``signoff/flip_decoder_NAME.toml``
+     - sign-off configuration of the ECO layout
 
-``make eco-source`` applies both patches to a copy of ``rtl/`` and ``tb/`` in
-``build/eco/src``.
+The sign-off configuration includes the locked limits, names the ECO's synthesis as the equivalence
+reference and reads the DEF and GDS from ``build/eco/NAME/flow``. Its ``[frozen]`` table starts from
+the main flow's final DEF and keeps ``pins``, ``pin_order``, ``outline`` and ``placement``. The cells
+that the patch removes are listed under ``except`` with a reason, and the ECO record
+(``build/eco/NAME/flow/eco_record.txt``) gives their names. We also report the figures
+``cells_added`` and ``nets_rerouted`` as goals.
 
-Flow
-====
+``make eco-signoff ECO_NAME=NAME`` runs every stage. Every ``eco-*`` target stops at once with a
+message when ``ECO_NAME`` is not set, and a stage stops when one of its inputs is missing.
 
-1. The patched RTL is synthesized with the frozen script and settings. Its
-   netlist is the ECO's equivalence reference.
-2. ``flow/eco_patch.py`` compares that netlist with the frozen synthesis by
-   function. Each net of both is simulated on the same 8,192 random patterns
-   at registers, clock gates, memories and ports, which keep their names from
-   one synthesis to the next. New registers and clock gates, and register
-   inputs whose function changed, take their fan-in cones from the patched
-   netlist. Inside a cone, a net whose patterns and support match a net that
-   the routed layout still carries is taken from the layout.
-3. ``flow/eco_apply.tcl`` adds the cones to release 1.1's routed database.
-   Registers keep their synthesized names, and flops become their scan twins.
-   Gates that drove only the replaced logic are removed. A new register starts
-   by the existing logic that it samples (or, reading only new cells, by the
-   cells of its module), and a new gate by the registers that it feeds, so that
-   only nets between registers cross the core. New cells are legalized with
-   every start cell locked. New clock sinks hang on new leaf buffers, copies of the nearest
-   leaf's buffer fed from the same net, and new scan enables on buffers of
-   their own. Each new flop joins its clock's scan chain before the chain flop
-   nearest to it. Slew, load and setup are then repaired on the placed patch,
-   with every start cell and every net without a new pin held, and the
-   timing on the global routes is reported before the nets that changed are
-   routed again incrementally.
-4. ``flow/eco_timing.tcl`` repairs setup, hold and slew with every start cell
-   and start net held, so that only the patch's cells and nets change. Where
-   the first route left no marker, its extracted wires give the repair its
-   parasitics and only the nets that the repair touched are routed again.
-   Where it left markers, every signal net loses its wires and takes a new
-   global route, which gives the repair its parasitics, and is routed again
-   after the repair; clock nets that the patch did not touch keep their wires
-   and every cell keeps its place. The layout is filled, and the nets that
-   router markers name are routed again, with the short nets around them in a
-   growing reach, for up to three rounds.
-5. The flow's own final stages then write the DEF, GDS and hand-off views of
-   the ECO layout in ``build/eco/flow``.
+Stages
+------
 
-``signoff/flip_decoder_eco.toml`` signs the result off with the same locked
-limits, a ``[frozen]`` table on release 1.1's final DEF and its own goals.
+.. list-table::
+   :header-rows: 1
 
-Bench of the ECO
-================
+   * - Target
+     - Script
+     - Result in ``build/eco/NAME``
+   * - ``eco-source``
+     -
+     - patched copy of ``rtl/`` and ``tb/`` in ``src``
+   * - ``eco-synth``
+     - project synthesis script
+     - ``synth/flip_decoder.v``, the equivalence reference
+   * - ``eco-patch``
+     - ``flow/eco_patch.py``
+     - ``patch.tcl`` (new cells, their pins, rewired pins) and its summary ``patch.txt``
+   * - ``eco-layout``
+     - ``flow/eco_apply.tcl``
+     - ``flow/.../6_0_routed.odb``, the scan chain report and ``eco_record.txt.apply``
+   * - ``eco-layout``
+     - ``flow/eco_timing.tcl``
+     - ``flow/.../6_1_fill.odb`` and ``eco_record.txt``
+   * - ``eco-layout``, ``eco-views``
+     - the flow's final stages
+     - final DEF, GDS, SPEF, route picture and hand-off views
+   * - ``eco-signoff``
+     - sign-off, ``eco-checks``
+     - sign-off report and the own checks in ``checks``
 
-The sign-off's mutant check on the patched copy (run r12) catches 29 of 30 mutants of the whole design
-and 19 of 20 of the control logic. Its survivors 10 and 97 are release 1.1's survivors 10 and 96, drawn
-one number later in the patched design; the testbench notes (``tb/README.rst``) give why no legal input
-shows them at the ports. Line and branch coverage of the patched RTL are 100% (r12).
+``eco-bench`` runs the bench of the patched copy, and ``eco-signoff-function`` the sign-off's lock,
+design and bench checks, neither of which needs a layout.
+
+The patch is found by function, because two syntheses map unchanged logic differently. Every net of
+both netlists is simulated on the same 8,192 random patterns at registers, clock gates, memories and
+ports, which keep their names from one synthesis to the next. New registers and clock gates, and
+register inputs whose function changed, take their fan-in cones from the patched netlist. Inside a
+cone, a net whose patterns and support match a net that the routed layout still carries is taken
+from the layout. The script fails when nothing differs or when an output port changed its function.
+
+The apply stage adds the cones to the routed database. Flops become their scan twins, and gates that
+drove only the replaced logic are removed. A new register starts by the logic it samples and a new
+gate by the registers it feeds, and the new cells are legalized with every start cell locked. New
+clock sinks hang on new leaf buffers, new scan enables on buffers of their own, and each new flop
+joins its clock's scan chain before the nearest chain flop. Slew, load and setup are repaired on the
+placed patch, and the nets that changed are routed again.
+
+The timing stage repairs setup, hold and slew with every start cell and start net held. Where the
+first route left markers, every signal net takes a new global route and is routed again after the
+repair, while clock nets and cells stay as they are. The stage then places fill and routes the nets
+near any remaining markers again, for up to three rounds.
+
+Metal-only ECO
+--------------
+
+A metal-only ECO connects spare cells (``spare_NN_kind``, on nets ``spare_NN_low``, placed after
+global placement) and leaves the base layers unchanged. It needs an apply stage of its own and then
+reuses the timing and route stage and the final stages. Its sign-off configuration keeps
+``base_layers`` in the ``[frozen]`` table, which holds every cell and fill cell in place. Note that
+the repair of the timing stage adds and sizes cells, which ``base_layers`` refuses, so that repair
+must be left out for such an ECO.

@@ -2,21 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-# PARASITICS
-# Each corner reads the SPEF on its own, because a file read once for all
-# corners leaves the fast corner's hold off.
-proc extract_wires { name } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_wires $name
-}
-
-proc read_wires { name } {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-}
+source $::env(FLOW_DIR_PROJECT)/eco_procs.tcl
 
 proc report_state { title } {
   puts "ECO $title"
@@ -44,64 +30,10 @@ proc net_shapes { block } {
 }
 
 # ROUTER VIOLATIONS
-proc violating_nets { block report } {
-  set names {}
-  set boxes {}
-  if { [file exists $report] } {
-    set stream [open $report]
-    foreach line [split [read $stream] "\n"] {
-      if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
-        foreach source $sources {
-          if { [regexp {^net:(.+)$} $source -> name] } {
-            lappend names $name
-          }
-        }
-      } elseif { [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1] } {
-        lappend boxes [list $x0 $y0 $x1 $y1]
-      }
-    }
-    close $stream
-  }
-
-  # Nets within ECO_REROUTE_REACH of a violation are routed again too, which
-  # gives the router room that the violating nets alone lack.
-  set reach [expr { $::env(ECO_REROUTE_REACH) * [$block getDbUnitsPerMicron] }]
-  set dbu [$block getDbUnitsPerMicron]
-  if { [llength $boxes] > 0 } {
-    foreach net [$block getNets] {
-      if { [$net isSpecial] || [$net getWire] == "NULL" } {
-        continue
-      }
-      set wire_box [[$net getWire] getBBox]
-      if { $wire_box == "NULL" } {
-        continue
-      }
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if { [$wire_box xMax] > $x0 * $dbu - $reach && [$wire_box xMin] < $x1 * $dbu + $reach \
-          && [$wire_box yMax] > $y0 * $dbu - $reach && [$wire_box yMin] < $y1 * $dbu + $reach } {
-          lappend names [$net getName]
-          break
-        }
-      }
-    }
-  }
-
-  set nets {}
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      utl::error FLW 951 "Net $name of $report is not in the design."
-    }
-    if { ![$net isSpecial] } {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
+# Nets within ECO_REROUTE_REACH of a violation are routed again too, which
+# gives the router room that the violating nets alone lack.
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
-set nets [violating_nets $block $report]
+set nets [marked_nets $report $::env(ECO_REROUTE_REACH) 0]
 set round 0
 while { [llength $nets] > 0 } {
   incr round
@@ -118,7 +50,7 @@ while { [llength $nets] > 0 } {
   global_route -end_incremental
   set report $::env(REPORTS_DIR)/5_4_eco_reroute_$round.rpt
   detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  set nets [violating_nets $block $report]
+  set nets [marked_nets $report $::env(ECO_REROUTE_REACH) 0]
 }
 
 # ROUTED TIMING

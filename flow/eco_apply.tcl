@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR_PROJECT)/eco_procs.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -78,8 +79,8 @@ foreach cell $patch_cells {
   if { [$block findInst $name] != "NULL" } {
     utl::error FLW 964 "Cell $name of the patch is already in the database."
   }
-  # Brackets in a flat name are escaped, as in the names that the flow read from the netlist, so
-  # that the DEF and the netlist name the cell alike. New cells are known by that name from here on.
+  # Brackets in a flat name are escaped as the flow escaped those of the netlist, so that the DEF
+  # and the netlist name the cell alike.
   set name [db_name $name]
   dict set new_insts $name [odb::dbInst_create $block $master $name]
 }
@@ -326,12 +327,9 @@ while { [llength $queue] > 0 } {
 puts "ECO: [llength $removed_cells] cells that drove only the replaced logic removed"
 
 # FIRST PLACES
-# A new register or clock gate starts at the mean place of the existing cells that its data cone
-# reads, or where it reads only new cells, of the existing cells of its module. A new gate starts at
-# the mean place of the registers that its output reaches. Each cone so sits by the register it
-# feeds, each register by the logic it samples, and only nets between registers cross the core. A
-# cell that reaches no register takes the mean place of the cells it connects to. Clock, scan
-# enable and other tree pins, and nets of more than 40 pins, do not pull.
+# A new register starts by the existing logic that it samples (or by its module), and a new gate by
+# the registers that it feeds, so that only nets between registers cross the core. Tree pins and
+# nets of more than 40 pins do not pull.
 set tree_pins [dict create]
 foreach item $deferred {
   dict set tree_pins [[lindex $item 0] getInst] [[[lindex $item 0] getMTerm] getName] 1
@@ -704,20 +702,9 @@ dict for {group members} $enable_groups {
 }
 
 # LEGAL PLACES
-# Start cells are locked, so that only the new cells move onto free sites.
-foreach inst [$block getInsts] {
-  if { [dict exists $start_status [$inst getName]] } {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-check_placement -verbose
-dict for {name status} $start_status {
-  [$block findInst $name] setPlacementStatus $status
-}
+legalize_patch $start_status
 global_connect
 
-set moved 0
 set farthest 0
 dict for {name inst} $new_insts {
   if { [dict exists $places $name] } {
@@ -822,33 +809,10 @@ close $report
 puts "ECO: $stitched new flops stitched into the chains"
 
 # PLACED REPAIR
-# Slew, load and setup are repaired on the placed patch, so that the first route takes the buffered
-# nets and its timing can be read before the detailed route. Start cells, and nets with no pin on a
-# new cell, are held, so that only the patch changes. Hold waits for the extracted wires.
-set open_nets [dict create]
-dict for {name inst} $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set open_nets [$net getName] 1
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  if { [dict exists $start_status [$inst getName]] } {
-    $inst setDoNotTouch 1
-  }
-}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && ![dict exists $open_nets [$net getName]] } {
-    $net setDoNotTouch 1
-  }
-}
-foreach inst [$block getInsts] {
-  if { [dict exists $start_status [$inst getName]] } {
-    $inst setPlacementStatus LOCKED
-  }
-}
+# Slew, load and setup are repaired before the first route, so that it takes the buffered nets.
+# Hold waits for the extracted wires of the next stage.
+hold_start $start_status [pin_nets [dict values $new_insts]]
+lock_start $start_status
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
@@ -862,37 +826,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $repair_cells cells added by the placed repair"
-foreach inst [$block getInsts] {
-  if { [dict exists $start_status [$inst getName]] } {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-check_placement -verbose
-dict for {name status} $start_status {
-  [$block findInst $name] setPlacementStatus $status
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
+legalize_patch $start_status
+release_hold
 global_connect
 
 # ROUTE
-# Nets that gained or lost a pin lose their wires, so that the router routes them anew and keeps
-# the rest. Repair waits for the extracted wires of the next stage.
-global_connect
-set rerouted [dict create]
-dict for {name inst} $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set rerouted [$net getName] 1
-    }
-  }
-}
+# Nets that gained or lost a pin lose their wires, and the router keeps the rest.
+set rerouted [pin_nets [dict values $new_insts]]
 foreach name $left_net_names {
   if { [$block findNet $name] != "NULL" } {
     dict set rerouted $name 1
@@ -920,8 +860,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(RESULTS_DIR)/6_0_placed.odb
 
-# The first route stops after ECO_ROUTE_ITERATIONS. Its last markers sit where the new nets cross
-# the channel between the memory rows, and the next stage routes their nets again.
+# The first route stops after ECO_ROUTE_ITERATIONS, and the next stage deals with its markers.
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 

@@ -7,14 +7,9 @@ import re
 import sys
 from collections import defaultdict
 
-# No tool computes a functional patch, and two syntheses of nearly the same RTL map unchanged logic
-# differently, so nets are compared by function. Every net of both synthesized netlists is simulated on
-# the same random words at registers, clock gates, memories and ports, which keep their names from one
-# synthesis to the next. A register or gate input whose word differs from the frozen synthesis is
-# changed, and its new cone is copied into the layout. Inside that cone a net with the same word and the
-# same registers and ports in its cone as a net of the frozen netlist, under a name that the layout still
-# carries, is taken from the layout instead of being copied. The sign-off equivalence proof then checks
-# the result against the patched synthesis.
+# Two syntheses of nearly the same RTL map unchanged logic differently, so nets are compared by their
+# function on common random words at registers, clock gates, memories and ports, whose names survive
+# synthesis. The sign-off equivalence proof checks the result against the patched synthesis.
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC|fakeregfile|fakeram)")
 TIE = {"TIEHIx1": "1", "TIELOx1": "0"}
@@ -78,8 +73,6 @@ class Netlist:
                 statement = []
             else:
                 statement.append(token)
-                if token == "module":
-                    pass
 
     def statement(self, words):
         if not words:
