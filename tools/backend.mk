@@ -17,7 +17,7 @@ ROUTE_FLOW = $(LAYOUT_FLOW) NUM_CORES=$(ROUTE_THREADS)
 CTS_SOURCES := flow/cts_prepare.tcl flow/cts.tcl flow/config.mk constraints/func.sdc
 GRT_SOURCES := flow/grt_layers.tcl flow/grt_check.tcl
 ROUTE_SOURCES := flow/route.tcl
-ECO_SOURCES := flow/eco.tcl
+ECO_SOURCES := flow/eco.tcl flow/eco_procs.tcl
 
 .PHONY: cts grt route eco final gds gds-test views route-picture timing-summary liberty-check liberty-check-test
 

@@ -1,33 +1,57 @@
+# ECO SELECTION
+# A functional ECO is named by ECO_NAME: its patches and design description are in eco/$(ECO_NAME)/,
+# its sign-off configuration is signoff/flip_decoder_$(ECO_NAME).toml and its results go to
+# build/eco/$(ECO_NAME)/.
+ECO_NAME ?=
+ECO_TARGETS := eco-source eco-synth eco-patch eco-layout eco-views eco-bench eco-signoff-function \
+  eco-checks eco-signoff
+
+.PHONY: $(ECO_TARGETS)
+
+ifeq ($(strip $(ECO_NAME)),)
+
+$(ECO_TARGETS):
+	$(error No ECO is defined: give the folder of its patches in eco/, as in make $@ ECO_NAME=name)
+
+else
+
+ECO_DIR := build/eco/$(ECO_NAME)
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_DESIGN := eco/$(ECO_NAME)/design.json
+ECO_SIGNOFF_CONFIG := signoff/flip_decoder_$(ECO_NAME).toml
+ECO_SIGNOFF_DIR := build/signoff/$(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
+
+# A missing input of the named ECO stops make with its name.
+eco_input = $(if $(wildcard $(1)),$(1),$(error ECO $(ECO_NAME) has no $(1)))
+
 # ECO SOURCES
-# The patches in eco/ apply to a copy of the frozen RTL and testbench, which stay as they are.
-ECO_DIR := build/eco
-ECO_SOURCE = $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL = $(ECO_SOURCE)/rtl/fd_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/fd_pkg.sv,$(addprefix $(ECO_SOURCE)/,$(RTL_FILES)))
-ECO_SIGNOFF_CONFIG := signoff/flip_decoder_eco.toml
+# The patches apply to a copy of rtl/ and tb/, which stay as they are.
+ECO_COPY = $(ECO_DIR)/src
+ECO_RTL = $(ECO_COPY)/rtl/fd_pkg.sv $(filter-out $(ECO_COPY)/rtl/fd_pkg.sv,$(addprefix $(ECO_COPY)/,$(RTL_FILES)))
 
-$(KEYS)/eco-source.key: $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) FORCE
-	$(call content_key,eco-source)
+$(KEYS)/eco-$(ECO_NAME)-source.key: $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) FORCE
+	$(call content_key,eco-source $(ECO_NAME))
 
-$(ECO_SOURCE)/stamp: $(KEYS)/eco-source.key
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+$(ECO_COPY)/stamp: $(KEYS)/eco-$(ECO_NAME)-source.key
+	$(if $(ECO_PATCHES),,$(error ECO $(ECO_NAME) has no patch in eco/$(ECO_NAME)/))
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)
+	cp -r rtl tb $(ECO_COPY)
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_COPY) < $$patch || exit 1; done
 	cp $< $@
 
 # ECO SYNTHESIS
-# The patched RTL is synthesized with the frozen script and settings. Its netlist is the equivalence
-# reference of the ECO and the source of the patch.
+# The patched RTL is synthesized with the project's script and settings. Its netlist is the
+# equivalence reference of the ECO and the source of the patch.
 ECO_SYNTH = $(ECO_DIR)/synth
 ECO_NETLIST = $(ECO_SYNTH)/flip_decoder.v
 
-$(ECO_RTL): $(ECO_SOURCE)/stamp ;
+$(ECO_RTL): $(ECO_COPY)/stamp ;
 
-$(KEYS)/eco-synth.key: $(ECO_RTL) $(SDC_FUNC) tools/synth.tcl $(STACK_STAMP) FORCE
+$(KEYS)/eco-$(ECO_NAME)-synth.key: $(ECO_RTL) $(SDC_FUNC) tools/synth.tcl $(STACK_STAMP) FORCE
 	$(call content_key,units=$(UNITS))
 
-$(ECO_NETLIST): $(KEYS)/eco-synth.key
+$(ECO_NETLIST): $(KEYS)/eco-$(ECO_NAME)-synth.key
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	printf '%s\n' $(abspath $(ECO_RTL)) > $(@D)/files.f
@@ -48,8 +72,8 @@ $(ECO_DIR)/patch.tcl: $(SYNTH_NETLIST) $(ECO_NETLIST) $(LAYOUT_RESULTS)/6_final.
 	mv $@.new $@
 
 # ECO LAYOUT
-# The ECO's layout folder starts from the routed database of the frozen design. Its later stages,
-# from the final report on, are the flow's own, run with LAYOUT_DIR set to this folder.
+# The ECO's layout folder starts from the routed database of the main flow. Its later stages, from
+# the final report on, are the flow's own, run with LAYOUT_DIR set to this folder.
 ECO_LAYOUT := $(ECO_DIR)/flow
 ECO_RESULTS = $(abspath $(ECO_LAYOUT))/results/asap7/flip_decoder/base
 ECO_REPORTS = $(abspath $(ECO_LAYOUT))/reports/asap7/flip_decoder/base
@@ -57,13 +81,18 @@ ECO_FLOW = $(LAYOUT_FLOW) WORK_HOME=$(abspath $(ECO_LAYOUT)) NUM_CORES=$(ROUTE_T
   -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
 ECO_RECORD = $(abspath $(ECO_LAYOUT))/eco_record.txt
 
+# New clock gates drive their flops through ECO_CLOCK_BUFFER, the tree builder's usual leaf buffer.
+ECO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
+ECO_ROUTE_ITERATIONS := 24
+ECO_SHORT_NET_UM := 30
+
 # These rules stay out of the recursive make that finishes the ECO layout, where the flow's own
 # rule for 6_1_fill.odb names the same file.
 ifneq ($(abspath $(LAYOUT_DIR)),$(abspath $(ECO_LAYOUT)))
-$(KEYS)/eco-apply.key: flow/eco_apply.tcl $(ECO_DIR)/patch.tcl FORCE
+$(KEYS)/eco-$(ECO_NAME)-apply.key: flow/eco_apply.tcl flow/eco_procs.tcl $(ECO_DIR)/patch.tcl FORCE
 	$(call content_key,eco-apply $(ECO_CLOCK_BUFFER) $(ECO_ROUTE_ITERATIONS))
 
-$(KEYS)/eco-timing.key: flow/eco_timing.tcl FORCE
+$(KEYS)/eco-$(ECO_NAME)-timing.key: flow/eco_timing.tcl flow/eco_procs.tcl FORCE
 	$(call content_key,eco-timing $(ECO_ROUTE_ITERATIONS) $(ECO_SHORT_NET_UM))
 
 # The constraints do not change, so the start's are also those of the routed ECO layout (5_route.sdc).
@@ -75,32 +104,33 @@ $(ECO_RESULTS)/6_0_start.odb: $(LAYOUT_RESULTS)/6_final.odb
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $< $@
 
-# New clock gates drive their flops through ECO_CLOCK_BUFFER, the tree builder's usual leaf buffer.
-ECO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
-ECO_ROUTE_ITERATIONS := 24
-ECO_SHORT_NET_UM := 30
-
-$(ECO_RESULTS)/6_0_routed.odb: $(ECO_RESULTS)/6_0_start.odb $(KEYS)/eco-apply.key
+$(ECO_RESULTS)/6_0_routed.odb: $(ECO_RESULTS)/6_0_start.odb $(KEYS)/eco-$(ECO_NAME)-apply.key
 	rm -f $(ECO_RESULTS)/6_0_[pr]* $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final* $(ECO_RECORD)
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=6_0_eco_apply \
 	  ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) ECO_RECORD=$(ECO_RECORD).apply \
 	  ECO_SCAN_START=$(BACKEND_REPORTS)/scan_chains.tsv ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_routed.odb $(KEYS)/eco-timing.key
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_routed.odb $(KEYS)/eco-$(ECO_NAME)-timing.key
 	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final*
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=6_0_eco_timing \
 	  ECO_RECORD=$(ECO_RECORD).apply ECO_RECORD_OUT=$(ECO_RECORD) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	  ECO_SHORT_NET_UM=$(ECO_SHORT_NET_UM)
-
 endif
 
 # The flow's own rules finish the ECO layout: final report, DEF, GDS, views and picture.
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_RESULTS)/6_1_fill.odb
 
-.PHONY: eco-source eco-synth eco-patch eco-layout eco-views eco-bench eco-signoff-function eco-checks
+# OWN CHECKS
+# Scan shift through the ECO's chain report, four-state reset of the patched RTL and of the ECO
+# netlist, SLVT share, clock tree at SS and FF, Liberty views and the IR split of its sign-off.
+ECO_CHECKS = $(MAKE) --no-print-directory -f checks/checks.mk CHECKS_RESULTS=$(ECO_RESULTS) \
+  CHECKS_BUILD=$(ECO_DIR)/checks DEF=$(ECO_RESULTS)/6_final.def NETLIST=$(ECO_DIR)/checks/netlist/6_final.v \
+  SPEF=$(ECO_RESULTS)/6_final.spef SCAN_REPORT=$(ECO_REPORTS)/scan_chains.tsv CHECK_RTL="$(ECO_RTL)" \
+  GATE_NETLIST=$(ECO_DIR)/checks/netlist/6_final.v
 
-eco-source: $(ECO_SOURCE)/stamp
+# TARGETS
+eco-source: $(ECO_COPY)/stamp
 
 eco-synth: $(ECO_NETLIST)
 
@@ -113,24 +143,26 @@ eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 eco-views: eco-layout
 	$(ECO_MAKE) views
 
-eco-bench: $(ECO_SOURCE)/stamp
-	$(PYTHON3) tools/bench.py --design eco/design.json --simulator poppy --out $(ECO_DIR)/bench
+eco-bench: $(ECO_COPY)/stamp
+	$(PYTHON3) tools/bench.py --design $(call eco_input,$(ECO_DESIGN)) --simulator poppy --out $(ECO_DIR)/bench
 
-eco-signoff-function: $(ECO_SOURCE)/stamp
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench
+eco-signoff-function: $(ECO_COPY)/stamp
+	signoff run $(call eco_input,$(ECO_SIGNOFF_CONFIG)) --only lock,design,bench
 
-# Own checks on the ECO layout: scan shift through its chain report, four-state reset of the patched
-# RTL and of the ECO netlist, SLVT share, clock tree at SS and FF, Liberty views and the IR split.
-ECO_CHECKS = $(MAKE) --no-print-directory -f checks/checks.mk CHECKS_RESULTS=$(ECO_RESULTS) \
-  CHECKS_BUILD=$(ECO_DIR)/checks DEF=$(ECO_RESULTS)/6_final.def NETLIST=$(ECO_DIR)/checks/netlist/6_final.v \
-  SPEF=$(ECO_RESULTS)/6_final.spef SCAN_REPORT=$(ECO_REPORTS)/scan_chains.tsv CHECK_RTL="$(ECO_RTL)" \
-  GATE_NETLIST=$(ECO_DIR)/checks/netlist/6_final.v
-
-eco-checks: $(ECO_SOURCE)/stamp
+eco-checks: $(ECO_COPY)/stamp
 	status=0; \
 	$(ECO_CHECKS) scan-shift four-state slvt-share clock-tree || status=1; \
 	$(ECO_CHECKS) clock-tree CLOCK_CORNER=FF || status=1; \
 	$(ECO_MAKE) liberty-check LIBERTY_WORK=$(ECO_DIR)/libcheck LIBERTY_REPORT=$(ECO_DIR)/checks/liberty/liberty_check.txt \
 	  || status=1; \
-	$(ECO_MAKE) ir-split IR_SIGNOFF=build/signoff/flip_decoder_eco IR_SPLIT_DIR=$(ECO_DIR)/checks/ir-split || status=1; \
+	$(ECO_MAKE) ir-split IR_SIGNOFF=$(ECO_SIGNOFF_DIR) IR_SPLIT_DIR=$(ECO_DIR)/checks/ir-split || status=1; \
 	exit $$status
+
+# The whole sign-off of the ECO layout, then its own checks
+eco-signoff: eco-views
+	status=0; \
+	signoff run $(call eco_input,$(ECO_SIGNOFF_CONFIG)) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+endif
