@@ -1153,6 +1153,114 @@ for test) and the east edge 78, against more than 1,000 tracks on each layer of
 a 67 um edge. North and south carry only the supply pins.
 
 
+Spare cells
+===========
+
+A fault found after the base layers are committed must be fixable in metal
+alone, so the floorplan holds groups of spare cells from release 2.0 on. A
+fix then rewires spares that already stand in the base layers.
+
+Each group holds the cells that the common fixes need, 12 cells and 1.60 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use in a fix
+   * - 2 SDFHx1
+     - a register, a pipeline stage or a retimed bit, with scan
+   * - 2 NAND2x1, 2 NOR2x1
+     - any two-input function with the inverters
+   * - 2 INVx1
+     - polarity, and a select with the AOI22
+   * - XOR2x1
+     - a parity or compare term, which the checks and the difference words use
+   * - AOI22x1
+     - an and-or term, or a 2:1 select with one inverter
+   * - BUFx2
+     - a long ECO wire or a fanout split
+   * - TIELOx1
+     - holds every input of the group low
+
+The cells are RVT, the flavour of 94% of the block's flops (SDFHx1_R), so
+that a spare replaces a cell at the speed of its neighbours; an SLVT spare
+would count against the SLVT share. All are of the smallest drive that the
+flow allows, because the ``xp`` sizes are barred for pin access.
+
+Pitch
+-----
+
+A fix wires a spare to its neighbours in M2 to M5, and we bound that wire at
+about 20 um, some 4 fF and a few picoseconds at SS. The bound is taken as the
+Manhattan distance from a cell's centre to the centre of the nearest group,
+because a fix routes in straight layers. From the centre of a bin of width w
+and height h no point lies further than (w + h) / 2. The core is 59.94 um
+tall, so three rows of bins (h = 19.98 um) leave w at most 20.0 um, and 13
+columns over 245.43 um give w = 18.88 um and 19.4 um at most. Two rows would
+need 25 columns (50 groups) for the same bound.
+
+A group sits at the centre of each bin. A bin holding 100 or more registers of
+the units and retire after global placement takes two groups, at a quarter and
+three quarters of its width, because the fixes are likeliest in the flip rule,
+the counters and retire; registers are counted because synthesis keeps their
+names and not the names of gates. The threshold selects the bins over the
+units and retire in the trial placement (100 to 535 registers there, against 0
+to 74 elsewhere).
+
+Keep-outs
+---------
+
+Groups stay off the memory pairs, their 2 um halos and the 10 um channel in
+each pair, which holds the read registers and the macros' pin access. A
+bin point on a pair moves to the pair's nearest free edge and 2 um beyond it,
+because routes crowd at the corners of a pair (a group at the corner of pair 2
+left a global route edge one track over its reserve). A point within 6 um of
+one already taken is dropped.
+
+A channel's cells lie up to 15.4 um from the outside of the pair, so the grid
+alone would leave the channel's far end 29 um from a group. Each pair
+therefore takes one group at its channel's mouth and one beside each macro, a
+fifth of the pair's height from its far end. A cell at the channel's middle
+then lies 17.4 um across from a side group, and the height balances the
+channel's far end (17.4 + 4.2 um from a side group) against the point where
+the mouth group takes over, which gives 21.6 um at most. The bound for the
+block is therefore 22 um, 19.4 um in the open rows.
+
+Connection
+----------
+
+Every input of a group, the flops' D, SI and SE included, is tied low by the
+group's own tie cell, and every output is left open. One tie serves the 23
+inputs of its group. Its net spans the group's two rows, about 3.5 um and
+17 fF, and carries a constant, so the fanout costs one cell and one short net;
+repair leaves it alone (it reports the 54 or so tie nets as held). A fix
+cuts the inputs it needs from that net in metal. A tie for each cell would
+cost 11 more cells a group for nothing that a fix needs.
+
+The flops are clocked from core_clk's root net before the tree is built, so
+that the tree builder balances them with their neighbours. A fix that uses a
+spare flop then changes no clock wire, and the tree keeps its skew; a flop on
+a clock branch added by a fix would take the hold loss of release 1.2 again
+(*Design review*, case 26). The spare flops add about 1% to core_clk's
+sinks. No spare is clocked by pclk: an APB fix that needs a register moves a
+spare flop's clock pin to a pclk leaf net, which is a metal change of one
+clock net.
+
+The spare flops join no scan chain. A link in a chain needs the flop's output,
+which the group leaves open for the fix, and chains through spares would
+change their order at every fix. A fix that uses a spare flop also links it
+into its nearest chain, and the scan shift check then reads the new chain.
+With SE and D low, a spare flop holds 0 in every mode.
+
+Every spare cell and tie is named ``spare_NN_KIND`` and its tie net
+``spare_NN_low``, so that a script finds them by ``get_cells spare_*``. The
+groups are created right after global placement, on legal sites at their
+planned points, stepping over taps, and are fixed there, because detailed
+placement moved the groups beside the pairs by up to 3 um and out of reach of
+the channels' far ends. The gates, ties and tie nets are set
+dont_touch. The flops stay free, because the tree builder refuses a
+dont_touch sink.
+
 Track budget at the group boundaries
 ====================================
 

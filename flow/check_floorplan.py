@@ -22,15 +22,60 @@ TRACK_SNAP_UM = 0.048
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 READ_REGISTER_REACH = 10.0      # um from a macro's read data pin to its register
 
+# SPARE CELLS
+SPARE_KINDS = {"flop0": "SDFH", "flop1": "SDFH", "nand0": "NAND2", "nand1": "NAND2", "nor0": "NOR2",
+               "nor1": "NOR2", "inv0": "INV", "inv1": "INV", "xor0": "XOR2", "aoi0": "AOI22", "buf0": "BUF",
+               "tie": "TIELO"}
+SPARE_FLAVOURS = {"R", "L"}
+SPARE_REACH = 22.0             # um, core cell centre to the nearest group centre
+SPARE_WATCH = 20.0             # um, cells farther out are counted
+SPARE_SETTINGS = ("SPARE_PREFIX", "SPARE_COLUMNS", "SPARE_ROWS", "SPARE_DENSE_REGISTERS", "SPARE_FLAVOUR",
+                  "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "TECH_LEF", "SC_LEF")
+CELL_MASTER = re.compile(r"^([A-Z0-9]+?)x[0-9p]+[a-z]*_ASAP7_75t_([A-Z]+)$")
+NOT_FUNCTION = re.compile(r"^(TAPCELL|FILLER|FILLCELL|DECAP)")
+DENSE_NAME = re.compile(r"^u_core\.(g_unit\[[0-9]+\]|u_retire)\.")
+MEMORY_PAIR = re.compile(r"(?:^|\.)g_pair\[(\d+)\]")
+SPARE_CLOCK = "core_clk"
+
 
 def read_settings(path):
     settings = {}
+    unread = []
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             match = re.match(r"^([A-Z_0-9]+): ?(.*)$", line.rstrip("\n"))
             if match:
                 settings[match.group(1)] = match.group(2).strip()
-    return settings
+            elif line.strip():
+                unread.append(f"{path}:{number} '{line.strip()[:40]}'")
+    return settings, unread
+
+
+def covered_share(box, keepouts):
+    left, bottom, right, top = box
+    clipped = [(max(x0, left), max(y0, bottom), min(x1, right), min(y1, top)) for x0, y0, x1, y1 in keepouts]
+    clipped = [item for item in clipped if item[0] < item[2] and item[1] < item[3]]
+    edges = sorted({value for item in clipped for value in (item[0], item[2])})
+    area = 0.0
+    for x0, x1 in zip(edges, edges[1:]):
+        spans = sorted((item[1], item[3]) for item in clipped if item[0] <= x0 and item[2] >= x1)
+        length = 0.0
+        reach = None
+        for y0, y1 in spans:
+            if reach is None or y0 > reach:
+                length += y1 - y0
+                reach = y1
+            elif y1 > reach:
+                length += y1 - reach
+                reach = y1
+        area += (x1 - x0) * length
+    return area / ((right - left) * (top - bottom))
+
+
+def faults(problems):
+    if not problems:
+        return ""
+    return f"; {len(problems)} fault{'' if len(problems) == 1 else 's'}: " + ", ".join(problems[:6])
 
 
 def tokens(path):
@@ -81,7 +126,13 @@ class Library:
 
 
 class Design:
+    SIMPLE = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "HISTORY", "TRACKS", "GCELLGRID"}
+    SKIPPED = {"PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "STYLES", "REGIONS", "GROUPS", "BLOCKAGES",
+               "FILLS", "SLOTS", "SCANCHAINS"}
+    PARSED = {"COMPONENTS", "PINS", "NETS", "SPECIALNETS"}
+
     def __init__(self, path):
+        self.path = path
         self.units = 1000
         self.die = None
         self.rows = []
@@ -89,55 +140,93 @@ class Design:
         self.pins = {}
         self.nets = {}
         self.special_layers = set()
+        self.unread = []
         self.read(path)
 
     def read(self, path):
         stream = tokens(path)
-        section = None
+        ended = False
         for token in stream:
-            if section is None:
-                if token == "UNITS":
-                    next(stream)
-                    next(stream)
-                    self.units = int(next(stream))
-                elif token == "DIEAREA":
-                    values = []
-                    for item in stream:
-                        if item == ";":
-                            break
-                        if item not in "()":
-                            values.append(int(item))
-                    self.die = values[:4]
-                elif token == "ROW":
-                    fields = []
-                    for item in stream:
-                        if item == ";":
-                            break
-                        fields.append(item)
+            if token == "END":
+                if next(stream, None) == "DESIGN":
+                    ended = True
+                    break
+                self.unread.append("END outside a section")
+            elif token == "UNITS":
+                fields = self.statement(stream)
+                try:
+                    self.units = int(fields[2])
+                except (IndexError, ValueError):
+                    self.unread.append("UNITS " + " ".join(fields))
+            elif token == "DIEAREA":
+                fields = self.statement(stream)
+                values = [item for item in fields if item not in "()"]
+                if len(values) == 4 and all(re.match(r"^-?\d+$", value) for value in values):
+                    self.die = [int(value) for value in values]
+                else:
+                    self.unread.append("DIEAREA " + " ".join(fields))
+            elif token == "ROW":
+                fields = self.statement(stream)
+                try:
                     x, y = int(fields[2]), int(fields[3])
                     count = int(fields[fields.index("DO") + 1])
                     step = int(fields[fields.index("STEP") + 1])
                     self.rows.append((x, y, x + count * step))
-                elif token in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
-                    section = token
-                    next(stream)
-                    next(stream)
-            elif token == "END":
-                next(stream)
-                section = None
-            elif token == "-":
-                statement = []
+                except (IndexError, ValueError):
+                    self.unread.append("ROW " + " ".join(fields))
+            elif token in self.SIMPLE:
+                self.statement(stream)
+            elif token in self.SKIPPED:
                 for item in stream:
-                    if item == ";":
+                    if item == "END" and next(stream, None) == token:
                         break
-                    statement.append(item)
-                getattr(self, "_" + section.lower())(statement)
+            elif token in self.PARSED:
+                self.section(token, stream)
+            else:
+                self.unread.append(f"{token} {' '.join(self.statement(stream))[:60]}")
+        if not ended:
+            self.unread.append("no END DESIGN")
+        self.unread = [f"{path}: {line}" for line in self.unread]
+
+    def statement(self, stream):
+        fields = []
+        for item in stream:
+            if item == ";":
+                return fields
+            fields.append(item)
+        self.unread.append("file ends inside a statement")
+        return fields
+
+    def section(self, name, stream):
+        header = self.statement(stream)
+        declared = int(header[0]) if len(header) == 1 and header[0].isdigit() else None
+        if declared is None:
+            self.unread.append(f"{name} {' '.join(header)}")
+        read = 0
+        for token in stream:
+            if token == "END":
+                if next(stream, None) != name:
+                    self.unread.append(f"{name} closed by another END")
+                break
+            fields = self.statement(stream)
+            if token != "-" or not fields:
+                self.unread.append(f"{name}: {token} {' '.join(fields)[:60]}")
+                continue
+            try:
+                getattr(self, "_" + name.lower())(fields)
+                read += 1
+            except (IndexError, ValueError):
+                self.unread.append(f"{name}: - {' '.join(fields)[:60]}")
+        if declared is not None and read != declared:
+            self.unread.append(f"{name} holds {read} statements read of {declared}")
 
     def _components(self, statement):
         name, master = statement[0], statement[1]
         place = None
         for index, item in enumerate(statement):
             if item in ("PLACED", "FIXED", "COVER"):
+                if statement[index + 1] != "(" or statement[index + 4] != ")":
+                    raise ValueError(name)
                 place = (int(statement[index + 2]), int(statement[index + 3]), statement[index + 5])
         self.components[name] = (master, place)
 
@@ -162,8 +251,12 @@ class Design:
         members = []
         index = 1
         while index < len(statement) and statement[index] == "(":
+            if statement[index + 3] != ")":
+                raise ValueError(name)
             members.append((statement[index + 1], statement[index + 2]))
             index += 4
+        if index < len(statement) and statement[index] != "+":
+            raise ValueError(name)
         self.nets[name] = members
         for position, item in enumerate(statement):
             if item in ("ROUTED", "NEW", "FIXED") and position + 1 < len(statement):
@@ -182,13 +275,16 @@ class Checker:
         self.settings = settings
         self.results = []
         scale = design.units
-        self.die = [value / scale for value in design.die]
-        self.core = [
-            min(row[0] for row in design.rows) / scale,
-            min(row[1] for row in design.rows) / scale,
-            max(row[2] for row in design.rows) / scale,
-            (max(row[1] for row in design.rows) / scale) + self.row_height(),
-        ]
+        self.die = [value / scale for value in design.die] if design.die else None
+        if design.rows:
+            self.core = [
+                min(row[0] for row in design.rows) / scale,
+                min(row[1] for row in design.rows) / scale,
+                max(row[2] for row in design.rows) / scale,
+                (max(row[1] for row in design.rows) / scale) + self.row_height(),
+            ]
+        else:
+            self.core = None
 
     def row_height(self):
         for master, (width, height) in self.library.size.items():
@@ -465,7 +561,10 @@ class Checker:
                     return None
             return None
 
-        flops = [inst for inst, (cell, _) in design.components.items() if cell.startswith("SDF")]
+        # The spare flops are on no chain, because their outputs stay open.
+        spare = self.settings.get("SPARE_PREFIX") or None
+        flops = [inst for inst, (cell, _) in design.components.items()
+                 if cell.startswith("SDF") and not (spare and inst.startswith(spare))]
         plain = [inst for inst, (cell, _) in design.components.items()
                  if cell.startswith("DFF") and "RESETN" not in library.pins[cell]]
         self.record("every flop but the reset synchronizers scanned", flops and not plain,
@@ -587,16 +686,262 @@ class Checker:
         self.record("scan chains by clock, balanced, ends clear of synchronizers",
                     not problems, summary + ("; " + "; ".join(problems[:6]) if problems else ""))
 
+    def read_in_full(self, designs, unread):
+        problems = list(unread)
+        for design in designs:
+            problems += design.unread
+            strange = sorted({master for master, _ in design.components.values()
+                              if master not in self.library.size})
+            if strange:
+                problems.append(f"{design.path}: masters not in the LEF: {' '.join(strange[:4])}")
+        figure = ", ".join(f"{design.path.split('/')[-1]} {len(design.components)} components "
+                           f"{len(design.nets)} nets" for design in designs)
+        if problems:
+            figure += f"; {len(problems)} unread: " + "; ".join(problems[:4])
+        self.record("design and settings read in full", not problems, figure)
+
+    def connections(self):
+        net_of = {}
+        driver = defaultdict(list)
+        for net, members in self.design.nets.items():
+            for inst, pin in members:
+                if inst == "PIN":
+                    if self.design.pins.get(pin, {}).get("direction") == "INPUT":
+                        driver[net].append(("PIN", pin))
+                    continue
+                net_of[(inst, pin)] = net
+                master = self.design.components.get(inst, ("",))[0]
+                if self.library.pins.get(master, {}).get(pin) == "OUTPUT":
+                    driver[net].append((inst, pin))
+        return net_of, driver
+
+    def clock_source(self, net, net_of, driver):
+        for _ in range(64):
+            sources = driver.get(net, [])
+            if len(sources) != 1:
+                return None
+            inst, pin = sources[0]
+            if inst == "PIN":
+                return pin
+            master = self.design.components[inst][0]
+            if master.startswith("ICG"):
+                net = net_of.get((inst, "CLK"))
+            elif PASS_THROUGH.match(master):
+                net = net_of.get((inst, "A"))
+            else:
+                return None
+        return None
+
+    def pair_keepouts(self, halo_x, halo_y):
+        pairs = defaultdict(list)
+        problems = []
+        for name in self.macros():
+            match = MEMORY_PAIR.search(name.replace("\\", ""))
+            if match:
+                pairs[int(match.group(1))].append(self.rectangle(name))
+            else:
+                problems.append(f"macro {name} in no pair")
+        keepouts = []
+        for index, boxes in sorted(pairs.items()):
+            if len(boxes) != 2:
+                problems.append(f"pair {index} has {len(boxes)} macros")
+            keepouts.append((min(box[0] for box in boxes) - halo_x, min(box[1] for box in boxes) - halo_y,
+                             max(box[2] for box in boxes) + halo_x, max(box[3] for box in boxes) + halo_y))
+        return keepouts, problems
+
+    def spares(self):
+        design = self.design
+        library = self.library
+        settings = self.settings
+
+        # settings
+        try:
+            missing = [name for name in SPARE_SETTINGS if not settings.get(name)]
+            if missing:
+                raise ValueError("missing " + " ".join(missing))
+            prefix = settings["SPARE_PREFIX"]
+            flavour = settings["SPARE_FLAVOUR"]
+            columns = int(settings["SPARE_COLUMNS"])
+            rows = int(settings["SPARE_ROWS"])
+            dense = int(settings["SPARE_DENSE_REGISTERS"])
+            halo_x = float(settings["MACRO_ROWS_HALO_X"])
+            halo_y = float(settings["MACRO_ROWS_HALO_Y"])
+            core = self.core or [float(value) for value in settings.get("CORE_AREA", "").split()]
+            if len(core) != 4 or columns < 1 or rows < 1:
+                raise ValueError(f"core {core}, grid {columns} x {rows}")
+        except ValueError as error:
+            self.record("spare settings", False, str(error))
+            return
+        self.record("spare settings", flavour in SPARE_FLAVOURS,
+                    f"prefix {prefix}, {columns} x {rows} bins, flavour {flavour}, halo {halo_x:g} x {halo_y:g} um")
+
+        # groups and their cells
+        name_pattern = re.compile("^" + re.escape(prefix) + r"(\d{2,})_([a-z0-9]+)$")
+        groups = defaultdict(dict)
+        problems = []
+        flavours = defaultdict(int)
+        for name, (master, place) in sorted(design.components.items()):
+            if not name.startswith(prefix):
+                continue
+            match = name_pattern.match(name)
+            if not match or match.group(2) not in SPARE_KINDS:
+                problems.append(f"unexpected {name}")
+                continue
+            kind = match.group(2)
+            groups[match.group(1)][kind] = name
+            cell = CELL_MASTER.match(master)
+            if not cell or cell.group(1) != SPARE_KINDS[kind] or cell.group(2) not in SPARE_FLAVOURS:
+                problems.append(f"{name} is {master}")
+            elif master not in library.size or place is None:
+                problems.append(f"{name} {master} unplaced or not in the LEF")
+            else:
+                flavours[cell.group(2)] += 1
+        for number, cells in sorted(groups.items()):
+            lacking = sorted(set(SPARE_KINDS) - set(cells))
+            if lacking:
+                problems.append(f"{prefix}{number} lacks {' '.join(lacking)}")
+        count = sum(len(cells) for cells in groups.values())
+        function = [name for name, (master, _) in design.components.items()
+                    if library.kind.get(master) == "CORE" and not name.startswith(prefix)
+                    and not NOT_FUNCTION.match(master)]
+        share = 100 * count / len(function) if function else 0.0
+        self.record("spare groups complete, each cell of its kind, no SLVT", bool(groups) and not problems,
+                    f"{len(groups)} groups, {count} cells "
+                    f"({', '.join(f'{number} {tag}' for tag, number in sorted(flavours.items()))}), "
+                    f"{share:.1f}% of {len(function)} function cells"
+                    + faults(problems))
+
+        # ties and open outputs
+        net_of, driver = self.connections()
+        problems = []
+        tied = 0
+        clocked = 0
+        for number, cells in sorted(groups.items()):
+            low = f"{prefix}{number}_low"
+            members = set(cells.values())
+            if low not in design.nets:
+                problems.append(f"{low} missing")
+            else:
+                for inst, pin in design.nets[low]:
+                    if inst not in members:
+                        problems.append(f"{low} reaches {inst} {pin}")
+                sources = driver.get(low, [])
+                if sources != [(cells.get("tie"), "L")]:
+                    problems.append(f"{low} driven by "
+                                    + (", ".join(f"{inst} {pin}" for inst, pin in sources) or "nothing"))
+            for kind, name in sorted(cells.items()):
+                master = design.components[name][0]
+                for pin, direction in sorted(library.pins.get(master, {}).items()):
+                    net = net_of.get((name, pin))
+                    if direction == "INPUT" and pin == "CLK" and kind.startswith("flop"):
+                        if net is None or net == low:
+                            problems.append(f"{name} CLK on {net or 'no net'}")
+                        elif self.clock_source(net, net_of, driver) != SPARE_CLOCK:
+                            problems.append(f"{name} CLK on {net}, not from {SPARE_CLOCK}")
+                        else:
+                            clocked += 1
+                    elif direction == "INPUT":
+                        if net != low:
+                            problems.append(f"{name} {pin} on {net or 'no net'}")
+                        else:
+                            tied += 1
+                    elif direction == "OUTPUT" and not (kind == "tie" and pin == "L"):
+                        if net is not None:
+                            problems.append(f"{name} {pin} drives {net}")
+                    elif direction == "OUTPUT" and net != low:
+                        problems.append(f"{name} L on {net or 'no net'}")
+        self.record("spare inputs tied to the group's low net, outputs open", bool(groups) and not problems,
+                    f"{tied} inputs tied, {clocked} flop clocks from {SPARE_CLOCK}"
+                    + faults(problems))
+
+        # grid
+        centres = {}
+        for number, cells in groups.items():
+            boxes = [self.rectangle(name) for name in cells.values()
+                     if design.components[name][1] and design.components[name][0] in library.size]
+            if boxes:
+                centres[number] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                                   (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+        west, south, east, north = core
+        width = (east - west) / columns
+        height = (north - south) / rows
+
+        def bin_of(x, y):
+            if not (west <= x <= east and south <= y <= north):
+                return None
+            return min(columns - 1, int((x - west) / width)), min(rows - 1, int((y - south) / height))
+
+        held = defaultdict(list)
+        for number, (x, y) in centres.items():
+            held[bin_of(x, y)].append(number)
+        keepouts, problems = self.pair_keepouts(halo_x, halo_y)
+        exempt = []
+        free = 0
+        for row in range(rows):
+            for column in range(columns):
+                box = (west + column * width, south + row * height,
+                       west + (column + 1) * width, south + (row + 1) * height)
+                covered = covered_share(box, keepouts)
+                if covered >= 0.5:
+                    exempt.append(covered)
+                    continue
+                free += 1
+                if not held[(column, row)]:
+                    problems.append(f"bin ({column},{row}) at {box[0]:.1f}-{box[2]:.1f}, {box[1]:.1f}-{box[3]:.1f} um "
+                                    f"{100 * covered:.0f}% covered, empty")
+        self.record("spare groups in every bin outside the pair keep-outs", free > 0 and not problems,
+                    f"bins {width:.2f} x {height:.2f} um, {free} free, {len(exempt)} at least half under "
+                    f"{len(keepouts)} pair keep-outs"
+                    + (f" ({100 * min(exempt):.1f}% to {100 * max(exempt):.1f}%)" if exempt else "")
+                    + ("; " + ", ".join(problems[:6]) if problems else ""))
+
+        # reach
+        worst = (-1.0, None, None)
+        beyond = 0
+        unplaced = 0
+        points = [(x, y, number) for number, (x, y) in sorted(centres.items())]
+        for name in function if points else []:
+            if design.components[name][1] is None:
+                unplaced += 1
+                continue
+            left, bottom, right, top = self.rectangle(name)
+            x, y = (left + right) / 2, (bottom + top) / 2
+            distance, number = min((abs(x - group_x) + abs(y - group_y), number) for group_x, group_y, number in points)
+            if distance > SPARE_WATCH:
+                beyond += 1
+            if distance > worst[0]:
+                worst = (distance, name, number)
+        distance, name, number = worst
+        self.record(f"spare group within {SPARE_REACH:g} um of every core cell",
+                    bool(points) and not unplaced and distance <= SPARE_REACH,
+                    (f"farthest {distance:.2f} um, {name} to {prefix}{number}; "
+                     f"{beyond} cells beyond {SPARE_WATCH:g} um" if name else "no groups or no cells")
+                    + (f"; {unplaced} cells unplaced" if unplaced else ""))
+
+        # dense bins
+        registers = defaultdict(int)
+        for name, (master, place) in design.components.items():
+            if place and master.startswith(("SDF", "DFF")) and DENSE_NAME.match(name.replace("\\", "")):
+                registers[bin_of(place[0] / design.units, place[1] / design.units)] += 1
+        crowded = sorted(item for item, total in registers.items() if item and total >= dense)
+        self.record(f"spare groups in bins of {dense} or more unit and retire registers", None,
+                    ", ".join(f"({column},{row}) {registers[(column, row)]} registers in "
+                              f"{len(held[(column, row)])} group{'' if len(held[(column, row)]) == 1 else 's'}"
+                              for column, row in crowded) or "none")
+
 
 def main():
     parser = argparse.ArgumentParser(
         description="Holds the placed design and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
-    parser.add_argument("--global-placement", required=True, help="design after global placement")
+    parser.add_argument("--global-placement", help="design after global placement")
     parser.add_argument("--settings", required=True, help="the flow's variables, NAME: value")
+    parser.add_argument("--spares-only", action="store_true", help="check the spare cell groups alone")
     arguments = parser.parse_args()
+    if not arguments.spares_only and not arguments.global_placement:
+        parser.error("--global-placement is needed for the whole check")
 
-    settings = read_settings(arguments.settings)
+    settings, unread = read_settings(arguments.settings)
     library = Library()
     lefs = [settings.get("TECH_LEF", "")] + settings.get("SC_LEF", "").split() \
         + settings.get("ADDITIONAL_LEFS", "").split()
@@ -608,16 +953,21 @@ def main():
         return 1
 
     design = Design(arguments.def_file)
-    placed = Design(arguments.global_placement)
     checker = Checker(design, library, settings)
-    checker.outline()
-    checker.utilization(placed)
-    checker.macro_placement()
-    checker.read_registers()
-    checker.spine(placed)
-    checker.pin_sides()
-    checker.routing_layers()
-    checker.scan()
+    if arguments.spares_only:
+        checker.read_in_full([design], unread)
+    else:
+        placed = Design(arguments.global_placement)
+        checker.read_in_full([design, placed], unread)
+        checker.outline()
+        checker.utilization(placed)
+        checker.macro_placement()
+        checker.read_registers()
+        checker.spine(placed)
+        checker.pin_sides()
+        checker.routing_layers()
+        checker.scan()
+    checker.spares()
 
     width = max(len(name) for name, _, _ in checker.results)
     for name, passed, figure in checker.results:

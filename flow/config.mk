@@ -59,10 +59,22 @@ export M6_ROW_PITCH = 13.5
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR_PROJECT)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_PROJECT)/read_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_PROJECT)/place_global_post.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR_PROJECT)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR_PROJECT)/place_checks.tcl
 export SCAN_CHAINS = core_clk 8 pclk 1
+
+# SPARES
+# 13 by 3 bins of 18.9 x 20.0 um keep every cell in the open rows within
+# 19.5 um of a group; bins with 100 or more unit and retire registers take two
+# groups (Flip decoder specification, Spare cells).
+export SPARE_PREFIX = spare_
+export SPARE_COLUMNS = 13
+export SPARE_ROWS = 3
+export SPARE_DENSE_REGISTERS = 100
+export SPARE_MERGE_UM = 6
+export SPARE_EDGE_UM = 2
+export SPARE_FLAVOUR = R
 
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5

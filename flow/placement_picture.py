@@ -17,11 +17,13 @@ RETIRE_COLOUR = 0xbcbd22
 PAIR_COLOUR = 0xffd92f
 MACRO_COLOUR = 0x505050
 OTHER_COLOUR = 0xd4d4d4
+SPARE_COLOUR = 0x000000
 TEXT_COLOUR = 0x000000
 
 SKIPPED_CLASSES = {"SPACER", "WELLTAP", "ENDCAP"}
 CONTROL_PINS = {"CLK", "SE", "SI"}      # clock and scan pins carry no data
 EXTENT_TRIM = 0.02                      # share of cells left out at each side of an extent
+SPARE_MARK = 1.6                        # um, half the side of a spare group's square
 
 
 def expression(pattern):
@@ -134,6 +136,7 @@ def main():
     parser.add_argument("--pair", default="u_core.g_pair[%d].*")
     parser.add_argument("--ingest", default="u_core.u_ingest.*")
     parser.add_argument("--retire", default="u_core.u_retire.*")
+    parser.add_argument("--spare", default="spare_*", help="spare cells, drawn as one box a group")
     arguments = parser.parse_args()
 
     for path in [arguments.def_file] + arguments.lef:
@@ -153,6 +156,8 @@ def main():
                 ("retire", expression(arguments.retire))]
     label = {}
     boxes = {}
+    spare_pattern = expression(arguments.spare)
+    spare_groups = defaultdict(list)
     for name, (master, x, y, orient) in design.cells.items():
         if master not in library.size or set(library.kind.get(master, "").split()) & SKIPPED_CLASSES:
             continue
@@ -160,6 +165,9 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         boxes[name] = (x / scale, y / scale, x / scale + width, y / scale + height)
+        if spare_pattern.match(name):
+            spare_groups[name.rsplit("_", 1)[0]].append(boxes.pop(name))
+            continue
         for kind, pattern in patterns:
             match = pattern.match(name)
             if match:
@@ -255,6 +263,8 @@ def main():
     legend += [("ingest", ("ingest", None), INGEST_COLOUR), ("retire", ("retire", None), RETIRE_COLOUR),
                ("memory pair cells", "pair", PAIR_COLOUR), ("memory macros", "macro", MACRO_COLOUR),
                ("other", ("other", None), OTHER_COLOUR)]
+    if spare_groups:
+        legend.append(("spare groups", "spare", SPARE_COLOUR))
     legend += [(f"group {index}", ("group", index), GROUP_COLOURS[position % len(GROUP_COLOURS)])
                for position, index in enumerate(groups)]
 
@@ -275,6 +285,12 @@ def main():
             kind, index = label.get(name, ("other", None))
             key = "pair" if kind == "pair" else (kind, index)
         top.shapes(layers.get(key, layers[("other", None)])[0]).insert(db.DBox(*box))
+    # Each spare group is drawn as one square, so that it shows at a small size.
+    for members_boxes in spare_groups.values():
+        x = statistics.fmean((box[0] + box[2]) / 2 for box in members_boxes)
+        y = statistics.fmean((box[1] + box[3]) / 2 for box in members_boxes)
+        top.shapes(layers["spare"][0]).insert(db.DBox(x - SPARE_MARK, y - SPARE_MARK, x + SPARE_MARK,
+                                                      y + SPARE_MARK))
     die = [value / scale for value in design.die]
     top.shapes(outline).insert(db.DPath([db.DPoint(die[0], die[1]), db.DPoint(die[2], die[1]),
                                          db.DPoint(die[2], die[3]), db.DPoint(die[0], die[3]),
@@ -312,7 +328,7 @@ def main():
         info = layout.get_info(index)
         node.source = f"{info.layer}/{info.datatype}"
         node.fill_color = colour
-        node.frame_color = 0x000000 if key == "macro" else colour
+        node.frame_color = 0xffffff if key == "spare" else (0x000000 if key == "macro" else colour)
         node.dither_pattern = 0
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
