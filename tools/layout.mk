@@ -33,7 +33,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_PLATFORM_READY ?= $(if $(STACK_STAMP),$(STACK_STAMP),$(LAYOUT_PLATFORM)/config.mk)
 LAYOUT_SOURCES = flow/config.mk $(LAYOUT_PLATFORM_READY) \
   $(addprefix flow/,floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl supply_pins.tcl \
-  scan_stitch.tcl read_registers.tcl place_repair.tcl place_checks.tcl)
+  scan_stitch.tcl place_global_post.tcl read_registers.tcl spares.tcl place_repair.tcl place_checks.tcl)
 
 # The stages below go by dates, so each stands behind a key that changes only with the content of its
 # scripts and settings.
@@ -67,7 +67,8 @@ $(LAYOUT_WORK)/settings.txt: $(LAYOUT_RESULTS)/3_place.odb
 	  print-MIN_CLK_ROUTING_LAYER print-DIE_AREA print-CORE_AREA \
 	  print-MACRO_ROWS_HALO_X print-MACRO_ROWS_HALO_Y \
 	  print-IO_PLACER_H print-PLACE_DENSITY print-SCAN_CHAINS print-TECH_LEF print-SC_LEF \
-	  print-ADDITIONAL_LEFS > $@
+	  print-ADDITIONAL_LEFS print-SPARE_PREFIX print-SPARE_COLUMNS print-SPARE_ROWS \
+	  print-SPARE_DENSE_REGISTERS print-SPARE_FLAVOUR > $@
 
 # TARGETS
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
@@ -75,9 +76,39 @@ floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_RESULTS)/3_place.def
 
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_WORK)/settings.txt
+	status=0; \
 	$(PYTHON3) flow/check_floorplan.py --def $(LAYOUT_RESULTS)/3_place.def \
 	  --settings $(LAYOUT_WORK)/settings.txt \
-	  --global-placement $(LAYOUT_RESULTS)/3_3_place_gp.def
+	  --global-placement $(LAYOUT_RESULTS)/3_3_place_gp.def || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-test || status=1; \
+	exit $$status
+
+# SPARE CELLS
+# The spare section must refuse the placement with group 00 taken out (bin 0,0 left empty) and with
+# a NAND2 of group 01 off its low net, and pass the placement itself.
+SPARE_FAULTS = $(LAYOUT_WORK)/floorplan_bad
+SPARE_CHECK = $(PYTHON3) flow/check_floorplan.py --spares-only --settings $(LAYOUT_WORK)/settings.txt
+
+.PHONY: check-floorplan-test spare-check
+
+check-floorplan-test: $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_WORK)/settings.txt
+	mkdir -p $(SPARE_FAULTS)
+	$(PYTHON3) flow/plant_spare_fault.py remove-group --group 00 --settings $(LAYOUT_WORK)/settings.txt \
+	  $(LAYOUT_RESULTS)/3_place.def $(SPARE_FAULTS)/no_group.def
+	! $(SPARE_CHECK) --def $(SPARE_FAULTS)/no_group.def > $(SPARE_FAULTS)/no_group.log 2>&1
+	grep -E '^FAIL +spare group(s in every bin| within)' $(SPARE_FAULTS)/no_group.log
+	$(PYTHON3) flow/plant_spare_fault.py untie --group 01 --kind nand0 --settings $(LAYOUT_WORK)/settings.txt \
+	  $(LAYOUT_RESULTS)/3_place.def $(SPARE_FAULTS)/untied.def
+	! $(SPARE_CHECK) --def $(SPARE_FAULTS)/untied.def > $(SPARE_FAULTS)/untied.log 2>&1
+	grep -E '^FAIL +spare inputs tied' $(SPARE_FAULTS)/untied.log
+	$(SPARE_CHECK) --def $(LAYOUT_RESULTS)/3_place.def
+
+# The routed layout is checked by default. The checks' include sets a DEF of its own, so only a DEF
+# given on the command line or in the environment is taken here.
+SPARE_DEF = $(if $(filter command line environment,$(origin DEF)),$(DEF),$(LAYOUT_RESULTS)/6_final.def)
+
+spare-check: $(LAYOUT_WORK)/settings.txt
+	$(SPARE_CHECK) --def $(SPARE_DEF)
 
 $(LAYOUT_RESULTS)/3_3_place_gp.def: $(LAYOUT_RESULTS)/3_place.odb
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/write_def.tcl) \
