@@ -1223,8 +1223,11 @@ therefore takes one group at its channel's mouth and one beside each macro, a
 fifth of the pair's height from its far end. A cell at the channel's middle
 then lies 17.4 um across from a side group, and the height balances the
 channel's far end (17.4 + 4.2 um from a side group) against the point where
-the mouth group takes over, which gives 21.6 um at most. The bound for the
-block is therefore 22 um, 19.4 um in the open rows.
+the mouth group takes over, which gives 21.6 um. A group's rows take the free
+span nearest their point, clear of taps and of the read registers in front of
+the west macro, which moved the west groups of the south pairs by 2.1 um in a
+trial placement. The bound for the block is therefore 23 um, and 19.4 um in
+the open rows.
 
 Connection
 ----------
@@ -1254,10 +1257,10 @@ With SE and D low, a spare flop holds 0 in every mode.
 
 Every spare cell and tie is named ``spare_NN_KIND`` and its tie net
 ``spare_NN_low``, so that a script finds them by ``get_cells spare_*``. The
-groups are created right after global placement, on legal sites at their
-planned points, stepping over taps, and are fixed there, because detailed
-placement moved the groups beside the pairs by up to 3 um and out of reach of
-the channels' far ends. The gates, ties and tie nets are set
+groups are created right after global placement, in the free row spans
+nearest their planned points, and are fixed there, because detailed placement
+moved the groups beside the pairs by up to 3 um and out of reach of the
+channels' far ends. The gates, ties and tie nets are set
 dont_touch. The flops stay free, because the tree builder refuses a
 dont_touch sink.
 

@@ -27,7 +27,7 @@ SPARE_KINDS = {"flop0": "SDFH", "flop1": "SDFH", "nand0": "NAND2", "nand1": "NAN
                "nor1": "NOR2", "inv0": "INV", "inv1": "INV", "xor0": "XOR2", "aoi0": "AOI22", "buf0": "BUF",
                "tie": "TIELO"}
 SPARE_FLAVOURS = {"R", "L"}
-SPARE_REACH = 22.0             # um, core cell centre to the nearest group centre
+SPARE_REACH = 23.0             # um, core cell centre to the nearest group centre
 SPARE_WATCH = 20.0             # um, cells farther out are counted
 SPARE_SETTINGS = ("SPARE_PREFIX", "SPARE_COLUMNS", "SPARE_ROWS", "SPARE_DENSE_REGISTERS", "SPARE_FLAVOUR",
                   "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "TECH_LEF", "SC_LEF")

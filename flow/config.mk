@@ -74,6 +74,7 @@ export SPARE_ROWS = 3
 export SPARE_DENSE_REGISTERS = 100
 export SPARE_MERGE_UM = 6
 export SPARE_EDGE_UM = 2
+export SPARE_SEARCH_ROWS = 4
 export SPARE_FLAVOUR = R
 
 export IO_PLACER_H = M4 M6

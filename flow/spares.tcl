@@ -177,13 +177,61 @@ set clock_net [[$block findBTerm core_clk] getNet]
 
 # The cells are fixed on legal sites at their planned place, because detailed
 # placement would otherwise push the groups beside the pairs up to 3 um away.
-# A cell steps over the taps and any other fixed cell in its row.
+# Each row of a group takes the free span nearest its point, within
+# SPARE_SEARCH_ROWS rows, clear of taps, read registers and other groups.
 set fixed_spans [dict create]
 foreach inst [$block getInsts] {
   if { [$inst isFixed] && ![[$inst getMaster] isBlock] } {
     set box [$inst getBBox]
     dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
   }
+}
+
+proc spare_span { block x y width spans } {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows_away [expr { abs([$box yMin] - $y) / $row_height }]
+    if { $rows_away > $::env(SPARE_SEARCH_ROWS) } {
+      continue
+    }
+    set origin [lindex [$row getOrigin] 0]
+    set site [[$row getSite] getWidth]
+    set taken {}
+    if { [dict exists $spans [$box yMin]] } {
+      set taken [lsort -index 0 -integer [dict get $spans [$box yMin]]]
+    }
+    # free intervals of the row
+    set start [$box xMin]
+    set free {}
+    foreach span $taken {
+      lassign $span x0 x1
+      if { $x1 <= $start || $x0 >= [$box xMax] } {
+        continue
+      }
+      if { $x0 > $start } {
+        lappend free [list $start $x0]
+      }
+      set start [expr { max($start, $x1) }]
+    }
+    lappend free [list $start [$box xMax]]
+    foreach interval $free {
+      lassign $interval x0 x1
+      set first [expr { $origin + (($x0 - $origin + $site - 1) / $site) * $site }]
+      set last [expr { $origin + (($x1 - $width - $origin) / $site) * $site }]
+      if { $last < $first } {
+        continue
+      }
+      set want [expr { $origin + round(double($x - $width / 2 - $origin) / $site) * $site }]
+      set left [expr { min(max($want, $first), $last) }]
+      set move [expr { abs($left - $want) + abs([$box yMin] - $y) }]
+      if { $best == "" || $move < [lindex $best 0] } {
+        set best [list $move $row $left]
+      }
+    }
+  }
+  return $best
 }
 
 proc spare_row { block prefix index cells x y spans_name } {
@@ -193,46 +241,24 @@ proc spare_row { block prefix index cells x y spans_name } {
     set master [[ord::get_db] findMaster "[lindex $cell 1]_ASAP7_75t_$::spare_flavour"]
     set width [expr { $width + [$master getWidth] }]
   }
-  set left [expr { $x - $width / 2 }]
-  set site_row ""
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if { [$box yMin] == $y && [$box xMin] <= $left && [$box xMax] >= $left + $width } {
-      set site_row $row
-      break
-    }
+  set best [spare_span $block $x $y $width $spans]
+  if { $best == "" } {
+    utl::error FLW 960 "No free row span holds spare group $index near ([expr { $x / 1000.0 }], [expr { $y / 1000.0 }]) um."
   }
-  if { $site_row == "" } {
-    utl::error FLW 960 "No row holds spare group $index at ([expr { $x / 1000.0 }], [expr { $y / 1000.0 }]) um."
-  }
-  set origin [lindex [$site_row getOrigin] 0]
-  set site [[$site_row getSite] getWidth]
-  set left [expr { $origin + round(double($left - $origin) / $site) * $site }]
+  lassign $best move site_row left
+  set row_y [[$site_row getBBox] yMin]
   set made {}
   foreach cell $cells {
     lassign $cell kind name
     set master [[ord::get_db] findMaster "${name}_ASAP7_75t_$::spare_flavour"]
-    set right [expr { $left + [$master getWidth] }]
-    if { [dict exists $spans $y] } {
-      foreach span [lsort -index 0 -integer [dict get $spans $y]] {
-        lassign $span x0 x1
-        if { $left < $x1 && $right > $x0 } {
-          set left [expr { $origin + (($x1 - $origin + $site - 1) / $site) * $site }]
-          set right [expr { $left + [$master getWidth] }]
-        }
-      }
-    }
-    if { $right > [[$site_row getBBox] xMax] } {
-      utl::error FLW 961 "Spare group $index runs past the end of its row."
-    }
     set inst [odb::dbInst_create $block $master [format "%s%02d_%s" $prefix $index $kind]]
     $inst setOrient [$site_row getOrient]
-    $inst setLocation $left $y
+    $inst setLocation $left $row_y
     $inst setPlacementStatus FIRM
-    dict lappend spans $y [list $left $right]
-    set left $right
+    set left [expr { $left + [$master getWidth] }]
     lappend made $inst
   }
+  dict lappend spans $row_y [list [[[lindex $made 0] getBBox] xMin] $left]
   return $made
 }
 
