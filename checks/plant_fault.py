@@ -25,6 +25,21 @@ def swap_link(args):
     print(f"plant fault: SI of {first} (chain 0, position 10) and {second} (chain 1, position 20) swapped")
 
 
+def link_spare(args):
+    """Puts a spare flop's SE on the scan enable of a chain flop, as a fix that links it would."""
+    chains = chain_report(args.chains)
+    text = open(args.netlist).read()
+    chain_flop = re.search(r"\\" + re.escape(chains[0][0]) + r" \s*\((.*?)\);", text, re.S)
+    enable = chain_flop and re.search(r"\.SE\(([^()]*)\)", chain_flop.group(1))
+    spare = re.search(r"\b" + re.escape(args.spare) + r"\s*\((.*?)\);", text, re.S)
+    pin = spare and re.search(r"\.SE\(([^()]*)\)", spare.group(1))
+    if not enable or not pin:
+        sys.exit(f"plant fault: no SE pin found for {chains[0][0]} or {args.spare}")
+    start, end = spare.start(1) + pin.start(1), spare.start(1) + pin.end(1)
+    open(args.out, "w").write(text[:start] + enable.group(1) + text[end:])
+    print(f"plant fault: SE of {args.spare} moved to {enable.group(1).strip()}, the scan enable of chain 0")
+
+
 def unreset(args):
     """Copies the RTL with the clear of the retire stage's output_valid taken out."""
     os.makedirs(args.out, exist_ok=True)
@@ -84,6 +99,11 @@ def main():
     command.add_argument("netlist")
     command.add_argument("chains")
     command.add_argument("out")
+    command = commands.add_parser("link-spare")
+    command.add_argument("netlist")
+    command.add_argument("chains")
+    command.add_argument("out")
+    command.add_argument("--spare", default="spare_00_flop0")
     command = commands.add_parser("unreset")
     command.add_argument("out")
     command.add_argument("files", nargs="+")
@@ -94,7 +114,7 @@ def main():
     command.add_argument("ir")
     command.add_argument("out")
     args = parser.parse_args()
-    {"swap-link": swap_link, "unreset": unreset, "more-slvt": more_slvt, "ir-drop": ir_drop}[args.command](args)
+    {"swap-link": swap_link, "link-spare": link_spare, "unreset": unreset, "more-slvt": more_slvt, "ir-drop": ir_drop}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -34,14 +34,22 @@ def chain_report(path):
     return chains
 
 
-def scan_flops(path):
-    """Names of the scan flop instances of a flat netlist."""
+def scan_flops(path, spare_prefix):
+    """Names of the scan flop instances of a flat netlist, and of the unused spares among them.
+
+    A spare is left out only while its name has the spare prefix and its SE and SI sit on its group's
+    tie net, so that a spare flop that a fix has linked must be in the chain report."""
     flops = set()
-    for line in open(path):
-        match = re.match(r"\s*SDF\w+\s+(\\\S+|[A-Za-z_]\w*)", line)
-        if match:
-            flops.add(match.group(1).lstrip("\\"))
-    return flops
+    spares = set()
+    text = open(path).read()
+    for match in re.finditer(r"^\s*SDF\w+\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", text, re.M | re.S):
+        name = match.group(1).lstrip("\\")
+        flops.add(name)
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*([^()\s]*)\s*\)", match.group(2)))
+        tie = re.compile(rf"^{re.escape(spare_prefix)}\d+_low$")
+        if name.startswith(spare_prefix) and all(tie.match(pins.get(pin, "")) for pin in ("SE", "SI")):
+            spares.add(name)
+    return flops, spares
 
 
 def main():
@@ -51,14 +59,17 @@ def main():
     parser.add_argument("--simulate", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     parser.add_argument("models", nargs="+", help="cell and macro models")
     args = parser.parse_args()
 
     chains = chain_report(args.chains)
     lengths = {chain: len(flops) for chain, flops in chains.items()}
     listed = set(name for flops in chains.values() for name in flops)
-    present = scan_flops(args.netlist)
-    print(f"scan shift: {args.netlist}, {len(present)} scan flops, {sum(lengths.values())} in the report")
+    present, spares = scan_flops(args.netlist, args.spare_prefix)
+    print(f"scan shift: {args.netlist}, {len(present)} scan flops, {len(spares)} of them unused spares, "
+          f"{sum(lengths.values())} in the report")
+    present -= spares
 
     # The report must name exactly the netlist's scan flops, or the lengths below mean nothing.
     if listed != present:

@@ -1200,12 +1200,13 @@ columns over 245.43 um give w = 18.88 um and 19.4 um at most. Two rows would
 need 25 columns (50 groups) for the same bound.
 
 A group sits at the centre of each bin. A bin holding 100 or more registers of
-the units and retire after global placement takes two groups, at a quarter and
-three quarters of its width, because the fixes are likeliest in the flip rule,
-the counters and retire; registers are counted because synthesis keeps their
-names and not the names of gates. The threshold selects the bins over the
-units and retire in the trial placement (100 to 535 registers there, against 0
-to 74 elsewhere).
+the units, retire and the counters after global placement takes two groups,
+at a quarter and three quarters of its width, and one holding 300 or more
+takes three, at a sixth, a half and five sixths, because the fixes are
+likeliest in the flip rule, the counters and retire. Registers are counted
+because synthesis keeps their names and not the names of gates. The threshold
+selects the bins over the units, retire and the counters in a trial placement
+(102 to 509 registers there, against 0 to 74 elsewhere).
 
 Keep-outs
 ---------

@@ -33,7 +33,7 @@ SPARE_SETTINGS = ("SPARE_PREFIX", "SPARE_COLUMNS", "SPARE_ROWS", "SPARE_DENSE_RE
                   "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "TECH_LEF", "SC_LEF")
 CELL_MASTER = re.compile(r"^([A-Z0-9]+?)x[0-9p]+[a-z]*_ASAP7_75t_([A-Z]+)$")
 NOT_FUNCTION = re.compile(r"^(TAPCELL|FILLER|FILLCELL|DECAP)")
-DENSE_NAME = re.compile(r"^u_core\.(g_unit\[[0-9]+\]|u_retire)\.")
+DENSE_NAME = re.compile(r"^u_core\.(g_unit\[[0-9]+\]|u_retire|u_counters)\.")
 MEMORY_PAIR = re.compile(r"(?:^|\.)g_pair\[(\d+)\]")
 SPARE_CLOCK = "core_clk"
 
@@ -924,7 +924,7 @@ class Checker:
             if place and master.startswith(("SDF", "DFF")) and DENSE_NAME.match(name.replace("\\", "")):
                 registers[bin_of(place[0] / design.units, place[1] / design.units)] += 1
         crowded = sorted(item for item, total in registers.items() if item and total >= dense)
-        self.record(f"spare groups in bins of {dense} or more unit and retire registers", None,
+        self.record(f"spare groups in bins of {dense} or more unit, retire and counter registers", None,
                     ", ".join(f"({column},{row}) {registers[(column, row)]} registers in "
                               f"{len(held[(column, row)])} group{'' if len(held[(column, row)]) == 1 else 's'}"
                               for column, row in crowded) or "none")

@@ -2,9 +2,10 @@
 set block [ord::get_db_block]
 set faults {}
 
-# read registers released
+# read registers released, spares kept in place
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] } {
+  if { [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
+       && ![string match "$::env(SPARE_PREFIX)*" [$inst getName]] } {
     $inst setPlacementStatus PLACED
   }
 }

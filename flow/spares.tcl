@@ -1,7 +1,8 @@
 # SPARE CELL GROUPS
 # Groups stand on a grid of SPARE_COLUMNS by SPARE_ROWS bins over the core,
 # outside the memory pairs, their halos and channels. A bin that holds at least
-# SPARE_DENSE_REGISTERS registers of the units and retire gets two groups.
+# SPARE_DENSE_REGISTERS registers of the units, retire and the counters gets two
+# groups, and three from three times as many.
 # Points on a pair move to its nearest free edge, and a point within
 # SPARE_MERGE_UM of one already taken is dropped.
 set block [ord::get_db_block]
@@ -44,7 +45,7 @@ dict for {index boxes} $pairs {
 }
 
 # DENSE BINS
-set dense_pattern {^u_core\.(g_unit\[[0-9]+\]|u_retire)\.}
+set dense_pattern {^u_core\.(g_unit\[[0-9]+\]|u_retire|u_counters)\.}
 set counts [dict create]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isSequential] } {
@@ -134,7 +135,10 @@ for { set row 0 } { $row < $rows } { incr row } {
   for { set column 0 } { $column < $columns } { incr column } {
     set y [expr { round($core_y0 + ($row + 0.5) * $bin_height) }]
     set registers [expr { [dict exists $counts "$column $row"] ? [dict get $counts "$column $row"] : 0 }]
-    if { $registers >= $::env(SPARE_DENSE_REGISTERS) } {
+    if { $registers >= 3 * $::env(SPARE_DENSE_REGISTERS) } {
+      set offsets {0.1667 0.5 0.8333}
+      set kind dense
+    } elseif { $registers >= $::env(SPARE_DENSE_REGISTERS) } {
       set offsets {0.25 0.75}
       set kind dense
     } else {
