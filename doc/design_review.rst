@@ -13,7 +13,10 @@ Case 24 came from the layout of the revised code. Release 1.2 added the
 counter CORRECTED_BITS as a functional ECO on the layout of release 1.1. Its
 change plan was reviewed in the same way before the RTL patch was written (25
 to 31), and cases 32 and 33 came from the ECO's layouts. Release 2.0 takes that
-patch into the RTL as it stood. Every fix below is part of *Flip decoder
+patch into the RTL as it stood. Its spare-cell groups were reviewed by a
+reviewer who had no part in them, against the requirements, the plan and the
+specification's floorplan and spare-cell sections, on placements and routes of
+the flow with spares (cases 34 to 44). Every fix below is part of *Flip decoder
 specification*, and the last column names the run that covers it.
 
 .. list-table::
@@ -340,3 +343,97 @@ specification*, and the last column names the run that covers it.
        outputs cross the core, into the counter's sum a cycle ahead.
      - ECO sign-off (slack), testbench runs (counter reads in every run,
        run corrected_bits)
+   * - 34
+     - The scan shift check compares the chain report with every scan flop of
+       the netlist, and the 108 spare flops are on no chain, so it refused
+       every netlist with spares ("report and netlist differ (0 and 108
+       flops)", on a netlist after the clock tree).
+     - serious
+     - The check leaves a flop out only while its name has the spare prefix
+       and its SE and SI sit on its group's tie net. A spare that a fix links
+       must then be in the chain report.
+     - scan shift on the routed netlist (run r13), with a planted fault that
+       puts spare_00_flop0's SE on the scan enable
+   * - 35
+     - Nearly every register of the units, check groups and retire is clocked
+       through a gate (97 to 100%), but the spare flops run from the root, so
+       a spare cannot stand in for such a register without a hold mux. A group
+       has the gates for one, and there is no spare clock gate.
+     - moderate
+     - The specification gives the hold mux that stores the complement
+       (AOI22 and an inverter), the second bit from the neighbouring group's
+       gates, and moving the clock pin onto the stage gate's leaf net as the
+       metal change. A larger group would take the spares over 2% of the
+       cells; a spare gate with no sinks on the tree was not tried.
+     - specification (Using the spares); the first metal-only fix
+   * - 36
+     - The distance bound holds for the cells in a pair's channel only in a
+       straight line across a macro, on M5 and M6; staying on M2 to M4 they
+       lie 26.5 to 28.5 um from a group. With groups legalized by detailed
+       placement, the bound of 22 um was missed by 0.19 um.
+     - moderate
+     - Groups are fixed in the free row span nearest their point, the bound
+       is 23 um from the derivation, and the specification states the
+       channel's reach on M2 to M4. A group inside a channel would take the
+       read registers' rows and the macros' pin access.
+     - floorplan check in CI, spare check on the routed layout (run r13)
+   * - 37
+     - The density rule counted only the units' and retire's registers, so the
+       counters (430 to 510 registers in a bin) had one group, and a bin of
+       533 registers got the same two groups as one of 104.
+     - moderate
+     - The counters' registers are counted too, and a bin of 300 or more
+       takes three groups.
+     - floorplan check's list of dense bins (run r13)
+   * - 38
+     - The spare flops take clock leaves of their own, because their
+       neighbours are gated: 103 more clock buffers (+18.6%), 6.3% more clock
+       wire and about 0.54 mW at SS, on a tree built with and without them.
+     - moderate
+     - Kept, because a fix then changes no clock wire; the specification
+       gives the cost, and the power figure of the release includes it.
+     - power and clock figures of run r13
+   * - 39
+     - The spare flops see their clock up to 9 ps later than their
+       neighbours at FF, so a scan link into one, which has no gate on it,
+       loses that much hold.
+     - moderate
+     - The specification says where a link into a spare comes from, that it
+       may run through the group's buffer, and that the fix is timed at FF.
+     - the first metal-only fix
+   * - 40
+     - No fix has been made on the spares, and no sign-off configuration holds
+       the base layers (``[frozen]`` with ``base_layers``).
+     - moderate
+     - Open: the next change is the metal-only fix that exercises the spares,
+       with its own configuration. The ECO stages of ``flow/`` are kept for it.
+     - none yet
+   * - 41
+     - The placement checks released every fixed standard cell after
+       legalization, the spares included, and 20 spare cells moved by up to
+       0.27 um by the global route's repair.
+     - minor
+     - Only the read registers are released; the floorplan check fails a spare
+       that is not fixed.
+     - floorplan check in CI, spare check on the routed layout (run r13)
+   * - 42
+     - The specification gave a tie net as 3.5 um and 17 fF; routed, they are
+       6.2 um on average, 11.5 um at most, and 49 of 54 use M4.
+     - minor
+     - The specification gives the routed figures.
+     - specification (Spare cells)
+   * - 43
+     - Six of 594 spare outputs have no free M2 track over their pin in a
+       trial route, against 0.27% of the same cells in the logic.
+     - minor
+     - Listed in the specification; a fix there moves the blocking wire.
+       Blockages over the spare pins were not tried.
+     - none
+   * - 44
+     - The specification did not say what size of fix the spares serve, while
+       the one functional change so far added 1,269 cells.
+     - minor
+     - The specification states that the groups serve fixes of a few gates
+       and one or two register bits within about 20 um, and that larger
+       changes take new base layers.
+     - specification (Using the spares)

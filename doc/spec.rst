@@ -1235,26 +1235,31 @@ Connection
 
 Every input of a group, the flops' D, SI and SE included, is tied low by the
 group's own tie cell, and every output is left open. One tie serves the 23
-inputs of its group. Its net spans the group's two rows, about 3.5 um and
-17 fF, and carries a constant, so the fanout costs one cell and one short net;
-repair leaves it alone (it reports the 54 or so tie nets as held). A fix
-cuts the inputs it needs from that net in metal. A tie for each cell would
-cost 11 more cells a group for nothing that a fix needs.
+inputs of its group. Its net carries a constant, so the fanout costs one cell
+and one short net, about 15 to 20 fF of pins at SS and 6 um of wire on
+average in a trial route (11.5 um at most, M2 to M4); TIELOx1 has no timing
+arc and no capacitance limit, and repair leaves the net alone (it reports
+every tie as held). A fix cuts the inputs it needs from that net in metal. A
+tie for each cell would cost 11 more cells a group for nothing that a fix
+needs.
 
 The flops are clocked from core_clk's root net before the tree is built, so
 that the tree builder balances them with their neighbours. A fix that uses a
 spare flop then changes no clock wire, and the tree keeps its skew; a flop on
 a clock branch added by a fix would take the hold loss of release 1.2 again
-(*Design review*, case 26). The spare flops add about 1% to core_clk's
-sinks. No spare is clocked by pclk: an APB fix that needs a register moves a
-spare flop's clock pin to a pclk leaf net, which is a metal change of one
-clock net.
+(*Design review*, case 26). The cost is measured: the spare flops are 1.2% of
+core_clk's sinks, but their neighbours are gated, so they take leaves of their
+own, about 100 more clock buffers and 1,800 um of clock wire, some 0.5 mW at
+SS (*Design review*, case 38). No spare is clocked by pclk: an APB fix that
+needs a register moves a spare flop's clock pin to a pclk leaf net, which is a
+metal change of one clock net.
 
 The spare flops join no scan chain. A link in a chain needs the flop's output,
 which the group leaves open for the fix, and chains through spares would
-change their order at every fix. A fix that uses a spare flop also links it
-into its nearest chain, and the scan shift check then reads the new chain.
-With SE and D low, a spare flop holds 0 in every mode.
+change their order at every fix. With SE and D low, a spare flop holds 0 in
+every mode. The scan shift check leaves a spare flop out only while its SE and
+SI sit on its group's tie net, so a spare that a fix has linked must appear in
+the chain report.
 
 Every spare cell and tie is named ``spare_NN_KIND`` and its tie net
 ``spare_NN_low``, so that a script finds them by ``get_cells spare_*``. The
@@ -1264,6 +1269,32 @@ moved the groups beside the pairs by up to 3 um and out of reach of the
 channels' far ends. The gates, ties and tie nets are set
 dont_touch. The flops stay free, because the tree builder refuses a
 dont_touch sink.
+
+Using the spares
+----------------
+
+The groups are sized for small fixes: a few gates and one or two register
+bits within about 20 um. A change of the size of CORRECTED_BITS (1,269 cells
+in release 1.2) goes through the ECO flow with new base layers. A fix made on
+the spares follows these rules.
+
+- Nearly every register of the units, the check groups and retire is clocked
+  through a gate, but the spare flops run every cycle. A spare that stands in
+  for a gated register stores the complement through a hold mux, D =
+  AOI22(en, d, en_n, QN), so that QN carries the bit. One group has the AOI22
+  and inverter for one such register; a second enabled bit takes the gates of
+  the neighbouring group. Moving a spare flop's clock pin onto the leaf net of
+  the stage's own gate is the other way, and is a metal change of one clock net.
+- A link into a chain runs from the chain flop whose clock arrives no earlier
+  than the spare's, or through the group's buffer, because the spare flops sit
+  on leaves of their own and see their clock up to 9 ps later than their
+  neighbours at FF (*Design review*, case 39). The fix is timed at FF before
+  it is accepted, and the chain report is rewritten with the new link.
+- The 23 um bound is a straight-line distance. A cell in a pair's channel
+  reaches its side groups only across a macro, on M5 and M6; on M2 to M4 it
+  reaches the mouth group within 28.5 um.
+- A few spare outputs have no free M2 track over their pin in a trial route
+  (six of 594); a fix there moves the blocking wire.
 
 Track budget at the group boundaries
 ====================================

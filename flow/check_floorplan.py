@@ -137,6 +137,7 @@ class Design:
         self.die = None
         self.rows = []
         self.components = {}
+        self.status = {}
         self.pins = {}
         self.nets = {}
         self.special_layers = set()
@@ -228,6 +229,7 @@ class Design:
                 if statement[index + 1] != "(" or statement[index + 4] != ")":
                     raise ValueError(name)
                 place = (int(statement[index + 2]), int(statement[index + 3]), statement[index + 5])
+                self.status[name] = item
         self.components[name] = (master, place)
 
     def _pins(self, statement):
@@ -794,6 +796,8 @@ class Checker:
                 problems.append(f"{name} is {master}")
             elif master not in library.size or place is None:
                 problems.append(f"{name} {master} unplaced or not in the LEF")
+            elif design.status.get(name) != "FIXED":
+                problems.append(f"{name} is not fixed")
             else:
                 flavours[cell.group(2)] += 1
         for number, cells in sorted(groups.items()):
@@ -805,7 +809,7 @@ class Checker:
                     if library.kind.get(master) == "CORE" and not name.startswith(prefix)
                     and not NOT_FUNCTION.match(master)]
         share = 100 * count / len(function) if function else 0.0
-        self.record("spare groups complete, each cell of its kind, no SLVT", bool(groups) and not problems,
+        self.record("spare groups complete, each cell of its kind and fixed, no SLVT", bool(groups) and not problems,
                     f"{len(groups)} groups, {count} cells "
                     f"({', '.join(f'{number} {tag}' for tag, number in sorted(flavours.items()))}), "
                     f"{share:.1f}% of {len(function)} function cells"
