@@ -11,21 +11,3 @@ set_global_routing_layer_adjustment M5 0.0
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.0
 
-
-# M6 OVER THE MEMORIES
-# Over a memory M6 is the only horizontal layer, and the vias of its straps to
-# M5 and M7 take tracks that the global route counts as free. With no reserve
-# there, detailed routing left 1,090 markers, most of them on M6 over pairs 1
-# to 3, and rounds of rerouting did not clear them. A fifth of M6 is kept back
-# over each memory, so that buses take the half of the core beside the pair.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment \
-      [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
-        [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]] \
-      -layer M6 -adjustment 0.2
-  }
-}
