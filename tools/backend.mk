@@ -12,7 +12,12 @@ VIEW_CORNERS := slow typical fast
 KIT_LYT = $(KIT_PLATFORM)/KLayout/asap7.lyt
 
 BACKEND_FLOW = $(LAYOUT_FLOW) NUM_CORES=$(BACKEND_THREADS)
-ROUTE_FLOW = $(LAYOUT_FLOW) NUM_CORES=$(ROUTE_THREADS)
+# The router stops on its own when its count of markers falls too slowly, which
+# left 1,090 markers over the memories in the first run with CORRECTED_BITS in
+# the RTL; with a time limit it goes on with new starts while they gain.
+ROUTE_TIME_LIMIT := 2400
+ROUTE_FLOW = $(LAYOUT_FLOW) NUM_CORES=$(ROUTE_THREADS) \
+  DETAILED_ROUTE_ARGS='-droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -droute_time_limit $(ROUTE_TIME_LIMIT)'
 
 CTS_SOURCES := flow/cts_prepare.tcl flow/cts.tcl flow/config.mk constraints/func.sdc
 GRT_SOURCES := flow/grt_layers.tcl flow/grt_check.tcl
@@ -28,7 +33,7 @@ $(KEYS)/layout-grt.key: $(GRT_SOURCES) FORCE
 	$(call content_key,grt)
 
 $(KEYS)/layout-route.key: $(ROUTE_SOURCES) FORCE
-	$(call content_key,route)
+	$(call content_key,route $(ROUTE_TIME_LIMIT))
 
 $(KEYS)/layout-eco.key: $(ECO_SOURCES) FORCE
 	$(call content_key,eco)
