@@ -46,14 +46,54 @@ def spare_prefix(path):
     sys.exit(f"plant fault: no SPARE_PREFIX in {path}")
 
 
+def setting(path, name):
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith(name + ":") and line.split(":", 1)[1].strip():
+                return line.split(":", 1)[1].strip()
+    sys.exit(f"plant fault: no {name} in {path}")
+
+
+def groups_in_bin(args, prefix):
+    """Numbers of the groups whose centre lies in bin COLUMN,ROW of the spare grid."""
+    column, row = (int(value) for value in args.bin.split(","))
+    x0, y0, x1, y1 = (float(value) for value in setting(args.settings, "CORE_AREA").split())
+    columns = int(setting(args.settings, "SPARE_COLUMNS"))
+    rows = int(setting(args.settings, "SPARE_ROWS"))
+    units = 1000
+    places = {}
+    pattern = re.compile(r"^\s*-\s+" + re.escape(prefix) + r"(\d+)_\w+\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)")
+    with open(args.def_file) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            match = pattern.match(line)
+            if match:
+                places.setdefault(match.group(1), []).append((int(match.group(2)) / units, int(match.group(3)) / units))
+    chosen = []
+    for number, points in sorted(places.items()):
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        if (int((x - x0) / ((x1 - x0) / columns)), int((y - y0) / ((y1 - y0) / rows))) == (column, row):
+            chosen.append(number)
+    if not chosen:
+        sys.exit(f"plant fault: no group in bin {args.bin} of {args.def_file}")
+    return chosen
+
+
 def remove_group(args):
-    group = spare_prefix(args.settings) + args.group
-    member = re.compile(r"\(\s*" + re.escape(group) + r"_\w+\s+\S+\s*\)\s*")
+    prefix = spare_prefix(args.settings)
+    if not args.bin and not args.group:
+        sys.exit("plant fault: give --group or --bin")
+    numbers = groups_in_bin(args, prefix) if args.bin else [args.group]
+    groups = [prefix + number for number in numbers]
+    member = re.compile(r"\(\s*(?:" + "|".join(re.escape(group) for group in groups) + r")_\w+\s+\S+\s*\)\s*")
     removed = {"COMPONENTS": 0, "NETS": 0, "pins": 0}
 
     def edit(section, text):
         name = statement_name(text)
-        if (section == "COMPONENTS" and name.startswith(group + "_")) or name == f"{group}_low":
+        if (section == "COMPONENTS" and any(name.startswith(group + "_") for group in groups)) \
+                or name in {f"{group}_low" for group in groups}:
             removed[section] += 1
             return None
         if section == "NETS":
@@ -62,13 +102,15 @@ def remove_group(args):
         return text
 
     rewrite(args.def_file, args.out, edit)
-    if not removed["COMPONENTS"] or removed["NETS"] != 1:
-        sys.exit(f"plant fault: group {group} not found in {args.def_file}")
-    print(f"plant fault: {group} removed, {removed['COMPONENTS']} cells, its low net and "
+    if not removed["COMPONENTS"] or removed["NETS"] != len(groups):
+        sys.exit(f"plant fault: groups {' '.join(groups)} not found in {args.def_file}")
+    print(f"plant fault: {' '.join(groups)} removed, {removed['COMPONENTS']} cells, their low nets and "
           f"{removed['pins']} pins on other nets")
 
 
 def untie(args):
+    if not args.group:
+        sys.exit("plant fault: give --group")
     group = spare_prefix(args.settings) + args.group
     cell = f"{group}_{args.kind}"
     low = f"{group}_low"
@@ -90,14 +132,15 @@ def untie(args):
 def main():
     parser = argparse.ArgumentParser(description="Copies a placed DEF with one spare cell fault in it.")
     commands = parser.add_subparsers(dest="command", required=True)
-    command = commands.add_parser("remove-group", help="drop one group, its low net and its clock pins")
+    command = commands.add_parser("remove-group", help="drop one group, or every group of a bin, with low nets and clock pins")
+    command.add_argument("--bin", help="COLUMN,ROW of the spare grid, in place of --group")
     command.set_defaults(run=remove_group)
     command = commands.add_parser("untie", help="take one spare cell off its group's low net")
     command.add_argument("--kind", required=True, help="cell of the group, such as nand0")
     command.set_defaults(run=untie)
     for command in commands.choices.values():
         command.add_argument("--settings", required=True, help="the flow's variables, with SPARE_PREFIX")
-        command.add_argument("--group", required=True, help="group number, such as 00")
+        command.add_argument("--group", help="group number, such as 00")
         command.add_argument("def_file")
         command.add_argument("out")
     args = parser.parse_args()
