@@ -84,7 +84,7 @@ check-floorplan: $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_WORK)/settings.txt
 	exit $$status
 
 # SPARE CELLS
-# The spare section must refuse the placement with group 00 taken out (bin 0,0 left empty) and with
+# The spare section must refuse the placement with the groups of bin 0,0 taken out and with
 # a NAND2 of group 01 off its low net, and pass the placement itself.
 SPARE_FAULTS = $(LAYOUT_WORK)/floorplan_bad
 SPARE_CHECK = $(PYTHON3) flow/check_floorplan.py --spares-only --settings $(LAYOUT_WORK)/settings.txt
@@ -93,7 +93,7 @@ SPARE_CHECK = $(PYTHON3) flow/check_floorplan.py --spares-only --settings $(LAYO
 
 check-floorplan-test: $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_WORK)/settings.txt
 	mkdir -p $(SPARE_FAULTS)
-	$(PYTHON3) flow/plant_spare_fault.py remove-group --group 00 --settings $(LAYOUT_WORK)/settings.txt \
+	$(PYTHON3) flow/plant_spare_fault.py remove-group --bin 0,0 --settings $(LAYOUT_WORK)/settings.txt \
 	  $(LAYOUT_RESULTS)/3_place.def $(SPARE_FAULTS)/no_group.def
 	! $(SPARE_CHECK) --def $(SPARE_FAULTS)/no_group.def > $(SPARE_FAULTS)/no_group.log 2>&1
 	grep -E '^FAIL +spare group(s in every bin| within)' $(SPARE_FAULTS)/no_group.log
