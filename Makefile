@@ -170,8 +170,10 @@ all: $(ALL_TARGETS)
 
 # SIGN-OFF
 # The whole sign-off runs on the routed layout, then the own checks on its netlist, parasitics and views:
-# clock tree at SS and FF, Liberty views against flat timing after their planted fault, and the split of
-# the IR drop by layer after its planted fault.
+# scan shift, four-state reset, SLVT share, clock tree at SS and FF, Liberty views against flat timing
+# after their planted fault, the split of the IR drop by layer after its planted fault, the spare
+# groups of the routed layout, and equivalence of the routed netlist with every compare point proved,
+# after its planted fault.
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 
 signoff: gds gds-test views
@@ -183,6 +185,8 @@ signoff: gds gds-test views
 	  DEF=$(FINAL_DEF) SPEF=$(LAYOUT_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory liberty-check-test || status=1; \
 	$(MAKE) --no-print-directory ir-split ir-split-test || status=1; \
+	$(MAKE) --no-print-directory spare-check || status=1; \
+	$(MAKE) --no-print-directory equivalence-final equivalence-final-test || status=1; \
 	exit $$status
 
 clean:

@@ -99,6 +99,9 @@ check-faults: $(NETLIST) $(CELL_MODELS)
 	$(PYTHON3) checks/plant_fault.py swap-link $(NETLIST) $(SCAN_REPORT) $(FAULTS)/swapped_link.v
 	! $(MAKE) -f checks/checks.mk scan-shift NETLIST=$(FAULTS)/swapped_link.v > $(FAULTS)/scan-shift.log 2>&1
 	grep -h 'SCAN SHIFT FAIL' $(FAULTS)/scan-shift.log
+	$(PYTHON3) checks/plant_fault.py link-spare $(NETLIST) $(SCAN_REPORT) $(FAULTS)/linked_spare.v
+	! $(MAKE) -f checks/checks.mk scan-shift NETLIST=$(FAULTS)/linked_spare.v > $(FAULTS)/scan-shift-spare.log 2>&1
+	grep -h 'spare_00_flop0 is in the netlist and on no chain' $(FAULTS)/scan-shift-spare.log
 	$(PYTHON3) checks/plant_fault.py unreset $(FAULTS)/unreset_rtl $(CHECK_RTL)
 	! $(MAKE) -f checks/checks.mk four-state-rtl CHECK_RTL="$(UNRESET_RTL)" CHECKS_BUILD=$(FAULTS) \
 	  > $(FAULTS)/four-state-rtl.log 2>&1
@@ -110,3 +113,30 @@ check-faults: $(NETLIST) $(CELL_MODELS)
 	  CHECKS_BUILD=$(FAULTS) > $(FAULTS)/clock-tree.log 2>&1
 	grep -h 'no tree is built' $(FAULTS)/clock-tree.log
 	@echo "CHECK FAULTS PASS: every check failed on its planted fault"
+
+# LEF COMPARISON
+# The released abstract has no default, so that a view is never compared with the wrong release.
+LEF ?= build/flow/views/flip_decoder.lef
+REFERENCE_LEF ?=
+LEF_FAULTS = $(CHECKS_BUILD)/lef-compare
+NEED_REFERENCE_LEF = $(if $(REFERENCE_LEF),,$(error REFERENCE_LEF is not set: name the released abstract, \
+  as in REFERENCE_LEF=PATH/flip_decoder.lef))
+
+.PHONY: lef-compare lef-compare-test
+
+lef-compare:
+	$(NEED_REFERENCE_LEF)
+	$(PYTHON3) checks/lef_compare.py $(REFERENCE_LEF) $(LEF)
+
+# The first shape of the first pin moves up by one M4 track (0.048 um). Only a found difference
+# (exit 1) counts, not an unreadable file.
+lef-compare-test:
+	$(NEED_REFERENCE_LEF)
+	mkdir -p $(LEF_FAULTS)
+	awk '/^ *PIN / { pin++ } pin == 1 && !moved && $$1 == "RECT" { \
+	  printf "        RECT  %s %.3f %s %.3f ;\n", $$2, $$3 + 0.048, $$4, $$5 + 0.048; moved = 1; next } { print }' \
+	  $(REFERENCE_LEF) > $(LEF_FAULTS)/moved_pin.lef
+	status=0; $(PYTHON3) checks/lef_compare.py $(REFERENCE_LEF) $(LEF_FAULTS)/moved_pin.lef || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "lef-compare-test: exit $$status, where the moved pin must give 1"; exit 1; fi
+	$(PYTHON3) checks/lef_compare.py $(REFERENCE_LEF) $(REFERENCE_LEF)
+	@echo "lef-compare-test: the moved pin is found, and the reference equals itself"
