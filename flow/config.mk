@@ -115,7 +115,11 @@ export GRT_SETUP_FLOOR = -20
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR_PROJECT)/route.tcl
 
 # ECO
-export ECO_SETUP_MARGIN = 0
+# Setup is repaired on the routed layout up to 100 ps at the flow's own
+# timing, which read the worst path 50 ps below the sign-off's in the first
+# routed run with CORRECTED_BITS: weak drivers on long nets (an SDFHx1 and an
+# INVx1 rebuffer with slews over 150 ps) left setup at SS at +63 ps.
+export ECO_SETUP_MARGIN = 100
 export ECO_HOLD_MARGIN = 10
 export ECO_REROUTE_REACH = 2
 

@@ -29,6 +29,13 @@ proc net_shapes { block } {
   return $shapes
 }
 
+# The routes of this stage take the flow's own router settings.
+if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+} else {
+  set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+}
+
 # ROUTER VIOLATIONS
 # Nets within ECO_REROUTE_REACH of a violation are routed again too, which
 # gives the router room that the violating nets alone lack.
@@ -49,7 +56,7 @@ while { [llength $nets] > 0 } {
   }
   global_route -end_incremental
   set report $::env(REPORTS_DIR)/5_4_eco_reroute_$round.rpt
-  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  detailed_route -output_drc $report {*}$route_args
   set nets [marked_nets $report $::env(ECO_REROUTE_REACH) 0]
 }
 
@@ -112,8 +119,7 @@ global_route -end_incremental
 # ROUTE
 filler_placement $::env(FILL_CELLS)
 global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 extract_wires 5_4_eco_after
