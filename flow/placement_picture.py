@@ -322,8 +322,10 @@ def main():
     view.set_config("grid-visible", "false")
     view.set_config("grid-show-ruler", "false")
     view.clear_layers()
-    for key, (index, colour) in list(layers.items()) + [("outline", (outline, 0x000000)),
-                                                        ("text", (text, TEXT_COLOUR))]:
+    # The spare groups are drawn over the cells.
+    drawn = [item for item in layers.items() if item[0] != "spare"]
+    drawn += [item for item in layers.items() if item[0] == "spare"]
+    for key, (index, colour) in drawn + [("outline", (outline, 0x000000)), ("text", (text, TEXT_COLOUR))]:
         node = lay.LayerPropertiesNode()
         info = layout.get_info(index)
         node.source = f"{info.layer}/{info.datatype}"
