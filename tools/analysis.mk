@@ -3,6 +3,7 @@ GROUP_INSTANCES ?= u_core.g_group[%d].*
 BUS_LAYERS ?= M4 M6
 PICTURE_STAGE ?= 3_place
 PLACEMENT_PICTURE ?= $(BACKEND_WORK)/placement.png
+PICTURE_WIDTH ?= 1400
 HOLD_PATHS ?= 20
 HOLD_SURVEY ?= 20000
 
@@ -24,7 +25,7 @@ track-use: $(LAYOUT_RESULTS)/5_1_grt.odb
 placement-picture: $(LAYOUT_RESULTS)/$(PICTURE_STAGE).def
 	mkdir -p $(BACKEND_REPORTS) $(dir $(PLACEMENT_PICTURE))
 	$(PYTHON3) flow/placement_picture.py --def $< --lef $(wildcard $(LAYOUT_PLATFORM)/lef/*.lef) \
-	  --picture $(PLACEMENT_PICTURE) --table $(BACKEND_REPORTS)/$(PICTURE_STAGE)_modules.txt
+	  --picture $(PLACEMENT_PICTURE) --width $(PICTURE_WIDTH) --table $(BACKEND_REPORTS)/$(PICTURE_STAGE)_modules.txt
 
 # HOLD PATH CLASSES
 # Each mode is timed at the fast corner in a session of its own, as in the
