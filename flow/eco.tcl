@@ -94,7 +94,29 @@ if { $limits_broken } {
   repair_design
 }
 if { $setup_short } {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin
+
+  # CAPTURE REGISTERS
+  # A register at an end that repair leaves short of the margin takes the SLVT
+  # master of its footprint, whose setup time is shorter. The retire FIFO's
+  # write_ready, behind the retire_ready port, stayed 1.3 ps short of 100 ps at
+  # SS in the sign-off after repair. Clock gates keep theirs, because a faster
+  # gate clocks its registers earlier.
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $setup_margin] {
+    set pin [get_property $path endpoint]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    if { [regexp {^(SDFH\w+_ASAP7_75t_)(R|L)$} $master -> base] } {
+      replace_cell $inst ${base}SL
+      incr swapped
+    }
+  }
+  puts "ECO: $swapped registers short of the setup margin take the SLVT master"
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
