@@ -42,6 +42,10 @@ class CheckError(Exception):
     pass
 
 
+class NoBound(CheckError):
+    """A table whose index gives no error bound; the port is still compared."""
+
+
 # LIBERTY
 TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
 
@@ -214,7 +218,7 @@ def curvature(index, values, interval):
         y0, y1, y2 = values[first:first + 3]
         estimates.append(abs(2 * ((y2 - y1) / (x2 - x1) - (y1 - y0) / (x1 - x0)) / (x2 - x0)))
     if not estimates:
-        raise CheckError("an index of two points gives no curvature")
+        raise NoBound("an index of two points gives no curvature")
     return max(estimates)
 
 
@@ -443,11 +447,16 @@ def tolerance_of(view, arcs, direction, flat_port, model_port, flat_clock, model
 
     interpolation = 0.0
     slopes = {}
+    unbounded = False
     for timing in arcs:
         for group in timing.groups:
             if group.kind not in TABLES:
                 continue
-            error, table_slopes = table_bounds(*view.table(group), region)
+            try:
+                error, table_slopes = table_bounds(*view.table(group), region)
+            except NoBound:
+                unbounded = True
+                continue
             interpolation = max(interpolation, error)
             for variable, slope in table_slopes.items():
                 slopes[variable] = max(slopes.get(variable, 0.0), slope)
@@ -464,7 +473,10 @@ def tolerance_of(view, arcs, direction, flat_port, model_port, flat_clock, model
     else:
         drive += slopes.get("total_output_net_capacitance", 0.0) * largest_change(
             flat_port, model_port, ["capacitance"])
-    return {"interpolation": interpolation, "drive": drive, "tolerance": interpolation + drive + ROUNDING_PS}
+    # A table of two index points gives no curvature, so its port has no bound; it still has to lie
+    # within ACCEPT_PS of flat timing.
+    tolerance = math.inf if unbounded else interpolation + drive + ROUNDING_PS
+    return {"interpolation": interpolation, "drive": drive, "tolerance": tolerance}
 
 
 # REPORT
@@ -489,6 +501,7 @@ def compare(args):
     summary = []
     beyond = []
     over_bound = []
+    unbounded = []
     skipped_all = {}
     if args.handoff_spef:
         if not os.path.exists(args.handoff_spef):
@@ -524,6 +537,7 @@ def compare(args):
             if not any(row["group"] == group for row in rows):
                 all_errors.append(f"{corner}: no port of the group {group} was compared")
         beyond.extend((corner, row) for row in rows if abs(row["difference"]) > ACCEPT_PS)
+        unbounded.extend((corner, row) for row in rows if math.isinf(row["tolerance"]))
         over_bound.extend((corner, row) for row in rows if ACCEPT_PS >= abs(row["difference"]) > row["tolerance"])
 
     lines.append("")
@@ -531,9 +545,12 @@ def compare(args):
                  f"Bound = the model's expected error, interpolation + drive + {ROUNDING_PS} ps rounding.")
     lines.append(f"{'corner':<7} {'group':<9} {'kind':<8} {'ports':>5} {'worst diff':>10}  {'at':<18} "
                  f"{'bound there':>11} {'largest bound':>13} {'over bound':>10} {'beyond':>6}")
+    def bound(value, width):
+        return f"{'none':>{width}}" if math.isinf(value) else f"{value:>{width}.2f}"
+
     for corner, group, kind, count, worst, port, tolerance, largest, over, out in summary:
-        lines.append(f"{corner:<7} {group:<9} {kind:<8} {count:>5} {worst:>+10.2f}  {port:<18} {tolerance:>11.2f} "
-                     f"{largest:>13.2f} {over:>10} {out:>6}")
+        lines.append(f"{corner:<7} {group:<9} {kind:<8} {count:>5} {worst:>+10.2f}  {port:<18} {bound(tolerance, 11)} "
+                     f"{bound(largest, 13)} {over:>10} {out:>6}")
     details = []
     if over_bound:
         details.append("")
@@ -550,6 +567,11 @@ def compare(args):
             details.append(f"{corner:<7} {row['port']:<18} {row['kind']:<8} {row['flat']:>10.3f} {row['model']:>10.3f} "
                            f"{row['difference']:>+8.2f} {row['tolerance']:>6.2f} {row['interpolation']:>6.2f} "
                            f"{row['drive']:>6.2f}")
+    if unbounded:
+        details.append("")
+        details.append(f"Compared within {ACCEPT_PS} ps with no bound, since a table's index has two points:")
+        for corner, row in unbounded:
+            details.append(f"{corner:<7} {row['port']:<18} {row['kind']:<8} {row['difference']:>+8.2f}")
     if skipped_all:
         details.append("")
         details.append("Not compared:")
