@@ -1118,6 +1118,12 @@ estimate of 48,000. The hold buffers stay under the budget because most
 scan links need none and each memory clock is tapped from the register tree
 by its own gate.
 
+Release 2.0 (run r13) holds 30,210 synthesized cells, 39,309 function cells
+after scan, the tree and repair (4,071 of them hold buffers), 684 spare cells
+in 57 groups, 3,190 taps and 10 macros: 43,193 instances, or 42,509 without
+the spares, which serve later fixes and do not count toward the estimate. That
+is about 5,500 short of 48,000. The spares are 1.7% of the function cells.
+
 
 Floorplan
 =========
@@ -1229,6 +1235,11 @@ span nearest their point, clear of taps and of the read registers in front of
 the west macro, which moved the west groups of the south pairs by 2.1 um in a
 trial placement. The bound for the block is therefore 23 um, and 19.4 um in
 the open rows.
+
+The layout of release 2.0 (run r13) holds 57 groups: 21 on the grid, 21 more
+in dense bins and 15 around the channels, 684 cells or 1.7% of its 39,309
+function cells. Its farthest cell lies 22.06 um from a group (a read register
+in pair 3's channel), and 49 cells lie beyond 20 um.
 
 Connection
 ----------
