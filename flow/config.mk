@@ -30,6 +30,8 @@ export CORE_AREA = 1.080 1.080 246.510 61.020
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR_PROJECT)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR_PROJECT)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR_PROJECT)/pins.tcl
+# pins of release 1.2, which the chip's floorplan holds
+export PIN_TABLE = $(FLOW_DIR_PROJECT)/pins_release_1_2.tsv
 export REMOVE_ABC_BUFFERS = 0
 
 export MIN_ROUTING_LAYER = M2
