@@ -153,11 +153,12 @@ ci:
 	  if [[ -n $$need && " $$failures " == *" $$need "* ]]; then \
 	    echo "ci: $$step not run, because $$need failed"; failed=$$((failed + 1)); failures="$$failures $$step"; continue; \
 	  fi; \
-	  echo "ci: $$step"; \
+	  echo "ci: $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
-	    tail -3 build/ci/$$step.log; echo "ci: $$step passed"; passed=$$((passed + 1)); \
+	    tail -3 build/ci/$$step.log; echo "ci: $$step passed ($$(( $$(date +%s) - start )) s)"; passed=$$((passed + 1)); \
 	  else \
-	    tail -30 build/ci/$$step.log; echo "ci: $$step failed (build/ci/$$step.log)"; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    tail -30 build/ci/$$step.log; echo "ci: $$step failed ($$(( $$(date +%s) - start )) s, build/ci/$$step.log)"; \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed" > build/ci/summary.txt; \
