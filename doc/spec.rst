@@ -1118,11 +1118,11 @@ estimate of 48,000. The hold buffers stay under the budget because most
 scan links need none and each memory clock is tapped from the register tree
 by its own gate.
 
-Release 2.0 (run r13) holds 30,210 synthesized cells, 39,309 function cells
-after scan, the tree and repair (4,071 of them hold buffers), 684 spare cells
-in 57 groups, 3,190 taps and 10 macros: 43,193 instances, or 42,509 without
+Release 2.0 (run r13) holds 30,210 synthesized cells, 36,626 function cells
+after scan, the tree and repair (1,224 of them hold buffers), 696 spare cells
+in 58 groups, 3,190 taps and 10 macros: 40,522 instances, or 39,826 without
 the spares, which serve later fixes and do not count toward the estimate. That
-is about 5,500 short of 48,000. The spares are 1.7% of the function cells.
+is about 8,200 short of 48,000. The spares are 1.9% of the function cells.
 
 
 Floorplan
@@ -1236,10 +1236,10 @@ the west macro, which moved the west groups of the south pairs by 2.1 um in a
 trial placement. The bound for the block is therefore 23 um, and 19.4 um in
 the open rows.
 
-The layout of release 2.0 (run r13) holds 57 groups: 21 on the grid, 21 more
-in dense bins and 15 around the channels, 684 cells or 1.7% of its 39,309
-function cells. Its farthest cell lies 22.06 um from a group (a read register
-in pair 3's channel), and 49 cells lie beyond 20 um.
+The layout of release 2.0 (run r13) holds 58 groups: 20 on the grid, 23 more
+in dense bins and 15 around the channels, 696 cells or 1.9% of its 36,626
+function cells. Its farthest cell lies 22.01 um from a group (a read register
+in pair 1's channel), and 51 cells lie beyond 20 um.
 
 Connection
 ----------

@@ -30,14 +30,22 @@ r12    2026-12-21  draft    placement     -470    n/a      n/a     n/a        n/
 r12    2026-12-21  fe80cb6  global route  -35.9   n/a      -16.8   0          n/a    n/a         ECO after the placed repair, before routing
 r12    2026-12-21  fe80cb6  sign-off      +104.4  0        +4.2    125 edges  0      8,925       ECO sign-off, working build: PASS
 r12    2026-12-21  f4d8d1d  sign-off      +104.4  0        +4.2    125 edges  0      8,925       release 1.2, clean checkout: PASS (and 1.1)
+r13    2026-12-21  f5d3350  global route  +58.5   n/a      +12.0   3 listed   n/a    n/a         release 2.0 RTL, no spares (flow's timing)
+r13    2026-12-21  draft    global route  n/a     n/a      n/a     1 edge     n/a    n/a         spares at a memory corner: stopped
+r13    2026-12-21  draft    route         +51.2   n/a      +12.0   3 listed   1,090  n/a         router stopped on M6 over the memories
+r13    2026-12-21  draft    global route  n/a     n/a      n/a     21 edges   n/a    n/a         a fifth of M6 kept back over memories
+r13    2026-12-21  950ee5f  route         +63.3   0        +12.4   4 listed   0      9,126       router time limit; before the routed repair
+r13    2026-12-21  b85a240  sign-off      +101.0  0        +12.4   4 listed   0      9,126       PASS, but 246 pins placed anew
+r13    2026-12-21  a8a592d  sign-off      +110.5  0        +14.6   1 listed   0      8,893       release 1.2's pin shapes: PASS
 =====  ==========  =======  ============  ======  =======  ======  =========  =====  ==========  ============================================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`,
-:doc:`r04_first_route`, :doc:`r05_signoff`, :doc:`r07_code_revision_route`, :doc:`r08_signoff`, :doc:`r09_release`, :doc:`r10_grid`, :doc:`r11_release`, :doc:`r12_release`.
+:doc:`r04_first_route`, :doc:`r05_signoff`, :doc:`r07_code_revision_route`, :doc:`r08_signoff`, :doc:`r09_release`, :doc:`r10_grid`, :doc:`r11_release`, :doc:`r12_release`, :doc:`r13_release`.
 
 The sign-off's own record of the main figures is ``runs/signoff.csv``, written by ``signoff run --record``
 in r05, in r08 and, for the slack figures, on the layout of r09; r10 and r11 passed ``record`` against it.
 The ECO's rows (``flip_decoder_eco``) were written in r12 on the working build, and r12's release runs
-passed ``record`` against them. For r07 the area is the synthesized cells and macros, and "listed" counts
+passed ``record`` against them. Release 2.0's rows were written in r13 on the working build and replace
+release 1.1's; the ECO's rows stay as release 1.2's record. For r07 the area is the synthesized cells and macros, and "listed" counts
 gcell edges over their layer reserve in gcells that hold no cell, which the global route check
 allows.
