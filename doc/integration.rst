@@ -13,16 +13,22 @@ The hand-off holds the views of the routed block (GDS, LEF abstract, final netli
 SPEF and the constraints of both modes), the stack set-up script ``flow/stack/derive_platform.py`` and
 the supply pin pitch and offsets given below.
 
-These notes describe release 1.2 (run r12): release 1.1 (commit e956f78, run r11) with the register
-CORRECTED_BITS at 0x34 added by a functional ECO on its routed database (*Flip decoder interface*,
-Registers). Release 1.2 keeps the outline, pins, supply pin pitch and offsets, port budgets, power grid
-and the kinds of views of release 1.1. Its views are new, written from the ECO layout. Where a section
-gives a figure of run r11 (release 1.1), the r12 figure beside it is release 1.2's; sections that name
-only r11 were not measured again on release 1.2.
+These notes describe release 2.0 (run r13), a new full layout of the RTL frozen at commit f5d3350. That
+RTL contains the register CORRECTED_BITS at 0x34, which release 1.2 (run r12) had added by a functional
+ECO on the routed database of release 1.1 (commit e956f78, run r11), so the register map is release
+1.2's and ends at 0x34 (*Flip decoder interface*, Registers). The floorplan now holds 58 groups of spare
+cells for metal-only fixes, each of 12 RVT cells named ``spare_NN_kind`` (*Flip decoder specification*,
+Spare cells and Using the spares). The outline and the supply pins with their pitch and offsets are
+those of release 1.2. Every signal pin keeps release 1.2's layer and shape, so the abstract equals
+release 1.2's pin by pin (see Outline and pins and Hand-off views).
+
+Where a section compares releases, release 1.2's figure (run r12) is given in brackets or beside
+release 2.0's, and release 1.1's (run r11) where the section had it. A figure that was not measured on
+release 2.0 names the run it comes from.
 
 Release 1.1 had the outline, pins, supply pin pitch and offsets, interface and views of release 1.0
-(commit b0d11ac, run r09); its power grid inside the block was new, so its supply currents and its share
-of the IR budget differed.
+(commit b0d11ac, run r09). Its power grid inside the block was new, so its supply currents and its
+share of the IR budget differed. Releases 1.2 and 2.0 keep release 1.1's grid.
 
 
 Metal stack
@@ -75,7 +81,11 @@ Outline and pins
 The die is 247.59 x 62.10 um (4:1) with its long edges running east and west. It was sized from the
 synthesized area at a starting utilization of 48% and is fixed at RTL freeze. Signal pins are on the
 west and east edges only, on M4 and M6, 168 on the west edge and 78 on the east. North and south carry
-only the supply pins, so sibling slices abut there.
+only the supply pins, so sibling slices abut there. Release 2.0 keeps every signal pin of release 1.2
+with its layer and shape. The floorplan draws the pins from the table ``flow/pins_release_1_2.tsv``,
+which ``flow/pin_table.tcl`` writes from release 1.2's final DEF, and stops if a port has no row in the
+table. A chip floorplan made with release 1.2's abstract therefore holds for release 2.0 (see Hand-off
+views).
 
 .. list-table::
    :header-rows: 1
@@ -123,11 +133,13 @@ end. A slice flipped about the x axis keeps the same x positions, so it joins as
 Supply currents
 ===============
 
-The sign-off of run r12 (release 1.2) gives 71.1 mW at TT on the sustained workload, with 3 mW a memory
-added to the memories' own Liberty power (release 1.1, run r11: 70.8 mW). That is 101.5 mA on each net,
-shared between 68 pins on each long edge. The current of each pin is listed in
-``doc/supply_pin_currents.csv``, which ``checks/pin_currents.py`` writes from the sign-off's static IR
-analysis of run r12; against release 1.1 each edge's current differs by at most 0.2 mA:
+The sign-off of run r13 (release 2.0) gives 71.0 mW at TT on the sustained workload, with 3 mW a memory
+added to the memories' own Liberty power (release 1.2, run r12: 71.1 mW; release 1.1, run r11:
+70.8 mW). That is 101.4 mA on each net, shared between 68 pins on each long edge. The current of each
+pin is listed in ``doc/supply_pin_currents.csv``, which ``checks/pin_currents.py`` writes from the
+sign-off's static IR analysis of run r13. Release 1.2's edge currents are given in brackets. The south
+edges carry 0.04 mA more than in release 1.2 and the north edges 0.13 mA (``VDD``) and 0.14 mA
+(``VSS``) less, and no pin differs from release 1.2's by more than 0.045 mA:
 
 .. list-table::
    :header-rows: 1
@@ -136,17 +148,17 @@ analysis of run r12; against release 1.1 each edge's current differs by at most 
      - South edge (68 pins)
      - North edge (68 pins)
    * - ``VDD``
-     - 46.3 mA, 0.20 to 2.99 mA a pin
-     - 55.2 mA, 0.10 to 3.40 mA a pin
+     - 46.4 mA (46.3), 0.19 to 2.99 mA a pin
+     - 55.1 mA (55.2), 0.12 to 3.41 mA a pin
    * - ``VSS``
-     - 45.5 mA, 0.20 to 2.76 mA a pin
-     - 56.0 mA, 0.10 to 3.00 mA a pin
+     - 45.5 mA (45.5), 0.19 to 2.76 mA a pin
+     - 55.9 mA (56.0), 0.11 to 3.01 mA a pin
 
 The pins near the memories carry the most, because the memories are the largest loads (55.7 of the
-71.1 mW). Release 1.1 feeds each memory's M5 straps from M6 at both of its ends, so the memories of the
-north row draw more of their current from the north edge than in release 1.0 (50.7 mA north, 50.5 mA
-south on ``VDD``). The memories have a typical timing and power view only, and their extra 3 mW is
-assumed, so every current in these notes is an estimate.
+71.0 mW in run r13). Release 1.1 feeds each memory's M5 straps from M6 at both of its ends, so the
+memories of the north row draw more of their current from the north edge than in release 1.0 (50.7 mA
+north, 50.5 mA south on ``VDD``). The memories have a typical timing and power view only, and their
+extra 3 mW is assumed, so every current in these notes is an estimate.
 
 
 IR drop between the levels
@@ -167,17 +179,18 @@ pins inward, and the chip's drop up to the pins adds to it. The specification (P
    * - Block, pins inward
      - 10.5
      - 1.5
-     - release 1.2 (run r12): 9.64 mV on ``VSS``, 9.63 mV on ``VDD`` (1.38%); release 1.1 (run
-       r11): 9.66 and 9.64 mV
+     - release 2.0 (run r13): 9.64 mV on ``VDD`` and on ``VSS`` (1.38%). Release 1.2 (run r12):
+       9.63 and 9.64 mV. Release 1.1 (run r11): 9.64 and 9.66 mV
    * - Chip, supply to the block's pins
      - 10.5
      - 1.5
      - the chip's to meet
 
-Release 1.0 took 17.2 mV (2.45%) inside the block and left the chip 3.8 mV. In both releases the drop
-is worst at the decision memories, the largest loads, at the centre of a macro 15.1 um from the nearer
-edge. ``make ir-split`` splits the sign-off's worst drop by layer (run r10 for release 1.0, run r11 for
-release 1.1, run r12 for release 1.2); on ``VSS``, in mV:
+Release 1.0 took 17.2 mV (2.45%) inside the block and left the chip 3.8 mV. The drop is worst at the
+decision memories, the largest loads, at the centre of a macro 15.1 um from the nearer edge. In run
+r13 that is the macro of pair 0 on ``VDD`` and the macro of pair 1 on ``VSS``. ``make ir-split``
+splits the sign-off's worst drop by layer (run r10 for release 1.0, r11 for release 1.1, r12 for
+release 1.2 and r13 for release 2.0). On ``VSS``, in mV:
 
 .. list-table::
    :header-rows: 1
@@ -186,34 +199,42 @@ release 1.1, run r12 for release 1.2); on ``VSS``, in mV:
      - Release 1.0
      - Release 1.1
      - Release 1.2
+     - Release 2.0
    * - M7 straps
      - 7.41
      - 2.79
      - 2.78
+     - 2.79
    * - V6 cuts and M6
      - 2.84
      - 2.48
      - 2.47
+     - 2.46
    * - V5 cuts, memory M5 straps and V4 cuts
      - 4.88
      - 2.23
      - 2.22
+     - 2.23
    * - The macro's own M4 rails
      - 1.94
      - 2.16
      - 2.15
+     - 2.15
    * - The stacks down to M1
      - 0.10
+     - 0.01
      - 0.01
      - 0.01
    * - Drop
      - 17.18
      - 9.66
      - 9.64
+     - 9.64
 
 Release 1.1 feeds each memory's M5 straps from M6 pairs at both ends and the middle of its row, and
 widens those straps from 0.12 to 0.408 um. The M7 straps, pins, pitch and offsets, and the number and
-width of the M6 straps, are those of release 1.0. The grids that were weighed are in run r10.
+width of the M6 straps, are those of release 1.0. The grids that were weighed are in run r10. Release
+2.0 has release 1.1's grid, and its split differs from release 1.2's by at most 0.01 mV a part.
 
 Straps of one column
 --------------------
@@ -225,10 +246,10 @@ the 0.032 um default width), which is also the figure the sign-off's IR analysis
 0.544 um is then 0.737 ohm/um, or 45.8 ohm over the 62.10 um height of one slice. The 68 straps of a net
 in parallel make 0.673 ohm a slice.
 
-Each slice is taken as 101.5 mA a net (run r12), drawn at its two edges as the pin table gives. Every joint between
-two slices then draws the north pins of one and the south pins of the other. The worst joint is the
-middle one, which drops N\ :sup:`2` / 8 times the current and resistance of one slice for a column of
-N slices, 32 times for sixteen.
+Each slice is taken as 101.4 mA a net (run r13), drawn at its two edges as the pin table gives. Every
+joint between two slices then draws the north pins of one and the south pins of the other. The worst
+joint is the middle one, which drops N\ :sup:`2` / 8 times the current and resistance of one slice for a
+column of N slices, 32 times for sixteen. Release 1.2's figures (run r12) are given in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -237,26 +258,26 @@ N slices, 32 times for sixteen.
      - ``VDD``
      - ``VSS``
    * - Current of a slice (estimate)
-     - 101.5 mA
-     - 101.5 mA
+     - 101.4 mA (101.5)
+     - 101.4 mA (101.5)
    * - Resistance of the straps over one slice
      - 0.673 ohm
      - 0.673 ohm
    * - Fed at the two outer edges only, straps sharing the current
-     - 2.19 V
-     - 2.19 V
+     - 2.19 V (2.19)
+     - 2.19 V (2.19)
    * - Fed at the two outer edges only, worst strap alone
-     - 5.74 V
-     - 5.12 V
+     - 5.79 V (5.74)
+     - 5.17 V (5.12)
    * - Fed at every second joint
-     - 34.2 mV
-     - 34.2 mV
+     - 34.1 mV (34.2)
+     - 34.1 mV (34.2)
    * - Fed at every joint and both outer edges
      - 0 in the straps
      - 0 in the straps
 
 A column fed at its ends would drop three times the supply by this linear model, so it cannot work at
-all. Feeding every second joint still drops 34 mV at the joints between, more than three times the
+all. Feeding every second joint still drops 34.1 mV at the joints between, more than three times the
 chip's share.
 
 Feed required from the chip
@@ -268,13 +289,14 @@ The chip must therefore feed every slice at both of its long edges:
 - Every M7 pin of a line is fed (68 ``VDD`` and 68 ``VSS``). With M8 and M9 dropped there is no grid
   above the block, so the current must land on the M7 pin shapes at each line from the chip's package
   connection on M7, not along the straps of the neighbouring slices.
-- An inner joint takes 101.5 mA a net. The south edge of the column takes 46.3 mA of ``VDD`` and 45.5
-  mA of ``VSS``, and the north edge 55.2 mA and 56.0 mA.
-- A single pin pair at a joint takes at most 3.92 mA of ``VDD`` and 3.50 mA of ``VSS``. Where a flipped
-  slice puts two south edges together this is 5.98 mA and 5.51 mA, and where two north edges meet
-  6.80 mA and 6.00 mA.
-- The chip's drop from its supply to every line must stay within its 10.5 mV, which is about 103 mohm
-  at the current of an inner joint (104 mohm with release 1.1, 38 mohm with release 1.0).
+- An inner joint takes 101.4 mA a net. The south edge of the column takes 46.4 mA of ``VDD`` and
+  45.5 mA of ``VSS``, and the north edge 55.1 mA and 55.9 mA.
+- A single pin pair at a joint takes at most 3.95 mA of ``VDD`` and 3.53 mA of ``VSS``. Where a flipped
+  slice puts two south edges together this is 5.97 mA and 5.51 mA, and where two north edges meet
+  6.83 mA and 6.03 mA.
+- The chip's drop from its supply to every line must stay within its 10.5 mV, which is about 104 mohm
+  at the current of an inner joint (103 mohm with release 1.2, 104 mohm with release 1.1, 38 mohm with
+  release 1.0).
 
 The figures come from ``checks/column_drop.py``, which reads the pin table, the derived platform and
 the M7 stripe of ``flow/pdn.tcl``, stops on any missing or unreadable input, and fails if the block's
@@ -283,13 +305,13 @@ drop exceeds its share:
 .. code-block:: text
 
    python3 checks/column_drop.py --currents doc/supply_pin_currents.csv --platform build/platform/asap7_m7 \
-     --pdn flow/pdn.tcl --die-height 62.10 --power-mw 71.1 --supply 0.7 --limit-pct 3 \
+     --pdn flow/pdn.tcl --die-height 62.10 --power-mw 71.0 --supply 0.7 --limit-pct 3 \
      --block-share-pct 1.5 --block-drop-mv 9.64
 
-The currents, the block's 9.64 mV and every drop and feed current above rest on the memories'
-typical-only view and the assumed 3 mW a memory, so they are estimates. The strap resistance is the
-kit's. The model takes no account of the chip's own grid, which is the chip's to analyse within its
-10.5 mV.
+The figures above are its output for run r13. The currents, the block's 9.64 mV and every drop and feed
+current above rest on the memories' typical-only view and the assumed 3 mW a memory, so they are
+estimates. The strap resistance is the kit's. The model takes no account of the chip's own grid, which
+is the chip's to analyse within its 10.5 mV.
 
 
 Clocking
@@ -297,9 +319,9 @@ Clocking
 
 The block holds its own clock trees, one from the ``core_clk`` port and one from the ``pclk`` port,
 both on the west edge. The figures in the two tables below were measured by the clock-tree check of
-``make eco-checks`` on the ECO layout of release 1.2 (run r12), with its SPEF, in ``func`` mode and
-without derates, once with the SS and once with the FF libraries of the cells. Release 1.1's figures
-(run r11, commit e956f78, by the same check) are given in brackets.
+``make signoff`` on the routed layout of release 2.0 (run r13), with its SPEF, in ``func`` mode and
+without derates, once with the SS and once with the FF libraries of the cells. Release 1.2's figures
+(run r12, the ECO layout, by the same check) are given in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -310,26 +332,32 @@ without derates, once with the SS and once with the FF libraries of the cells. R
      - FF, port to sink
      - Spread at FF
    * - ``core_clk``, flip-flops
-     - 249.0 to 308.6 ps (246.7 to 303.3)
-     - 59.6 ps (56.6)
-     - 147.4 to 191.7 ps (147.3 to 187.4)
-     - 44.3 ps (40.1)
+     - 256.5 to 284.9 ps (249.0 to 308.6)
+     - 28.3 ps (59.6)
+     - 158.9 to 174.4 ps (147.4 to 191.7)
+     - 15.4 ps (44.3)
    * - ``core_clk``, memory clock pins
-     - 189.8 to 258.9 ps (187.9 to 252.4)
-     - 69.2 ps (64.6)
-     - 109.3 to 160.0 ps (108.2 to 155.5)
-     - 50.7 ps (47.3)
+     - 270.5 to 280.7 ps (189.8 to 258.9)
+     - 10.2 ps (69.2)
+     - 166.4 to 170.3 ps (109.3 to 160.0)
+     - 3.9 ps (50.7)
    * - ``pclk``, flip-flops
-     - 109.6 to 120.9 ps (107.0 to 110.9)
-     - 11.3 ps (3.9)
-     - 60.9 to 69.4 ps (59.9 to 63.2)
-     - 8.5 ps (3.2)
+     - 117.0 to 120.3 ps (109.6 to 120.9)
+     - 3.3 ps (11.3)
+     - 62.9 to 68.5 ps (60.9 to 69.4)
+     - 5.6 ps (8.5)
 
-The ``core_clk`` tree has 653 buffers and 155 clock gates in 7 levels, and the ``pclk`` tree 28 buffers
-and 2 gates in 4 levels (release 1.1: 636 and 154, 27 and 2). The ECO hangs its new flops on new leaf
-buffers, copies of a neighbouring leaf's buffer fed from the same net, and its clock gate beside the
-existing gates; its 32 new ``pclk`` flops of the snapshot, on their leaf buffers, are the latest
-``pclk`` sinks, which widens that spread.
+The ``core_clk`` tree has 684 buffers and 155 clock gates in 7 levels for 9,315 sinks, and the
+``pclk`` tree 31 buffers and 2 gates in 4 levels for 441 sinks (release 1.2: 653 and 155 in 7 levels,
+28 and 2 in 4 levels; release 1.1: 636 and 154, 27 and 2).
+
+Release 2.0's trees were built with CORRECTED_BITS in the netlist, so the counter's flops and its
+``pclk`` snapshot are balanced with the other sinks. Release 1.2 had hung them on leaf buffers added by
+the ECO, and its 32 snapshot flops were the latest ``pclk`` sinks. The ``pclk`` spread is therefore back
+near release 1.1's (3.9 ps at SS). The 116 spare flops are clocked from the ``core_clk`` root net before
+the tree is built, and their neighbours are gated, so they hang on leaves of their own. In run r13 they
+sit on 33 leaf nets. Twenty of these clock spares alone (78 flops), and the other 13 also clock 43
+other flip-flops.
 
 The port budgets count from the mean arrival at the flip-flops, so the registers on port paths matter
 most to the chip. The check takes them as the flip-flops at the ends of paths from inputs with a budget
@@ -348,36 +376,40 @@ judge them.
      - Largest distance from the mean, FF
    * - ``core_clk``
      - 360
-     - 261.1 to 283.8 ps (mean of all flip-flops 275.2 ps)
-     - 14.1 ps
-     - 155.8 to 178.8 ps (mean 169.0 ps)
-     - 13.2 ps
+     - 261.2 to 276.3 ps (mean of all flip-flops 268.8 ps)
+     - 7.6 ps (14.1)
+     - 162.1 to 170.7 ps (mean 167.0 ps)
+     - 4.9 ps (13.2)
    * - ``pclk``
      - 58
-     - 109.7 to 111.1 ps (mean 111.4 ps)
-     - 1.7 ps
-     - 61.1 to 62.6 ps (mean 63.6 ps)
-     - 2.6 ps
+     - 117.0 to 120.1 ps (mean 118.8 ps)
+     - 1.8 ps (1.7)
+     - 62.9 to 65.8 ps (mean 66.9 ps)
+     - 4.1 ps (2.6)
 
-The largest port register latency is therefore 283.8 ps at SS and 178.8 ps at FF in release 1.2
-(276.6 and 174.0 ps in release 1.1). The sign-off of r12 reported a port skew of 17.8 ps and a clock
-latency of 265.6 ps at SS (r11: 14.7 and 260.4 ps). It measures them its own way, under the derates,
-so its figures are not the check's. Release 1.0 (run r09, commit b0d11ac) read 260.1 to 308.1 ps at
-the ``core_clk`` flip-flops at SS and 153.6 to 191.7 ps at FF on the same check.
+The largest port register latency is therefore 276.3 ps at SS and 170.7 ps at FF in release 2.0
+(283.8 and 178.8 ps in release 1.2, 276.6 and 174.0 ps in release 1.1). The sign-off of r13 reported a
+``core_clk`` port skew of 6.5 ps at FF (6.2 ps at SS) against its limit of 50 ps, and a clock latency
+of 258.6 ps at SS (r12: 17.8 and 265.6 ps, r11: 14.7 and 260.4 ps). It measures them its own way,
+under the derates, so its figures are not the check's. The worst clock slew of the sign-off is 36.6 ps
+at TT.
 
 Each memory clock passes its own clock gate, which is taken off the tree builder's sinks and hung on
 the register tree after it is built, so that the memories do not form a tree of their own. The gates
-land where the register tree has room, so the memories see ``core_clk`` up to 59 ps ahead of the
-flip-flops at SS and 39 ps at FF in release 1.1 (71 and 43 ps in release 1.0). Hold at their inputs
-is met in every case, with repair buffers where the clock is not early (hold +4.2 ps at FF in the
-sign-off of r12, on a scan link in unit 4; +9.8 ps in r11). The memory clocks are internal to the block and need nothing from the chip.
+land where the register tree has room. In release 2.0 the memory clock pins fall within the arrivals of
+the flip-flops at both corners (from the table), where in release 1.2 the memories saw ``core_clk`` up
+to 59 ps ahead of the flip-flops at SS and 38 ps at FF (59 and 39 ps in release 1.1). Hold is met in
+every case, with repair buffers where the clock is not early. The worst hold of the sign-off of r13 is
++14.6 ps at FF, on a scan link between two event registers of the counters (``event_q[3]`` to
+``event_q[4]``), where r12 had +4.2 ps on a scan link in unit 4 and r11 +9.8 ps. The memory clocks are
+internal to the block and need nothing from the chip.
 
 For the chip, the demapper and deframer registers should see ``core_clk`` about as late as the block's
-flip-flops (249 to 309 ps after the block's port at SS and 147 to 192 ps at FF, from the table), since
+flip-flops (257 to 285 ps after the block's port at SS and 159 to 174 ps at FF, from the table), since
 the port budgets count from their mean arrival. Any difference comes out of the budgets. The Liberty
 models time every port from the block's clock port, so a top-level run with them counts the block's
-tree. Hold inside a block can read a few picoseconds worse in flat timing at the top, which the 9.8 ps
-at FF leaves room for.
+tree. Hold inside a block can read a few picoseconds worse in flat timing at the top, which the 14.6 ps
+at FF of run r13 leaves room for.
 
 ``make signoff`` runs the check at both corners on the layout that it signs off:
 
@@ -388,7 +420,7 @@ at FF leaves room for.
    make -f checks/checks.mk clock-tree CLOCK_CORNER=FF DEF=build/flow/results/asap7/flip_decoder/base/6_final.def \
      SPEF=build/flow/results/asap7/flip_decoder/base/6_final.spef
 
-Each takes about 90 s, and both give ``CLOCK TREE PASS``.
+Both gave ``CLOCK TREE PASS`` on run r13.
 
 
 Resets and scan
@@ -419,15 +451,20 @@ there.
    * - 0 to 7
      - ``core_clk``
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 1,118 or 1,119 flip-flops
+     - 1,147 or 1,148 flip-flops
    * - 8
      - ``pclk``
      - ``scan_in[8]``, ``scan_out[8]``
-     - 407 flip-flops
+     - 439 flip-flops
 
-No chain crosses clocks. The scan flops have only an inverted output, so a chain of odd length delivers
-its pattern inverted. The first two flops of each reset synchronizer are the only registers outside the
-chains.
+The lengths are those of run r13. No chain crosses clocks. The scan flops have only an inverted output,
+so a chain of odd length delivers its pattern inverted (chains 0 to 6 and 8 in release 2.0). The scan
+shift check of ``make signoff`` shifted all nine chains on the routed netlist of run r13 and passed.
+
+The first two flops of each reset synchronizer and the 116 spare flops are the only registers outside
+the chains. A spare flop has its D, SI and SE tied low by its group's tie cell, so it holds 0 in every
+mode and adds nothing to a pattern. A metal fix that links a spare into a chain lengthens that chain,
+and the chain report is rewritten with the new link (*Flip decoder specification*, Using the spares).
 
 
 Hand-off views
@@ -498,54 +535,73 @@ views. The reference pins are clock pins of flip-flops inside the block, so thes
 netlist and SPEF and not with the Liberty models. The library name of each driving cell is taken out,
 so that they load at any corner. ``make views`` fails if a ``source`` line or a library name is left.
 
-``make eco-views`` (part of ``make signoff``) wrote the views of release 1.2 (run r12) from the ECO
-layout, into ``build/eco/flow/views``; ``make views`` writes release 1.1's. Their sizes, with release
-1.1's (run r11) and 1.0's (run r09) beside them:
+``make views`` (part of ``make signoff``) wrote the views of release 2.0 (run r13) from the routed
+layout. Their sizes, with release 1.2's (run r12, written from the ECO layout) and 1.1's (run r11)
+beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - File
+     - Release 2.0
      - Release 1.2
      - Release 1.1
-     - Release 1.0
    * - ``flip_decoder.gds``
+     - 62.2 MB
      - 66.8 MB
      - 63.6 MB
-     - 63.5 MB
    * - ``flip_decoder.lef``
+     - 58 kB, the same bytes as release 1.2's
      - 58 kB, the same bytes as release 1.1's
      - 58 kB
-     - 58 kB
    * - ``flip_decoder.v``
+     - 5.1 MB
      - 5.2 MB
      - 5.0 MB
-     - 5.1 MB
    * - ``flip_decoder_nominal_rc.spef``
+     - 61.4 MB
      - 68.3 MB
      - 63.6 MB
-     - 63.0 MB
    * - ``flip_decoder_func_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - 610, 614 and 610 kB
      - 617, 621 and 614 kB
      - 620, 615 and 615 kB
-     - 603, 613 and 599 kB
    * - ``flip_decoder_func.sdc``, ``flip_decoder_shift.sdc``
      - 112 and 116 kB
      - 112 and 116 kB
      - 112 and 116 kB
 
-The checks below were made on the views of run r06, written by the same rules. On the views of releases
-1.0, 1.1 and 1.2 the GDS layer check and the SDC rule's own guard ran, and on releases 1.1 and 1.2 the
-Liberty check below:
+On the views of run r13 we checked the following:
 
-- The GDS passed the layer check.
-- Each Liberty model carries its own corner (0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C), and
-  the clock-to-output of ``retire_valid`` falls from 554 ps at SS to 397 ps at TT and 307 ps at FF at the
-  first point of its table.
-- Both mode SDCs were read back on the final database, one corner to a session, and gave the worst
-  setup and hold slack of the source constraints within 0.4 ps at SS and FF. The small difference comes
-  from the reference pin, which is chosen over both corners in the written files.
-- The LEF has 246 signal pins, and 136 M7 shapes on each supply pin.
+- The GDS passed the layer check, with no shape on M8, M9, V7, V8 or V9.
+- Both mode SDCs passed the rule's own guard, with no ``source`` line and no library name left.
+- Each Liberty model carries its own corner (0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C).
+- The LEF has 246 signal pins, 168 on the west edge and 78 on the east, 147 of them on M4 and 99 on
+  M6, and 136 M7 shapes on each supply pin.
+- The Liberty check below ran at SS, TT and FF.
+
+Two checks were made on the views of run r06 only, written by the same rules. The clock-to-output of
+``retire_valid`` fell from 554 ps at SS to 397 ps at TT and 307 ps at FF at the first point of its table.
+Both mode SDCs, read back on the final database one corner to a session, gave the worst setup and hold
+slack of the source constraints within 0.4 ps at SS and FF. The small difference comes from the
+reference pin, which is chosen over both corners in the written files.
+
+The abstract is compared with release 1.2's pin by pin (name, direction, use and every port shape) and
+by its outline:
+
+.. code-block:: text
+
+   make lef-compare REFERENCE_LEF=PATH/flip_decoder.lef     # release 1.2's abstract
+
+We ran it on the abstract of run r13 against release 1.2's, and it passes:
+
+.. code-block:: text
+
+   LEF COMPARE PASS: 248 pins equal, outline 247.59 x 62.1
+
+Every signal pin keeps release 1.2's layer and shape, because the floorplan draws it from release
+1.2's pin table, and the supply pins and the outline are unchanged. A chip floorplan or route made with
+release 1.2's abstract therefore holds for release 2.0.
 
 The sign-off does not judge the views, and no chip-level run has read them yet. The Liberty check below
 compares the SS, TT and FF models with flat timing of the block.
@@ -563,12 +619,13 @@ by port. Each corner has two timing sessions, each loading that corner alone:
   the ports' driving cells alone, and the model's arcs hold the tree.
 
 In both sessions the port budgets count from the clock ports. After the tree, ``at_mean_arrival`` ties
-them to a flip-flop inside the block, which a model cannot see. Counting from the port moves the slack of
-a port by the same amount on both sides, so the difference is unchanged. It also drops the reconvergence
-credit that flat timing takes between that flip-flop and the port's own register (10.3 ps for setup and
-22.7 ps for hold at ``retire_valid`` at SS), which a model cannot take. The derates stay on in both
-sessions, because the model's delay arcs are written without them and take those of the constraints,
-while its setup and hold arcs already contain them.
+them to a flip-flop inside the block, which a model cannot see. Counting from the port moves the slack
+of a port by the same amount on both sides, so the difference is unchanged. It also drops the
+reconvergence credit that flat timing takes between that flip-flop and the port's own register, which a
+model cannot take (10.3 ps for setup and 22.7 ps for hold at ``retire_valid`` at SS in an earlier run,
+not measured on run r13). The derates stay on in both sessions, because the model's delay arcs are
+written without them and take those of the constraints, while its setup and hold arcs already contain
+them.
 
 For every port the sessions give the worst setup and hold slack of the paths from an input, and the
 worst slack of the paths to an output at max and at min delay (clock-to-output max and min). The
@@ -576,13 +633,14 @@ difference is the model's slack minus the flat slack. The clock ports, the reset
 ``pwdata[31:12]`` are listed and not compared. The resets are bounded by ``set_max_delay`` to the
 synchronizers' asynchronous pins, which a model cannot hold, the scan ports are held at 0 or false in
 ``func`` mode, and ``pwdata[31:12]`` is unconnected, with no path on either side. A missing file, a
-port or path on one side only, an unread line or a port group with nothing compared fails the check.
+port or path on one side only, an unread line, a port whose bound cannot be computed or a port group
+with nothing compared fails the check.
 
 A port passes when the model's slack is within 1 ps of the flat slack, for each of its checks at each
 corner. The tolerance comes from what the views are for: the chip times the block's ports with 30 ps of
-setup and 8 ps of hold uncertainty, and the block keeps about 10 ps of hold at FF, so an error of 1 ps is
-at most an eighth of the smallest margin that a chip-level run with the views decides on. Beside each
-port the check reports the error that the model's form itself allows, the sum of three bounds:
+setup and 8 ps of hold uncertainty, and the block keeps 14.6 ps of hold at FF (run r13), so an error of
+1 ps is at most an eighth of the smallest margin that a chip-level run with the views decides on. Beside
+each port the check reports the error that the model's form itself allows, the sum of three bounds:
 
 - Interpolation. The model looks its arcs up in tables of clock slew, data slew and output load.
   Between index points a and b, linear interpolation misses a function with second derivative M by at
@@ -595,23 +653,26 @@ port the check reports the error that the model's form itself allows, the sum of
   clock port, and carries the differences of slew and load through the slopes of the tables.
 - Rounding, 0.01 ps, because the view prints its tables to 0.01 ps.
 
-This bound is below 1 ps at most ports and up to 2 ps at a few APB ports with coarse tables. A port
+This bound is below 1 ps at most ports, and in run r13 reaches 4.4 ps at APB inputs with coarse
+tables. A port
 whose difference is within 1 ps but over its bound is listed apart, and does not fail the check. OCV
 adds no term. Both sides apply the same 5% derates, and budgets counted from the clock ports leave
 launch and capture with no common clock path. A path through a memory would need a term for its 10%
 derate, which the model's arcs cannot carry, so the check refuses such a path. No port path passes one.
 
-``make eco-checks`` ran the check at SS, TT and FF on the views of release 1.2, written from the ECO
-layout (run r12): all 1,212 port checks (404 a corner) lie within 1 ps, and the check passed. The
-largest difference is -0.96 ps (``prdata[0]``, clock-to-output max at SS); two outputs differ by more
-than the model's error bound while within 1 ps (``ingest_ready``, -0.63 ps against 0.45, and
-``retire_valid``, -0.57 ps against 0.42, both clock-to-output max at SS). At TT the largest difference
-is -0.88 ps (``pready``).
+``make signoff`` ran the check at SS, TT and FF on the views of release 2.0 (run r13), and the check
+failed. It compared all 1,212 port checks (404 a corner), and 35 of them differ by more than 1 ps: the
+clock-to-output max of ``pready``, ``pslverr`` and ``prdata[31:0]`` at FF, by -1.07 to -1.14 ps, and
+that of ``fallback`` at SS, by -1.05 ps. The model is pessimistic at each of them, and each lies within
+the model's error bound at its port (1.66 to 1.85 ps), which at the APB outputs is mostly the
+driving-cell term of 1.47 ps. The views of release 2.0 have therefore not passed the check.
 
-``make signoff`` of release 1.1 (run r11, commit e956f78) ran the check on the views that it had just
-written from the release layout: all 808 port checks (404 at SS and 404 at FF) lie within 1 ps, and the
-check passed. For each group and check, the table gives release 1.1's difference at the port where it
-is largest and the model's error bound at that port, in ps:
+The largest difference of run r13 is -1.14 ps (``pready``, clock-to-output max at FF), at SS -1.05 ps
+(``fallback``) and at TT -0.87 ps (``fallback``). Eleven checks differ by more than the model's error
+bound while within 1 ps, all clock-to-output max at retire outputs and ``ingest_ready`` (8 at SS, 2 at
+TT and 1 at FF). The model is pessimistic at every one of them. For each group and check, the table
+gives run r13's difference at the port where it is largest and the model's error bound at that port,
+with release 1.1's (run r11) in brackets, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -624,100 +685,104 @@ is largest and the model's error bound at that port, in ps:
      - FF bound
    * - ingest
      - setup
-     - +0.15
-     - 0.44
-     - +0.12
-     - 0.38
+     - +0.20 (+0.15)
+     - 0.72 (0.44)
+     - +0.17 (+0.12)
+     - 0.63 (0.38)
    * - ingest
      - hold
-     - -0.23
-     - 0.43
-     - -0.17
-     - 0.38
+     - -0.29 (-0.23)
+     - 0.73 (0.43)
+     - -0.25 (-0.17)
+     - 0.64 (0.38)
    * - ingest
      - clock-to-output max
-     - -0.53
-     - 0.41
-     - -0.24
-     - 0.38
+     - -0.71 (-0.53)
+     - 0.68 (0.41)
+     - -0.43 (-0.24)
+     - 0.78 (0.38)
    * - ingest
      - clock-to-output min
-     - -0.04
-     - 0.41
-     - -0.07
-     - 0.38
+     - +0.10 (-0.04)
+     - 0.68 (0.41)
+     - +0.07 (-0.07)
+     - 0.78 (0.38)
    * - retire
      - setup
-     - +0.16
-     - 0.44
-     - -0.06
-     - 0.38
+     - -0.14 (+0.16)
+     - 0.72 (0.44)
+     - -0.02 (-0.06)
+     - 0.64 (0.38)
    * - retire
      - hold
-     - -0.23
-     - 0.44
-     - -0.18
-     - 0.38
+     - -0.28 (-0.23)
+     - 0.73 (0.44)
+     - -0.25 (-0.18)
+     - 0.64 (0.38)
    * - retire
      - clock-to-output max
-     - -0.76
-     - 1.19
-     - -0.47
-     - 0.53
+     - -0.89 (-0.76)
+     - 0.76 (1.19)
+     - -0.62 (-0.47)
+     - 0.59 (0.53)
    * - retire
      - clock-to-output min
-     - +0.24
-     - 1.19
-     - +0.15
-     - 0.61
+     - +0.29 (+0.24)
+     - 0.74 (1.19)
+     - +0.23 (+0.15)
+     - 0.59 (0.61)
    * - fallback
      - clock-to-output max
-     - -0.30
-     - 1.07
-     - -0.43
-     - 0.88
+     - -1.05 (-0.30)
+     - 1.78 (1.07)
+     - -0.38 (-0.43)
+     - 1.40 (0.88)
    * - fallback
      - clock-to-output min
-     - -0.22
-     - 1.07
-     - +0.08
-     - 0.88
+     - -0.10 (-0.22)
+     - 1.78 (1.07)
+     - +0.22 (+0.08)
+     - 1.40 (0.88)
    * - APB
      - setup
-     - +0.41
-     - 1.59
-     - +0.45
-     - 1.02
+     - +0.47 (+0.41)
+     - 2.02 (1.59)
+     - +0.57 (+0.45)
+     - 1.56 (1.02)
    * - APB
      - hold
-     - -0.59
-     - 1.15
-     - -0.55
-     - 1.04
+     - -0.63 (-0.59)
+     - 2.07 (1.15)
+     - -0.86 (-0.55)
+     - 1.58 (1.04)
    * - APB
      - clock-to-output max
-     - -0.96
-     - 1.26
-     - -0.84
-     - 1.30
+     - -0.90 (-0.96)
+     - 2.32 (1.26)
+     - -1.14 (-0.84)
+     - 1.85 (1.30)
    * - APB
      - clock-to-output min
-     - +0.43
-     - 1.26
-     - +0.52
-     - 1.04
+     - +0.37 (+0.43)
+     - 2.04 (1.26)
+     - +0.58 (+0.52)
+     - 1.67 (1.04)
 
-The largest difference is -0.96 ps, at ``prdata[3]`` (clock-to-output max at SS), within its bound of
-1.26 ps. Two ports differ by more than their bound but within 1 ps, both clock-to-output max at SS:
-``retire_valid`` (-0.54 ps, bound 0.40) and ``ingest_ready`` (-0.53 ps, bound 0.41). The model is
-pessimistic at both; the bound leaves out errors of the table values themselves, which the check does
-not measure apart. Views older than the layout they are checked against fail it: on views written from
-an earlier layout of release 1.0's flow, 579 of 808 port checks differed by more than the bound, by up
-to 94 ps.
+Release 1.2's check (run r12) passed with all 1,212 port checks (404 a corner) within 1 ps. Its largest
+difference was -0.96 ps (``prdata[0]``, clock-to-output max at SS), and two outputs differed by more
+than their bound (``ingest_ready``, -0.63 ps against 0.45, and ``retire_valid``, -0.57 ps against
+0.42). Release 1.1's check (run r11, SS and FF only) passed with all 808 port checks within 1 ps, the
+largest difference -0.96 ps at ``prdata[3]``. The bound leaves out errors of the table values
+themselves, which the check does not measure apart. Views older than the layout they are checked
+against fail it. On views written from an earlier layout of release 1.0's flow, 579 of 808 port checks
+differed by more than the bound, by up to 94 ps.
 
 ``make signoff`` writes the views and then runs the test and the check on the layout that it signs off.
 The test copies the SS model with both setup tables of ``ingest_valid`` moved 30 ps later, and requires
-the check to fail on the copy and then to pass on the views themselves:
+the check to fail on the copy and then to pass on the views themselves. On run r13 the copy failed as
+it must, with the setup of ``ingest_valid`` at SS 29.80 ps below flat timing, and the views then failed
+for the 35 checks above. The check
+and its test also run on their own:
 
 .. code-block:: text
 
@@ -726,5 +791,5 @@ the check to fail on the copy and then to pass on the views themselves:
    make liberty-check-test                 # a copy with a late setup must fail, then the views must pass
 
 A check runs two timing sessions a corner, each loading that corner alone. The TT corner joined
-the check after run r11, so release 1.1's TT model was not checked; release 1.2's was (r12). The
-``shift`` mode and a top-level run with the views were not checked.
+the check after run r11, so release 1.1's TT model was not checked. Release 1.2's and 2.0's were (r12
+and r13). The ``shift`` mode and a top-level run with the views were not checked.
