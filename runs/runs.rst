@@ -37,6 +37,7 @@ r13    2026-12-21  draft    global route  n/a     n/a      n/a     21 edges   n/
 r13    2026-12-21  950ee5f  route         +63.3   0        +12.4   4 listed   0      9,126       router time limit; before the routed repair
 r13    2026-12-21  b85a240  sign-off      +101.0  0        +12.4   4 listed   0      9,126       PASS, but 246 pins placed anew
 r13    2026-12-21  a8a592d  sign-off      +110.5  0        +14.6   1 listed   0      8,893       release 1.2's pin shapes: PASS
+r13    2026-12-21  a8a592d  sign-off      +110.5  0        +14.6   1 listed   0      8,893       release 2.0, clean checkout: PASS; Liberty check fails
 =====  ==========  =======  ============  ======  =======  ======  =========  =====  ==========  ============================================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`,

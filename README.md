@@ -8,152 +8,148 @@ chip's soft decoder. Four flipping units work on a window of five positions, wit
 macros and seven check groups in flops. The block is built flat on ASAP7 with the metal stack cut to
 M1 to M7.
 
-![routed layout](doc/layout.png)
+![floorplan](doc/floorplan.png)
 
-Routed layout of release 1.2 (run r12) without the supply straps, drawn by `flow/route_picture.tcl`:
-memory pairs alternate along the north and south edges, the check groups run west to east, and the
-buses between them use M4, M6 and M7.
+Placement of release 2.0 (run r13), drawn by `flow/placement_picture.py` (`make placement-picture
+PLACEMENT_PICTURE=doc/floorplan.png`): memory pairs alternate along the north and south edges, the check
+groups run west to east with the units between them, ingest sits at the west end and retire at the east
+end, and the black squares are the 58 spare-cell groups. A routed picture of release 1.2 is
+`doc/layout.png`.
 
 ## Releases
 
 | Release | Commit | Runs | What changed |
 |---|---|---|---|
+| 2.0 | a8a592d | r13 | new full layout: CORRECTED_BITS in the RTL (frozen at f5d3350), 58 spare-cell groups for metal-only fixes, equivalence of the routed netlist with every point proved; pins, pin order, outline, supply pins and pitch of release 1.2 |
 | 1.2 | f4d8d1d | r12 | register CORRECTED_BITS at 0x34 (input error count for the chip's link monitor), added as a functional ECO on release 1.1's routed database; Liberty check adds the TT view |
 | 1.1 | e956f78 | r10, r11 | power grid for half of the IR budget (block 9.66 mV, 1.38%, from 17.2 mV); read registers held on their sites; Liberty check against flat timing; clock figures at FF |
 | 1.0 | b0d11ac | r09 | first release of the revised code |
 
-Each release builds from its own commit (`git checkout COMMIT`, then `make signoff`). Release 1.2 is
-built by `make signoff` too: the frozen RTL and scripts of release 1.1 build its layout, and the ECO
-of `eco/` (its RTL and testbench patches, `flow/eco_*` and `tools/eco.mk`) is applied to that routed
-database and signed off with `signoff/flip_decoder_eco.toml`. For release 1.2, `make signoff` from a
-clean checkout of f4d8d1d gave SIGNOFF PASS for release 1.1 (29 passed) and for the ECO (30 passed),
-with every own check passing on both layouts, and `signoff run signoff/flip_decoder_eco.toml --release`
-on the same build gave SIGNOFF PASS with `"release": true`; both are recorded in run r12, and the
-commits after f4d8d1d add only documents. Release 1.2 keeps the pins, outline, LEF abstract, supply
-pins and port budgets of release 1.1; its register map ends at 0x34. The hand-off views
-(`make eco-views` for release 1.2 and `make views` for release 1.1: GDS, abstract LEF, Liberty at SS,
-TT and FF, netlist, SPEF, resolved SDC of each mode) and
-what the chip must give the block (supply feed, clocks, resets, scan) are in the integration notes,
-`doc/integration.rst`. For release 1.1, `make signoff` from a clean checkout of e956f78 and `signoff run
-signoff/flip_decoder.toml --release` on the same build both gave SIGNOFF PASS (29 passed) and are
-recorded in run r11; the commits after e956f78 add only documents. Release 1.1 keeps the pins, outline,
-views and interface of release 1.0; its supply currents differ, and the chip's share of the IR budget
-grows from 3.8 to 10.5 mV.
+Each release builds from its own commit: `git checkout COMMIT`, then `make signoff` beside the locked
+limits. For release 2.0 that is commit a8a592d. For release 1.2, `make signoff` at f4d8d1d builds release
+1.1's layout from its frozen RTL and scripts, applies the ECO of that commit's `eco/` folder to the routed
+database and signs both off (`signoff/flip_decoder_eco.toml` of that commit); release 1.1 and 1.0 build the
+same way at e956f78 and b0d11ac. The hand-off views of each (`make views`: GDS, abstract LEF, Liberty at
+SS, TT and FF, netlist, SPEF, resolved SDC of each mode) and what the chip must give the block are in the
+integration notes, `doc/integration.rst`. Release 2.0 keeps the pins, pin order, outline, supply pins,
+pitch and register map of release 1.2; its abstract LEF equals release 1.2's pin by pin (run r13).
 
 ## Status
 
-Release 1.2 is release 1.1 with CORRECTED_BITS added by an ECO on its routed database (run r12). `make
-signoff` from a clean checkout of f4d8d1d gave SIGNOFF PASS for release 1.1 and for the ECO (30 passed),
-with `[frozen]` holding release 1.1's pins, pin order, outline and placement (the 193 removed
-cells listed), and the own checks passed on the same layout: scan shift through every chain, four-state
-reset, SLVT share, clock tree at SS and FF, the Liberty views at SS, TT and FF against flat timing, and
-the split of the IR drop by layer. The RTL of release 1.1 stays frozen at commit 23ef696 (starting
-utilization 50.2%; it was 48% at the first freeze, at commit 19a7582); release 1.2's RTL change is the
-patch in `eco/`. The first freeze held a code with weight-6 codewords; the code revision gives each
-column different rows at its three offsets and per-column circulant shifts below 8, which remove them
-(the design review, cases 15 and 18 to 24). Later RTL changes need a reason from a report, a review or
-a failing test. Nothing stands in `signoff/pending`.
+Release 2.0 is a new implementation of the whole block from the RTL frozen at commit f5d3350, which takes
+release 1.2's CORRECTED_BITS patch into the RTL as it stood. `make signoff` from a clean checkout of a8a592d (51 minutes) gave SIGNOFF PASS (29 passed, the record
+against `runs/signoff.csv` among them), and `signoff run signoff/flip_decoder.toml --release` on the same
+build gave SIGNOFF PASS with `"release": true` in 22 minutes; its final DEF equals the working build's, whose figures follow (run r13). The own checks pass but
+one: scan shift through every chain, four-state reset, SLVT share, clock tree at SS and FF, the split of
+the IR drop by layer after its planted fault, the spare groups of the routed layout, and equivalence of
+the routed netlist with every compare point proved after its planted fault. **The Liberty check fails**:
+35 of its 1,212 port checks lie beyond its 1 ps (by 0.05 to 0.14 ps), so the release is signed off by the
+sign-off command but not by every own check (open points below).
+Later RTL changes need a reason from a report, a review or a failing test. `tb/pending` holds only the
+locked row; the sign-off takes one list of open items, so `signoff/pending` is gone.
 
-The figures below are release 1.2's, from the ECO layout (run r12, commit f4d8d1d); release 1.1's are
-in `runs/r11_release.rst`.
+The figures below are release 2.0's (run r13, commit a8a592d); release 1.2's are in
+`runs/r12_release.rst` and release 1.1's in `runs/r11_release.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty | +104.4 ps func, +807.5 ps shift, TNS 0 (release 1.1: +109.7, +828.4) | r12, f4d8d1d |
-| Setup at FF | | +259.9 ps func, +910.7 ps shift, TNS 0 | r12, f4d8d1d |
-| Hold at FF | 8 ps uncertainty | +4.2 ps func and shift, TNS 0 (+30.3 ps at SS; release 1.1: +9.8) | r12, f4d8d1d |
-| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns | met from the mean clock arrival, port skew 17.8 ps | r12, f4d8d1d |
-| SLVT share | at most 25% of cells | 2.50% | r12, f4d8d1d |
-| Outline | 4:1, long edges east-west, fixed at RTL freeze | 247.59 x 62.10 um (3.99:1), 15,375 um2, as release 1.1 | r12, f4d8d1d |
-| Starting utilization | 48% at freeze | 48% at the first freeze; 50.2% with the revised RTL (61.3% routed with the ECO) | r07, r12 |
-| Signal pins | west and east only, M4 and M6 | 246 pins, all west or east, as release 1.1 | r12, f4d8d1d |
-| Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south, as release 1.1 | r12, f4d8d1d |
-| Routing | signals M2 to M7, nothing on M8 or M9 | 0 router and 0 DRC violations, LVS pass, GDS layer check passes | r12, f4d8d1d |
-| Static IR drop | 3% per rail from the chip's supply, 3 mW a macro; the block's share 1.5% | 1.38% (9.64 mV), 71.1 mW at TT (estimates) | r12, f4d8d1d |
-| Throughput | 64 cycles a position in and out | 64.00 and 64.00 | r12, f4d8d1d |
-| ECO on release 1.1 | pins, pin order, outline and placement of release 1.1 kept | kept; 1,269 cells added, 193 removed, none moved or resized; 17,036 nets rerouted | r12, f4d8d1d |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty; +100 ps in `func` for this release | +110.5 ps func, +825.4 ps shift, TNS 0 (1.2: +104.4, 1.1: +109.7) | r13, a8a592d |
+| Setup at FF | | +267.7 ps func, +918.5 ps shift, TNS 0 | r13, a8a592d |
+| Hold at FF | 8 ps uncertainty; at least release 1.1's +9.8 ps | +14.6 ps func and shift, TNS 0 (+41.3 ps at SS, +24.6 at TT) | r13, a8a592d |
+| Clock at SS | skew and slew at least as good as release 1.1's (54.7 and 36.8 ps); slew limit 60 ps | skew 24.7 ps, slew 36.6 ps, latency 258.6 ps | r13, a8a592d |
+| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns | met from the mean clock arrival, port skew 6.2 ps (limit 50) | r13, a8a592d |
+| SLVT share | at most 25% of cells | 2.02% | r13, a8a592d |
+| Outline | 4:1, long edges east-west, fixed at RTL freeze | 247.59 x 62.10 um (3.99:1), 15,375 um2, as release 1.2 | r13, a8a592d |
+| Starting utilization | 48% at freeze | 51.1% with CORRECTED_BITS (61.1% routed) | r13, a8a592d |
+| Signal pins | west and east only, M4 and M6 | 246 pins, all west or east, drawn from release 1.2's shapes; the abstract's 248 pins and outline equal release 1.2's | r13, a8a592d |
+| Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south, as release 1.2 | r13, a8a592d |
+| Routing | signals M2 to M7, nothing on M8 or M9 | 0 router and 0 DRC violations (33,759 markers in 15 rules that stock blocks break, not judged), LVS pass, GDS layer check passes | r13, a8a592d |
+| Hand-off Liberty | each port within 1 ps of flat timing at SS, TT and FF (own check) | 1,177 of 1,212 port checks within 1 ps; 35 beyond by at most 0.14 ps (FAIL, open points) | r13, a8a592d |
+| Static IR drop | 3% per rail from the chip's supply, 3 mW a macro; the block's share 1.5% | 1.38% (9.64 mV VDD and VSS), 71.0 mW at TT (estimates) | r13, a8a592d |
+| Throughput | 64 cycles a position in and out | 64.00 and 64.00 | r13, a8a592d |
+| Equivalence | routed netlist proved equal to the RTL, no point left to simulation | eqcheck: 2,023 of 2,023 compare points proved, none open or undecided; the sign-off's `equiv` proves all 9,640 registers against synthesis, and its `rtl` check passes with 79 of 30,432 points on 20,000 random cycles (below) | r13, a8a592d |
+| Spare cells | 1 to 2% of the cells, every core cell within about 20 um of a group | 58 groups, 696 cells (1.9% of 36,626 function cells); largest distance 22.01 um against the derived bound of 23 um | r13, a8a592d |
 | Code | no codeword of weight 8 or less over one and two positions | none up to weight 8 over one, two and three positions; lightest found weight 10 | model, 23ef696 |
-| Size | about 48,000 instances | 41,604 instances with taps and macros (38,404 cells, 30,200 synthesized) | r12, f4d8d1d |
+| Size | about 48,000 instances | 39,826 instances with taps and macros, spares aside (36,626 function cells, 1,224 of them hold buffers, 30,210 synthesized); 40,522 with the 696 spares | r13, a8a592d |
 
-Short excerpts of the sign-off reports are in `runs/r09_release.rst`, `runs/r11_release.rst` and
-`runs/r12_release.rst`.
+Short excerpts of the sign-off reports are in `runs/r13_release.rst` and the earlier release records.
 Figures come from the runs in `runs/runs.rst`, each with its commit. Memory timing and power rest on
 the macros' typical-only view, so the figures that depend on them (memory paths, power, IR drop, supply
 currents) are estimates.
 
 ## Open and weak points
 
+- The Liberty check fails on release 2.0's views (r13): 34 APB outputs at FF (`pready` and `prdata`, clock
+  to output max, model 1.07 to 1.14 ps slower than flat timing) and `fallback` at SS (1.05 ps). The model
+  puts the 11.4 fF of `pclk`'s port net at its pin, where flat timing sees the net's resistance to the
+  tree's root cells, an ICG and three buffers up to 28 um from the pin, so the port driver's delay is
+  1.1 ps longer in the model (10.0 against 8.9 ps at FF); for `fallback` the model's table interpolates
+  1.3 ps off at its operating point. Every difference is pessimistic for the model and inside the model's
+  own error bound (1.7 to 1.9 ps), but the check's 1 ps holds. A buffer beside the `pclk` pin, which keeps
+  the port net short, was not tried.
+- The detailed route relies on the router's time limit (2,400 s): without it the router stopped with
+  1,090 markers on M6 over memory pairs 1 to 3 on the first full layout, whose pins were placed anew
+  (r13). With release 1.2's pins the route closes well inside the limit, but a route that ran into it
+  would depend on the machine's speed.
+- Spare cells: no fix has been made on them yet, and no sign-off configuration holds the base layers
+  (design review case 40); a spare flop stands in for a gated register only through a hold mux (case 35);
+  a scan link into a spare flop loses up to 9 ps of hold at FF (case 39); six spare outputs had no free M2
+  track in a trial route (case 43). The cells in a pair's channel reach a side group only across a macro
+  (case 36). The spare flops take about 100 clock leaf buffers of their own (case 38).
+- The sign-off's `rtl` check rests 79 of 30,432 compare points on 20,000 random cycles instead of a
+  proof: the next states of units 1 to 4's `flips` counts, unit 4's `difference` counts and retire's
+  `weight_s5` and `weight_s6` (popcount and adder logic; names in `runs/r13_release.rst`). eqcheck proves
+  the routed netlist equal to the RTL with every point settled, so they are not listed as open;
+  `signoff/pending` could not hold them anyway, since the sign-off takes one list and `tb/pending` is the
+  locked one.
 - The lightest codewords of the revised code have weight 10 (192 a position over two positions), since
   shifts below 8, which the routing needs, leave no table free of them (design review case 24). Five
   channel errors on half of one can retire silently (144 of 1,764 halves with U = 3, 224 with U = 4);
   at 1e-3 the model's silent rate is 7.6e-4 of positions with U = 4 (model, 23ef696).
 - The fallback case keeps 32 errors on position 4. With 35 to 49 errors and U = 4 a correct bit of
   position 2 is flipped; the model's own test of the 41-error stimulus finds it retiring with weight 6
-  and fallback at both thresholds 4 and 0, so no position goes silent there and no row stands in
-  `signoff/pending`. Counts of 36, 39, 40, 43, 47, 48 and 50 errors leave position 2 wrong with weight 3
-  or 4, silent at the case's threshold of 4 and caught at the default of 0; that sweep of the model
-  (commit 1aa516c) is not one of its tests.
-- The block keeps 10.5 mV of the 3% for the chip (r11): every one of the 17 supply lines of a column must be fed
-  within 104 mohm at 101.2 mA a net (integration notes). The memories' own M4 rails now carry 1.6 to
-  2.2 mV of the block's worst drop, which no change of the grid reaches; the solver draws a macro's
-  current at the middle of each rail, so that part rests on the analysis' model of the macro.
+  and fallback at both thresholds 4 and 0, so no position goes silent there. Counts of 36, 39, 40, 43, 47,
+  48 and 50 errors leave position 2 wrong with weight 3 or 4, silent at the case's threshold of 4 and
+  caught at the default of 0; that sweep of the model (commit 1aa516c) is not one of its tests.
+- The block keeps about 10.5 mV of the 3% for the chip; the integration notes give the feed each column
+  needs from run r13's currents. The memories' own M4 rails carry part of the block's worst drop, which
+  no change of the grid reaches; the solver draws a macro's current at the middle of each rail, so that
+  part rests on the analysis' model of the macro.
 - The sign-off takes no second value of `ir_drop_pct` in `[limits]`, because the locked limits set it to
   3 (`SIGNOFF ERROR: ... limits.ir_drop_pct is already set, to another value, by an included file`);
   the block's 1.5% is held instead by a `[[goal]]` on the same figure, which the sign-off judges.
-- Hold at FF is +4.2 ps in release 1.2 (r12), against +9.8 ps in release 1.1 (r11) and +10.4 ps in
-  release 1.0 (r09). The worst path is a scan link of release 1.1 inside unit 4
-  (`aligned_q[21]` to `decision[15]/SI`): the ECO's 64 new S4 flops hang on new leaf buffers fed from
-  the S4 gate's first clock buffer, whose extra load delays the capture clock. Neither end is an ECO
-  cell, so the ECO's hold repair, which may change only the patch, cannot pad it. Hold inside the
-  block can read a few picoseconds worse in flat timing at the top.
-- Global route leaves three gcell edges over their layer reserve, in gcells with no cell (r11), which the
-  check allows; the routing relies on low reserves on M2 to M4 and on the gap blockages between memories.
-- The memory straps of 0.408 um take M5 over the memories: 30.7% of the M5 tracks are blocked, against
-  24.0% in release 1.0 (run r10). M6 and M7 lose nothing.
-- Units 1 and 3 sit one memory compartment away from group k + 1 (run r07); no region guide was tried.
+- The memory straps of 0.408 um take M5 over the memories (30.7% of the M5 tracks in run r10), and M6 is
+  the only horizontal layer there; a fifth of M6 kept back over the memories overflowed the global route
+  at the pairs' edges (r13, first full layout).
 - Memory timing, power and IR rest on a typical-only view (estimates). The kit has one RC set, so one
   SPEF serves the slow and the fast corner.
-- The Liberty check holds each port to 1 ps of flat timing at SS, TT and FF, a tolerance derived from
-  the chip's margins (integration notes). On release 1.2's views (r12) it made 1,212 port checks; the
-  largest difference is -0.96 ps (`prdata[0]`, SS), and two outputs (`ingest_ready`, `retire_valid`
-  at SS) differ by more than the model's own error bound while within 1 ps. The `shift` mode and a
-  chip-level run with the views were not checked.
-- The ECO's own route of the touched nets left 56 to 69 router markers where the patch's nets cross
-  M6 over the received memory of pair 2, and local rounds of rerouting raised them (r12). The repair
-  stage therefore routes every signal net again on new global routes, keeping every cell and the clock
-  nets that the patch left alone: 17,036 nets carry new wires, where only the touched ones would in a
-  strictly incremental route. Release 1.1's paths all took new parasitics; the sign-off timed them
-  again (setup at SS +104.4 ps against +109.7 ps).
-- The clock's worst slew is 56.2 ps in release 1.2 against the limit of 60 (36.8 ps in release 1.1),
-  on a net of the ECO's clock leaf buffers (r12).
-- The sign-off's equivalence of the ECO netlist with the resynthesized patched RTL passes, with a
-  note that 78 of 30,432 compare points rest on 20,000 random cycles rather than a proof
-  (`u_core.g_unit[1].u_unit.flips[*]` among them), r12.
-- The RTL patch writes the counter's sum and the running count with a parallel-prefix carry tree;
-  synthesis maps both to full adders and gates of its own choice, so the tree is not in the netlist.
+- The Liberty check compares a port whose model table has an index of two points within 1 ps and lists it
+  apart, since no error bound is derived for it. The `shift` mode and a chip-level run with the views
+  were not checked.
+- The RTL writes the counter's sum and the running count with a parallel-prefix carry tree; synthesis
+  maps both to full adders and gates of its own choice, so the tree is not in the netlist.
 - The IR split's figures come from OpenROAD's solver, the sign-off's; the router's own solver read about
   20% more on the same layout and is not used for IR (`tools/README.rst`).
-- 41,604 instances against the estimate of 48,000 (r12). Mutant survivors 10 and 96 have written
-  reasons in `tb/README.rst` instead of tests; the ECO's bench kills 29 of 30 mutants and 19 of 20
-  control mutants (r12).
-- No power was cut: the power report was not searched for waste, and the frozen RTL is unchanged.
+- 39,826 instances without the spares against the estimate of 48,000 (r13). Mutant survivors 10 and 97
+  have written reasons in `tb/README.rst` instead of tests (29 of 30 and 19 of 20 caught, r13).
+- No power was cut: the power report was not searched for waste.
 
 ## Use
 
 The test command is `make ci`. It runs the model's code and schedule checks, the sign-off's lock, design,
-bench, coverage and mutant checks, the ECO's lock, design and bench checks on the patched copy (so that
-the patches of `eco/` keep applying), synthesis, the layout through placement, equivalence of the placed
-netlist with the RTL, the early sign-off on the placed DEF, the floorplan check and the own checks of the
-placed design, and ends with a line `N passed, N failed`. `make` builds every result from the committed
-files into `build/`, the GDS and hand-off views included (`make views`, listed in the integration notes).
-`make signoff` builds the routed layout, runs the whole sign-off and then the own checks on the routed
-layout (scan shift through every chain, four-state reset, SLVT share, clock skew and insertion delay at SS
-and FF, the Liberty views against flat timing and the split of the sign-off's IR drop by layer, each of
-the last two after its planted fault); the GDS layer check runs whenever the GDS is written. It then
-builds the ECO of release 1.2 on that routed layout (`make eco-views`; the stages are in
-`eco/README.rst`), runs the ECO's whole sign-off (`signoff/flip_decoder_eco.toml`) and the same own
-checks on the ECO layout (`make eco-checks`), and fails if any of them fails. `make
-ir-grid` estimates the drop of any stage's grid (`IR_STAGE`, default global route) before routing.
+bench, coverage and mutant checks, synthesis, the layout through placement (the spare groups included),
+equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan check
+with the spare groups and its planted faults, and the own checks of the placed design, and ends with a
+line `N passed, N failed`. `make` builds every result from the committed files into `build/`, the GDS and
+hand-off views included (`make views`, listed in the integration notes). `make signoff` builds the routed
+layout, runs the whole sign-off and then the own checks on the routed layout: scan shift through every
+chain, four-state reset, SLVT share, clock skew and insertion delay at SS and FF, the Liberty views
+against flat timing and the split of the sign-off's IR drop by layer (each after its planted fault), the
+spare groups (`make spare-check`) and equivalence of the routed netlist with every compare point proved
+(`make equivalence-final`, after its planted fault); it fails if any of them fails. The GDS layer check
+runs whenever the GDS is written. `make lef-compare REFERENCE_LEF=...` compares the abstract with another
+release's pin by pin, and `make ir-grid` estimates the drop of any stage's grid before routing. A later
+functional ECO is defined in `eco/` and run with `make eco-signoff ECO_NAME=...` (`eco/README.rst`).
 
 The project needs the installed sign-off command `signoff` (configuration in `signoff/`); only its
 verdict SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools and the
@@ -166,14 +162,14 @@ hooks in `flow/`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `flip_decoder` |
 | `sim/` | simulation models of the memory macro and the kit cells that the RTL instantiates |
-| `tb/` | self-checking testbench with its own transaction-level model |
+| `tb/` | self-checking testbench with its own transaction-level model, and the locked list of open items |
 | `model/` | reference model, code search and check, schedule checks, error-rate study, case generator |
-| `eco/` | release 1.2's ECO: RTL and testbench patches applied to a copy, design description of the patched copy, notes of the ECO stages |
+| `eco/` | notes of the functional ECO stages, for a later ECO |
 | `tests/cases/` | test cases generated by `model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | seven-layer stack set-up, floorplan, pins, macros, power grid, scan, placement, routing, ECO and view scripts |
+| `flow/` | seven-layer stack set-up, floorplan, pins, macros, power grid, scan, spare cells, placement, routing, ECO and view scripts |
 | `tools/` | synthesis script, make includes and notes of the tools |
 | `checks/` | own checks of what the sign-off does not measure |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review, integration notes, placement picture |
+| `signoff/` | sign-off configuration and locked limits |
+| `doc/` | specification, interface, design review, integration notes, floorplan and routed pictures |
 | `runs/` | table of runs and a record of each run that decided something |
