@@ -21,6 +21,9 @@ PAIR_NAME = re.compile(r"\[(\d+)\]")
 TRACK_SNAP_UM = 0.048
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 READ_REGISTER_REACH = 10.0      # um from a macro's read data pin to its register
+# A port's buffer, or a clock port's root buffer, stands on the free site nearest its pin, within 3 um of
+# the core's edge; port nets of 10 to 38 um had moved the hand-off model's arcs by up to 1.14 ps.
+PORT_REACH = 5.0                # um from a pin to its port's one cell
 
 # SPARE CELLS
 SPARE_KINDS = {"flop0": "SDFH", "flop1": "SDFH", "nand0": "NAND2", "nand1": "NAND2", "nor0": "NOR2",
@@ -510,6 +513,38 @@ class Checker:
         self.record("supply pins on M7", bool(supply) and supply_layers == {"M7"},
                     f"{' '.join(sorted(supply))} on {' '.join(sorted(supply_layers))}")
 
+    def port_cells(self):
+        cells_of = {}
+        for net, members in self.design.nets.items():
+            for inst, pin in members:
+                if inst == "PIN":
+                    cells_of[pin] = [member for member in members if member[0] != "PIN"]
+        worst, worst_name, count = 0.0, "-", 0
+        far, several, unused = [], [], []
+        for name, pin in sorted(self.design.pins.items()):
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            cells = cells_of.get(name, [])
+            if pin["place"] is None or not cells:
+                unused.append(name)
+                continue
+            if len(cells) > 1:
+                several.append(name)
+                continue
+            left, bottom, right, top = self.rectangle(cells[0][0])
+            x, y = (value / self.design.units for value in pin["place"])
+            distance = max(left - x, 0.0, x - right) + max(bottom - y, 0.0, y - top)
+            count += 1
+            if distance > worst:
+                worst, worst_name = distance, f"{name} to {cells[0][0]}"
+            if distance > PORT_REACH:
+                far.append(f"{name} {distance:.1f} um")
+        self.record(f"each port's one cell within {PORT_REACH:.0f} um of its pin", count > 0 and not far,
+                    f"{count} ports, farthest {worst:.2f} um ({worst_name})"
+                    + (f"; {len(far)} beyond: {', '.join(far[:6])}" if far else "")
+                    + f"; on several cells, not judged: {', '.join(several) if several else 'none'}"
+                    + f"; on no cell or unplaced: {len(unused)}")
+
     def routing_layers(self):
         low = self.settings.get("MIN_ROUTING_LAYER")
         high = self.settings.get("MAX_ROUTING_LAYER")
@@ -941,8 +976,11 @@ def main():
     parser.add_argument("--global-placement", help="design after global placement")
     parser.add_argument("--settings", required=True, help="the flow's variables, NAME: value")
     parser.add_argument("--spares-only", action="store_true", help="check the spare cell groups alone")
+    parser.add_argument("--ports-only", action="store_true", help="check the ports' cells alone")
     arguments = parser.parse_args()
-    if not arguments.spares_only and not arguments.global_placement:
+    if arguments.spares_only and arguments.ports_only:
+        parser.error("--spares-only and --ports-only exclude each other")
+    if not (arguments.spares_only or arguments.ports_only) and not arguments.global_placement:
         parser.error("--global-placement is needed for the whole check")
 
     settings, unread = read_settings(arguments.settings)
@@ -958,7 +996,7 @@ def main():
 
     design = Design(arguments.def_file)
     checker = Checker(design, library, settings)
-    if arguments.spares_only:
+    if arguments.spares_only or arguments.ports_only:
         checker.read_in_full([design], unread)
     else:
         placed = Design(arguments.global_placement)
@@ -969,9 +1007,13 @@ def main():
         checker.read_registers()
         checker.spine(placed)
         checker.pin_sides()
+        checker.port_cells()
         checker.routing_layers()
         checker.scan()
-    checker.spares()
+    if arguments.ports_only:
+        checker.port_cells()
+    else:
+        checker.spares()
 
     width = max(len(name) for name, _, _ in checker.results)
     for name, passed, figure in checker.results:

@@ -66,6 +66,12 @@ export POST_RESIZE_TCL = $(FLOW_DIR_PROJECT)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR_PROJECT)/place_checks.tcl
 export SCAN_CHAINS = core_clk 8 pclk 1
 
+# PORT BUFFERS AND CLOCK ROOTS
+# Each stands on the free site nearest its pin, searched up to this far from
+# the core's edge in a row.
+export PORT_BUFFER_REACH_UM = 3
+export CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
+
 # SPARES
 # 13 by 3 bins of 18.9 x 20.0 um keep every cell in the open rows within
 # 19.5 um of a group; bins with 100 or more unit and retire registers take two

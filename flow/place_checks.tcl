@@ -2,10 +2,18 @@
 set block [ord::get_db_block]
 set faults {}
 
-# read registers released, spares kept in place
+# read registers released; spares, port buffers and clock roots kept in place
+set at_ports [dict create]
+foreach bterm [$block getBTerms] {
+  if { [$bterm getNet] != "NULL" && [[$bterm getNet] getSigType] eq "SIGNAL" } {
+    foreach iterm [[$bterm getNet] getITerms] {
+      dict set at_ports [[$iterm getInst] getName] 1
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
-       && ![string match "$::env(SPARE_PREFIX)*" [$inst getName]] } {
+       && ![string match "$::env(SPARE_PREFIX)*" [$inst getName]] && ![dict exists $at_ports [$inst getName]] } {
     $inst setPlacementStatus PLACED
   }
 }

@@ -129,8 +129,46 @@ def untie(args):
     print(f"plant fault: {removed[0]} pins of {cell} taken off {low}")
 
 
+def move_port_cell(args):
+    """Moves the one cell on a port's net by --um toward the core's middle."""
+    cells = []
+
+    def find(section, text):
+        if section == "NETS" and re.search(r"\(\s*PIN\s+" + re.escape(args.port) + r"\s*\)", text):
+            cells.extend(inst for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text) if inst != "PIN")
+        return text
+
+    rewrite(args.def_file, args.out, find)
+    if len(cells) != 1:
+        sys.exit(f"plant fault: port {args.port} is on {len(cells)} cells in {args.def_file}")
+    x0, _, x1, _ = (float(value) for value in setting(args.settings, "CORE_AREA").split())
+    units = 1000
+    with open(args.def_file) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+                break
+    moved = []
+
+    def move(section, text):
+        if section != "COMPONENTS" or statement_name(text) != cells[0]:
+            return text
+        match = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        if not match:
+            return text
+        x = int(match.group(2))
+        step = round(args.um * units) * (1 if x < (x0 + x1) / 2 * units else -1)
+        moved.append(step / units)
+        return text[:match.start(2)] + str(x + step) + text[match.end(2):]
+
+    rewrite(args.def_file, args.out, move)
+    if not moved:
+        sys.exit(f"plant fault: {cells[0]} is not placed in {args.def_file}")
+    print(f"plant fault: {cells[0]} of port {args.port} moved {moved[0]:+.1f} um")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Copies a placed DEF with one spare cell fault in it.")
+    parser = argparse.ArgumentParser(description="Copies a placed DEF with one spare cell or port cell fault in it.")
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("remove-group", help="drop one group, or every group of a bin, with low nets and clock pins")
     command.add_argument("--bin", help="COLUMN,ROW of the spare grid, in place of --group")
@@ -138,6 +176,10 @@ def main():
     command = commands.add_parser("untie", help="take one spare cell off its group's low net")
     command.add_argument("--kind", required=True, help="cell of the group, such as nand0")
     command.set_defaults(run=untie)
+    command = commands.add_parser("move-port-cell", help="move the one cell of a port away from its pin")
+    command.add_argument("--port", required=True, help="port name, such as fallback")
+    command.add_argument("--um", type=float, default=20.0, help="distance to move, toward the core's middle")
+    command.set_defaults(run=move_port_cell)
     for command in commands.choices.values():
         command.add_argument("--settings", required=True, help="the flow's variables, with SPARE_PREFIX")
         command.add_argument("--group", help="group number, such as 00")

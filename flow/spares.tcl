@@ -171,13 +171,14 @@ foreach point $points {
 
 # GROUP CELLS
 # Every input is tied low by the group's tie cell. The flops are clocked from
-# core_clk's root so that the tree builder balances them with the rest; their
-# outputs stay open, so they join no scan chain.
+# core_clk's root buffer so that the tree builder balances them with the rest;
+# their outputs stay open, so they join no scan chain.
 set flavour $::env(SPARE_FLAVOUR)
 set flop_cells [list [list flop0 SDFHx1] [list flop1 SDFHx1]]
 set gate_cells [list [list nand0 NAND2x1] [list nand1 NAND2x1] [list nor0 NOR2x1] [list nor1 NOR2x1] \
   [list inv0 INVx1] [list inv1 INVx1] [list xor0 XOR2x1] [list aoi0 AOI22x1] [list buf0 BUFx2] [list tie TIELOx1]]
-set clock_net [[$block findBTerm core_clk] getNet]
+set clock_root [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+set clock_net [[$clock_root findITerm Y] getNet]
 
 # The cells are fixed on legal sites at their planned place, because detailed
 # placement would otherwise push the groups beside the pairs up to 3 um away.
