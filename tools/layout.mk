@@ -33,7 +33,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_PLATFORM_READY ?= $(if $(STACK_STAMP),$(STACK_STAMP),$(LAYOUT_PLATFORM)/config.mk)
 LAYOUT_SOURCES = flow/config.mk $(LAYOUT_PLATFORM_READY) \
   $(addprefix flow/,floorplan.tcl pins.tcl pins_release_1_2.tsv scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl supply_pins.tcl \
-  scan_stitch.tcl place_global_post.tcl read_registers.tcl spares.tcl place_repair.tcl place_checks.tcl)
+  scan_stitch.tcl place_global_post.tcl read_registers.tcl port_buffers.tcl spares.tcl place_repair.tcl place_checks.tcl)
 
 # The stages below go by dates, so each stands behind a key that changes only with the content of its
 # scripts and settings.
@@ -83,11 +83,13 @@ check-floorplan: $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_WORK)/settings.txt
 	$(MAKE) --no-print-directory check-floorplan-test || status=1; \
 	exit $$status
 
-# SPARE CELLS
+# SPARE CELLS AND PORT CELLS
 # The spare section must refuse the placement with the groups of bin 0,0 taken out and with
-# a NAND2 of group 01 off its low net, and pass the placement itself.
+# a NAND2 of group 01 off its low net, the port section the placement with the buffer of
+# fallback 20 um from its pin, and both must pass the placement itself.
 SPARE_FAULTS = $(LAYOUT_WORK)/floorplan_bad
 SPARE_CHECK = $(PYTHON3) flow/check_floorplan.py --spares-only --settings $(LAYOUT_WORK)/settings.txt
+PORT_CHECK = $(PYTHON3) flow/check_floorplan.py --ports-only --settings $(LAYOUT_WORK)/settings.txt
 
 .PHONY: check-floorplan-test spare-check
 
@@ -101,7 +103,12 @@ check-floorplan-test: $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_WORK)/settings.txt
 	  $(LAYOUT_RESULTS)/3_place.def $(SPARE_FAULTS)/untied.def
 	! $(SPARE_CHECK) --def $(SPARE_FAULTS)/untied.def > $(SPARE_FAULTS)/untied.log 2>&1
 	grep -E '^FAIL +spare inputs tied' $(SPARE_FAULTS)/untied.log
+	$(PYTHON3) flow/plant_spare_fault.py move-port-cell --port fallback --um 20 --settings $(LAYOUT_WORK)/settings.txt \
+	  $(LAYOUT_RESULTS)/3_place.def $(SPARE_FAULTS)/far_port.def
+	! $(PORT_CHECK) --def $(SPARE_FAULTS)/far_port.def > $(SPARE_FAULTS)/far_port.log 2>&1
+	grep -E "^FAIL +each port's one cell within" $(SPARE_FAULTS)/far_port.log
 	$(SPARE_CHECK) --def $(LAYOUT_RESULTS)/3_place.def
+	$(PORT_CHECK) --def $(LAYOUT_RESULTS)/3_place.def
 
 # The routed layout is checked by default. The checks' include sets a DEF of its own, so only a DEF
 # given on the command line or in the environment is taken here.
