@@ -78,7 +78,9 @@ foreach name [lsort -unique $clock_ports] {
 # A port's buffer is the one buffer or inverter on its net (timed placement
 # turns some scan inputs' buffers into inverters). They are held from repair,
 # because a repair once merged the buffer of fallback into the gate behind it
-# and left the port on logic. Ports on no cell and a port whose net holds
+# and left the port on logic. Their port nets are held too, because hold
+# repair otherwise puts its buffers between the pin and the port buffer (61
+# ingest inputs in run r14). Ports on no cell and a port whose net holds
 # anything else (an input under case analysis) are listed.
 set port_buffers {}
 set unbuffered {}
@@ -100,6 +102,7 @@ foreach bterm [$block getBTerms] {
   set buffer [[lindex $iterms 0] getInst]
   place_at_port $bterm $buffer
   lappend port_buffers [$buffer getName]
+  $net setDoNotTouch true
 }
 set_dont_touch [get_cells $port_buffers]
 puts "Port buffers at their pins: [llength $port_buffers]; clock roots: [llength $clock_ports];\
