@@ -91,7 +91,7 @@ SPARE_FAULTS = $(LAYOUT_WORK)/floorplan_bad
 SPARE_CHECK = $(PYTHON3) flow/check_floorplan.py --spares-only --settings $(LAYOUT_WORK)/settings.txt
 PORT_CHECK = $(PYTHON3) flow/check_floorplan.py --ports-only --settings $(LAYOUT_WORK)/settings.txt
 
-.PHONY: check-floorplan-test spare-check
+.PHONY: check-floorplan-test spare-check port-check
 
 check-floorplan-test: $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_WORK)/settings.txt
 	mkdir -p $(SPARE_FAULTS)
@@ -116,6 +116,9 @@ SPARE_DEF = $(if $(filter command line environment,$(origin DEF)),$(DEF),$(LAYOU
 
 spare-check: $(LAYOUT_WORK)/settings.txt
 	$(SPARE_CHECK) --def $(SPARE_DEF)
+
+port-check: $(LAYOUT_WORK)/settings.txt
+	$(PORT_CHECK) --def $(SPARE_DEF)
 
 $(LAYOUT_RESULTS)/3_3_place_gp.def: $(LAYOUT_RESULTS)/3_place.odb
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/write_def.tcl) \
