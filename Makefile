@@ -173,7 +173,7 @@ all: $(ALL_TARGETS)
 # The whole sign-off runs on the routed layout, then the own checks on its netlist, parasitics and views:
 # scan shift, four-state reset, SLVT share, clock tree at SS and FF, Liberty views against flat timing
 # after their planted fault, the split of the IR drop by layer after its planted fault, the spare
-# groups of the routed layout, and equivalence of the routed netlist with every compare point proved,
+# groups and the ports' cells of the routed layout, and equivalence of the routed netlist with every compare point proved,
 # after its planted fault.
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 
@@ -186,7 +186,7 @@ signoff: gds gds-test views
 	  DEF=$(FINAL_DEF) SPEF=$(LAYOUT_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory liberty-check-test || status=1; \
 	$(MAKE) --no-print-directory ir-split ir-split-test || status=1; \
-	$(MAKE) --no-print-directory spare-check || status=1; \
+	$(MAKE) --no-print-directory spare-check port-check || status=1; \
 	$(MAKE) --no-print-directory equivalence-final equivalence-final-test || status=1; \
 	exit $$status
 
