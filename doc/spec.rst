@@ -1118,11 +1118,11 @@ estimate of 48,000. The hold buffers stay under the budget because most
 scan links need none and each memory clock is tapped from the register tree
 by its own gate.
 
-Release 2.0 (run r13) holds 30,210 synthesized cells, 36,626 function cells
-after scan, the tree and repair (1,224 of them hold buffers), 696 spare cells
-in 58 groups, 3,190 taps and 10 macros: 40,522 instances, or 39,826 without
+Release 2.0 (run r14) holds 30,210 synthesized cells, 36,446 function cells
+after scan, the tree and repair (1,115 of them hold buffers), 696 spare cells
+in 58 groups, 3,190 taps and 10 macros: 40,342 instances, or 39,646 without
 the spares, which serve later fixes and do not count toward the estimate. That
-is about 8,200 short of 48,000. The spares are 1.9% of the function cells.
+is about 8,400 short of 48,000. The spares are 1.9% of the function cells.
 
 
 Floorplan
@@ -1157,6 +1157,21 @@ Signal pins sit on the west and east edges only, on M4 and M6. The west edge
 carries 168 signal pins (69 for the demapper, clock and reset, 79 for APB, 20
 for test) and the east edge 78, against more than 1,000 tracks on each layer of
 a 67 um edge. North and south carry only the supply pins.
+
+Each data port's buffer (an inverter on three scan inputs, where timed
+placement left one) and a root buffer on each clock port stand on the free
+site nearest their pin, within 3 um of the core's edge in the pin's row or
+the nearest row with room. They are placed once global placement ends and
+held there, and the port buffers and their port nets are held from repair, so
+every port net is a stub of about 2 um. The block's timing model holds a port
+net as one load at its pin, while flat timing sees the wire's resistance. With
+port nets of up to 39 um at the timed ports (150 um at scan ports), and clock
+port nets that reached root cells up to 28 um in, the first views of release
+2.0 lay up to 1.14 ps from flat timing (run r13), beyond the 1 ps that the
+chip's timing can take from the model. The floorplan check holds each port's
+one cell within 5 um of its pin, on the placement and on the routed layout.
+``scan_mode``, held by case analysis, drives six cells with no buffer and is
+not judged, and the 20 unread bits of ``pwdata`` drive none.
 
 
 Spare cells
@@ -1236,10 +1251,10 @@ the west macro, which moved the west groups of the south pairs by 2.1 um in a
 trial placement. The bound for the block is therefore 23 um, and 19.4 um in
 the open rows.
 
-The layout of release 2.0 (run r13) holds 58 groups: 20 on the grid, 23 more
-in dense bins and 15 around the channels, 696 cells or 1.9% of its 36,626
-function cells. Its farthest cell lies 22.01 um from a group (a read register
-in pair 1's channel), and 51 cells lie beyond 20 um.
+The layout of release 2.0 (run r14) holds 58 groups: 20 on the grid, 23 more
+in dense bins and 15 around the channels, 696 cells or 1.9% of its 36,446
+function cells. Its farthest cell lies 21.98 um from a group (a read register
+in pair 1's channel), and 55 cells lie beyond 20 um.
 
 Connection
 ----------
