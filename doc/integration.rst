@@ -13,7 +13,7 @@ The hand-off holds the views of the routed block (GDS, LEF abstract, final netli
 SPEF and the constraints of both modes), the stack set-up script ``flow/stack/derive_platform.py`` and
 the supply pin pitch and offsets given below.
 
-These notes describe release 2.0 (run r13), a new full layout of the RTL frozen at commit f5d3350. That
+These notes describe release 2.0 (run r14), a new full layout of the RTL frozen at commit f5d3350. That
 RTL contains the register CORRECTED_BITS at 0x34, which release 1.2 (run r12) had added by a functional
 ECO on the routed database of release 1.1 (commit e956f78, run r11), so the register map is release
 1.2's and ends at 0x34 (*Flip decoder interface*, Registers). The floorplan now holds 58 groups of spare
@@ -22,9 +22,14 @@ Spare cells and Using the spares). The outline and the supply pins with their pi
 those of release 1.2. Every signal pin keeps release 1.2's layer and shape, so the abstract equals
 release 1.2's pin by pin (see Outline and pins and Hand-off views).
 
+Run r14 replaces release 2.0's first layout (run r13), whose views failed the Liberty check. The flow
+differs in two steps. Every port's buffer and a root buffer on each clock port are fixed at the pin
+once global placement ends (commit e0199b8), and the nets from the pins to these cells are held from
+timing repair (commit 5611ed4). See Outline and pins and Liberty check.
+
 Where a section compares releases, release 1.2's figure (run r12) is given in brackets or beside
-release 2.0's, and release 1.1's (run r11) where the section had it. A figure that was not measured on
-release 2.0 names the run it comes from.
+release 2.0's, and release 1.1's (run r11) where the section had it. The Liberty check compares with
+run r13 instead. A figure that was not measured on release 2.0 names the run it comes from.
 
 Release 1.1 had the outline, pins, supply pin pitch and offsets, interface and views of release 1.0
 (commit b0d11ac, run r09). Its power grid inside the block was new, so its supply currents and its
@@ -115,6 +120,50 @@ The budgets count from the mean clock arrival at the block's flip-flops, not fro
 mode constraints of the hand-off name the flip-flop whose arrival is nearest that mean as the
 ``-reference_pin`` of every port delay.
 
+Each port connects to one cell at its pin. A data port has its own buffer (an inverter on three scan
+inputs), and each clock port drives a single root buffer, ``BUFx12f_ASAP7_75t_L``, named
+``core_clk_root*`` or ``pclk_root*``. These cells are fixed on the free site nearest the pin, within
+3 um of the core's edge, once global placement ends. Their port nets are held from timing repair as
+well, so the repair can add no cell between a pin and its port cell, and a hold buffer on an input
+path stands behind the port buffer. In run r14 the port buffers of 65 of the 66 ingest inputs drive
+hold buffers.
+
+The floorplan check requires each port's cell within 5 um of its pin, and ``make signoff`` also runs
+this check on the routed layout. It covers 225 ports, leaving out ``scan_mode``, which feeds several
+cells, and the 20 unconnected ``pwdata`` bits. In run r14 the farthest cell is 2.23 um from its pin
+(``presetn``), on the placement and on the routed layout alike. In the routed layout the clock port
+nets are about 1.3 um of wire and the other port nets at most 2.4 um, except ``scan_mode``, which is
+held at 0 in ``func`` mode. In run r13 the ports that the Liberty check compares had nets of up to
+about 39 um.
+
+The chip's clock driver therefore sees one buffer input and a short stub. The Liberty models give
+these clock pin capacitances, in fF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock port
+     - Cell at the pin
+     - SS
+     - TT
+     - FF
+     - Release 1.2, SS to FF
+   * - ``core_clk``
+     - ``core_clk_root*`` (``BUFx12f_ASAP7_75t_L``)
+     - 2.38
+     - 2.56
+     - 2.84
+     - 3.40 to 3.86
+   * - ``pclk``
+     - ``pclk_root*`` (``BUFx12f_ASAP7_75t_L``)
+     - 2.39
+     - 2.57
+     - 2.85
+     - 6.43 to 7.12
+
+In run r13 the clock ports still fed the first cells of their trees directly, and the models gave 4.00
+to 4.46 fF on ``core_clk`` and 10.35 to 11.43 fF on ``pclk``.
+
 
 Supply pins for abutment
 ========================
@@ -133,13 +182,13 @@ end. A slice flipped about the x axis keeps the same x positions, so it joins as
 Supply currents
 ===============
 
-The sign-off of run r13 (release 2.0) gives 71.0 mW at TT on the sustained workload, with 3 mW a memory
+The sign-off of run r14 (release 2.0) gives 70.7 mW at TT on the sustained workload, with 3 mW a memory
 added to the memories' own Liberty power (release 1.2, run r12: 71.1 mW; release 1.1, run r11:
-70.8 mW). That is 101.4 mA on each net, shared between 68 pins on each long edge. The current of each
-pin is listed in ``doc/supply_pin_currents.csv``, which ``checks/pin_currents.py`` writes from the
-sign-off's static IR analysis of run r13. Release 1.2's edge currents are given in brackets. The south
-edges carry 0.04 mA more than in release 1.2 and the north edges 0.13 mA (``VDD``) and 0.14 mA
-(``VSS``) less, and no pin differs from release 1.2's by more than 0.045 mA:
+70.8 mW). The pins of each net carry 101.1 mA in all, shared between 68 pins on each long edge. The
+current of each pin is listed in ``doc/supply_pin_currents.csv``, which ``checks/pin_currents.py``
+writes from the sign-off's static IR analysis of run r14. Release 1.2's edge currents are given in
+brackets. The south edges carry 0.13 mA less than in release 1.2 and the north edges 0.33 mA
+(``VDD``) and 0.34 mA (``VSS``) less, and no pin differs from release 1.2's by more than 0.061 mA:
 
 .. list-table::
    :header-rows: 1
@@ -148,14 +197,14 @@ edges carry 0.04 mA more than in release 1.2 and the north edges 0.13 mA (``VDD`
      - South edge (68 pins)
      - North edge (68 pins)
    * - ``VDD``
-     - 46.4 mA (46.3), 0.19 to 2.99 mA a pin
-     - 55.1 mA (55.2), 0.12 to 3.41 mA a pin
+     - 46.2 mA (46.3), 0.18 to 2.99 mA a pin
+     - 54.9 mA (55.2), 0.12 to 3.40 mA a pin
    * - ``VSS``
-     - 45.5 mA (45.5), 0.19 to 2.76 mA a pin
-     - 55.9 mA (56.0), 0.11 to 3.01 mA a pin
+     - 45.4 mA (45.5), 0.19 to 2.75 mA a pin
+     - 55.7 mA (56.0), 0.11 to 3.00 mA a pin
 
 The pins near the memories carry the most, because the memories are the largest loads (55.7 of the
-71.0 mW in run r13). Release 1.1 feeds each memory's M5 straps from M6 at both of its ends, so the
+70.7 mW in run r14). Release 1.1 feeds each memory's M5 straps from M6 at both of its ends, so the
 memories of the north row draw more of their current from the north edge than in release 1.0 (50.7 mA
 north, 50.5 mA south on ``VDD``). The memories have a typical timing and power view only, and their
 extra 3 mW is assumed, so every current in these notes is an estimate.
@@ -179,8 +228,8 @@ pins inward, and the chip's drop up to the pins adds to it. The specification (P
    * - Block, pins inward
      - 10.5
      - 1.5
-     - release 2.0 (run r13): 9.64 mV on ``VDD`` and on ``VSS`` (1.38%). Release 1.2 (run r12):
-       9.63 and 9.64 mV. Release 1.1 (run r11): 9.64 and 9.66 mV
+     - release 2.0 (run r14): 9.63 mV on ``VDD`` and 9.64 mV on ``VSS`` (1.38%). Release 1.2 (run
+       r12): 9.63 and 9.64 mV. Release 1.1 (run r11): 9.64 and 9.66 mV
    * - Chip, supply to the block's pins
      - 10.5
      - 1.5
@@ -188,9 +237,9 @@ pins inward, and the chip's drop up to the pins adds to it. The specification (P
 
 Release 1.0 took 17.2 mV (2.45%) inside the block and left the chip 3.8 mV. The drop is worst at the
 decision memories, the largest loads, at the centre of a macro 15.1 um from the nearer edge. In run
-r13 that is the macro of pair 0 on ``VDD`` and the macro of pair 1 on ``VSS``. ``make ir-split``
+r14 that is the macro of pair 0 on ``VDD`` and the macro of pair 1 on ``VSS``. ``make ir-split``
 splits the sign-off's worst drop by layer (run r10 for release 1.0, r11 for release 1.1, r12 for
-release 1.2 and r13 for release 2.0). On ``VSS``, in mV:
+release 1.2 and r14 for release 2.0). On ``VSS``, in mV:
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +268,7 @@ release 1.2 and r13 for release 2.0). On ``VSS``, in mV:
      - 1.94
      - 2.16
      - 2.15
-     - 2.15
+     - 2.16
    * - The stacks down to M1
      - 0.10
      - 0.01
@@ -246,7 +295,7 @@ the 0.032 um default width), which is also the figure the sign-off's IR analysis
 0.544 um is then 0.737 ohm/um, or 45.8 ohm over the 62.10 um height of one slice. The 68 straps of a net
 in parallel make 0.673 ohm a slice.
 
-Each slice is taken as 101.4 mA a net (run r13), drawn at its two edges as the pin table gives. Every
+Each slice is taken as 101.1 mA a net (run r14), drawn at its two edges as the pin table gives. Every
 joint between two slices then draws the north pins of one and the south pins of the other. The worst
 joint is the middle one, which drops N\ :sup:`2` / 8 times the current and resistance of one slice for a
 column of N slices, 32 times for sixteen. Release 1.2's figures (run r12) are given in brackets.
@@ -258,26 +307,26 @@ column of N slices, 32 times for sixteen. Release 1.2's figures (run r12) are gi
      - ``VDD``
      - ``VSS``
    * - Current of a slice (estimate)
-     - 101.4 mA (101.5)
-     - 101.4 mA (101.5)
+     - 101.1 mA (101.5)
+     - 101.1 mA (101.5)
    * - Resistance of the straps over one slice
      - 0.673 ohm
      - 0.673 ohm
    * - Fed at the two outer edges only, straps sharing the current
-     - 2.19 V (2.19)
-     - 2.19 V (2.19)
+     - 2.18 V (2.19)
+     - 2.18 V (2.19)
    * - Fed at the two outer edges only, worst strap alone
-     - 5.79 V (5.74)
-     - 5.17 V (5.12)
+     - 5.76 V (5.74)
+     - 5.15 V (5.12)
    * - Fed at every second joint
-     - 34.1 mV (34.2)
-     - 34.1 mV (34.2)
+     - 34.0 mV (34.2)
+     - 34.0 mV (34.2)
    * - Fed at every joint and both outer edges
      - 0 in the straps
      - 0 in the straps
 
 A column fed at its ends would drop three times the supply by this linear model, so it cannot work at
-all. Feeding every second joint still drops 34.1 mV at the joints between, more than three times the
+all. Feeding every second joint still drops 34.0 mV at the joints between, more than three times the
 chip's share.
 
 Feed required from the chip
@@ -289,11 +338,11 @@ The chip must therefore feed every slice at both of its long edges:
 - Every M7 pin of a line is fed (68 ``VDD`` and 68 ``VSS``). With M8 and M9 dropped there is no grid
   above the block, so the current must land on the M7 pin shapes at each line from the chip's package
   connection on M7, not along the straps of the neighbouring slices.
-- An inner joint takes 101.4 mA a net. The south edge of the column takes 46.4 mA of ``VDD`` and
-  45.5 mA of ``VSS``, and the north edge 55.1 mA and 55.9 mA.
-- A single pin pair at a joint takes at most 3.95 mA of ``VDD`` and 3.53 mA of ``VSS``. Where a flipped
-  slice puts two south edges together this is 5.97 mA and 5.51 mA, and where two north edges meet
-  6.83 mA and 6.03 mA.
+- An inner joint takes 101.1 mA a net. The south edge of the column takes 46.2 mA of ``VDD`` and
+  45.4 mA of ``VSS``, and the north edge 54.9 mA and 55.7 mA.
+- A single pin pair at a joint takes at most 3.93 mA of ``VDD`` and 3.52 mA of ``VSS``. Where a flipped
+  slice puts two south edges together this is 5.97 mA and 5.50 mA, and where two north edges meet
+  6.80 mA and 6.01 mA.
 - The chip's drop from its supply to every line must stay within its 10.5 mV, which is about 104 mohm
   at the current of an inner joint (103 mohm with release 1.2, 104 mohm with release 1.1, 38 mohm with
   release 1.0).
@@ -305,10 +354,10 @@ drop exceeds its share:
 .. code-block:: text
 
    python3 checks/column_drop.py --currents doc/supply_pin_currents.csv --platform build/platform/asap7_m7 \
-     --pdn flow/pdn.tcl --die-height 62.10 --power-mw 71.0 --supply 0.7 --limit-pct 3 \
+     --pdn flow/pdn.tcl --die-height 62.10 --power-mw 70.7 --supply 0.7 --limit-pct 3 \
      --block-share-pct 1.5 --block-drop-mv 9.64
 
-The figures above are its output for run r13. The currents, the block's 9.64 mV and every drop and feed
+The figures above are its output for run r14. The currents, the block's 9.64 mV and every drop and feed
 current above rest on the memories' typical-only view and the assumed 3 mW a memory, so they are
 estimates. The strap resistance is the kit's. The model takes no account of the chip's own grid, which
 is the chip's to analyse within its 10.5 mV.
@@ -318,10 +367,12 @@ Clocking
 ========
 
 The block holds its own clock trees, one from the ``core_clk`` port and one from the ``pclk`` port,
-both on the west edge. The figures in the two tables below were measured by the clock-tree check of
-``make signoff`` on the routed layout of release 2.0 (run r13), with its SPEF, in ``func`` mode and
-without derates, once with the SS and once with the FF libraries of the cells. Release 1.2's figures
-(run r12, the ECO layout, by the same check) are given in brackets.
+both on the west edge. Each port drives its root buffer at the pin (see Outline and pins), and the tree
+builder starts below it. The first buffer of the ``core_clk`` tree stands near the middle of the core.
+The figures in the two tables below were measured by the clock-tree check of ``make signoff`` on the
+routed layout of release 2.0 (run r14), with its SPEF, in ``func`` mode and without derates, once with
+the SS and once with the FF libraries of the cells. They count from the port, through the root buffer.
+Release 1.2's figures (run r12, the ECO layout, by the same check) are given in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -332,32 +383,33 @@ without derates, once with the SS and once with the FF libraries of the cells. R
      - FF, port to sink
      - Spread at FF
    * - ``core_clk``, flip-flops
-     - 256.5 to 284.9 ps (249.0 to 308.6)
-     - 28.3 ps (59.6)
-     - 158.9 to 174.4 ps (147.4 to 191.7)
-     - 15.4 ps (44.3)
+     - 244.1 to 282.4 ps (249.0 to 308.6)
+     - 38.3 ps (59.6)
+     - 148.8 to 172.3 ps (147.4 to 191.7)
+     - 23.5 ps (44.3)
    * - ``core_clk``, memory clock pins
-     - 270.5 to 280.7 ps (189.8 to 258.9)
-     - 10.2 ps (69.2)
-     - 166.4 to 170.3 ps (109.3 to 160.0)
-     - 3.9 ps (50.7)
+     - 262.3 to 274.7 ps (189.8 to 258.9)
+     - 12.4 ps (69.2)
+     - 153.8 to 164.6 ps (109.3 to 160.0)
+     - 10.8 ps (50.7)
    * - ``pclk``, flip-flops
-     - 117.0 to 120.3 ps (109.6 to 120.9)
-     - 3.3 ps (11.3)
-     - 62.9 to 68.5 ps (60.9 to 69.4)
-     - 5.6 ps (8.5)
+     - 117.8 to 121.0 ps (109.6 to 120.9)
+     - 3.1 ps (11.3)
+     - 69.0 to 72.3 ps (60.9 to 69.4)
+     - 3.4 ps (8.5)
 
-The ``core_clk`` tree has 684 buffers and 155 clock gates in 7 levels for 9,315 sinks, and the
-``pclk`` tree 31 buffers and 2 gates in 4 levels for 441 sinks (release 1.2: 653 and 155 in 7 levels,
-28 and 2 in 4 levels; release 1.1: 636 and 154, 27 and 2).
+The ``core_clk`` tree has 641 buffers and 155 clock gates in 8 levels for 9,315 sinks, and the
+``pclk`` tree 21 buffers and 2 gates in 5 levels for 441 sinks (release 1.2: 653 and 155 in 7 levels,
+28 and 2 in 4 levels; release 1.1: 636 and 154, 27 and 2). The root buffer is one of the buffers and
+its own level in each tree.
 
 Release 2.0's trees were built with CORRECTED_BITS in the netlist, so the counter's flops and its
 ``pclk`` snapshot are balanced with the other sinks. Release 1.2 had hung them on leaf buffers added by
 the ECO, and its 32 snapshot flops were the latest ``pclk`` sinks. The ``pclk`` spread is therefore back
-near release 1.1's (3.9 ps at SS). The 116 spare flops are clocked from the ``core_clk`` root net before
-the tree is built, and their neighbours are gated, so they hang on leaves of their own. In run r13 they
-sit on 33 leaf nets. Twenty of these clock spares alone (78 flops), and the other 13 also clock 43
-other flip-flops.
+near release 1.1's (3.9 ps at SS). The 116 spare flops are clocked from the output of the ``core_clk``
+root buffer before the tree is built, and their neighbours are gated, so they hang on leaves of their
+own. In run r14 they sit on 25 leaf nets. Thirteen of these clock spares alone (72 flops), and the
+other 12 also clock 73 other flip-flops.
 
 The port budgets count from the mean arrival at the flip-flops, so the registers on port paths matter
 most to the chip. The check takes them as the flip-flops at the ends of paths from inputs with a budget
@@ -376,22 +428,22 @@ judge them.
      - Largest distance from the mean, FF
    * - ``core_clk``
      - 360
-     - 261.2 to 276.3 ps (mean of all flip-flops 268.8 ps)
-     - 7.6 ps (14.1)
-     - 162.1 to 170.7 ps (mean 167.0 ps)
-     - 4.9 ps (13.2)
+     - 255.3 to 274.0 ps (mean of all flip-flops 262.9 ps)
+     - 11.1 ps (14.1)
+     - 154.1 to 167.4 ps (mean 159.8 ps)
+     - 7.6 ps (13.2)
    * - ``pclk``
      - 58
-     - 117.0 to 120.1 ps (mean 118.8 ps)
-     - 1.8 ps (1.7)
-     - 62.9 to 65.8 ps (mean 66.9 ps)
-     - 4.1 ps (2.6)
+     - 118.1 to 119.9 ps (mean 119.4 ps)
+     - 1.2 ps (1.7)
+     - 69.2 to 70.6 ps (mean 70.5 ps)
+     - 1.3 ps (2.6)
 
-The largest port register latency is therefore 276.3 ps at SS and 170.7 ps at FF in release 2.0
-(283.8 and 178.8 ps in release 1.2, 276.6 and 174.0 ps in release 1.1). The sign-off of r13 reported a
-``core_clk`` port skew of 6.5 ps at FF (6.2 ps at SS) against its limit of 50 ps, and a clock latency
-of 258.6 ps at SS (r12: 17.8 and 265.6 ps, r11: 14.7 and 260.4 ps). It measures them its own way,
-under the derates, so its figures are not the check's. The worst clock slew of the sign-off is 36.6 ps
+The largest port register latency is therefore 274.0 ps at SS and 167.4 ps at FF in release 2.0
+(283.8 and 178.8 ps in release 1.2, 276.6 and 174.0 ps in release 1.1). The sign-off of r14 reported a
+``core_clk`` port skew of 10.2 ps at SS (7.2 ps at FF) against its limit of 50 ps, and a clock latency
+of 252.1 ps at SS (r12: 17.8 and 265.6 ps, r11: 14.7 and 260.4 ps). It measures them its own way,
+under the derates, so its figures are not the check's. The worst clock slew of the sign-off is 27.4 ps
 at TT.
 
 Each memory clock passes its own clock gate, which is taken off the tree builder's sinks and hung on
@@ -399,17 +451,17 @@ the register tree after it is built, so that the memories do not form a tree of 
 land where the register tree has room. In release 2.0 the memory clock pins fall within the arrivals of
 the flip-flops at both corners (from the table), where in release 1.2 the memories saw ``core_clk`` up
 to 59 ps ahead of the flip-flops at SS and 38 ps at FF (59 and 39 ps in release 1.1). Hold is met in
-every case, with repair buffers where the clock is not early. The worst hold of the sign-off of r13 is
-+14.6 ps at FF, on a scan link between two event registers of the counters (``event_q[3]`` to
-``event_q[4]``), where r12 had +4.2 ps on a scan link in unit 4 and r11 +9.8 ps. The memory clocks are
-internal to the block and need nothing from the chip.
+every case, with repair buffers where the clock is not early. The worst hold of the sign-off of r14 is
++11.6 ps at FF, on a scan link between two entries of the ingest FIFO (``g_entry[1].entry_q[9]`` to
+the SI pin of ``g_entry[2].entry_q[0]``), where r12 had +4.2 ps on a scan link in unit 4 and r11
++9.8 ps. The memory clocks are internal to the block and need nothing from the chip.
 
 For the chip, the demapper and deframer registers should see ``core_clk`` about as late as the block's
-flip-flops (257 to 285 ps after the block's port at SS and 159 to 174 ps at FF, from the table), since
+flip-flops (244 to 282 ps after the block's port at SS and 149 to 172 ps at FF, from the table), since
 the port budgets count from their mean arrival. Any difference comes out of the budgets. The Liberty
 models time every port from the block's clock port, so a top-level run with them counts the block's
-tree. Hold inside a block can read a few picoseconds worse in flat timing at the top, which the 14.6 ps
-at FF of run r13 leaves room for.
+tree. Hold inside a block can read a few picoseconds worse in flat timing at the top, which the 11.6 ps
+at FF of run r14 leaves room for.
 
 ``make signoff`` runs the check at both corners on the layout that it signs off:
 
@@ -420,7 +472,7 @@ at FF of run r13 leaves room for.
    make -f checks/checks.mk clock-tree CLOCK_CORNER=FF DEF=build/flow/results/asap7/flip_decoder/base/6_final.def \
      SPEF=build/flow/results/asap7/flip_decoder/base/6_final.spef
 
-Both gave ``CLOCK TREE PASS`` on run r13.
+Both gave ``CLOCK TREE PASS`` on run r14.
 
 
 Resets and scan
@@ -457,9 +509,10 @@ there.
      - ``scan_in[8]``, ``scan_out[8]``
      - 439 flip-flops
 
-The lengths are those of run r13. No chain crosses clocks. The scan flops have only an inverted output,
-so a chain of odd length delivers its pattern inverted (chains 0 to 6 and 8 in release 2.0). The scan
-shift check of ``make signoff`` shifted all nine chains on the routed netlist of run r13 and passed.
+The lengths are those of run r14, the same as in run r13. No chain crosses clocks. The scan flops have
+only an inverted output, so a chain of odd length delivers its pattern inverted (chains 0 to 6 and 8 in
+release 2.0). The scan shift check of ``make signoff`` shifted all nine chains on the routed netlist of
+run r14 and passed.
 
 The first two flops of each reset synchronizer and the 116 spare flops are the only registers outside
 the chains. A spare flop has its D, SI and SE tied low by its group's tie cell, so it holds 0 in every
@@ -535,7 +588,7 @@ views. The reference pins are clock pins of flip-flops inside the block, so thes
 netlist and SPEF and not with the Liberty models. The library name of each driving cell is taken out,
 so that they load at any corner. ``make views`` fails if a ``source`` line or a library name is left.
 
-``make views`` (part of ``make signoff``) wrote the views of release 2.0 (run r13) from the routed
+``make views`` (part of ``make signoff``) wrote the views of release 2.0 (run r14) from the routed
 layout. Their sizes, with release 1.2's (run r12, written from the ECO layout) and 1.1's (run r11)
 beside them:
 
@@ -559,11 +612,11 @@ beside them:
      - 5.2 MB
      - 5.0 MB
    * - ``flip_decoder_nominal_rc.spef``
-     - 61.4 MB
+     - 61.5 MB
      - 68.3 MB
      - 63.6 MB
    * - ``flip_decoder_func_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - 610, 614 and 610 kB
+     - 608, 614 and 607 kB
      - 617, 621 and 614 kB
      - 620, 615 and 615 kB
    * - ``flip_decoder_func.sdc``, ``flip_decoder_shift.sdc``
@@ -571,7 +624,7 @@ beside them:
      - 112 and 116 kB
      - 112 and 116 kB
 
-On the views of run r13 we checked the following:
+On the views of run r14 we checked the following:
 
 - The GDS passed the layer check, with no shape on M8, M9, V7, V8 or V9.
 - Both mode SDCs passed the rule's own guard, with no ``source`` line and no library name left.
@@ -593,7 +646,7 @@ by its outline:
 
    make lef-compare REFERENCE_LEF=PATH/flip_decoder.lef     # release 1.2's abstract
 
-We ran it on the abstract of run r13 against release 1.2's, and it passes:
+We ran it on the abstract of run r14 against release 1.2's, and it passes:
 
 .. code-block:: text
 
@@ -623,7 +676,7 @@ them to a flip-flop inside the block, which a model cannot see. Counting from th
 of a port by the same amount on both sides, so the difference is unchanged. It also drops the
 reconvergence credit that flat timing takes between that flip-flop and the port's own register, which a
 model cannot take (10.3 ps for setup and 22.7 ps for hold at ``retire_valid`` at SS in an earlier run,
-not measured on run r13). The derates stay on in both sessions, because the model's delay arcs are
+not measured on run r14). The derates stay on in both sessions, because the model's delay arcs are
 written without them and take those of the constraints, while its setup and hold arcs already contain
 them.
 
@@ -638,7 +691,7 @@ with nothing compared fails the check.
 
 A port passes when the model's slack is within 1 ps of the flat slack, for each of its checks at each
 corner. The tolerance comes from what the views are for: the chip times the block's ports with 30 ps of
-setup and 8 ps of hold uncertainty, and the block keeps 14.6 ps of hold at FF (run r13), so an error of
+setup and 8 ps of hold uncertainty, and the block keeps 11.6 ps of hold at FF (run r14), so an error of
 1 ps is at most an eighth of the smallest margin that a chip-level run with the views decides on. Beside
 each port the check reports the error that the model's form itself allows, the sum of three bounds:
 
@@ -653,26 +706,37 @@ each port the check reports the error that the model's form itself allows, the s
   clock port, and carries the differences of slew and load through the slopes of the tables.
 - Rounding, 0.01 ps, because the view prints its tables to 0.01 ps.
 
-This bound is below 1 ps at most ports, and in run r13 reaches 4.4 ps at APB inputs with coarse
-tables. A port
-whose difference is within 1 ps but over its bound is listed apart, and does not fail the check. OCV
-adds no term. Both sides apply the same 5% derates, and budgets counted from the clock ports leave
-launch and capture with no common clock path. A path through a memory would need a term for its 10%
-derate, which the model's arcs cannot carry, so the check refuses such a path. No port path passes one.
+In run r14 this bound is below 1 ps at every port but ``fallback``, where it reaches 1.56 ps at SS.
+A port whose difference is within 1 ps but over its bound is listed apart, and does not fail the
+check. OCV adds no term. Both sides apply the same 5% derates, and budgets counted from the clock
+ports leave launch and capture with no common clock path. A path through a memory would need a term
+for its 10% derate, which the model's arcs cannot carry, so the check refuses such a path. No port
+path passes one.
 
-``make signoff`` ran the check at SS, TT and FF on the views of release 2.0 (run r13), and the check
-failed. It compared all 1,212 port checks (404 a corner), and 35 of them differ by more than 1 ps: the
-clock-to-output max of ``pready``, ``pslverr`` and ``prdata[31:0]`` at FF, by -1.07 to -1.14 ps, and
-that of ``fallback`` at SS, by -1.05 ps. The model is pessimistic at each of them, and each lies within
-the model's error bound at its port (1.66 to 1.85 ps), which at the APB outputs is mostly the
-driving-cell term of 1.47 ps. The views of release 2.0 have therefore not passed the check.
+The check ran at SS, TT and FF on the views of release 2.0 (run r14), through ``make
+liberty-check-test`` as ``make signoff`` runs it, and passed:
 
-The largest difference of run r13 is -1.14 ps (``pready``, clock-to-output max at FF), at SS -1.05 ps
-(``fallback``) and at TT -0.87 ps (``fallback``). Eleven checks differ by more than the model's error
-bound while within 1 ps, all clock-to-output max at retire outputs and ``ingest_ready`` (8 at SS, 2 at
-TT and 1 at FF). The model is pessimistic at every one of them. For each group and check, the table
-gives run r13's difference at the port where it is largest and the model's error bound at that port,
-with release 1.1's (run r11) in brackets, in ps:
+.. code-block:: text
+
+   LIBERTY CHECK PASS: 1212 port checks within 1.0 ps
+
+The largest difference is -0.65 ps (``pready``, clock-to-output max at SS), at TT -0.42 ps
+(``pready`` and ``ingest_ready``) and at FF -0.29 ps (``retire_data[5]``). Six checks differ by more
+than the model's error bound while within 1 ps (1 at SS, 2 at TT and 3 at FF). These are the setup of
+``retire_ready`` at all three corners, and the clock-to-output max of ``pready`` at TT and of
+``pslverr`` and ``prdata[0]`` at FF. The model is pessimistic at every one of them, and the largest
+excess over the bound is 0.11 ps (``pready`` at TT, -0.42 ps against 0.31).
+
+Run r13, the first layout of release 2.0, failed the check on 35 of its 1,212 port checks, all
+pessimistic: the clock-to-output max of the 34 APB outputs at FF (-1.07 to -1.14 ps) and of
+``fallback`` at SS (-1.05 ps). The model lumps each port net at its pin while flat timing sees the
+wire's resistance, and in run r13 the data port nets ran up to about 39 um into the block and the
+clock port nets reached their first tree cells up to 28 um in. Fixing each port's cell at its pin and
+holding its net from repair in run r14 cut every port net to a short stub, and the largest difference
+fell to 0.65 ps.
+
+For each group and check, the table gives run r14's difference at the port where it is largest and
+the model's error bound at that port, with run r13's in brackets, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -685,88 +749,88 @@ with release 1.1's (run r11) in brackets, in ps:
      - FF bound
    * - ingest
      - setup
-     - +0.20 (+0.15)
-     - 0.72 (0.44)
-     - +0.17 (+0.12)
-     - 0.63 (0.38)
+     - +0.08 (+0.20)
+     - 0.31 (0.72)
+     - +0.05 (+0.17)
+     - 0.17 (0.63)
    * - ingest
      - hold
-     - -0.29 (-0.23)
-     - 0.73 (0.43)
-     - -0.25 (-0.17)
-     - 0.64 (0.38)
+     - -0.15 (-0.29)
+     - 0.32 (0.73)
+     - -0.07 (-0.25)
+     - 0.17 (0.64)
    * - ingest
      - clock-to-output max
-     - -0.71 (-0.53)
-     - 0.68 (0.41)
-     - -0.43 (-0.24)
-     - 0.78 (0.38)
+     - -0.60 (-0.71)
+     - 0.84 (0.68)
+     - -0.24 (-0.43)
+     - 0.62 (0.78)
    * - ingest
      - clock-to-output min
-     - +0.10 (-0.04)
-     - 0.68 (0.41)
-     - +0.07 (-0.07)
-     - 0.78 (0.38)
+     - +0.11 (+0.10)
+     - 0.84 (0.68)
+     - +0.07 (+0.07)
+     - 0.62 (0.78)
    * - retire
      - setup
-     - -0.14 (+0.16)
-     - 0.72 (0.44)
-     - -0.02 (-0.06)
-     - 0.64 (0.38)
+     - -0.39 (-0.14)
+     - 0.36 (0.72)
+     - -0.19 (-0.02)
+     - 0.19 (0.64)
    * - retire
      - hold
-     - -0.28 (-0.23)
-     - 0.73 (0.44)
-     - -0.25 (-0.18)
-     - 0.64 (0.38)
+     - -0.12 (-0.28)
+     - 0.35 (0.73)
+     - -0.06 (-0.25)
+     - 0.18 (0.64)
    * - retire
      - clock-to-output max
-     - -0.89 (-0.76)
-     - 0.76 (1.19)
-     - -0.62 (-0.47)
-     - 0.59 (0.53)
+     - -0.64 (-0.89)
+     - 0.78 (0.76)
+     - -0.29 (-0.62)
+     - 0.43 (0.59)
    * - retire
      - clock-to-output min
-     - +0.29 (+0.24)
-     - 0.74 (1.19)
-     - +0.23 (+0.15)
-     - 0.59 (0.61)
+     - +0.11 (+0.29)
+     - 0.74 (0.74)
+     - +0.08 (+0.23)
+     - 0.48 (0.59)
    * - fallback
      - clock-to-output max
-     - -1.05 (-0.30)
-     - 1.78 (1.07)
-     - -0.38 (-0.43)
-     - 1.40 (0.88)
+     - -0.50 (-1.05)
+     - 1.56 (1.78)
+     - -0.18 (-0.38)
+     - 0.78 (1.40)
    * - fallback
      - clock-to-output min
-     - -0.10 (-0.22)
-     - 1.78 (1.07)
-     - +0.22 (+0.08)
-     - 1.40 (0.88)
+     - -0.10 (-0.10)
+     - 1.56 (1.78)
+     - +0.04 (+0.22)
+     - 0.78 (1.40)
    * - APB
      - setup
-     - +0.47 (+0.41)
-     - 2.02 (1.59)
-     - +0.57 (+0.45)
-     - 1.56 (1.02)
+     - +0.05 (+0.47)
+     - 0.35 (2.02)
+     - -0.05 (+0.57)
+     - 0.20 (1.56)
    * - APB
      - hold
-     - -0.63 (-0.59)
-     - 2.07 (1.15)
-     - -0.86 (-0.55)
-     - 1.58 (1.04)
+     - -0.14 (-0.63)
+     - 0.34 (2.07)
+     - -0.07 (-0.86)
+     - 0.18 (1.58)
    * - APB
      - clock-to-output max
-     - -0.90 (-0.96)
-     - 2.32 (1.26)
-     - -1.14 (-0.84)
-     - 1.85 (1.30)
+     - -0.65 (-0.90)
+     - 0.79 (2.32)
+     - -0.28 (-1.14)
+     - 0.37 (1.85)
    * - APB
      - clock-to-output min
-     - +0.37 (+0.43)
-     - 2.04 (1.26)
-     - +0.58 (+0.52)
-     - 1.67 (1.04)
+     - +0.13 (+0.37)
+     - 0.63 (2.04)
+     - +0.09 (+0.58)
+     - 0.23 (1.67)
 
 Release 1.2's check (run r12) passed with all 1,212 port checks (404 a corner) within 1 ps. Its largest
 difference was -0.96 ps (``prdata[0]``, clock-to-output max at SS), and two outputs differed by more
@@ -779,10 +843,9 @@ differed by more than the bound, by up to 94 ps.
 
 ``make signoff`` writes the views and then runs the test and the check on the layout that it signs off.
 The test copies the SS model with both setup tables of ``ingest_valid`` moved 30 ps later, and requires
-the check to fail on the copy and then to pass on the views themselves. On run r13 the copy failed as
-it must, with the setup of ``ingest_valid`` at SS 29.80 ps below flat timing, and the views then failed
-for the 35 checks above. The check
-and its test also run on their own:
+the check to fail on the copy and then to pass on the views themselves. On run r14 the copy failed as
+it must, with the setup of ``ingest_valid`` at SS 29.92 ps below flat timing and no other check beyond
+1 ps, and the views then passed. The check and its test also run on their own:
 
 .. code-block:: text
 
@@ -791,5 +854,5 @@ and its test also run on their own:
    make liberty-check-test                 # a copy with a late setup must fail, then the views must pass
 
 A check runs two timing sessions a corner, each loading that corner alone. The TT corner joined
-the check after run r11, so release 1.1's TT model was not checked. Release 1.2's and 2.0's were (r12
-and r13). The ``shift`` mode and a top-level run with the views were not checked.
+the check after run r11, so release 1.1's TT model was not checked. Release 1.2's (r12) and
+2.0's (r13 and r14) were. The ``shift`` mode and a top-level run with the views were not checked.
