@@ -38,15 +38,22 @@ r13    2026-12-21  950ee5f  route         +63.3   0        +12.4   4 listed   0 
 r13    2026-12-21  b85a240  sign-off      +101.0  0        +12.4   4 listed   0      9,126       PASS, but 246 pins placed anew
 r13    2026-12-21  a8a592d  sign-off      +110.5  0        +14.6   1 listed   0      8,893       release 1.2's pin shapes: PASS
 r13    2026-12-21  a8a592d  sign-off      +110.5  0        +14.6   1 listed   0      8,893       release 2.0, clean checkout: PASS; Liberty check fails
+r14    2026-12-21  e0199b8  placement     +65.7   0        n/a     n/a        n/a    8,735       port buffers and clock roots at the pins
+r14    2026-12-21  e0199b8  global route  +96.6   0        +12.5   0 listed   n/a    8,965       flow's timing
+r14    2026-12-21  e0199b8  route         +105.1  0        +11.9   0 listed   0      8,965       routed repair left nothing to do
+r14    2026-12-21  1e07cb9  sign-off      +115.9  0        +11.5   0 listed   0      8,965       Liberty check passes; 61 hold buffers on port nets
+r14    2026-12-21  5611ed4  global route  +94.0   0        +12.5   1 listed   n/a    8,965       port nets held from repair (flow's timing)
+r14    2026-12-21  8a0d76b  sign-off      +115.8  0        +11.6   1 listed   0      8,965       every port net ends on its buffer: PASS
+r14    2026-12-21  8a0d76b  sign-off      +115.8  0        +11.6   1 listed   0      8,965       release 2.0, clean checkout: PASS, own checks too
 =====  ==========  =======  ============  ======  =======  ======  =========  =====  ==========  ============================================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`,
-:doc:`r04_first_route`, :doc:`r05_signoff`, :doc:`r07_code_revision_route`, :doc:`r08_signoff`, :doc:`r09_release`, :doc:`r10_grid`, :doc:`r11_release`, :doc:`r12_release`, :doc:`r13_release`.
+:doc:`r04_first_route`, :doc:`r05_signoff`, :doc:`r07_code_revision_route`, :doc:`r08_signoff`, :doc:`r09_release`, :doc:`r10_grid`, :doc:`r11_release`, :doc:`r12_release`, :doc:`r13_release`, :doc:`r14_release`.
 
 The sign-off's own record of the main figures is ``runs/signoff.csv``, written by ``signoff run --record``
 in r05, in r08 and, for the slack figures, on the layout of r09; r10 and r11 passed ``record`` against it.
 The ECO's rows (``flip_decoder_eco``) were written in r12 on the working build, and r12's release runs
 passed ``record`` against them. Release 2.0's rows were written in r13 on the working build and replace
-release 1.1's; the ECO's rows stay as release 1.2's record. For r07 the area is the synthesized cells and macros, and "listed" counts
+release 1.1's, and written again in r14 for its final layout; the ECO's rows stay as release 1.2's record. For r07 the area is the synthesized cells and macros, and "listed" counts
 gcell edges over their layer reserve in gcells that hold no cell, which the global route check
 allows.
