@@ -67,7 +67,7 @@ The figures below are release 2.0's (run r14, commit 8a0d76b); release 1.2's are
 | SLVT share | at most 25% of cells | 1.89% | r14, 8a0d76b |
 | Outline | 4:1, long edges east-west, fixed at RTL freeze | 247.59 x 62.10 um (3.99:1), 15,375 um2, as release 1.2 | r14, 8a0d76b |
 | Starting utilization | 48% at freeze | 51.1% with CORRECTED_BITS (60.9% routed) | r14, 8a0d76b |
-| Signal pins | west and east only, M4 and M6 | 246 pins, all west or east, drawn from release 1.2's shapes; the abstract's 248 pins and outline equal release 1.2's; each port's buffer within 2.3 um of its pin on the routed layout | r14, 8a0d76b |
+| Signal pins | west and east only, M4 and M6 | 246 pins, all west or east, drawn from release 1.2's shapes; the abstract's 248 pins and outline equal release 1.2's; each port's cell within 2.3 um of its pin on the routed layout | r14, 8a0d76b |
 | Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south, as release 1.2 | r14, 8a0d76b |
 | Routing | signals M2 to M7, nothing on M8 or M9 | 0 router and 0 DRC violations (33,579 markers in 15 rules that stock blocks break, not judged), LVS pass, GDS layer check passes | r14, 8a0d76b |
 | Hand-off Liberty | each port within 1 ps of flat timing at SS, TT and FF (own check) | all 1,212 port checks within 1 ps, largest difference 0.65 ps (`pready` at SS) | r14, 8a0d76b |
@@ -89,6 +89,10 @@ currents) are estimates.
   1,090 markers on M6 over memory pairs 1 to 3 on the first full layout, whose pins were placed anew
   (r13). With release 1.2's pins the route closes well inside the limit (44 s of detailed routing in
   run r14), but a route that ran into it would depend on the machine's speed.
+- The clock skew at SS rose from 24.7 ps on the first layout (r13) to 38.8 ps (r14), since the tree now
+  starts from the root buffer at the west pin and its first buffer stands near the middle of the core. It
+  meets release 1.1's 54.7 ps, and no other tree was tried. Hold at FF fell from +14.6 to +11.6 ps, on a
+  scan link that the flow repairs to its 12 ps margin.
 - Spare cells: no fix has been made on them yet, and no sign-off configuration holds the base layers
   (design review case 40); a spare flop stands in for a gated register only through a hold mux (case 35);
   a scan link into a spare flop loses up to 9 ps of hold at FF (case 39); six spare outputs had no free M2
