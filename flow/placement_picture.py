@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import statistics
@@ -14,6 +15,11 @@ UNIT_COLOURS = [0xd62728, 0xff7f0e, 0x9467bd, 0x8c564b, 0xe6550d, 0xfd8d3c]
 GROUP_COLOURS = [0x1f4e9c, 0x2ca02c, 0x6baed6, 0x006d2c, 0x17becf, 0x98df8a, 0x3f3fbf, 0x9ecae1]
 INGEST_COLOUR = 0xe377c2
 RETIRE_COLOUR = 0xbcbd22
+STEP_COLOUR = 0x637939
+COUNTERS_COLOUR = 0x35605a
+LOOP_COLOUR = 0xc49c94
+REGISTERS_COLOUR = 0x7b4173
+RESETS_COLOUR = 0x00e5ee
 PAIR_COLOUR = 0xffd92f
 MACRO_COLOUR = 0x505050
 OTHER_COLOUR = 0xd4d4d4
@@ -70,6 +76,7 @@ class Placement:
         self.rows = []
         self.cells = {}
         self.nets = []
+        self.ports = []
         self.read(path)
 
     def read(self, path):
@@ -116,12 +123,16 @@ class Placement:
         if "USE" in words and words[words.index("USE") + 1] in ("CLOCK", "POWER", "GROUND"):
             return
         members = []
+        ports = []
         index = 2
         while index + 3 < len(words) and words[index] == "(":
-            if words[index + 1] != "PIN":
+            if words[index + 1] == "PIN":
+                ports.append(words[index + 2])
+            else:
                 members.append((words[index + 1].replace("\\", ""), words[index + 2]))
             index += 4
         self.nets.append(members)
+        self.ports.append(ports)
 
 
 def main():
@@ -136,6 +147,12 @@ def main():
     parser.add_argument("--pair", default="u_core.g_pair[%d].*")
     parser.add_argument("--ingest", default="u_core.u_ingest.*")
     parser.add_argument("--retire", default="u_core.u_retire.*")
+    parser.add_argument("--step-control", default="u_core.u_step_control.*")
+    parser.add_argument("--counters", default="u_core.u_counters.*")
+    parser.add_argument("--loop", default="u_loop.*", help="configuration loop between the clocks")
+    parser.add_argument("--registers", default="u_registers.*", help="APB registers")
+    parser.add_argument("--resets", default="u_*_reset.*", help="reset synchronizers")
+    parser.add_argument("--test-ports", default="scan_*", help="ports whose cells stay unlabelled")
     parser.add_argument("--spare", default="spare_*", help="spare cells, drawn as one box a group")
     arguments = parser.parse_args()
 
@@ -153,7 +170,9 @@ def main():
     # CELLS BY NAME
     patterns = [("unit", expression(arguments.unit)), ("group", expression(arguments.group)),
                 ("pair", expression(arguments.pair)), ("ingest", expression(arguments.ingest)),
-                ("retire", expression(arguments.retire))]
+                ("retire", expression(arguments.retire)), ("step control", expression(arguments.step_control)),
+                ("counters", expression(arguments.counters)), ("loop", expression(arguments.loop)),
+                ("registers", expression(arguments.registers)), ("resets", expression(arguments.resets))]
     label = {}
     boxes = {}
     spare_pattern = expression(arguments.spare)
@@ -186,14 +205,22 @@ def main():
     # A cell with a flat name (_123_, hold45) takes the module of the nearest
     # named cell that it feeds, because synthesis and repair drop the module.
     drivers = defaultdict(list)
-    for pins in design.nets:
+    loads = defaultdict(list)
+    port_cells = []
+    test_ports = expression(arguments.test_ports)
+    for pins, ports in zip(design.nets, design.ports):
         source = [inst for inst, pin in pins
                   if inst in boxes and pin in library.outputs[design.cells[inst][0]]]
         if len(source) != 1:
             continue
+        if any(not test_ports.match(port) for port in ports):
+            port_cells.append(source[0])
+        loads[source[0]] += [("PIN", port) for port in ports]
         for inst, pin in pins:
-            if inst != source[0] and inst in boxes and pin not in CONTROL_PINS:
-                drivers[inst].append(source[0])
+            if inst != source[0] and inst in boxes:
+                loads[source[0]].append((inst, pin))
+                if pin not in CONTROL_PINS:
+                    drivers[inst].append(source[0])
     queue = deque(label)
     while queue:
         inst = queue.popleft()
@@ -201,6 +228,50 @@ def main():
             if driver not in label:
                 label[driver] = label[inst]
                 queue.append(driver)
+
+    # OUTPUT PORT CELLS
+    # The buffers and gates between the registers and an output port feed no named cell. They take the
+    # module of the cells that drive them where that is one module, and stay other where modules mix.
+    for inst in port_cells:
+        if inst in label:
+            continue
+        cone = [inst]
+        modules = set()
+        for member in cone:
+            for driver in drivers[member]:
+                if driver in label:
+                    modules.add(label[driver])
+                elif driver not in cone:
+                    cone.append(driver)
+        if len(modules) == 1:
+            module = modules.pop()
+            for member in cone:
+                label[member] = module
+
+    # WHAT STAYS OTHER
+    # Each unlabelled cell is named by the pins that it reaches through other unlabelled cells.
+    def reaches(inst):
+        found = set()
+        seen = {inst}
+        queue = deque([inst])
+        while queue:
+            for load, pin in loads[queue.popleft()]:
+                if load == "PIN":
+                    found.add("scan outputs" if test_ports.match(pin) else "output ports")
+                elif pin in CONTROL_PINS:
+                    found.add({"CLK": "clock pins", "SE": "scan enable", "SI": "scan chain"}[pin])
+                elif load in label:
+                    found.add("module cells")
+                elif load not in seen:
+                    seen.add(load)
+                    queue.append(load)
+        return ", ".join(sorted(found)) or "no signal net"
+
+    other = defaultdict(int)
+    for name in boxes:
+        if label.get(name, ("other", None))[0] == "other":
+            other[reaches(name)] += 1
+    print("other: " + "; ".join(f"{count} to {kind}" for kind, count in sorted(other.items())))
 
     # ZONES
     west = min(row[0] for row in design.rows) / scale
@@ -235,8 +306,10 @@ def main():
     entries.append(("retire", None, f"floorplan zone {groups[-1]}", floorplan_zone(groups[-1])))
     for index in sorted({index for kind, index in named.values() if kind == "pair"}):
         entries.append(("pair", index, f"floorplan zone {index + 1}", floorplan_zone(index + 1)))
+    for kind in ("step control", "counters", "loop", "registers", "resets"):
+        entries.append((kind, None, "", None))
 
-    lines = [f"{'Module':<9} {'Cells':>6} {'Centroid x, y um':>17} {'With logic':>11} "
+    lines = [f"{'Module':<13} {'Cells':>6} {'Centroid x, y um':>17} {'With logic':>11} "
              f"{'Zone':<22} {'x um':>15}  Inside"]
     for kind, index, zone_name, bounds in entries:
         title = kind if index is None else f"{kind} {index}"
@@ -244,11 +317,11 @@ def main():
         x, y = centroid(own)
         logic_x, _ = centroid(members(kind, index, label))
         if bounds is None:
-            lines.append(f"{title:<9} {len(own):>6} {x:>8.1f}, {y:>6.1f} {logic_x:>11.1f} {zone_name:<22} "
+            lines.append(f"{title:<13} {len(own):>6} {x:>8.1f}, {y:>6.1f} {logic_x:>11.1f} {zone_name:<22} "
                          f"{'none':>15}  -")
             continue
         inside = "yes" if bounds[0] <= x <= bounds[1] else "no"
-        lines.append(f"{title:<9} {len(own):>6} {x:>8.1f}, {y:>6.1f} {logic_x:>11.1f} {zone_name:<22} "
+        lines.append(f"{title:<13} {len(own):>6} {x:>8.1f}, {y:>6.1f} {logic_x:>11.1f} {zone_name:<22} "
                      f"{bounds[0]:>6.1f} to {bounds[1]:>5.1f}  {inside}")
     report = "\n".join(lines)
     print(report)
@@ -257,16 +330,24 @@ def main():
             handle.write(report + "\n")
 
     # PICTURE
+    # The legend has a row for the data path from ingest through the groups, one for the units, memories
+    # and retire, and one for control, test and what belongs to no module.
     units = sorted({index for kind, index in named.values() if kind == "unit"})
-    legend = [(f"unit {index}", ("unit", index), UNIT_COLOURS[position % len(UNIT_COLOURS)])
-              for position, index in enumerate(units)]
-    legend += [("ingest", ("ingest", None), INGEST_COLOUR), ("retire", ("retire", None), RETIRE_COLOUR),
-               ("memory pair cells", "pair", PAIR_COLOUR), ("memory macros", "macro", MACRO_COLOUR),
-               ("other", ("other", None), OTHER_COLOUR)]
-    if spare_groups:
-        legend.append(("spare groups", "spare", SPARE_COLOUR))
-    legend += [(f"group {index}", ("group", index), GROUP_COLOURS[position % len(GROUP_COLOURS)])
-               for position, index in enumerate(groups)]
+    legend_rows = [[("ingest", ("ingest", None), INGEST_COLOUR)]
+                   + [(f"group {index}", ("group", index), GROUP_COLOURS[position % len(GROUP_COLOURS)])
+                      for position, index in enumerate(groups)],
+                   [(f"unit {index}", ("unit", index), UNIT_COLOURS[position % len(UNIT_COLOURS)])
+                    for position, index in enumerate(units)]
+                   + [("memory pair cells", "pair", PAIR_COLOUR), ("memory macros", "macro", MACRO_COLOUR),
+                      ("retire", ("retire", None), RETIRE_COLOUR)],
+                   [("step control", ("step control", None), STEP_COLOUR),
+                    ("counters", ("counters", None), COUNTERS_COLOUR),
+                    ("configuration loop", ("loop", None), LOOP_COLOUR),
+                    ("APB registers", ("registers", None), REGISTERS_COLOUR),
+                    ("reset synchronizers", ("resets", None), RESETS_COLOUR)]
+                   + ([("spare groups", "spare", SPARE_COLOUR)] if spare_groups else [])
+                   + [("other", ("other", None), OTHER_COLOUR)]]
+    legend = [entry for row in legend_rows for entry in row]
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -300,19 +381,21 @@ def main():
     generator = db.TextGenerator.default_generator()
     letter = 2.4
     row_pitch = 4.5
-    columns = 8
+    columns = max(len(row) for row in legend_rows)
     column_width = (die[2] - die[0]) / columns
-    for position, (title, key, _) in enumerate(legend):
-        row, column = divmod(position, columns)
-        x = die[0] + column * column_width
-        y = die[1] - 3.0 - row_pitch * (row + 1)
-        top.shapes(layers[key][0]).insert(db.DBox(x, y, x + 3.0, y + letter))
-        shape = generator.text(title.upper(), layout.dbu, letter).moved(round((x + 4.0) / layout.dbu),
-                                                                         round(y / layout.dbu))
-        top.shapes(text).insert(shape)
-    rows_used = (len(legend) + columns - 1) // columns
+    for row, entries in enumerate(legend_rows):
+        column = 0
+        for title, key, _ in entries:
+            x = die[0] + column * column_width
+            y = die[1] - 3.0 - row_pitch * (row + 1)
+            top.shapes(layers[key][0]).insert(db.DBox(x, y, x + 3.0, y + letter))
+            shape = generator.text(title.upper(), layout.dbu, letter)
+            column += math.ceil((5.0 + shape.bbox().width() * layout.dbu) / column_width)
+            top.shapes(text).insert(shape.moved(round((x + 4.0) / layout.dbu), round(y / layout.dbu)))
+    rows_used = len(legend_rows)
     note_y = die[1] - 3.0 - row_pitch * (rows_used + 1)
-    note = "LOGIC CELLS TAKE THE COLOUR OF THE NEAREST NAMED CELL THEY FEED"
+    note = ("LOGIC CELLS TAKE THE COLOUR OF THE NEAREST NAMED CELL THEY FEED, OUTPUT PORT CELLS THAT OF "
+            "THEIR DRIVERS")
     top.shapes(text).insert(generator.text(note, layout.dbu, letter * 0.8).moved(
         round(die[0] / layout.dbu), round(note_y / layout.dbu)))
 

@@ -11,10 +11,14 @@ M1 to M7.
 ![floorplan](doc/floorplan.png)
 
 Placement of release 2.0 (run r14), drawn by `flow/placement_picture.py` (`make placement-picture
-PLACEMENT_PICTURE=doc/floorplan.png`): memory pairs alternate along the north and south edges, the check
-groups run west to east with the units between them, ingest sits at the west end and retire at the east
-end, and the black squares are the 58 spare-cell groups. The routed picture of the same layout is
-`doc/layout.png`.
+PLACEMENT_PICTURE=doc/floorplan.png`). Data runs west to east: ingest sits at the west end, the check
+groups run west to east with the units between them, and retire sits at the east end. The memory pairs
+alternate along the north and south edges. The configuration loop, the counters and the APB registers
+share the north-west corner, the step control lies on both sides of memory pair 0 along the north edge,
+and the reset synchronizers are a few cells at the west edge and east of pair 0. Grey cells belong to
+no module: the scan-enable tree, the scan links and scan-out buffers, the two clock root buffers and
+the output gating of 13 ports whose drivers come from more than one module. The black squares are the
+58 spare-cell groups. The routed picture of the same layout is `doc/layout.png`.
 
 ## Releases
 
