@@ -1,0 +1,174 @@
+======
+Status
+======
+
+Release 2.0 (commit 8a0d76b, run r14) is a new implementation of the whole block from the RTL frozen at
+commit f5d3350, which takes release 1.2's CORRECTED_BITS patch into the RTL as it stood. Its first
+layout (run r13, commit a8a592d) passed the sign-off, but its Liberty views lay up to 1.14 ps from flat
+timing, beyond the own check's 1 ps. The model lumps each port net at its pin, and the port nets at the
+timed ports reached 39 um. The flow now fixes each port's buffer and a root buffer on each clock port
+beside the pin and holds the port nets from repair, and the block was laid out again in run r14. The
+record of that run gives the cause, the fix and the figures, and the README's targets table lists them.
+
+
+Release 2.0
+===========
+
+We signed release 2.0 off from a clean checkout of commit 8a0d76b, in an empty build folder beside the
+locked limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Time
+     - Result
+   * - ``make signoff``
+     - 41 minutes
+     - SIGNOFF PASS, 29 passed with the record against ``runs/signoff.csv`` among them, and every own
+       check passed
+   * - ``signoff run signoff/flip_decoder.toml --release``, on the same build
+     - 15 minutes
+     - SIGNOFF PASS with ``"release": true``
+
+The own checks of that run are scan shift through every chain, four-state reset, SLVT share, the clock
+tree at SS and FF, the Liberty check at SS, TT and FF with its planted fault, the split of the IR drop by
+layer with its planted fault, the spare groups and the ports' cells of the routed layout, and
+equivalence of the routed netlist with every compare point proved after its planted fault. The clean
+build's final DEF equals the working build's, so the working build's figures are the release's.
+
+From release 2.0 on, a change of the RTL needs a reason from a report, a review or a failing test.
+``tb/pending`` holds only the locked row. The sign-off takes one list of open items, so
+``signoff/pending`` is gone.
+
+
+Checks
+======
+
+``make ci`` is the test command. It runs the following and ends with a line ``N passed, N failed``:
+
+- the model's code and schedule checks
+- the sign-off's lock, design, bench, coverage and mutant checks
+- synthesis and the layout through placement, the spare groups included
+- equivalence of the placed netlist with the RTL
+- the early sign-off on the placed DEF
+- the floorplan check with the spare groups, the ports' buffers and its planted faults
+- the own checks of the placed design
+
+``make`` builds every result from the committed files into ``build/``, the GDS and the hand-off views
+included (``make views``, listed in *Integration notes*, Hand-off views). ``make signoff`` builds the
+routed layout, runs the whole sign-off and then the own checks on the routed layout, and fails if any
+of them fails. Those checks are:
+
+- scan shift through every chain and four-state reset
+- SLVT share
+- clock skew and insertion delay at SS and FF
+- the Liberty views against flat timing and the split of the sign-off's IR drop by layer, each after
+  its planted fault
+- the spare groups and the ports' cells of the routed layout (``make spare-check port-check``)
+- equivalence of the routed netlist with every compare point proved (``make equivalence-final``, after
+  its planted fault)
+
+The GDS layer check runs whenever the GDS is written. ``make lef-compare REFERENCE_LEF=...`` compares
+the abstract with another release's pin by pin, and ``make ir-grid`` estimates the drop of any stage's
+grid before routing. A later functional ECO is defined in ``eco/`` and run with
+``make eco-signoff ECO_NAME=...`` (*Functional ECO*).
+
+The project needs the installed sign-off command ``signoff``, configured in ``signoff/``. Only its
+verdict SIGNOFF PASS counts as signed off. The flow is OpenROAD-flow-scripts with the project's own
+hooks in ``flow/``, and the synthesis, layout, simulation and equivalence tools and the steps they run
+are listed in *Tools*.
+
+
+Open points
+===========
+
+Each point names the run, and its commit, in which it was seen.
+
+Layout
+------
+
+- The detailed route relies on the router's time limit of 2,400 s (``ROUTE_TIME_LIMIT``). Without it
+  the router stopped on its own with 1,090 markers on M6 over memory pairs 1 to 3 on the first full
+  layout of release 2.0, whose pins were placed anew (run r13, on a draft before commit 950ee5f, which
+  added the limit). With release 1.2's pins the route closes well inside the limit, in 44 s of detailed
+  routing (run r14, commit 8a0d76b), but a route that ran into it would depend on the machine's speed.
+- The clock skew at SS rose from 24.7 ps on the first layout (run r13, commit a8a592d) to 38.8 ps
+  (run r14, commit 8a0d76b). The tree now starts from the root buffer at the west pin, and its first
+  buffer stands near the middle of the core. The skew meets release 1.1's 54.7 ps (run r11, commit
+  e956f78), and no other tree was tried. Hold at FF fell from +14.6 to +11.6 ps between the same runs,
+  on a scan link in the ingest FIFO that the flow repairs to its 12 ps margin.
+- The memory straps of 0.408 um take M5 over the memories (30.7% of the M5 tracks blocked in run r10,
+  commit 3fad765), and M6 is the only horizontal layer there. Keeping a fifth of M6 back over the
+  memories overflowed the global route at the edges of pairs 1 to 3 (21 gcell edges on the first full
+  layout, run r13, on a draft), so it was taken back.
+- The block has 39,646 instances without the spares against the partition's estimate of 48,000 (run
+  r14, commit 8a0d76b). *Flip decoder specification*, Size and area, gives the count.
+
+Spare cells
+-----------
+
+No fix has been made on the spares yet, and release 2.0 has no sign-off configuration that holds the
+base layers (*Design review*, case 40). The review of the spare groups on the flow of run r13 left
+these cases open, and they stand on the release layout (run r14, commit 8a0d76b):
+
+- A spare flop stands in for a gated register only through a hold mux (case 35).
+- The cells in a pair's channel reach a side group only across a macro (case 36).
+- The spare flops take about 100 clock leaf buffers of their own, 103 in run r13 (case 38).
+- A scan link into a spare flop loses up to 9 ps of hold at FF (case 39).
+- Six spare outputs had no free M2 track in a trial route (case 43).
+
+Verification
+------------
+
+- The sign-off's ``rtl`` check rests 77 of 30,432 compare points on 20,000 random cycles instead of a
+  proof (run r14, commit 8a0d76b, against 79 in run r13). They are the next states of units 1 to 4's
+  ``flips`` counts, unit 4's ``difference`` counts and retire's ``weight_s5`` and ``weight_s6``, all
+  popcount and adder logic. The equivalence checker proves the routed netlist equal to the RTL with
+  every point settled, so they are not listed as open items. ``signoff/pending`` could not hold them
+  anyway, since the sign-off takes one list and ``tb/pending`` is the locked one.
+- The Liberty check compares a port whose model table has an index of two points within 1 ps and
+  lists it apart, since no error bound is derived for it (commit 50b721d, run r13). The ``shift`` mode
+  and a chip-level run with the views were not checked (run r14, commit 8a0d76b).
+- Mutants 10 and 97 survive and have written reasons in *Testbench*, Mutants that cannot be observed,
+  instead of tests. The mutant check catches 29 of 30 mutants of the whole design and 19 of 20 of the
+  control logic (run r14, commit 8a0d76b).
+
+Code and model
+--------------
+
+- The lightest codewords of the revised code have weight 10, 192 a position over two positions,
+  because the shifts below 8 that the routing needs leave no table free of them (*Design review*, case
+  24). Five channel errors on half of such a word can retire silently, 144 of the 1,764 halves with
+  U = 3 and 224 with U = 4. At an input error rate of 1e-3 the model's silent rate is 7.6e-4 of the
+  positions with U = 4 (model at commit 23ef696; *Flip decoder specification*, Light codewords and
+  Default thresholds).
+- The stored case ``fallback`` keeps 32 errors on position 4. With 35 to 49 errors and U = 4 a correct
+  bit of position 2 is flipped. The model's own test of the 41-error stimulus finds it retiring with
+  weight 6 and ``fallback`` at both thresholds 4 and 0, so no position goes silent there. Counts of 36,
+  39, 40, 43, 47, 48 and 50 errors leave position 2 wrong with weight 3 or 4, silent at the case's
+  threshold of 4 and caught at the default of 0. That sweep of the model (commit 1aa516c) is not one of
+  its tests (*Flip decoder specification*, Fallback case and heavy bursts).
+- The RTL writes the counter's sum and the running count with a parallel-prefix carry tree, and
+  synthesis maps both to full adders and gates of its own choice, so the tree is not in the netlist
+  (run r12, commit f4d8d1d, and the RTL frozen at f5d3350; *Design review*, case 32).
+
+Power and IR drop
+-----------------
+
+- The block keeps about 10.5 mV of the 3% for the chip, and *Integration notes*, Feed required from
+  the chip, gives the feed that each column needs from the currents of run r14 (commit 8a0d76b). The
+  memories' own M4 rails carry part of the block's worst drop, which no change of the grid reaches. The
+  solver draws a macro's current at the middle of each rail, so that part rests on the analysis' model
+  of the macro (run r10, commit 3fad765).
+- The sign-off takes no second value of ``ir_drop_pct`` in ``[limits]``, because the locked limits set
+  it to 3 (``SIGNOFF ERROR: ... limits.ir_drop_pct is already set, to another value, by an included
+  file``). The block's 1.5% is held instead by a ``[[goal]]`` on the same figure, which the sign-off
+  judges (run r10, commit 3fad765).
+- The IR split's figures come from OpenROAD's solver, the one the sign-off runs. The router's own
+  solver read about 20% more on the same layout (19.5 and 21.0 mV against 16.6 and 17.2 mV, run r10 on
+  release 1.0's layout) and is not used for IR (*Tools*, Static drop).
+- Memory timing, power and IR drop rest on the macros' typical-only view, so those figures are
+  estimates. The kit has one RC set, so one SPEF serves the slow and the fast corner (run r14, commit
+  8a0d76b).
+- No power was cut. The power report of run r14 (70.7 mW at TT) was not searched for waste.
