@@ -38,25 +38,11 @@ SS, TT and FF, netlist, SPEF, resolved SDC of each mode) and what the chip must 
 integration notes, `doc/integration.rst`. Release 2.0 keeps the pins, pin order, outline, supply pins,
 pitch and register map of release 1.2; its abstract LEF equals release 1.2's pin by pin (run r14).
 
-## Status
+## Targets
 
-Release 2.0 is a new implementation of the whole block from the RTL frozen at commit f5d3350, which takes
-release 1.2's CORRECTED_BITS patch into the RTL as it stood. Its first layout (run r13, commit a8a592d)
-passed the sign-off, but its Liberty views lay up to 1.14 ps from flat timing, beyond the own check's
-1 ps, because port nets of up to 39 um at the timed ports were lumped at their pins in the model. The
-flow now fixes each port's buffer and a root buffer on each clock port beside the pin and holds the port
-nets from repair, and the block was laid out again (run r14).
-
-`make signoff` from a clean checkout of 8a0d76b took 41 minutes and gave SIGNOFF PASS (29 passed, the
-record against `runs/signoff.csv` among them), and every own check passed: scan shift through every
-chain, four-state reset, SLVT share, clock tree at SS and FF, the Liberty check at SS, TT and FF with its
-planted fault, the split of the IR drop by layer with its planted fault, the spare groups and the ports'
-cells of the routed layout, and equivalence of the routed netlist with every compare point proved after
-its planted fault. `signoff run signoff/flip_decoder.toml --release` on the same build gave SIGNOFF PASS
-with `"release": true` in 15 minutes. The clean build's final DEF equals the working
-build's, whose figures follow. Later RTL changes need a reason from a report, a review or a failing
-test. `tb/pending` holds only the locked row, and the sign-off takes one list of open items, so
-`signoff/pending` is gone.
+Release 2.0 is signed off: `make signoff` from a clean checkout of 8a0d76b and the sign-off's `--release`
+run on that build both give SIGNOFF PASS (run r14). How it got there, what each command checks and the
+open points in full are in [Status](doc/status.rst).
 
 The figures below are release 2.0's (run r14, commit 8a0d76b); release 1.2's are in
 `runs/r12_release.rst` and release 1.1's in `runs/r11_release.rst`.
@@ -87,81 +73,37 @@ Figures come from the runs in `runs/runs.rst`, each with its commit. Memory timi
 the macros' typical-only view, so the figures that depend on them (memory paths, power, IR drop, supply
 currents) are estimates.
 
-## Open and weak points
+## Open points
 
-- The detailed route relies on the router's time limit (2,400 s): without it the router stopped with
-  1,090 markers on M6 over memory pairs 1 to 3 on the first full layout, whose pins were placed anew
-  (r13). With release 1.2's pins the route closes well inside the limit (44 s of detailed routing in
-  run r14), but a route that ran into it would depend on the machine's speed.
-- The clock skew at SS rose from 24.7 ps on the first layout (r13) to 38.8 ps (r14), since the tree now
-  starts from the root buffer at the west pin and its first buffer stands near the middle of the core. It
-  meets release 1.1's 54.7 ps, and no other tree was tried. Hold at FF fell from +14.6 to +11.6 ps, on a
-  scan link that the flow repairs to its 12 ps margin.
-- Spare cells: no fix has been made on them yet, and no sign-off configuration holds the base layers
-  (design review case 40); a spare flop stands in for a gated register only through a hold mux (case 35);
-  a scan link into a spare flop loses up to 9 ps of hold at FF (case 39); six spare outputs had no free M2
-  track in a trial route (case 43). The cells in a pair's channel reach a side group only across a macro
-  (case 36). The spare flops take about 100 clock leaf buffers of their own (case 38).
-- The sign-off's `rtl` check rests 77 of 30,432 compare points on 20,000 random cycles instead of a
-  proof: the next states of units 1 to 4's `flips` counts, unit 4's `difference` counts and retire's
-  `weight_s5` and `weight_s6` (popcount and adder logic; names in `runs/r14_release.rst`). eqcheck proves
-  the routed netlist equal to the RTL with every point settled, so they are not listed as open;
-  `signoff/pending` could not hold them anyway, since the sign-off takes one list and `tb/pending` is the
-  locked one.
-- The lightest codewords of the revised code have weight 10 (192 a position over two positions), since
-  shifts below 8, which the routing needs, leave no table free of them (design review case 24). Five
-  channel errors on half of one can retire silently (144 of 1,764 halves with U = 3, 224 with U = 4);
-  at 1e-3 the model's silent rate is 7.6e-4 of positions with U = 4 (model, 23ef696).
-- The fallback case keeps 32 errors on position 4. With 35 to 49 errors and U = 4 a correct bit of
-  position 2 is flipped; the model's own test of the 41-error stimulus finds it retiring with weight 6
-  and fallback at both thresholds 4 and 0, so no position goes silent there. Counts of 36, 39, 40, 43, 47,
-  48 and 50 errors leave position 2 wrong with weight 3 or 4, silent at the case's threshold of 4 and
-  caught at the default of 0; that sweep of the model (commit 1aa516c) is not one of its tests.
-- The block keeps about 10.5 mV of the 3% for the chip; the integration notes give the feed each column
-  needs from run r14's currents. The memories' own M4 rails carry part of the block's worst drop, which
-  no change of the grid reaches; the solver draws a macro's current at the middle of each rail, so that
-  part rests on the analysis' model of the macro.
-- The sign-off takes no second value of `ir_drop_pct` in `[limits]`, because the locked limits set it to
-  3 (`SIGNOFF ERROR: ... limits.ir_drop_pct is already set, to another value, by an included file`);
-  the block's 1.5% is held instead by a `[[goal]]` on the same figure, which the sign-off judges.
-- The memory straps of 0.408 um take M5 over the memories (30.7% of the M5 tracks in run r10), and M6 is
-  the only horizontal layer there; a fifth of M6 kept back over the memories overflowed the global route
-  at the pairs' edges (r13, first full layout).
-- Memory timing, power and IR rest on a typical-only view (estimates). The kit has one RC set, so one
-  SPEF serves the slow and the fast corner.
-- The Liberty check compares a port whose model table has an index of two points within 1 ps and lists it
-  apart, since no error bound is derived for it. The `shift` mode and a chip-level run with the views
-  were not checked.
-- The RTL writes the counter's sum and the running count with a parallel-prefix carry tree; synthesis
-  maps both to full adders and gates of its own choice, so the tree is not in the netlist.
-- The IR split's figures come from OpenROAD's solver, the sign-off's; the router's own solver read about
-  20% more on the same layout and is not used for IR (`tools/README.rst`).
-- 39,646 instances without the spares against the estimate of 48,000 (r14). Mutant survivors 10 and 97
-  have written reasons in `tb/README.rst` instead of tests (29 of 30 and 19 of 20 caught, r14).
-- No power was cut: the power report was not searched for waste.
+Each point is given in full, with its run and commit, in [Status](doc/status.rst), Open points.
+
+- The detailed route relies on the router's time limit of 2,400 s (r13, r14).
+- The clock skew at SS rose from 24.7 to 38.8 ps, and hold at FF fell from +14.6 to +11.6 ps (r13 to r14).
+- No fix has been made on the spares and no sign-off configuration holds the base layers (case 40), and
+  review cases 35, 36, 38, 39 and 43 on the spares stay open.
+- The sign-off's `rtl` check rests 77 of 30,432 compare points on random cycles (r14).
+- The lightest codewords have weight 10, and five errors on half of one can retire silently (model, 23ef696).
+- The fallback case keeps 32 errors on position 4, because 35 to 49 errors flip a correct bit of position 2.
+- The chip keeps about 10.5 mV of the 3%, and the memories' own M4 rails carry part of the block's drop.
+- The block's 1.5% IR share is held by a goal, because the locked limits already set `ir_drop_pct`.
+- The memory straps take M5 over the memories, where M6 is the only horizontal layer (r10, r13).
+- Memory timing, power and IR rest on a typical-only view, and one SPEF serves both corners.
+- The Liberty check lists ports with two-point tables apart, and neither the `shift` mode nor a chip-level
+  run was checked.
+- The RTL's parallel-prefix carry trees are not in the netlist, which synthesis maps as it chooses.
+- The IR figures come from OpenROAD's solver, since the router's own reads about 20% more (r10).
+- The block has 39,646 instances without the spares against the estimate of 48,000 (r14).
+- Mutants 10 and 97 survive with written reasons instead of tests (r14).
+- No power was cut, and the power report was not searched for waste.
 
 ## Use
 
-The test command is `make ci`. It runs the model's code and schedule checks, the sign-off's lock, design,
-bench, coverage and mutant checks, synthesis, the layout through placement (the spare groups included),
-equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan check
-with the spare groups, the ports' buffers and its planted faults, and the own checks of the placed design, and ends with a
-line `N passed, N failed`. `make` builds every result from the committed files into `build/`, the GDS and
-hand-off views included (`make views`, listed in the integration notes). `make signoff` builds the routed
-layout, runs the whole sign-off and then the own checks on the routed layout: scan shift through every
-chain, four-state reset, SLVT share, clock skew and insertion delay at SS and FF, the Liberty views
-against flat timing and the split of the sign-off's IR drop by layer (each after its planted fault), the
-spare groups and the ports' cells of the routed layout (`make spare-check port-check`), and equivalence
-of the routed netlist with every compare point proved (`make equivalence-final`, after its planted
-fault). It fails if any of them fails. The GDS layer check
-runs whenever the GDS is written. `make lef-compare REFERENCE_LEF=...` compares the abstract with another
-release's pin by pin, and `make ir-grid` estimates the drop of any stage's grid before routing. A later
-functional ECO is defined in `eco/` and run with `make eco-signoff ECO_NAME=...` (`eco/README.rst`).
-
-The project needs the installed sign-off command `signoff` (configuration in `signoff/`); only its
-verdict SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools and the
-steps they run are listed in `tools/README.rst`. The flow is OpenROAD-flow-scripts with the project's own
-hooks in `flow/`.
+The test command is `make ci`. It runs the model's checks, the sign-off's early checks, synthesis and the
+layout through placement with their checks, and ends with a line `N passed, N failed`. `make` builds every
+result into `build/`, and `make signoff` builds the routed layout and runs the whole sign-off and the own
+checks. Only the verdict SIGNOFF PASS of the installed sign-off command `signoff` counts as signed off.
+[Status](doc/status.rst), Checks, lists what each command runs, and [Tools](tools/README.rst) lists the
+tools and the steps they run.
 
 ## Contents
 
@@ -178,5 +120,5 @@ hooks in `flow/`.
 | `tools/` | synthesis script, make includes and notes of the tools |
 | `checks/` | own checks of what the sign-off does not measure |
 | `signoff/` | sign-off configuration and locked limits |
-| `doc/` | specification, interface, design review, integration notes, floorplan and routed pictures |
+| `doc/` | specification, interface, design review, integration notes, status and open points, floorplan and routed pictures |
 | `runs/` | table of runs and a record of each run that decided something |
