@@ -141,8 +141,8 @@ Code and model
   because the shifts below 8 that the routing needs leave no table free of them (*Design review*, case
   24). Five channel errors on half of such a word can retire silently, 144 of the 1,764 halves with
   U = 3 and 224 with U = 4. At an input error rate of 1e-3 the model's silent rate is 7.6e-4 of the
-  positions with U = 4 (model at commit 23ef696; *Flip decoder specification*, Light codewords and
-  Default thresholds).
+  positions with U = 4 (model at commit 23ef696). *Flip decoder specification*, Light codewords and
+  Default thresholds, gives the searches and the error-rate runs.
 - The stored case ``fallback`` keeps 32 errors on position 4. With 35 to 49 errors and U = 4 a correct
   bit of position 2 is flipped. The model's own test of the 41-error stimulus finds it retiring with
   weight 6 and ``fallback`` at both thresholds 4 and 0, so no position goes silent there. Counts of 36,
@@ -150,8 +150,9 @@ Code and model
   threshold of 4 and caught at the default of 0. That sweep of the model (commit 1aa516c) is not one of
   its tests (*Flip decoder specification*, Fallback case and heavy bursts).
 - The RTL writes the counter's sum and the running count with a parallel-prefix carry tree, and
-  synthesis maps both to full adders and gates of its own choice, so the tree is not in the netlist
-  (run r12, commit f4d8d1d, and the RTL frozen at f5d3350; *Design review*, case 32).
+  synthesis maps both to full adders and gates of its own choice, so the tree is not in the netlist.
+  The trees came with release 1.2 (run r12, commit f4d8d1d, *Design review*, case 32) and stand in the
+  RTL frozen at f5d3350.
 
 Power and IR drop
 -----------------
@@ -167,7 +168,7 @@ Power and IR drop
   judges (run r10, commit 3fad765).
 - The IR split's figures come from OpenROAD's solver, the one the sign-off runs. The router's own
   solver read about 20% more on the same layout (19.5 and 21.0 mV against 16.6 and 17.2 mV, run r10 on
-  release 1.0's layout) and is not used for IR (*Tools*, Static drop).
+  the layout of release 1.0, commit b0d11ac) and is not used for IR (*Tools*, Static drop).
 - Memory timing, power and IR drop rest on the macros' typical-only view, so those figures are
   estimates. The kit has one RC set, so one SPEF serves the slow and the fast corner (run r14, commit
   8a0d76b).
