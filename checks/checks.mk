@@ -140,3 +140,18 @@ lef-compare-test:
 	if [ $$status -ne 1 ]; then echo "lef-compare-test: exit $$status, where the moved pin must give 1"; exit 1; fi
 	$(PYTHON3) checks/lef_compare.py $(REFERENCE_LEF) $(REFERENCE_LEF)
 	@echo "lef-compare-test: the moved pin is found, and the reference equals itself"
+
+# PATHS OF A FIX
+# The worst path through each net that an ECO changed, at CLOCK_CORNER (SS setup, FF hold), in MODE.
+MODE ?= func
+ECO_RECORD ?=
+ECO_PATHS_LOG = $(CHECKS_BUILD)/eco-paths/$(MODE)-$(CLOCK_CORNER).log
+
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(CHECKS_BUILD)/eco-paths
+	LEF_FILES="$(CHECK_LEFS)" LIBERTY_FILES="$(CHECK_LIBERTY)" CORNER=$(CLOCK_CORNER) MODE=$(MODE) DEF=$(DEF) \
+	  SDC=constraints/$(MODE).sdc SPEF=$(SPEF) ECO_RECORD=$(ECO_RECORD) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) checks/eco_paths.tcl > $(ECO_PATHS_LOG) 2>&1; \
+	status=$$?; sed -n '/^net /,$$p' $(ECO_PATHS_LOG); grep '^Error' $(ECO_PATHS_LOG); \
+	[ $$status -eq 0 ] && grep -q '^ECO PATHS PASS' $(ECO_PATHS_LOG)

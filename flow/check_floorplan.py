@@ -786,7 +786,7 @@ class Checker:
                              max(box[2] for box in boxes) + halo_x, max(box[3] for box in boxes) + halo_y))
         return keepouts, problems
 
-    def spares(self):
+    def spares(self, used_allowed=False):
         design = self.design
         library = self.library
         settings = self.settings
@@ -851,11 +851,37 @@ class Checker:
                     + faults(problems))
 
         # ties and open outputs
+        # After a metal-only fix, a spare whose input has left the tie net or whose output drives a net
+        # is in use, and its group no longer counts as complete.
         net_of, driver = self.connections()
+        used = {}
+        for number, cells in sorted(groups.items()):
+            low = f"{prefix}{number}_low"
+            for kind, name in sorted(cells.items()):
+                if kind == "tie":
+                    continue
+                master = design.components[name][0]
+                wired = [f"{pin} {net_of.get((name, pin))}"
+                         for pin, direction in sorted(library.pins.get(master, {}).items())
+                         if pin != "CLK" and ((direction == "INPUT" and net_of.get((name, pin)) != low)
+                                              or (direction == "OUTPUT" and net_of.get((name, pin)) is not None))]
+                if wired:
+                    used[name] = (number, kind, wired)
+        touched = sorted({number for number, _, _ in used.values()})
+        if used_allowed:
+            self.record("spares in use", None,
+                        "; ".join(f"{name} ({', '.join(wired)})" for name, (_, _, wired) in sorted(used.items()))
+                        or "none")
+            self.record("spares left in the groups in use", None,
+                        "; ".join(f"{prefix}{number}: " + " ".join(sorted(kind for kind, name in groups[number].items()
+                                                                          if name not in used and kind != "tie"))
+                                  for number in touched) or "none")
         problems = []
         tied = 0
         clocked = 0
         for number, cells in sorted(groups.items()):
+            if used_allowed and number in touched:
+                continue
             low = f"{prefix}{number}_low"
             members = set(cells.values())
             if low not in design.nets:
@@ -889,8 +915,10 @@ class Checker:
                             problems.append(f"{name} {pin} drives {net}")
                     elif direction == "OUTPUT" and net != low:
                         problems.append(f"{name} L on {net or 'no net'}")
-        self.record("spare inputs tied to the group's low net, outputs open", bool(groups) and not problems,
+        self.record("spare inputs tied to the group's low net, outputs open"
+                    + (", in every group not in use" if used_allowed else ""), bool(groups) and not problems,
                     f"{tied} inputs tied, {clocked} flop clocks from {SPARE_CLOCK}"
+                    + (f", {len(groups) - len(touched)} complete groups of {len(groups)}" if used_allowed else "")
                     + faults(problems))
 
         # grid
@@ -938,7 +966,8 @@ class Checker:
         worst = (-1.0, None, None)
         beyond = 0
         unplaced = 0
-        points = [(x, y, number) for number, (x, y) in sorted(centres.items())]
+        points = [(x, y, number) for number, (x, y) in sorted(centres.items())
+                  if not (used_allowed and number in touched)]
         for name in function if points else []:
             if design.components[name][1] is None:
                 unplaced += 1
@@ -951,7 +980,7 @@ class Checker:
             if distance > worst[0]:
                 worst = (distance, name, number)
         distance, name, number = worst
-        self.record(f"spare group within {SPARE_REACH:g} um of every core cell",
+        self.record(f"{'complete ' if used_allowed else ''}spare group within {SPARE_REACH:g} um of every core cell",
                     bool(points) and not unplaced and distance <= SPARE_REACH,
                     (f"farthest {distance:.2f} um, {name} to {prefix}{number}; "
                      f"{beyond} cells beyond {SPARE_WATCH:g} um" if name else "no groups or no cells")
@@ -977,6 +1006,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's variables, NAME: value")
     parser.add_argument("--spares-only", action="store_true", help="check the spare cell groups alone")
     parser.add_argument("--ports-only", action="store_true", help="check the ports' cells alone")
+    parser.add_argument("--spares-in-use", action="store_true",
+                        help="a metal-only fix may use spares: name them, and hold the other groups complete")
     arguments = parser.parse_args()
     if arguments.spares_only and arguments.ports_only:
         parser.error("--spares-only and --ports-only exclude each other")
@@ -1013,7 +1044,7 @@ def main():
     if arguments.ports_only:
         checker.port_cells()
     else:
-        checker.spares()
+        checker.spares(arguments.spares_in_use)
 
     width = max(len(name) for name, _, _ in checker.results)
     for name, passed, figure in checker.results:
