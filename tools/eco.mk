@@ -86,6 +86,12 @@ ECO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 ECO_ROUTE_ITERATIONS := 24
 ECO_SHORT_NET_UM := 30
 
+# A metal-only ECO wires spare cells by eco/$(ECO_NAME)/wiring.tsv, and its new nets carry the ECO's name.
+ECO_WIRING := $(wildcard eco/$(ECO_NAME)/wiring.tsv)
+ECO_NET_PREFIX = $(ECO_NAME)_
+ECO_BOTTOM_LAYER := M2
+ECO_TOP_LAYER := M5
+
 # These rules stay out of the recursive make that finishes the ECO layout, where the flow's own
 # rule for 6_1_fill.odb names the same file.
 ifneq ($(abspath $(LAYOUT_DIR)),$(abspath $(ECO_LAYOUT)))
@@ -104,6 +110,7 @@ $(ECO_RESULTS)/6_0_start.odb: $(LAYOUT_RESULTS)/6_final.odb
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $< $@
 
+ifeq ($(ECO_WIRING),)
 $(ECO_RESULTS)/6_0_routed.odb: $(ECO_RESULTS)/6_0_start.odb $(KEYS)/eco-$(ECO_NAME)-apply.key
 	rm -f $(ECO_RESULTS)/6_0_[pr]* $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final* $(ECO_RECORD)
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=6_0_eco_apply \
@@ -116,6 +123,41 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_routed.odb $(KEYS)/eco-$(ECO_NAM
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=6_0_eco_timing \
 	  ECO_RECORD=$(ECO_RECORD).apply ECO_RECORD_OUT=$(ECO_RECORD) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	  ECO_SHORT_NET_UM=$(ECO_SHORT_NET_UM)
+
+else
+# METAL-ONLY ECO
+# Spare cells are wired by the table, and only the changed nets are routed, on ECO_BOTTOM_LAYER to
+# ECO_TOP_LAYER, in a session that holds every other wire. Their wiring is then spliced into the
+# DEF of the wired layout, so that every other net keeps its start wires exactly.
+$(KEYS)/eco-$(ECO_NAME)-wire.key: flow/eco_spare_wire.tcl $(ECO_WIRING) FORCE
+	$(call content_key,eco-wire $(ECO_NET_PREFIX))
+
+$(KEYS)/eco-$(ECO_NAME)-route.key: flow/eco_spare_route.tcl flow/grt_layers.tcl FORCE
+	$(call content_key,eco-route $(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) $(ECO_ROUTE_ITERATIONS))
+
+$(ECO_RESULTS)/6_0_wired.def: $(ECO_RESULTS)/6_0_start.odb $(KEYS)/eco-$(ECO_NAME)-wire.key
+	rm -f $(ECO_RESULTS)/6_0_[wnr]* $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final* $(ECO_RECORD)*
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_spare_wire.tcl) RUN_LOG_NAME_STEM=6_0_eco_wire \
+	  ECO_WIRING=$(abspath $(ECO_WIRING)) ECO_NET_PREFIX=$(ECO_NET_PREFIX) ECO_RECORD=$(ECO_RECORD).wire \
+	  ECO_SCAN_START=$(BACKEND_REPORTS)/scan_chains.tsv
+
+$(ECO_RESULTS)/6_0_nets.def: $(ECO_RESULTS)/6_0_wired.def $(KEYS)/eco-$(ECO_NAME)-route.key
+	rm -f $(ECO_RESULTS)/6_0_nets.def $(ECO_RESULTS)/6_0_routed.def $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final*
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_spare_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route \
+	  ECO_RECORD=$(ECO_RECORD).wire ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+
+$(ECO_RESULTS)/6_0_routed.def: $(ECO_RESULTS)/6_0_wired.def $(ECO_RESULTS)/6_0_nets.def flow/eco_splice.py
+	$(PYTHON3) flow/eco_splice.py --held $(ECO_RESULTS)/6_0_wired.def --routed $(ECO_RESULTS)/6_0_nets.def \
+	  --record $(ECO_RECORD).wire --top-layer $(ECO_TOP_LAYER) --out $@.new > $(ECO_RECORD).splice
+	mv $@.new $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_routed.def flow/eco_spare_load.tcl
+	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final*
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_spare_load.tcl) RUN_LOG_NAME_STEM=6_0_eco_load
+	cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cat $(ECO_RECORD).wire $(ECO_RECORD).splice > $(ECO_RECORD)
+endif
 endif
 
 # The flow's own rules finish the ECO layout: final report, DEF, GDS, views and picture.
@@ -156,7 +198,50 @@ eco-checks: $(ECO_COPY)/stamp
 	$(ECO_MAKE) liberty-check LIBERTY_WORK=$(ECO_DIR)/libcheck LIBERTY_REPORT=$(ECO_DIR)/checks/liberty/liberty_check.txt \
 	  || status=1; \
 	$(ECO_MAKE) ir-split IR_SIGNOFF=$(ECO_SIGNOFF_DIR) IR_SPLIT_DIR=$(ECO_DIR)/checks/ir-split || status=1; \
+	$(if $(ECO_WIRING),$(MAKE) --no-print-directory eco-metal-checks || status=1;) \
 	exit $$status
+
+# A metal-only ECO also times the paths through every changed net at SS and FF in both modes, holds the
+# spare groups that it left alone complete, the ports' cells at their pins and the abstract equal to the
+# start's, lists the mask layers that changed (none at M1 or below), and proves the routed netlist equal
+# to the patched RTL.
+ECO_START_VIEWS = $(abspath build/flow)/views
+ECO_MASKS = $(ECO_DIR)/checks/masks
+
+.PHONY: eco-metal-checks eco-masks eco-masks-test
+eco-metal-checks: eco-masks-test
+	status=0; \
+	for corner in SS FF; do for mode in func shift; do \
+	  $(ECO_CHECKS) eco-paths CLOCK_CORNER=$$corner MODE=$$mode ECO_RECORD=$(ECO_RECORD) || status=1; \
+	done; done; \
+	$(PYTHON3) flow/check_floorplan.py --spares-only --spares-in-use --settings $(LAYOUT_WORK)/settings.txt \
+	  --def $(ECO_RESULTS)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory port-check DEF=$(ECO_RESULTS)/6_final.def || status=1; \
+	$(ECO_CHECKS) lef-compare REFERENCE_LEF=$(ECO_START_VIEWS)/flip_decoder.lef \
+	  LEF=$(abspath $(ECO_LAYOUT))/views/flip_decoder.lef || status=1; \
+	$(MAKE) --no-print-directory eco-masks || status=1; \
+	$(MAKE) --no-print-directory equivalence-final equivalence-final-test RTL_FILES="$(ECO_RTL)" \
+	  FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_WORK=$(ECO_DIR)/equivalence/final \
+	  FINAL_FAULT_WORK=$(ECO_DIR)/equivalence/final-fault SYNTH_DIR=$(ECO_SYNTH) || status=1; \
+	exit $$status
+
+eco-masks:
+	mkdir -p $(ECO_MASKS)
+	$(PYTHON3) flow/mask_compare.py compare $(LAYOUT_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+	  --lyt $(KIT_LYT) --report $(ECO_MASKS)/mask_compare.txt
+
+# The comparison must refuse a copy of the start with one box on M1, and name M5 in one with a box there.
+eco-masks-test:
+	mkdir -p $(ECO_MASKS)
+	$(PYTHON3) flow/mask_compare.py plant $(LAYOUT_RESULTS)/6_final.gds $(ECO_MASKS)/m1.gds --layer M1 --lyt $(KIT_LYT)
+	$(PYTHON3) flow/mask_compare.py plant $(LAYOUT_RESULTS)/6_final.gds $(ECO_MASKS)/m5.gds --layer M5 --lyt $(KIT_LYT)
+	! $(PYTHON3) flow/mask_compare.py compare $(LAYOUT_RESULTS)/6_final.gds $(ECO_MASKS)/m1.gds --lyt $(KIT_LYT) \
+	  > $(ECO_MASKS)/m1.log 2>&1
+	grep '^MASK COMPARE FAIL' $(ECO_MASKS)/m1.log
+	$(PYTHON3) flow/mask_compare.py compare $(LAYOUT_RESULTS)/6_final.gds $(ECO_MASKS)/m5.gds --lyt $(KIT_LYT) \
+	  > $(ECO_MASKS)/m5.log 2>&1
+	grep -E '^MASK COMPARE PASS: .*M5' $(ECO_MASKS)/m5.log
+	rm -f $(ECO_MASKS)/m1.gds $(ECO_MASKS)/m5.gds
 
 # The whole sign-off of the ECO layout, then its own checks
 eco-signoff: eco-views
