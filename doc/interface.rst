@@ -300,7 +300,8 @@ Registers
      - FRAMING_ERRORS
      - RO
      - 0
-     - [31:0] words whose ``ingest_last`` disagreed with the column
+     - [31:0] positions in which a taken word's ``ingest_last`` disagreed
+       with the column (release 2.0 and earlier: such words)
    * - 0x34
      - CORRECTED_BITS
      - RO
@@ -458,7 +459,13 @@ Requests that meet
    * - ``retire_ready`` low on the ``retire_last`` beat
      - The beat, its weight and the ``fallback`` pulse wait for the transfer.
    * - ``ingest_last`` on a column other than 63, or missing on column 63
-     - FRAMING_ERRORS counts 1 and the word is used at the ingest's own column.
+     - The word is used at the ingest's own column. FRAMING_ERRORS counts 1 if
+       the word is the first misframed one of its position (release 2.0 and
+       earlier: for every such word).
+   * - Every position misframed, such as a slip of one word
+     - FRAMING_ERRORS counts 1 a position.
+   * - FRAMING_ERRORS read in the first ``pclk`` cycle after a core reset
+     - 0, as every counter reads until a snapshot taken after the release arrives.
    * - Input FIFO empty, or output FIFO full
      - The pipeline takes a bubble or freezes. The decoded words, weights and
        fallbacks do not depend on when either happens.

@@ -649,8 +649,52 @@ one with ``ingest_last``, so the window always starts on a position boundary,
 even when the reset cut a position. A source that starts on a boundary after
 reset can send a single word with ``ingest_last`` set before its first
 position. After the drop, a word whose ``ingest_last`` disagrees with
-(column == 63) increments ``FRAMING_ERRORS`` and is otherwise taken as the
-column that the ingest counts. Framing is set again only by a core reset.
+(column == 63) is misframed, and it is otherwise taken as the column that the
+ingest counts. Framing is set again only by a core reset.
+
+Framing errors
+--------------
+
+From release 2.1 on, ``FRAMING_ERRORS`` counts misframed positions. A position
+is the 64 words taken from column 0 to column 63 at the ingest's own count. The
+counter adds one for each position in which at least one taken word is
+misframed, in the cycle in which the first such word is taken, and the later
+misframed words of that position add nothing. Release 2.0 and earlier count
+every misframed word.
+
+The chip's link monitor needs to tell a slipped framing from a stray marker.
+A slip of the demapper's framing by one word marks column 62 and leaves column
+63 unmarked in every position, which release 2.0 counts twice a position,
+while a single stray marker counts once. Release 2.1 counts one for each
+misframed position in both cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Count
+   * - Stray marker on column 10 of one position
+     - 1
+   * - Marker on column 62 and none on 63, in every position
+     - 1 a position
+   * - Marker missing on column 63 alone
+     - 1, in the cycle of column 63
+   * - Stray marker on column 0, then a missing marker on column 63 of the same position
+     - 1, at column 0
+   * - Misframed positions back to back
+     - 1 each, since column 63 ends the position and column 0 starts the next one clear
+   * - Misframed word in the first cycle of a core reset
+     - 0, as in release 2.0, because the counters hold their event at zero in reset
+   * - Core reset in mid-position after a misframed word
+     - The count clears to 0 and what the position had seen is cleared, so the first
+       position after the reset counts its own first misframed word
+   * - First word taken after a reset
+     - Column 0 of a clear position, after the alignment drop
+
+The ingest holds what the position in progress has seen in one bit, which
+clears while the ingest is not aligned, so a core reset clears it and it stays
+clear through the alignment drop. The bit is carried by a spare flop of
+release 2.0 (*Flip decoder ECO framing*, in ``eco/framing``).
 
 
 Retire, weight and fallback
