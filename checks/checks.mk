@@ -147,11 +147,29 @@ MODE ?= func
 ECO_RECORD ?=
 ECO_PATHS_LOG = $(CHECKS_BUILD)/eco-paths/$(MODE)-$(CLOCK_CORNER).log
 
-.PHONY: eco-paths
-eco-paths:
+# In shift, scan_en is left free: held at 1 it closes the clock gates' paths to the timer, and the gated
+# flops of a chain link would go untimed. EXTRA_SDC is sourced after the constraints.
+ECO_PATHS_SDC = $(if $(filter shift,$(MODE)),$(CHECKS_BUILD)/eco-paths/shift_scan_en_free.sdc,constraints/$(MODE).sdc)
+EXTRA_SDC ?=
+
+$(CHECKS_BUILD)/eco-paths/shift_scan_en_free.sdc: constraints/shift.sdc
+	mkdir -p $(@D)
+	grep -v 'set_case_analysis 1 \[get_ports scan_en\]' $< > $@
+
+.PHONY: eco-paths eco-paths-test
+eco-paths: $(if $(filter shift,$(MODE)),$(CHECKS_BUILD)/eco-paths/shift_scan_en_free.sdc)
 	mkdir -p $(CHECKS_BUILD)/eco-paths
 	LEF_FILES="$(CHECK_LEFS)" LIBERTY_FILES="$(CHECK_LIBERTY)" CORNER=$(CLOCK_CORNER) MODE=$(MODE) DEF=$(DEF) \
-	  SDC=constraints/$(MODE).sdc SPEF=$(SPEF) ECO_RECORD=$(ECO_RECORD) \
+	  SDC=$(ECO_PATHS_SDC) SPEF=$(SPEF) ECO_RECORD=$(ECO_RECORD) EXTRA_SDC=$(EXTRA_SDC) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) checks/eco_paths.tcl > $(ECO_PATHS_LOG) 2>&1; \
 	status=$$?; sed -n '/^net /,$$p' $(ECO_PATHS_LOG); grep '^Error' $(ECO_PATHS_LOG); \
 	[ $$status -eq 0 ] && grep -q '^ECO PATHS PASS' $(ECO_PATHS_LOG)
+
+# A hold uncertainty of 50 ps, which no path of the fix meets at FF, must fail the check.
+eco-paths-test:
+	mkdir -p $(CHECKS_BUILD)/eco-paths-fault
+	echo 'set_clock_uncertainty -hold 50 [all_clocks]' > $(CHECKS_BUILD)/eco-paths-fault/hold.sdc
+	! $(MAKE) --no-print-directory -f checks/checks.mk eco-paths CLOCK_CORNER=FF MODE=func \
+	  CHECKS_BUILD=$(CHECKS_BUILD)/eco-paths-fault EXTRA_SDC=$(CHECKS_BUILD)/eco-paths-fault/hold.sdc \
+	  > $(CHECKS_BUILD)/eco-paths-fault/eco-paths.log 2>&1
+	grep '^ECO PATHS FAIL' $(CHECKS_BUILD)/eco-paths-fault/eco-paths.log
