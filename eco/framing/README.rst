@@ -32,10 +32,19 @@ starts clear. A word taken in the first cycle of a reset, before ``aligned``
 falls, is neither counted nor remembered, because the counters' own event
 register is held at zero by ``rst_sync_n`` in that cycle.
 
-The patch ``01_rtl.patch`` writes these lines into ``fd_ingest``. The register
-runs on the ungated ``clk``, because the spare flop that carries it sits on
-core_clk's tree and not behind the ingest's control gate, and it takes its
-next value every cycle.
+The patch ``01_rtl.patch`` writes the register into ``fd_ingest``, which passes
+it to ``fd_counters`` beside the misframed word; the counters form the event
+there. The register runs on the ungated ``clk``, because the spare flop that
+carries it sits on core_clk's tree and not behind the ingest's control gate,
+and it takes its next value every cycle.
+
+The counters' input clock gate still opens on every misframed word, as in
+release 2.0, since its logic is not rewired. The RTL says so: the gate's enable
+names ``framing_error`` beside the events. A misframed word is taken only with
+``advance``, which opens the gate anyway, but the ingest and the counters read
+different copies of ``advance``, so an enable on the new event alone would
+equal the layout's only while the copies agree, which no equivalence check
+takes for granted.
 
 Mapping on the spares
 ---------------------
@@ -96,10 +105,8 @@ group's SDFHx1, whose QN gives ``~position_misframed``:
    * - ``spare_07_nor1``
      - the new event, ``rst_sync_n & misframed & ~position_misframed``, to ``event_q[4]``
 
-The counters' input clock gate still opens on the old event, which differs
-from the new one only when ``take``, and with it ``advance``, is high, and the
-gate opens on ``advance`` anyway. Group 07's ``flop1``, ``xor0`` and ``buf0``
-stay on its tie net ``spare_07_low``.
+Group 07's ``flop1``, ``xor0`` and ``buf0`` stay on its tie net
+``spare_07_low``.
 
 Group 08, north of the source nets, is 2 um nearer than group 07. With group
 08 in use, a clock gate of the step control (``u_slot_gate``) would lie
@@ -123,7 +130,13 @@ earlier than the spare's drives the spare, as *Flip decoder specification*
 Equivalence
 -----------
 
-The routed netlist is compared with the patched RTL's synthesis. The spare
-flop keeps its name, ``spare_07_flop0``, and the RTL's register is
-``u_core.u_ingest.position_misframed``. Both checks match registers by
-function from the reset state, so the name is not needed to pair them.
+The spare flop keeps its name, ``spare_07_flop0``, since renaming it would
+count as one cell removed and one added, and the RTL's register is
+``u_core.u_ingest.position_misframed``. The sign-off's ``equiv`` pairs
+registers by name and left both without a partner, so that ``event_q[4]``,
+which reads the register, could not be proved. Its reference is therefore the
+patched RTL's synthesis with that one flop named after the spare
+(``registers.tsv``, renamed by ``flow/eco_rename.py``). The sign-off's ``rtl``
+check compares with the RTL itself, where the register is listed under
+``[[retimed]]``, so that what it feeds rests on the random runs if the
+registers are not paired.
