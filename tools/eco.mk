@@ -59,6 +59,16 @@ $(ECO_NETLIST): $(KEYS)/eco-$(ECO_NAME)-synth.key
 	  || { tail -40 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(@D)/synth.log || true
 
+# A register that a spare flop carries keeps the spare's name in the layout, so the reference of the
+# sign-off's equivalence check names it after the spare too (eco/NAME/registers.tsv).
+ECO_REGISTERS := $(wildcard eco/$(ECO_NAME)/registers.tsv)
+ECO_SPARE_NETLIST = $(ECO_SYNTH)/flip_decoder_spares.v
+
+$(ECO_SPARE_NETLIST): $(ECO_NETLIST) $(ECO_REGISTERS) flow/eco_rename.py
+	$(if $(ECO_REGISTERS),,$(error ECO $(ECO_NAME) has no registers.tsv))
+	$(PYTHON3) flow/eco_rename.py $(ECO_NETLIST) $(ECO_REGISTERS) --out $@.new
+	mv $@.new $@
+
 # PATCH
 ECO_LEFS = $(addprefix $(STACK_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
@@ -174,7 +184,7 @@ ECO_CHECKS = $(MAKE) --no-print-directory -f checks/checks.mk CHECKS_RESULTS=$(E
 # TARGETS
 eco-source: $(ECO_COPY)/stamp
 
-eco-synth: $(ECO_NETLIST)
+eco-synth: $(ECO_NETLIST) $(if $(ECO_REGISTERS),$(ECO_SPARE_NETLIST))
 
 eco-patch: $(ECO_DIR)/patch.tcl
 	cat $(ECO_DIR)/patch.txt
@@ -214,6 +224,7 @@ eco-metal-checks: eco-masks-test
 	for corner in SS FF; do for mode in func shift; do \
 	  $(ECO_CHECKS) eco-paths CLOCK_CORNER=$$corner MODE=$$mode ECO_RECORD=$(ECO_RECORD) || status=1; \
 	done; done; \
+	$(ECO_CHECKS) eco-paths-test ECO_RECORD=$(ECO_RECORD) || status=1; \
 	$(PYTHON3) flow/check_floorplan.py --spares-only --spares-in-use --settings $(LAYOUT_WORK)/settings.txt \
 	  --def $(ECO_RESULTS)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory port-check DEF=$(ECO_RESULTS)/6_final.def || status=1; \
@@ -230,9 +241,13 @@ eco-masks:
 	$(PYTHON3) flow/mask_compare.py compare $(LAYOUT_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
 	  --lyt $(KIT_LYT) --report $(ECO_MASKS)/mask_compare.txt
 
-# The comparison must refuse a copy of the start with one box on M1, and name M5 in one with a box there.
+# The comparison must pass its own small cases, find no change in the start against itself, refuse a
+# copy of the start with one box on M1, and name M5 alone in one with a box there.
 eco-masks-test:
 	mkdir -p $(ECO_MASKS)
+	$(PYTHON3) flow/mask_compare.py selftest --lyt $(KIT_LYT)
+	$(PYTHON3) flow/mask_compare.py compare $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.gds --lyt $(KIT_LYT) \
+	  | tail -1 | grep -qx 'MASK COMPARE PASS: changed layers none'
 	$(PYTHON3) flow/mask_compare.py plant $(LAYOUT_RESULTS)/6_final.gds $(ECO_MASKS)/m1.gds --layer M1 --lyt $(KIT_LYT)
 	$(PYTHON3) flow/mask_compare.py plant $(LAYOUT_RESULTS)/6_final.gds $(ECO_MASKS)/m5.gds --layer M5 --lyt $(KIT_LYT)
 	! $(PYTHON3) flow/mask_compare.py compare $(LAYOUT_RESULTS)/6_final.gds $(ECO_MASKS)/m1.gds --lyt $(KIT_LYT) \
@@ -240,11 +255,11 @@ eco-masks-test:
 	grep '^MASK COMPARE FAIL' $(ECO_MASKS)/m1.log
 	$(PYTHON3) flow/mask_compare.py compare $(LAYOUT_RESULTS)/6_final.gds $(ECO_MASKS)/m5.gds --lyt $(KIT_LYT) \
 	  > $(ECO_MASKS)/m5.log 2>&1
-	grep -E '^MASK COMPARE PASS: .*M5' $(ECO_MASKS)/m5.log
+	grep -qx 'MASK COMPARE PASS: changed layers M5 50/0' $(ECO_MASKS)/m5.log
 	rm -f $(ECO_MASKS)/m1.gds $(ECO_MASKS)/m5.gds
 
 # The whole sign-off of the ECO layout, then its own checks
-eco-signoff: eco-views
+eco-signoff: eco-views eco-synth
 	status=0; \
 	signoff run $(call eco_input,$(ECO_SIGNOFF_CONFIG)) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
