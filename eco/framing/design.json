@@ -76,7 +76,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/fd_model.py",
+  "model": "build/eco/framing/src/model/fd_model.py",
   "macros": [
     "fakeregfile_64x64"
   ],
