@@ -3,7 +3,7 @@
 # its sign-off configuration is signoff/flip_decoder_$(ECO_NAME).toml and its results go to
 # build/eco/$(ECO_NAME)/.
 ECO_NAME ?=
-ECO_TARGETS := eco-source eco-synth eco-patch eco-layout eco-views eco-bench eco-signoff-function \
+ECO_TARGETS := eco-source eco-synth eco-patch eco-layout eco-views eco-model eco-bench eco-signoff-function \
   eco-checks eco-signoff
 
 .PHONY: $(ECO_TARGETS)
@@ -25,18 +25,18 @@ ECO_SIGNOFF_DIR := build/signoff/$(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
 eco_input = $(if $(wildcard $(1)),$(1),$(error ECO $(ECO_NAME) has no $(1)))
 
 # ECO SOURCES
-# The patches apply to a copy of rtl/ and tb/, which stay as they are.
+# The patches apply to a copy of rtl/, tb/ and model/, which stay as they are.
 ECO_COPY = $(ECO_DIR)/src
 ECO_RTL = $(ECO_COPY)/rtl/fd_pkg.sv $(filter-out $(ECO_COPY)/rtl/fd_pkg.sv,$(addprefix $(ECO_COPY)/,$(RTL_FILES)))
 
-$(KEYS)/eco-$(ECO_NAME)-source.key: $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) FORCE
+$(KEYS)/eco-$(ECO_NAME)-source.key: $(RTL_FILES) $(BENCH_FILES) $(wildcard model/*.py) $(ECO_PATCHES) FORCE
 	$(call content_key,eco-source $(ECO_NAME))
 
 $(ECO_COPY)/stamp: $(KEYS)/eco-$(ECO_NAME)-source.key
 	$(if $(ECO_PATCHES),,$(error ECO $(ECO_NAME) has no patch in eco/$(ECO_NAME)/))
 	rm -rf $(ECO_COPY)
 	mkdir -p $(ECO_COPY)
-	cp -r rtl tb $(ECO_COPY)
+	cp -r rtl tb model $(ECO_COPY)
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_COPY) < $$patch || exit 1; done
 	cp $< $@
 
@@ -195,10 +195,15 @@ eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 eco-views: eco-layout
 	$(ECO_MAKE) views
 
+# the patched model's decoder tests, the framing rule's among them
+eco-model: $(ECO_COPY)/stamp
+	cd $(ECO_COPY)/model && $(PYTHON3) -m unittest -v test_model.DecoderTest
+
 eco-bench: $(ECO_COPY)/stamp
 	$(PYTHON3) tools/bench.py --design $(call eco_input,$(ECO_DESIGN)) --simulator poppy --out $(ECO_DIR)/bench
 
 eco-signoff-function: $(ECO_COPY)/stamp
+	$(MAKE) --no-print-directory eco-model
 	signoff run $(call eco_input,$(ECO_SIGNOFF_CONFIG)) --only lock,design,bench
 
 eco-checks: $(ECO_COPY)/stamp
