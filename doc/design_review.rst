@@ -16,8 +16,15 @@ to 31), and cases 32 and 33 came from the ECO's layouts. Release 2.0 takes that
 patch into the RTL as it stood. Its spare-cell groups were reviewed by a
 reviewer who had no part in them, against the requirements, the plan and the
 specification's floorplan and spare-cell sections, on placements and routes of
-the flow with spares (cases 34 to 44). Every fix below is part of *Flip decoder
-specification*, and the last column names the run that covers it.
+the flow with spares (cases 34 to 44). Release 2.1 makes FRAMING_ERRORS count
+misframed positions as a metal-only fix on release 2.0's spares. A reviewer
+with no part in it got the requirements, the specification's register and
+spare sections and the fix's plan with its RTL patch and wiring table, and
+worked the position boundary, resets, the snapshot, the spare flop's clock,
+hold, scan, equivalence and the tie nets through them (cases 45 to 52). Every
+fix below is part of *Flip decoder specification* or of the fix's plan,
+*Framing errors by position (release 2.1)*, and the last column names the run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -400,14 +407,16 @@ specification*, and the last column names the run that covers it.
      - moderate
      - The specification says where a link into a spare comes from, that it
        may run through the group's buffer, and that the fix is timed at FF.
-     - the first metal-only fix
+     - release 2.1: the link into ``spare_07_flop0`` comes from ``hold[31]``,
+       whose leaf is no earlier, and holds +10.2 ps at FF (run r15, case 50)
    * - 40
      - No fix has been made on the spares, and no sign-off configuration holds
        the base layers (``[frozen]`` with ``base_layers``).
      - moderate
-     - Open: the next change is the metal-only fix that exercises the spares,
-       with its own configuration. The ECO stages of ``flow/`` are kept for it.
-     - none yet
+     - Release 2.1 is the first metal-only fix, with ``[frozen]`` keeping
+       ``base_layers``, pins, pin order and outline, and a mask comparison
+       that fails on a change at M1 or below.
+     - sign-off of release 2.1 (run r15)
    * - 41
      - The placement checks released every fixed standard cell after
        legalization, the spares included, and 20 spare cells moved by up to
@@ -437,3 +446,77 @@ specification*, and the last column names the run that covers it.
        and one or two register bits within about 20 um, and that larger
        changes take new base layers.
      - specification (Using the spares)
+   * - 45
+     - The bench, its model and the Python model still counted every
+       misframed word: a one-word slip in position 5 read FRAMING_ERRORS 5
+       where the model expected 6, and the sign-off's bench, gate simulation,
+       coverage and mutants failed on the patched RTL.
+     - high
+     - Patches of the bench and both models keep one bit a position, set by
+       its first misframed word and cleared on column 63 and by a core reset,
+       with directed tests of the rule's cases.
+     - bench and gate simulation of the patched copy (run r15), the patched
+       model's decoder tests
+   * - 46
+     - The patched RTL opened the counters' input gate on the new event alone,
+       while the unchanged layout opens it on every misframed word, built
+       from the ingest's copy of ``advance``. With the counters' copy low and
+       the ingest's high, the two enables differ, so the sign-off's ``equiv``
+       and ``rtl`` failed on ``corrected_q`` and ``event_q[4]`` and the
+       equivalence checker found no register relation.
+     - high
+     - The RTL names the misframed word on the gate's enable beside the
+       events, as the layout does, and the counters form the new event.
+     - sign-off ``equiv`` and ``rtl``, equivalence of the routed netlist
+       (run r15)
+   * - 47
+     - The sign-off pairs registers by name, so ``spare_07_flop0`` and the
+       RTL's ``position_misframed`` had no partner and ``event_q[4]`` could
+       not be proved. Renaming the spare would count as a cell removed and
+       one added.
+     - high
+     - The equivalence reference is the patched synthesis with that flop
+       named after the spare; for ``rtl`` the register is listed under
+       ``[[retimed]]``.
+     - sign-off ``equiv`` 6 of 6 and ``rtl`` 7 of 7 (run r15)
+   * - 48
+     - The fix's own path check held ``scan_en`` at 1 in shift, which closes
+       the clock gates to the timer, listed the chain link into the spare as
+       untimed and passed.
+     - moderate
+     - Shift is timed with ``scan_en`` free, and a changed net that no path
+       crosses fails unless it is a tie net or a scan enable; a planted hold
+       uncertainty fails the check.
+     - ``eco-paths`` at SS and FF in both modes, ``eco-paths-test`` (run r15)
+   * - 49
+     - The mask comparison that the ECO's checks call was not in the
+       repository.
+     - moderate
+     - Committed, with its self-test and planted M1 and M5 boxes.
+     - ``eco-masks-test`` (run r15)
+   * - 50
+     - The new link ``hold[31]`` to ``spare_07_flop0/SI`` is the block's worst
+       hold path at FF, +10.2 ps in both modes against release 2.0's +11.6 ps,
+       because variation on the two leaves takes most of the 0.1 to 0.4 ps
+       that the spare's clock is early.
+     - minor
+     - Kept: it meets hold and release 1.1's +9.8 ps. The group's buffer
+       would add margin but is the last one a later fix has there.
+     - sign-off slack at FF, ``eco-paths`` (run r15)
+   * - 51
+     - The ``& rst_sync_n`` term of the register's next state cannot be seen
+       at the ports: ``aligned`` falls on the reset's first edge, so the bit
+       clears one edge later with no take between. A mutant without it ran 6
+       million cycles clean.
+     - minor
+     - Kept, because the layout reads the counters' gated event ``_14024_``
+       and the RTL must equal it; a mutant of that term cannot be killed and
+       is listed as such.
+     - mutants of the patched RTL (run r15)
+   * - 52
+     - The plan cited the interface's register section under a wrong title,
+       and the specification cited the plan by its folder.
+     - minor
+     - Both cite by title.
+     - documents
+

@@ -13,7 +13,9 @@ The hand-off holds the views of the routed block (GDS, LEF abstract, final netli
 SPEF and the constraints of both modes), the stack set-up script ``flow/stack/derive_platform.py`` and
 the supply pin pitch and offsets given below.
 
-These notes describe release 2.0 (run r14), a new full layout of the RTL frozen at commit f5d3350. That
+These notes describe release 2.0 (run r14), and release 2.1 (run r15) where the section Release 2.1
+says so: it is release 2.0 with one register changed in metal. Release 2.0 is a new full layout of the
+RTL frozen at commit f5d3350. That
 RTL contains the register CORRECTED_BITS at 0x34, which release 1.2 (run r12) had added by a functional
 ECO on the routed database of release 1.1 (commit e956f78, run r11), so the register map is release
 1.2's and ends at 0x34 (*Flip decoder interface*, Registers). The floorplan now holds 58 groups of spare
@@ -34,6 +36,47 @@ run r13 instead. A figure that was not measured on release 2.0 names the run it 
 Release 1.1 had the outline, pins, supply pin pitch and offsets, interface and views of release 1.0
 (commit b0d11ac, run r09). Its power grid inside the block was new, so its supply currents and its
 share of the IR budget differed. Releases 1.2 and 2.0 keep release 1.1's grid.
+
+
+Release 2.1
+===========
+
+Release 2.1 (run r15) changes one register and is made in metal alone on release 2.0's routed layout.
+FRAMING_ERRORS (0x30) counts misframed positions instead of misframed words: it adds one for each
+position in which at least one taken word's ``ingest_last`` disagrees with the ingest's column, in the
+cycle of the first such word (*Flip decoder specification*, Framing errors). A slip of the demapper's
+framing by one word now adds one a position instead of two, and a stray marker still adds one. No
+other register, port, pin or timing budget changes, and the block's software reads the register as
+before.
+
+The fix wires nine cells of spare group 07 to 15 nets, 8 of them new, on M2 to M5 (*Framing errors by
+position (release 2.1)*). Every cell, fill and tap cell stands where release 2.0 has it, and the sign-off
+holds the base layers, pins, pin order and outline of release 2.0 (``[frozen]``). A comparison of the
+two GDS files layer by layer gives the masks that change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Release 2.1 against release 2.0
+   * - Front-end layers, V0, M1
+     - unchanged (new vias land inside M1 pins, so the merged M1 is the same)
+   * - V1, M2, V2, M3, V3, M4, V4, M5
+     - changed: the chip's masks of these eight layers must be made again
+   * - V5, M6, V6, M7
+     - unchanged
+
+A chip whose base-layer masks hold release 2.0 therefore takes release 2.1 with new masks for V1 to M5
+and keeps all others. Run r15's comparison (``make eco-masks ECO_NAME=framing``) found M2 72, V1 58,
+V2 106, M3 63, V3 47, M4 22, V4 2 and M5 3 polygons of difference.
+
+The views of release 2.1 come from the ECO's database (``make eco-views ECO_NAME=framing``, in
+``build/eco/framing/flow/views``). Its abstract equals release 2.0's (``LEF COMPARE PASS: 248 pins
+equal, outline 247.59 x 62.1``), and its Liberty models pass the Liberty check with the same largest
+difference as release 2.0 (0.65 ps, ``pready`` at SS). Setup, clock tree, power and IR drop are release
+2.0's within the reports' rounding; the one figure that moves is hold at FF, +10.2 ps in both modes
+(release 2.0: +11.6 ps) on the new scan link into the spare flop, which the chip sees only through the
+block's own chain.
 
 
 Metal stack

@@ -694,7 +694,7 @@ misframed position in both cases.
 The ingest holds what the position in progress has seen in one bit, which
 clears while the ingest is not aligned, so a core reset clears it and it stays
 clear through the alignment drop. The bit is carried by a spare flop of
-release 2.0 (*Flip decoder ECO framing*, in ``eco/framing``).
+release 2.0 (*Framing errors by position (release 2.1)*).
 
 
 Retire, weight and fallback
@@ -1365,6 +1365,38 @@ the spares follows these rules.
   reaches the mouth group within 28.5 um.
 - A few spare outputs have no free M2 track over their pin in a trial route
   (six of 594); a fix there moves the blocking wire.
+
+Spares of release 2.1
+---------------------
+
+Release 2.1 uses nine cells of group 07 for the framing rule (Framing errors):
+both inverters, both NAND2, both NOR2, the AOI22 and one SDFHx1. The fix reads
+nets of the ingest's control logic about 8 um east of the group, at x 36 to
+38 um, and the counters' event register beside them. Group 08, 5 um north of
+those nets, was not taken: without it a clock gate of the step control would lie
+23.03 um from the nearest complete group, beyond the 23 um bound, while without
+group 07 the largest distance stays 21.98 um (run r15).
+
+The spare flop carries the position's misframed bit with the following
+choices.
+
+- Clock. It stays on its leaf of core_clk's tree, which it shares with the
+  configuration loop's ungated flops, so no clock wire changes and the tree
+  keeps release 2.0's skew. The register is therefore ungated and takes its
+  next value every cycle, and the RTL writes it so.
+- Reset. SDFHx1 has no reset. The bit clears while the ingest is not aligned,
+  which a core reset forces from its first edge until the first word marked
+  last has been dropped, so the first position after every reset starts clear.
+- Scan. It joins chain 7 between ``hold[31]`` and ``hold[3]`` of the loop's
+  status bundle, 2 to 3 um from the group, and takes their scan enable. A
+  register outside every chain could not be tested by scan.
+- Hold at FF (*Design review*, case 39). The link comes from ``hold[31]``,
+  whose leaf arrives 0.1 to 0.4 ps after the spare's, so no buffer is needed:
+  the link holds +10.2 ps at FF in both modes and the link out of the spare
+  +14.6 ps (run r15). The group's buffer stays free.
+
+Group 07 keeps one SDFHx1, the XOR2 and the BUFx2 on its tie net. The other
+57 groups stay complete.
 
 Track budget at the group boundaries
 ====================================

@@ -7,7 +7,7 @@ FRAMING_ERRORS in every position (the word marked last at column 62 and the
 unmarked word at column 63), and a single stray marker adds one, so the chip's
 link monitor cannot tell misframed positions from the count. Release 2.1 counts
 positions instead. The rule is stated in *Flip decoder specification* (Ingest)
-and *Flip decoder interface* (Register map). Release 2.1 is made in metal alone
+and *Flip decoder interface* (Registers). Release 2.1 is made in metal alone
 on release 2.0's spare cells, so that a chip whose base-layer masks hold
 release 2.0 takes it in metal and via masks.
 
