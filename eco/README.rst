@@ -17,7 +17,7 @@ An ECO is named by ``ECO_NAME`` and has three inputs.
    * - File
      - Contents
    * - ``eco/NAME/*.patch``
-     - patches of ``rtl/`` and ``tb/``, applied in name order with ``patch -p1``
+     - patches of ``rtl/``, ``tb/`` and ``model/``, applied in name order with ``patch -p1``
    * - ``eco/NAME/design.json``
      - design description of the patched copy, whose files are in ``build/eco/NAME/src``
    * - ``signoff/flip_decoder_NAME.toml``
@@ -44,7 +44,7 @@ Stages
      - Result in ``build/eco/NAME``
    * - ``eco-source``
      -
-     - patched copy of ``rtl/`` and ``tb/`` in ``src``
+     - patched copy of ``rtl/``, ``tb/`` and ``model/`` in ``src``
    * - ``eco-synth``
      - project synthesis script
      - ``synth/flip_decoder.v``, the equivalence reference
@@ -90,8 +90,43 @@ Metal-only ECO
 --------------
 
 A metal-only ECO connects spare cells (``spare_NN_kind``, on nets ``spare_NN_low``, placed after
-global placement) and leaves the base layers unchanged. It needs an apply stage of its own and then
-reuses the timing and route stage and the final stages. Its sign-off configuration keeps
-``base_layers`` in the ``[frozen]`` table, which holds every cell and fill cell in place. Note that
-the repair of the timing stage adds and sizes cells, which ``base_layers`` refuses, so that repair
-must be left out for such an ECO.
+global placement) and leaves the base layers unchanged. It is chosen by a wiring table,
+``eco/NAME/wiring.tsv``, in which each row puts one pin of a spare or of an existing cell on a net; nets
+named after the ECO (``NAME_*``) are new, and every other net must already be in the layout. Its stages
+replace the patch, apply and timing stages of a functional ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Result in ``build/eco/NAME/flow``
+   * - wire
+     - ``flow/eco_spare_wire.tcl``
+     - ``6_0_wired.def`` with the pins moved and the changed nets' wires removed, the chain report
+       with any spare flop that joined a chain, and the record's ``rewired``, ``linked`` and ``changed``
+       lines
+   * - route
+     - ``flow/eco_spare_route.tcl``
+     - ``6_0_nets.def``: a scratch session from the wired DEF turns every other net into special
+       wiring and routes only the changed nets, on ``ECO_BOTTOM_LAYER`` to ``ECO_TOP_LAYER``
+   * - splice
+     - ``flow/eco_splice.py``
+     - ``6_0_routed.def``: the changed nets' wiring put into the wired DEF, so that every other net keeps
+       its start wires exactly; it fails if a net is unrouted or above the top layer
+   * - load
+     - ``flow/eco_spare_load.tcl``
+     - ``6_1_fill.odb``, from which the flow's final stages go on
+   * - reference
+     - ``flow/eco_rename.py``
+     - ``synth/flip_decoder_spares.v``: the patched synthesis with each register of
+       ``eco/NAME/registers.tsv`` named after the spare flop that carries it
+
+The router moves neighbouring wires while it repairs, whatever their type, which is why the other nets
+are held as special wiring in a scratch session instead. The sign-off configuration keeps
+``base_layers``, ``pins``, ``pin_order`` and ``outline`` in its ``[frozen]`` table and bounds
+``nets_rerouted``. After the sign-off, the metal-only checks time the worst path through every changed
+net at SS and FF in both modes (``checks/eco_paths.tcl``), check the spare groups with the used ones
+named, compare the abstract with the start's and the GDS with the start's layer by layer
+(``flow/mask_compare.py``, which fails on a change at M1 or below), and prove the routed netlist equal to
+the patched RTL. Release 2.1 (``eco/framing``) is the first such ECO.
