@@ -117,7 +117,7 @@ diff -ru a/tb/flip_decoder_tb.sv b/tb/flip_decoder_tb.sv
      finish_epoch("framing");
 +    check_framing_count("framing", 5);
 +
-+    // MARKERS ON COLUMNS 0 AND 63
++    // markers on columns 0 and 63
 +    // Positions 1 to 4 are misframed back to back. The bubble before column 63 of position 6 holds
 +    // the ingest at that column with the position already counted.
 +    restart_core();
@@ -138,7 +138,7 @@ diff -ru a/tb/flip_decoder_tb.sv b/tb/flip_decoder_tb.sv
 +    finish_epoch("framing on columns 0 and 63");
 +    check_framing_count("framing on columns 0 and 63", 7);
 +
-+    // ONE-WORD SLIPS
++    // one-word slips
 +    // A word lost in position 2 puts the markers of positions 2 to 5 on column 62, and a word added
 +    // in position 6 restores the framing. A word added in position 8 moves the markers of positions
 +    // 8 to 10 onto column 0 of the next position, and a word lost in position 11 restores it. The
@@ -159,7 +159,7 @@ diff -ru a/tb/flip_decoder_tb.sv b/tb/flip_decoder_tb.sv
 +    finish_epoch("framing slips");
 +    check_framing_count("framing slips", 8);
 +
-+    // CORE RESET IN MID-POSITION
++    // core reset in mid-position
 +    // Positions 1 and 4 are misframed at columns 5 and 10. The source stops at column 20 of position
 +    // 4, where its count must already stand, and the core is reset at column 40 in traffic. The
 +    // ingest then drops the rest of position 4, and position 5, misframed at column 6, is the first
@@ -200,7 +200,7 @@ diff -ru a/tb/flip_decoder_tb.sv b/tb/flip_decoder_tb.sv
 +    finish_epoch("framing after the core reset");
 +    check_framing_count("framing after the core reset", 1);
 +
-+    // APB RESET
++    // APB reset
 +    // The APB side starts again from its defaults, and the count of the idle core stands.
 +    assert_apb_reset();
 +    #80.0;
