@@ -225,6 +225,7 @@ ECO_MASKS = $(ECO_DIR)/checks/masks
 
 .PHONY: eco-metal-checks eco-masks eco-masks-test
 eco-metal-checks: eco-masks-test
+	$(MAKE) --no-print-directory $(LAYOUT_WORK)/settings.txt
 	status=0; \
 	for corner in SS FF; do for mode in func shift; do \
 	  $(ECO_CHECKS) eco-paths CLOCK_CORNER=$$corner MODE=$$mode ECO_RECORD=$(ECO_RECORD) || status=1; \
