@@ -33,3 +33,20 @@ flip_decoder_eco,setup_slack_ns,0.104362
 flip_decoder_eco,synth_cells,30200
 flip_decoder_eco,timed_endpoints,39126
 flip_decoder_eco,wire_length_um,423375
+flip_decoder_framing,bench_ingest_cycles_per_position,64
+flip_decoder_framing,bench_retire_cycles_per_position,64
+flip_decoder_framing,bench_workload_end_ns,4930
+flip_decoder_framing,bench_workload_start_ns,707
+flip_decoder_framing,cell_area_um2,6531.33
+flip_decoder_framing,core_area_um2,14711.1
+flip_decoder_framing,die_area_um2,15375.3
+flip_decoder_framing,excepted_endpoints,1523
+flip_decoder_framing,exceptions,17
+flip_decoder_framing,hold_slack_ns,0.010221
+flip_decoder_framing,max_delays_ns,1
+flip_decoder_framing,period_ns,1
+flip_decoder_framing,power_mw,70.7427
+flip_decoder_framing,setup_slack_ns,0.115783
+flip_decoder_framing,synth_cells,30234
+flip_decoder_framing,timed_endpoints,39130
+flip_decoder_framing,wire_length_um,382742
