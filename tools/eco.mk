@@ -3,7 +3,7 @@
 # its sign-off configuration is signoff/flip_decoder_$(ECO_NAME).toml and its results go to
 # build/eco/$(ECO_NAME)/.
 ECO_NAME ?=
-ECO_TARGETS := eco-source eco-synth eco-patch eco-layout eco-views eco-model eco-bench eco-signoff-function \
+ECO_TARGETS := eco-source eco-synth eco-patch eco-layout eco-views eco-picture eco-model eco-bench eco-signoff-function \
   eco-checks eco-signoff
 
 .PHONY: $(ECO_TARGETS)
@@ -194,6 +194,12 @@ eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 
 eco-views: eco-layout
 	$(ECO_MAKE) views
+
+# A picture of the changed nets' wires and the spare group of a metal-only ECO, drawn from its DEF
+ECO_PICTURE ?= doc/eco_$(ECO_NAME).png
+eco-picture:
+	$(PYTHON3) flow/eco_picture.py --def $(ECO_RESULTS)/6_final.def --record $(ECO_RECORD) \
+	  --lef $(filter-out %tech_1x_201209.lef,$(ECO_LEFS)) --picture $(ECO_PICTURE)
 
 # the patched model's decoder tests, the framing rule's among them
 eco-model: $(ECO_COPY)/stamp
