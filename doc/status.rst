@@ -8,7 +8,32 @@ layout (run r13, commit a8a592d) passed the sign-off, but its Liberty views lay 
 timing, beyond the own check's 1 ps. The model lumps each port net at its pin, and the port nets at the
 timed ports reached 39 um. The flow now fixes each port's buffer and a root buffer on each clock port
 beside the pin and holds the port nets from repair, and the block was laid out again in run r14. The
-record of that run gives the cause, the fix and the figures, and the README's targets table lists them.
+record of that run gives the cause, the fix and the figures.
+
+Release 2.1 (commit 46a0bd5, run r15) makes FRAMING_ERRORS count misframed positions, as a metal-only fix
+on release 2.0's routed layout. Nine spares of group 07 are wired to 15 nets on M2 to M5, and no cell is
+added, removed, moved or resized; the masks of V1 to M5 change. Main's RTL, testbench and flow stay
+release 2.0's, and the change is a set of patches and a wiring table in ``eco/framing`` that ``make
+signoff`` applies after signing release 2.0 off. *Framing errors by position (release 2.1)* gives the
+plan and the run record r15 the figures, which the README's targets table lists.
+
+
+Release 2.1
+===========
+
+We signed release 2.1 off from a clean checkout of commit 46a0bd5, in an empty build folder beside the
+locked limits, with ``make signoff``, which signs off release 2.0 and then the ECO
+(``signoff/flip_decoder_framing.toml``), and ``signoff run signoff/flip_decoder_framing.toml --release``
+on the same build. The results are in run record r15.
+
+The ECO's own checks are those of release 2.0 on its netlist and views (scan shift through every chain,
+four-state reset of the patched RTL and of the netlist, SLVT share, the clock tree at SS and FF, the
+Liberty check, the IR split), and for a metal-only fix the worst path through every changed net at SS
+and FF in both modes with its planted hold fault, the spare groups with the ones in use named, the ports'
+cells, the abstract against release 2.0's, the mask comparison with release 2.0's GDS with its self-test
+and planted M1 and M5 boxes, and equivalence of the routed netlist with the patched RTL after its
+planted fault. CI runs the ECO configuration's lock, design and bench checks and the patched model's
+decoder tests on the patched copies.
 
 
 Release 2.0
@@ -108,15 +133,28 @@ Layout
 Spare cells
 -----------
 
-No fix has been made on the spares yet, and release 2.0 has no sign-off configuration that holds the
-base layers (*Design review*, case 40). The review of the spare groups on the flow of run r13 left
-these cases open, and they stand on the release layout (run r14, commit 8a0d76b):
+Release 2.1 is the first fix on the spares, with a sign-off configuration that holds the base layers
+(*Design review*, case 40, run r15, commit 46a0bd5). The review of the spare groups on the flow of run
+r13 left these cases open, and they stand on release 2.1's layout:
 
-- A spare flop stands in for a gated register only through a hold mux (case 35).
+- A spare flop stands in for a gated register only through a hold mux (case 35). Release 2.1's
+  register is ungated, so the case was not met.
 - The cells in a pair's channel reach a side group only across a macro (case 36).
 - The spare flops take about 100 clock leaf buffers of their own, 103 in run r13 (case 38).
-- A scan link into a spare flop loses up to 9 ps of hold at FF (case 39).
-- Six spare outputs had no free M2 track in a trial route (case 43).
+- A scan link into a spare flop loses hold at FF (case 39). Release 2.1's link into ``spare_07_flop0``
+  comes from a flop whose leaf is no earlier and holds +10.2 ps, the block's worst hold path (case 50).
+- Six spare outputs had no free M2 track in a trial route (case 43). Release 2.1's nine spares routed
+  with no marker.
+
+The review of release 2.1 (cases 45 to 52) left these points:
+
+- The fix's register keeps the spare's name, so the sign-off's ``equiv`` compares with the patched
+  synthesis in which that flop is renamed, and its ``rtl`` check lists the RTL's register under
+  ``[[retimed]]`` (case 47, run r15).
+- The ``& rst_sync_n`` term of the register's next state cannot be seen at the ports, and a mutant of it
+  cannot be killed (case 51).
+- No drawn mutant of the patched RTL fell in the new logic; six faults of it were simulated by hand
+  and the framing run caught each (run r15).
 
 Verification
 ------------

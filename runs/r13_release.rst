@@ -173,7 +173,7 @@ and its ``equiv`` check proves all 9,640 registers of the routed netlist equal t
    u_core.u_retire.weight_s6[0 to 9]
 
 The project's own check proves the routed netlist against the RTL with every point settled
-(``make equivalence-final``, eqcheck), so these registers are not listed as open; ``signoff/pending``
+(``make equivalence-final``, the equivalence checker), so these registers are not listed as open; ``signoff/pending``
 could not hold them anyway, since the sign-off accepts one list of open items and ``tb/pending`` is the
 locked one:
 

@@ -208,5 +208,5 @@ Not done
 - The clock skew was not brought back to r13's 24.7 ps. It meets release 1.1's figure, and no other
   tree was tried.
 - The sign-off's ``rtl`` check rests 77 of 30,432 compare points on 20,000 random cycles (79 in r13):
-  units 1 to 4's ``flips``, unit 4's ``difference`` and retire's ``weight_s5`` and ``weight_s6``. eqcheck
+  units 1 to 4's ``flips``, unit 4's ``difference`` and retire's ``weight_s5`` and ``weight_s6``. the equivalence checker
   proves the routed netlist equal to the RTL with every point settled.

@@ -45,15 +45,22 @@ r14    2026-12-21  1e07cb9  sign-off      +115.9  0        +11.5   0 listed   0 
 r14    2026-12-21  5611ed4  global route  +94.0   0        +12.5   1 listed   n/a    8,965       port nets held from repair (flow's timing)
 r14    2026-12-21  8a0d76b  sign-off      +115.8  0        +11.6   1 listed   0      8,965       every port net ends on its buffer: PASS
 r14    2026-12-21  8a0d76b  sign-off      +115.8  0        +11.6   1 listed   0      8,965       release 2.0, clean checkout: PASS, own checks too
+r15    2026-12-22  draft    route         n/a     n/a      n/a     0          0      8,965       ECO on spare group 08, 16 nets: bound 23.03 um
+r15    2026-12-22  4196949  sign-off      +115.8  0        +10.2   0          n/a    8,965       ECO on group 07, 15 nets: equiv and rtl fail
+r15    2026-12-22  46a0bd5  sign-off      +115.8  0        +10.2   0          0      8,965       ECO, RTL names the gate's term: PASS, recorded
+r15    2026-12-22  46a0bd5  sign-off      +115.8  0        +10.2   0          0      8,965       release 2.1, clean checkout: PASS (and 2.0)
 =====  ==========  =======  ============  ======  =======  ======  =========  =====  ==========  ============================================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`,
-:doc:`r04_first_route`, :doc:`r05_signoff`, :doc:`r07_code_revision_route`, :doc:`r08_signoff`, :doc:`r09_release`, :doc:`r10_grid`, :doc:`r11_release`, :doc:`r12_release`, :doc:`r13_release`, :doc:`r14_release`.
+:doc:`r04_first_route`, :doc:`r05_signoff`, :doc:`r07_code_revision_route`, :doc:`r08_signoff`, :doc:`r09_release`, :doc:`r10_grid`, :doc:`r11_release`, :doc:`r12_release`, :doc:`r13_release`, :doc:`r14_release`, :doc:`r15_release`.
 
 The sign-off's own record of the main figures is ``runs/signoff.csv``, written by ``signoff run --record``
 in r05, in r08 and, for the slack figures, on the layout of r09; r10 and r11 passed ``record`` against it.
 The ECO's rows (``flip_decoder_eco``) were written in r12 on the working build, and r12's release runs
 passed ``record`` against them. Release 2.0's rows were written in r13 on the working build and replace
-release 1.1's, and written again in r14 for its final layout; the ECO's rows stay as release 1.2's record. For r07 the area is the synthesized cells and macros, and "listed" counts
+release 1.1's, and written again in r14 for its final layout; the ECO's rows stay as release 1.2's record.
+Release 2.1's rows (``flip_decoder_framing``) were written in r15 on the working build. The ECO rows of
+r15 give the ECO route's overflow, and their area is release 2.0's, since no cell changes. For r07 the
+area is the synthesized cells and macros, and "listed" counts
 gcell edges over their layer reserve in gcells that hold no cell, which the global route check
 allows.
