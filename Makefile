@@ -94,7 +94,7 @@ include $(sort $(wildcard tools/*.mk))
 include checks/checks.mk
 
 # TARGETS
-.PHONY: all stack stack-test synth synth-trial equivalence equivalence-place bench early placed-checks signoff-function eco-function signoff ci clean
+.PHONY: all stack stack-test synth synth-trial equivalence equivalence-place bench early placed-checks signoff-function signoff ci clean
 
 stack: $(STACK_STAMP)
 
@@ -110,10 +110,6 @@ equivalence: build/equivalence/synth-u$(UNITS)/pass
 equivalence-place: build/equivalence/place/pass
 
 bench: build/bench/pass
-
-# the sign-off's lock, design and bench checks of the current release's ECO, on its patched copies
-eco-function:
-	$(MAKE) --no-print-directory eco-signoff-function ECO_NAME=$(RELEASE_ECO)
 
 signoff-function:
 	@grep -q '^units = "$(UNITS)"' $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) names other UNITS than rtl/fd_pkg.sv ($(UNITS))"; exit 1; }
@@ -144,7 +140,7 @@ model: build/model/code_search
 
 # CI
 # Each step runs once; a step whose input step failed is counted as failed without running.
-CI_STEPS := model signoff-function eco-function stack-test synth place equivalence-place early check-floorplan \
+CI_STEPS := model signoff-function stack-test synth place equivalence-place early check-floorplan \
   placed-checks
 CI_NEEDS := place:synth equivalence-place:place early:place check-floorplan:place placed-checks:place
 
@@ -178,8 +174,7 @@ all: $(ALL_TARGETS)
 # scan shift, four-state reset, SLVT share, clock tree at SS and FF, Liberty views against flat timing
 # after their planted fault, the split of the IR drop by layer after its planted fault, the spare
 # groups and the ports' cells of the routed layout, and equivalence of the routed netlist with every compare point proved,
-# after its planted fault. Then the current release's ECO is made on that layout and signed off with its own checks.
-RELEASE_ECO := framing
+# after its planted fault.
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 
 signoff: gds gds-test views
@@ -193,7 +188,6 @@ signoff: gds gds-test views
 	$(MAKE) --no-print-directory ir-split ir-split-test || status=1; \
 	$(MAKE) --no-print-directory spare-check port-check || status=1; \
 	$(MAKE) --no-print-directory equivalence-final equivalence-final-test || status=1; \
-	$(MAKE) --no-print-directory eco-signoff ECO_NAME=$(RELEASE_ECO) || status=1; \
 	exit $$status
 
 clean:

@@ -83,6 +83,7 @@ class FlipDecoder:
         self.fallbacks = np.zeros(batch, np.int64)
         self.flips = np.zeros((batch, units), np.int64)
         self.framing_errors = np.zeros(batch, np.int64)
+        self.position_misframed = np.zeros(batch, bool)
         self.corrected_bits = np.zeros(batch, np.int64)
 
     def config_for(self, slot):
@@ -124,7 +125,9 @@ class FlipDecoder:
         self.reads = {}
 
         # ingest
-        self.framing_errors += last != (s == COLUMNS - 1)
+        misframed = last != (s == COLUMNS - 1)
+        self.framing_errors += misframed & ~self.position_misframed
+        self.position_misframed = (self.position_misframed | misframed) & (s != COLUMNS - 1)
         for i, amount in enumerate(agent_shifts(0, s, self.units, code)):
             updates[:, 2 - i, code.rows[i][s]] ^= rotate_left(data, amount)
         writes.append((n % self.pairs, s, data, True))

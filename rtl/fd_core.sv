@@ -60,6 +60,7 @@ module fd_core
   logic [5:0] take_column;
   logic ingest_ready_q;
   logic framing_error;
+  logic position_misframed;
   logic ingest_stall;
   logic [1:0][11:0] unit_threshold;
   logic [1:0][9:0] fallback_threshold;
@@ -122,6 +123,7 @@ module fd_core
     .can_take(can_take),
     .take_column(take_column),
     .framing_error(framing_error),
+    .position_misframed(position_misframed),
     .ingest_stall(ingest_stall),
     .s0(step[0]),
     .s1(step[1]),
@@ -286,6 +288,7 @@ module fd_core
     .ingest_stall(ingest_stall),
     .retire_stall(retire_stall),
     .framing_error(framing_error),
+    .position_misframed(position_misframed),
     .flips(unit_flips),
     .corrected_event(corrected_event),
     .corrected_count(corrected_count),

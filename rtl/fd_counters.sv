@@ -11,6 +11,7 @@ module fd_counters #(
   input  logic ingest_stall,
   input  logic retire_stall,
   input  logic framing_error,
+  input  logic position_misframed,                    // only the first misframed word of a position counts
   input  logic [UNITS-1:0][3:0][4:0] flips,          // S5 flips of each unit by quarter word, counted as the stage moves on
   input  logic corrected_event,
   input  logic [12:0] corrected_count,                // count of the retiring position, steady before its add
@@ -37,8 +38,10 @@ module fd_counters #(
   // REGISTERED AMOUNTS
   // Events and flip counts are registered first, so no event logic or port sits in front of an
   // adder. The gate opens on advance rather than on a non-zero flip count, which would put the
-  // count in front of it.
-  assign event_in = {framing_error, retire_stall, ingest_stall, fallback_event, position_retired};
+  // count in front of it. It also opens on every misframed word, counted or not, because the
+  // metal-only fix of release 2.1 left the gate's logic as it was.
+  assign event_in = {framing_error & ~position_misframed, retire_stall, ingest_stall, fallback_event,
+                     position_retired};
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_flips
     assign flips_in[unit] = (7'(flips[unit][0]) + 7'(flips[unit][1]) + 7'(flips[unit][2]) + 7'(flips[unit][3])) & {7{advance}};
@@ -46,7 +49,7 @@ module fd_counters #(
 
   fd_clock_gate u_input_gate (
     .clk(clk),
-    .enable(advance | (event_in != '0) | (event_q != '0) | (flips_q != '0) | ~rst_sync_n),
+    .enable(advance | framing_error | (event_in != '0) | (event_q != '0) | (flips_q != '0) | ~rst_sync_n),
     .scan_en(scan_en),
     .gated_clk(input_clock)
   );

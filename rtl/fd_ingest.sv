@@ -12,7 +12,8 @@ module fd_ingest
   input  logic ingest_last,
   output logic can_take,                  // an aligned word waits for S0
   output logic [5:0] take_column,
-  output logic framing_error,
+  output logic framing_error,             // a misframed word is taken
+  output logic position_misframed,        // an earlier word of the position in progress was misframed
   output logic ingest_stall,
   // Stage control words are passed whole, and each block reads only its own fields.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -64,7 +65,21 @@ module fd_ingest
   assign can_take = head_valid & aligned;
   assign take = can_take & advance;
   assign take_column = column;
+
+  // FRAMING
+  // A position is the 64 words taken from column 0 to column 63, and the counters count only its
+  // first misframed word. The register stands on a spare flop of release 2.0, which runs on the
+  // ungated clock, so it is written every cycle. It clears while the ingest is unaligned, which every
+  // core reset brings about, and a word taken in the first cycle of a reset is not remembered, as the
+  // counters do not count it.
+  logic position_end;
+
   assign framing_error = take & (head_last != (column == 6'(COLUMNS - 1)));
+  assign position_end = take & (column == 6'(COLUMNS - 1));
+
+  always_ff @(posedge clk) begin
+    position_misframed <= aligned & ~position_end & (position_misframed | (framing_error & rst_sync_n));
+  end
 
   fd_clock_gate u_control_gate (
     .clk(clk),

@@ -20,6 +20,7 @@ package fd_model_pkg;
     logic [63:0] decision [POSITION_SLOTS * COLUMNS];
     logic [63:0] received [POSITION_SLOTS * COLUMNS];
     bit aligned;
+    bit misframed;                      // the position in progress has a misframed word
     int slot;
     int column;
     logic [11:0] unit_threshold;
@@ -61,6 +62,7 @@ package fd_model_pkg;
       foreach (decision[i]) decision[i] = '0;
       foreach (received[i]) received[i] = '0;
       aligned = 0;
+      misframed = 0;
       slot = 0;
       column = 0;
       unit_threshold = '0;
@@ -154,12 +156,19 @@ package fd_model_pkg;
         return;
       end
       if (column == 0) start_slot();
-      if (last != (column == COLUMNS - 1)) framing_errors++;
+
+      // A position counts once, at its first misframed word.
+      if (last != (column == COLUMNS - 1)) begin
+        if (!misframed) framing_errors++;
+        misframed = 1;
+      end
+
       step(word);
       words_taken++;
       column++;
       if (column == COLUMNS) begin
         finish_slot();
+        misframed = 0;
         column = 0;
         slot++;
       end
