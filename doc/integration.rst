@@ -49,7 +49,7 @@ framing by one word now adds one a position instead of two, and a stray marker s
 other register, port, pin or timing budget changes, and the block's software reads the register as
 before.
 
-The fix wires nine cells of spare group 07 to 15 nets, 8 of them new, on M2 to M5 (*Framing errors by
+The fix wires eight cells of spare group 07 to 15 nets, 8 of them new, on M2 to M5 (*Framing errors by
 position (release 2.1)*). Every cell, fill and tap cell stands where release 2.0 has it, and the sign-off
 holds the base layers, pins, pin order and outline of release 2.0 (``[frozen]``). A comparison of the
 two GDS files layer by layer gives the masks that change:

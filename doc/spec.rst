@@ -1369,7 +1369,7 @@ the spares follows these rules.
 Spares of release 2.1
 ---------------------
 
-Release 2.1 uses nine cells of group 07 for the framing rule (Framing errors):
+Release 2.1 uses eight cells of group 07 for the framing rule (Framing errors):
 both inverters, both NAND2, both NOR2, the AOI22 and one SDFHx1. The fix reads
 nets of the ingest's control logic about 8 um east of the group, at x 36 to
 38 um, and the counters' event register beside them. Group 08, 5 um north of

@@ -11,7 +11,7 @@ beside the pin and holds the port nets from repair, and the block was laid out a
 record of that run gives the cause, the fix and the figures.
 
 Release 2.1 (commit 46a0bd5, run r15) makes FRAMING_ERRORS count misframed positions, as a metal-only fix
-on release 2.0's routed layout. Nine spares of group 07 are wired to 15 nets on M2 to M5, and no cell is
+on release 2.0's routed layout. Eight spares of group 07 are wired to 15 nets on M2 to M5, and no cell is
 added, removed, moved or resized; the masks of V1 to M5 change. Main's RTL, testbench and flow stay
 release 2.0's, and the change is a set of patches and a wiring table in ``eco/framing`` that ``make
 signoff`` applies after signing release 2.0 off. *Framing errors by position (release 2.1)* gives the
@@ -143,7 +143,7 @@ r13 left these cases open, and they stand on release 2.1's layout:
 - The spare flops take about 100 clock leaf buffers of their own, 103 in run r13 (case 38).
 - A scan link into a spare flop loses hold at FF (case 39). Release 2.1's link into ``spare_07_flop0``
   comes from a flop whose leaf is no earlier and holds +10.2 ps, the block's worst hold path (case 50).
-- Six spare outputs had no free M2 track in a trial route (case 43). Release 2.1's nine spares routed
+- Six spare outputs had no free M2 track in a trial route (case 43). Release 2.1's eight spares routed
   with no marker.
 
 The review of release 2.1 (cases 45 to 52) left these points:

@@ -2,7 +2,7 @@ r15: release 2.1, FRAMING_ERRORS by position in metal alone
 ============================================================
 
 Release 2.1 makes FRAMING_ERRORS count misframed positions instead of misframed words. It is the block's
-first metal-only change: release 2.0's routed layout (run r14) with nine spare cells of group 07 wired in,
+first metal-only change: release 2.0's routed layout (run r14) with eight spare cells of group 07 wired in,
 every cell, fill and tap cell where it was, and only the 15 nets of the fix routed again, on M2 to M5.
 The plan is *Framing errors by position (release 2.1)*; the rule is in *Flip decoder specification*,
 Framing errors.

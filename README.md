@@ -25,7 +25,7 @@ placement; `doc/eco_framing.png` (`make eco-picture ECO_NAME=framing`) shows its
 
 | Release | Commit | Runs | What changed |
 |---|---|---|---|
-| 2.1 | 46a0bd5 | r15 | FRAMING_ERRORS counts misframed positions; a metal-only fix on release 2.0's routed layout: nine spares of group 07 wired, 15 nets rerouted on M2 to M5, no cell added, removed, moved or resized; masks V1 to M5 change, the base layers, V5, M6, V6 and M7 keep release 2.0's |
+| 2.1 | 46a0bd5 | r15 | FRAMING_ERRORS counts misframed positions; a metal-only fix on release 2.0's routed layout: eight spares of group 07 wired, 15 nets rerouted on M2 to M5, no cell added, removed, moved or resized; masks V1 to M5 change, the base layers, V5, M6, V6 and M7 keep release 2.0's |
 | 2.0 | 8a0d76b | r13, r14 | new full layout: CORRECTED_BITS in the RTL (frozen at f5d3350), 58 spare-cell groups for metal-only fixes, port buffers, their nets and clock root buffers held at their pins, equivalence of the routed netlist with every point proved; pins, pin order, outline, supply pins and pitch of release 1.2 |
 | 1.2 | f4d8d1d | r12 | register CORRECTED_BITS at 0x34 (input error count for the chip's link monitor), added as a functional ECO on release 1.1's routed database; Liberty check adds the TT view |
 | 1.1 | e956f78 | r10, r11 | power grid for half of the IR budget (block 9.66 mV, 1.38%, from 17.2 mV); read registers held on their sites; Liberty check against flat timing; clock figures at FF |
@@ -74,7 +74,7 @@ The figures below are release 2.1's (run r15, commit 46a0bd5), with release 2.0'
 | Static IR drop | 3% per rail from the chip's supply, 3 mW a macro; the block's share 1.5% | 1.38% (9.64 mV), 70.7 mW at TT (estimates) | r15, 46a0bd5 |
 | Throughput | 64 cycles a position in and out | 64.00 and 64.00 | r15, 46a0bd5 |
 | Equivalence | routed netlist proved equal to the RTL, no point left to simulation | the equivalence checker proves the routed netlist equal to the patched RTL, 2,023 of 2,023 compare points, none open or undecided; the sign-off's `equiv` proves 9,641 of 9,641 registers against synthesis, and its `rtl` check passes with 81 of 30,435 points on 20,000 random cycles (77 of 30,432) | r15, 46a0bd5 |
-| Spare cells | 1 to 2% of the cells, every core cell within about 20 um of a complete group | 9 spares of group 07 in use, 57 groups complete; largest distance to a complete group 21.98 um against the derived bound of 23 um (as 2.0) | r15, 46a0bd5 |
+| Spare cells | 1 to 2% of the cells, every core cell within about 20 um of a complete group | 8 spares of group 07 in use, 57 groups complete; largest distance to a complete group 21.98 um against the derived bound of 23 um (as 2.0) | r15, 46a0bd5 |
 | Code | no codeword of weight 8 or less over one and two positions | none up to weight 8 over one, two and three positions; lightest found weight 10 | model, 23ef696 |
 | Size | about 48,000 instances | 39,646 instances with taps and macros, spares aside (36,446 function cells, 1,115 of them hold buffers, 30,210 synthesized); 40,342 with the 696 spares | r14, 8a0d76b |
 
