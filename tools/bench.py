@@ -9,12 +9,13 @@ import subprocess
 import sys
 
 
-def sources(design):
+def sources(design, extra=()):
     bench = design["bench"]
     files = list(design["files"])
     # memory and clock-gate models stand in for the kit's cells
     files += [path for path in sorted(glob.glob("sim/*.sv")) if path not in files]
     files += [path for path in bench["files"] if path not in files]
+    files += [path for path in extra if path not in files]
     return files, design.get("inc", []) + bench.get("inc", [])
 
 
@@ -40,7 +41,9 @@ def run_verilator(design, files, includes, plusargs, log, build, threads):
 
 def verdict(status, path):
     # Verilator ends a run with report lines of its own, each starting with "- "
-    lines = [line.strip() for line in open(path, errors="replace") if line.strip() and not line.startswith("- ")]
+    # a bound check's summary line follows the bench's last line
+    lines = [line.strip() for line in open(path, errors="replace")
+             if line.strip() and not line.startswith("- ") and not re.match(r"[A-Z ]+ (CHECK|COUNT): ", line)]
     failed = any(re.search(r"BENCH FAIL|%Error|\$error|Assertion failed|assertion .*failed", line, re.I)
                  for line in lines)
     return status == 0 and not failed and bool(lines) and lines[-1].endswith("BENCH PASS")
@@ -51,17 +54,21 @@ def main():
     parser.add_argument("--simulator", choices=("poppy", "verilator"), default="poppy")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", default="build/bench")
+    parser.add_argument("--extra", nargs="*", default=[], help="more sources, such as bound checks")
+    parser.add_argument("--only", help="the one run whose plusargs hold this text")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
     args = parser.parse_args()
 
     design = json.load(open(args.design))
-    files, includes = sources(design)
+    files, includes = sources(design, args.extra)
     period = design["clocks"][0]["period_ns"]
     build = os.path.join(args.out, args.simulator)
     os.makedirs(build, exist_ok=True)
 
     passed = failed = 0
     for plusargs in design["bench"]["plusargs"]:
+        if args.only and args.only not in plusargs:
+            continue
         plusargs = f"{plusargs} +period_ns={period}"
         name = re.sub(r"[^\w=,.-]", "", plusargs.replace(" ", ",").replace("+", ""))
         log_path = os.path.join(args.out, f"{name}.log")
