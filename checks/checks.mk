@@ -173,3 +173,37 @@ eco-paths-test:
 	  CHECKS_BUILD=$(CHECKS_BUILD)/eco-paths-fault EXTRA_SDC=$(CHECKS_BUILD)/eco-paths-fault/hold.sdc \
 	  > $(CHECKS_BUILD)/eco-paths-fault/eco-paths.log 2>&1
 	grep '^ECO PATHS FAIL' $(CHECKS_BUILD)/eco-paths-fault/eco-paths.log
+
+# GATING CHECK
+# Every bench run with checks bound into each memory pair and check group: a write whose clock stays
+# off must leave the word as the write would have stored it. Each pair and group must report, and the
+# workload must skip some writes of both kinds. The planted faults miss flips in the upper half-word,
+# drop the slide from the row enable, never mark a unit's check row bank as holding a row, and write a
+# pair's column where it reads, which the RTL's own assertions must find.
+GATING = $(CHECKS_BUILD)/gating
+GATING_REPORTS = $$(( 2 * $(CHECKS_UNITS) + 4 ))
+GATING_FAULTS = upper-half no-slide bank-flag same-column
+
+.PHONY: gating-check gating-check-test
+
+gating-check:
+	rm -rf $(GATING)/rtl
+	$(PYTHON3) tools/bench.py --extra checks/gating_check.sv --out $(GATING)/rtl
+	grep -h '^GATING CHECK: ' $(GATING)/rtl/test=workload,*.log
+	test $$(grep -c '^GATING CHECK: ' $(GATING)/rtl/test=workload,*.log) -eq $(GATING_REPORTS)
+	grep -h '^GATING CHECK: .*u_write_check skipped [1-9]' $(GATING)/rtl/test=workload,*.log > /dev/null
+	grep -h '^GATING CHECK: .*u_row_check held [1-9]' $(GATING)/rtl/test=workload,*.log > /dev/null
+
+gating-check-test:
+	rm -rf $(GATING)/faults
+	for fault in $(GATING_FAULTS); do \
+	  mkdir -p $(GATING)/faults/$$fault/rtl && cp rtl/*.sv $(GATING)/faults/$$fault/rtl/ || exit 1; \
+	  $(PYTHON3) checks/plant_gating_fault.py $$fault $(GATING)/faults/$$fault/rtl design.json || exit 1; \
+	  if $(PYTHON3) tools/bench.py --design $(GATING)/faults/$$fault/design.json --extra checks/gating_check.sv \
+	    --only $$($(PYTHON3) checks/plant_gating_fault.py --run $$fault) --out $(GATING)/faults/$$fault/run \
+	    > $(GATING)/faults/$$fault/bench.log 2>&1; then \
+	    echo "gating check: fault $$fault passed the bench"; exit 1; \
+	  fi; \
+	  grep -h -m 2 'GATING CHECK FAIL\|Assertion failed\|assert' $(GATING)/faults/$$fault/run/*.log \
+	    || { echo "gating check: fault $$fault failed the bench without a gating failure"; exit 1; }; \
+	done

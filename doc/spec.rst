@@ -626,13 +626,18 @@ position p with p mod P = j.
      - read
 
 Each pair has exactly one agent in a slot. Reads are addressed in S0 and their
-data registered in S1, and every write happens in S4, whoever the writer. The
+data registered in S1, and every write happens in S4, whoever the writer. A
+unit writes back the word that it read with its flips applied, so a unit that
+flipped no bit of the word would store the word already held, and that write
+is skipped (Power). The ingest's writes are never skipped. The
 read address is the column that the next step will take, so a stalled step
 reads the same word again. In one cycle a macro can see a read of a column that
 S0 is about to take and a write of a column in S4, which is one to four steps
 older, so a word is never read and written in the same cycle. At a slot
 boundary the old writer's last columns and the new reader's first ones
-likewise use different words. Read and write enables are low during reset and
+likewise use different words. ``fd_memory_pair`` asserts this for every
+decision write, taken or skipped, since the macro wrapper sees only the writes
+that are taken. Read and write enables are low during reset and
 while ``scan_en`` is high, and the macro clock gates have their scan input tied
 low, so scan shift never clocks a macro.
 
@@ -1022,7 +1027,11 @@ from the port.
 Only the synchronizer flops have an asynchronous reset, because ASAP7's scan
 flops have no reset pin. Every other register clears synchronously on
 ``rst_sync_n``, and the reset forces every clock gate open so that the clears
-take effect. The check groups clear through the slide path, which loads a zero
+take effect. The units' check row banks have no clear, but the reset opens
+their gates and marks each bank as holding a row, so the first valid step
+after the reset loads every bank and no row left from power-up or scan
+survives. The four-state reset check does not see this, since it runs no
+traffic, and the sign-off's runs from random and all-ones starts cover it. The check groups clear through the slide path, which loads a zero
 word into every row during reset and costs 64 gates a group instead of one a
 bit. The handshake outputs ``ingest_ready``, ``retire_valid``, ``fallback`` and
 ``pready`` are ANDed with both reset copies of their domain, so they are low
@@ -1085,11 +1094,16 @@ gates are the exception, with SE tied low. The kit's flow bars every ICG and
 SDF cell, so our flow frees ``ICGx1`` and the ``SDFH`` family on its own list
 of barred cells. The gates are:
 
-- one per group row, so one row in eight is clocked in a step, or two in groups
-  1 and 2 when the ingest's row is not the units' row,
+- one per group row, so at most one row in eight is clocked in a step, or two
+  in groups 1 and 2 when the ingest's row is not the units' row, and a row
+  written from the units' port is clocked only when some unit that writes it
+  flipped a bit or the slide moves it,
+- one per check row bank of each unit's S3 registers, open when the bank's old
+  or new row holds an unsatisfied check,
 - one per pipeline stage, enabled by ``advance``,
 - one on the read clock and one on the write clock of every macro, enabled by
-  the port's enable,
+  the port's enable, which for a unit's decision write also needs a flipped
+  bit,
 - one per register or counter group, enabled by its load.
 
 The mux-D scan flops of the ``SDFH`` family replace the flops after the

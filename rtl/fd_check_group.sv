@@ -22,6 +22,7 @@ module fd_check_group
   input  step_t s3,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [63:0] update,             // merged S4 updates of every agent on the main port
+  input  logic update_any,                // S4: some agent on the main port has a nonzero update
   // groups 1 and 2 only
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] ingest_update,      // S4 received word on the ingest's own row
@@ -102,12 +103,15 @@ module fd_check_group
   assign slide_out = merged & {64{rst_sync_n}};
 
   // ROWS
+  // A main-port write with no update and no slide would store the row it read, so the row's clock
+  // stays off. The ingest's own row is written on every step.
   for (genvar row = 0; row < ROWS; row++) begin : g_row
     logic row_clock;
     logic [63:0] row_in;
     logic [63:0] row_q;
 
-    assign row_enable[row] = (advance & write_valid & (write_row[row] | ingest_row[row])) | ~rst_sync_n;
+    assign row_enable[row] = (advance & write_valid & ((write_row[row] & (update_any | slide)) | ingest_row[row]))
+      | ~rst_sync_n;
     assign row_in = (slide | ~rst_sync_n) ? slide_in : (INGEST_PORT && !write_row[row]) ? ingest_merged : merged;
 
     fd_clock_gate u_row_gate (

@@ -66,6 +66,7 @@ module fd_core
   logic [1:0][9:0] fallback_threshold;
   logic [UNITS:0][2:0][63:0] agent_update;           // agent 0 is the ingest
   logic [UNITS-1:0][63:0] writer_word;
+  logic [UNITS:0] agent_changed;                      // the ingest's words always count as changed
   logic [UNITS:1][63:0] decision;
   logic [UNITS:1][3:0][4:0] unit_flips;
   logic [UNITS:1][63:0] unsatisfied;
@@ -168,6 +169,7 @@ module fd_core
       .received_read(received_read),
       .update(agent_update[unit]),
       .decision(decision[unit]),
+      .changed(agent_changed[unit]),
       .flips(unit_flips[unit]),
       .unsatisfied(unsatisfied[unit]),
       .residual(residual[unit]),
@@ -179,6 +181,8 @@ module fd_core
     end
   end
 
+  assign agent_changed[0] = 1'b1;
+
   // CHECK GROUPS
   assign slide[0] = '0;
 
@@ -186,6 +190,7 @@ module fd_core
   // The ingest writes groups 1 and 2 through their own port, on rows of its own.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic [2:0][63:0] contribution;
+    logic [2:0] contribution_changed;
     logic [63:0] ingest_update;
 
     for (genvar offset = 0; offset < 3; offset++) begin : g_offset
@@ -193,8 +198,10 @@ module fd_core
 
       if (AGENT >= 0 && AGENT <= UNITS && !(AGENT == 0 && group > 0)) begin : g_agent
         assign contribution[offset] = agent_update[AGENT][offset];
+        assign contribution_changed[offset] = agent_changed[AGENT];
       end else begin : g_none
         assign contribution[offset] = '0;
+        assign contribution_changed[offset] = 1'b0;
       end
     end
 
@@ -218,6 +225,7 @@ module fd_core
       .s1(step[1]),
       .s3(step[3]),
       .update(group_update[group]),
+      .update_any(|contribution_changed),
       .ingest_update(ingest_update),
       .slide_in(slide[group]),
       .slide_out(slide[group + 1]),
@@ -239,6 +247,7 @@ module fd_core
       .s0_next(s0_next),
       .s3(step[3]),
       .writer_word(writer_word),
+      .writer_changed(agent_changed[UNITS-1:0]),
       .decision_read(decision_read[pair]),
       .received_read(received_read[pair])
     );

@@ -25,6 +25,7 @@ module fd_flip_unit
   input  logic [PAIRS-1:0][63:0] received_read,
   output logic [2:0][63:0] update,                   // S4 mask on offsets 0, 1 and 2
   output logic [63:0] decision,                      // S4 new decision word
+  output logic changed,                              // S4: some bit of the word flipped
   output logic [3:0][4:0] flips,                     // S5 flips of the step, by quarter word
   output logic [63:0] unsatisfied,                   // S4, last unit: bits left with two or more unsatisfied checks
   output logic [63:0] residual,                      // S4, last unit: offset-0 checks left unsatisfied, columns 56 on
@@ -50,6 +51,7 @@ module fd_flip_unit
   logic [63:0][1:0] unsatisfied_before;
   logic [63:0] flip;
   logic [63:0] mask;
+  logic [3:0] mask_any;
   logic [3:0][4:0] mask_count;
 
   // S2 SELECTS
@@ -102,8 +104,35 @@ module fd_flip_unit
     .gated_clk(s3_clock)
   );
 
+  // A check row bank loads only where its old or new row holds an unsatisfied check, since rotation
+  // keeps a zero row zero. A reset opens every bank, so that no row left from power-up or scan stays.
+  for (genvar offset = 0; offset < COUNTED; offset++) begin : g_row_bank
+    logic bank_clock;
+    logic bank_any;
+    logic [63:0] bank_q;
+
+    fd_clock_gate u_bank_gate (
+      .clk(clk),
+      .enable((advance & s2.valid & ((check_read[offset] != '0) | bank_any)) | ~rst_sync_n),
+      .scan_en(scan_en),
+      .gated_clk(bank_clock)
+    );
+
+    always_ff @(posedge bank_clock) begin
+      bank_q <= aligned[offset];
+      bank_any <= (check_read[offset] != '0) | ~rst_sync_n;
+    end
+
+    assign aligned_q[offset] = bank_q;
+
+    // a closed bank holds a zero row
+    always @(posedge clk) begin
+      if (rst_sync_n && !scan_en && advance && s2.valid && !bank_any)
+        assert (bank_q == '0);
+    end
+  end
+
   always_ff @(posedge s3_clock) begin
-    aligned_q <= aligned;
     decision_q <= decision_in;
     received_q <= received_in;
     threshold_q <= threshold[s2.parity];
@@ -133,10 +162,16 @@ module fd_flip_unit
   always_ff @(posedge s4_clock) begin
     mask <= flip;
     decision <= decision_q ^ flip;
+    for (int quarter = 0; quarter < 4; quarter++)
+      mask_any[quarter] <= |flip[16*quarter +: 16];
   end
 
   // S4 ROTATE BACK
   assign update[0] = mask;
+
+  // A word without flips equals the one in memory, and its updates are zero. The quarters are
+  // reduced in S3, so that the enables that read changed see four flops.
+  assign changed = |mask_any;
 
   for (genvar offset = 1; offset < 3; offset++) begin : g_back
     logic [fd_pkg::SHIFT_BITS-1:0] shift_amount;

@@ -19,6 +19,7 @@ module fd_memory_pair
   input  step_t s3,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [UNITS-1:0][63:0] writer_word,        // S4: the ingest's received word, then units 1 to UNITS-1
+  input  logic [UNITS-1:0] writer_changed,           // S4: the writer's word differs from the one it read
   output logic [63:0] decision_read,                 // S2 registers beside the macros
   output logic [63:0] received_read
 );
@@ -93,6 +94,7 @@ module fd_memory_pair
   end
 
   // MACROS
+  // A unit that flipped no bit would write back the word it read, so its write is skipped.
   fd_mem_1r1w u_decision (
     .clk(clk),
     .scan_en(scan_en),
@@ -100,7 +102,7 @@ module fd_memory_pair
     .read_enable(read_request & advance),
     .read_address(read_address),
     .read_data(decision_data),
-    .write_enable(decision_write & advance),
+    .write_enable(decision_write & advance & |(writer_select & writer_changed)),
     .write_address(write_address),
     .write_data(decision_word)
   );
@@ -116,6 +118,12 @@ module fd_memory_pair
     .write_address(write_address),
     .write_data(writer_word[0])
   );
+
+  // A skipped write is never seen by the macro's own check, so every decision write is checked here.
+  always @(posedge clk) begin
+    if (!scan_mode && advance && read_request && decision_write)
+      assert (read_address != write_address);
+  end
 
   // READ REGISTERS
   fd_clock_gate u_data_gate (
