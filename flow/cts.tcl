@@ -9,7 +9,13 @@ report_clock_skew
 report_clock_latency
 
 # SETUP AND HOLD REPAIR
-repair_timing_helper
+# Hold takes the kit's hold buffers (HB1 to HB4), which give a scan link its delay in one
+# cell where a plain buffer takes two or three. The flow's list of barred cells holds them,
+# and they stay barred for every other repair, because they are weak drivers.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 detailed_placement
 check_placement -verbose

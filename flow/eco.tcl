@@ -118,7 +118,10 @@ if { $setup_short } {
   }
   puts "ECO: $swapped registers short of the setup margin take the SLVT master"
 }
+# hold buffers as in the clock tree stage
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 

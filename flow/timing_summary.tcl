@@ -75,4 +75,20 @@ if { $::env(MODE) == "func" } {
   with_output_to_variable skew { report_clock_skew }
   puts $summary "\n# clocks at the $corner corner\n$latency\n$skew"
 }
+
+# CLOCK GATE ENABLES
+# The power cuts put flip-dependent terms on these enables, so each kind is reported apart.
+if { $::env(MODE) == "func" } {
+  foreach {kind pattern} {row_gate *u_row_gate.u_cell/ENA decision_write_gate *u_decision.u_write_gate.u_cell/ENA \
+    bank_gate *u_bank_gate.u_cell/ENA} {
+    set pins [get_pins -quiet $pattern]
+    if { [llength $pins] == 0 } {
+      puts $summary "${corner}_${kind}_enable_setup_ps\tnone"
+      continue
+    }
+    set path [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+    puts $summary [format "%s_%s_enable_setup_ps\t%.1f (%d pins)" $corner $kind [get_property $path slack] \
+      [llength $pins]]
+  }
+}
 close $summary
