@@ -176,8 +176,9 @@ eco-paths-test:
 
 # GATING CHECK
 # Every bench run with checks bound into each memory pair and check group: a write whose clock stays
-# off must leave the word as the write would have stored it. Each pair and group must report, and the
-# workload must skip some writes of both kinds. The planted faults miss flips in the upper half-word,
+# off must leave the word as the write would have stored it. Each pair and group must report, and on the
+# workload every pair must skip decision writes and every group but group 0, which only the ingest
+# writes, must hold row writes, so that an enable stuck open fails too. The planted faults miss flips in the upper half-word,
 # drop the slide from the row enable, never mark a unit's check row bank as holding a row, and write a
 # pair's column where it reads, which the RTL's own assertions must find.
 GATING = $(CHECKS_BUILD)/gating
@@ -191,8 +192,10 @@ gating-check:
 	$(PYTHON3) tools/bench.py --extra checks/gating_check.sv --out $(GATING)/rtl
 	grep -h '^GATING CHECK: ' $(GATING)/rtl/test=workload,*.log
 	test $$(grep -c '^GATING CHECK: ' $(GATING)/rtl/test=workload,*.log) -eq $(GATING_REPORTS)
-	grep -h '^GATING CHECK: .*u_write_check skipped [1-9]' $(GATING)/rtl/test=workload,*.log > /dev/null
-	grep -h '^GATING CHECK: .*u_row_check held [1-9]' $(GATING)/rtl/test=workload,*.log > /dev/null
+	test $$(grep -c '^GATING CHECK: .*u_write_check skipped [1-9]' $(GATING)/rtl/test=workload,*.log) \
+	  -eq $$(( $(CHECKS_UNITS) + 1 ))
+	test $$(grep -c '^GATING CHECK: .*g_group\[[1-9]\].*u_row_check held [1-9]' $(GATING)/rtl/test=workload,*.log) \
+	  -eq $$(( $(CHECKS_UNITS) + 2 ))
 
 gating-check-test:
 	rm -rf $(GATING)/faults
@@ -207,3 +210,27 @@ gating-check-test:
 	  grep -h -m 2 'GATING CHECK FAIL\|Assertion failed\|assert' $(GATING)/faults/$$fault/run/*.log \
 	    || { echo "gating check: fault $$fault failed the bench without a gating failure"; exit 1; }; \
 	done
+
+# BANK POWER-UP
+# The cases run with every unit's check row banks full of ones and marked empty inside the first reset,
+# as power-up or scan may leave them; the reset must clear them. The planted fault takes the reset term
+# out of the banks' gate enable.
+BANK_POWERUP = $(CHECKS_BUILD)/bank-powerup
+BANK_POWERUP_FILES = $(sort $(wildcard sim/*.sv)) tb/fd_code_pkg.sv tb/fd_model_pkg.sv tb/flip_decoder_tb.sv \
+  checks/bank_powerup_top.sv
+
+.PHONY: bank-powerup bank-powerup-test
+
+bank-powerup:
+	$(PYTHON3) checks/run_bench.py --simulate $(SIMULATE) --work $(BANK_POWERUP)/rtl --top bank_powerup_top \
+	  --pass-line "BENCH PASS" --show "RESULT|BENCH" $(CHECK_RTL) $(BANK_POWERUP_FILES) +test=cases
+
+bank-powerup-test:
+	rm -rf $(BANK_POWERUP)/fault
+	mkdir -p $(BANK_POWERUP)/fault/rtl
+	cp rtl/*.sv $(BANK_POWERUP)/fault/rtl/
+	$(PYTHON3) checks/plant_gating_fault.py bank-reset $(BANK_POWERUP)/fault/rtl design.json
+	! $(PYTHON3) checks/run_bench.py --simulate $(SIMULATE) --work $(BANK_POWERUP)/fault/run --top bank_powerup_top \
+	  --pass-line "BENCH PASS" --show "RESULT|BENCH" $(addprefix $(BANK_POWERUP)/fault/,$(CHECK_RTL)) \
+	  $(BANK_POWERUP_FILES) +test=cases
+	echo "bank power-up check: the fault without the reset term fails"

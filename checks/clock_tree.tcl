@@ -222,6 +222,18 @@ foreach clock [all_clocks] {
       "port regs" [llength $ports_of_clock] $port_low $port_high \
       [expr { max($port_high - $mean, $mean - $port_low) }] $mean]
   }
+  # clock slew at the flip-flops, not judged (the sign-off judges it at TT)
+  set slew 0.0
+  set slew_pin ""
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set pin_slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    if { $pin_slew > $slew } {
+      set slew $pin_slew
+      set slew_pin [get_full_name $pin]
+    }
+  }
+  puts [format "%-9s %-9s largest clock slew %.1f ps at %s" $name "slew" $slew $slew_pin]
+
   lassign [dict get $spread registers] low high
   set limit [expr { [get_property $clock period] * $limit_pct / 100.0 }]
   if { $high - $low > $limit } {

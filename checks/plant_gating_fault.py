@@ -12,6 +12,8 @@ FAULTS = {
                  "(write_row[row] & update_any)", "workload"),
     "bank-flag": ("fd_flip_unit.sv", "bank_any <= (check_read[offset] != '0) | ~rst_sync_n;",
                   "bank_any <= 1'b0;", "workload"),
+    "bank-reset": ("fd_flip_unit.sv", ".enable((advance & s2.valid & ((check_read[offset] != '0) | bank_any)) | ~rst_sync_n),",
+                   ".enable(advance & s2.valid & ((check_read[offset] != '0) | bank_any)),", "cases"),
     "same-column": ("fd_memory_pair.sv", "write_address <= write_column;",
                     "write_address <= read_column;", "workload"),
 }
