@@ -140,7 +140,7 @@ model: build/model/code_search
 
 # CI
 # Each step runs once; a step whose input step failed is counted as failed without running.
-CI_STEPS := model signoff-function stack-test synth place equivalence-place early check-floorplan \
+CI_STEPS := model signoff-function gating-check stack-test synth place equivalence-place early check-floorplan \
   placed-checks
 CI_NEEDS := place:synth equivalence-place:place early:place check-floorplan:place placed-checks:place
 
@@ -173,8 +173,9 @@ all: $(ALL_TARGETS)
 # The whole sign-off runs on the routed layout, then the own checks on its netlist, parasitics and views:
 # scan shift, four-state reset, SLVT share, clock tree at SS and FF, Liberty views against flat timing
 # after their planted fault, the split of the IR drop by layer after its planted fault, the spare
-# groups and the ports' cells of the routed layout, and equivalence of the routed netlist with every compare point proved,
-# after its planted fault.
+# groups and the ports' cells of the routed layout, equivalence of the routed netlist with every compare point proved,
+# after its planted fault, the gating check and the banks' power-up check with their planted faults, and the power of
+# the routed layout on the workload (with its planted fault) and on the merge run.
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 
 signoff: gds gds-test views
@@ -188,6 +189,10 @@ signoff: gds gds-test views
 	$(MAKE) --no-print-directory ir-split ir-split-test || status=1; \
 	$(MAKE) --no-print-directory spare-check port-check || status=1; \
 	$(MAKE) --no-print-directory equivalence-final equivalence-final-test || status=1; \
+	$(MAKE) --no-print-directory gating-check gating-check-test bank-powerup bank-powerup-test || status=1; \
+	$(MAKE) --no-print-directory power power-test POWER_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory power POWER_STAGE=6_final POWER_RUN=+test=merge POWER_DIR=build/power/6_final_merge \
+	  || status=1; \
 	exit $$status
 
 clean:

@@ -76,3 +76,9 @@ mode = "func"
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# The workload's power at TT with 3 mW a memory, as the sign-off measures it, is held at 67.0 mW
+# (specification, Power), against release 2.1's 70.7 mW.
+[[goal]]
+figure = "power_mw"
+max = 67.0
