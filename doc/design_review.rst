@@ -21,7 +21,13 @@ misframed positions as a metal-only fix on release 2.0's spares. A reviewer
 with no part in it got the requirements, the specification's register and
 spare sections and the fix's plan with its RTL patch and wiring table, and
 worked the position boundary, resets, the snapshot, the spare flop's clock,
-hold, scan, equivalence and the tie nets through them (cases 45 to 52). Every
+hold, scan, equivalence and the tie nets through them (cases 45 to 52).
+Release 3.0 cuts the block's power. A reviewer with no part in its plan got
+the requirements, the specification's power section and the planned cuts with
+their RTL, and worked a memory access after its gate opens, read data of a
+gated memory, merged updates to a gated row, scan, both resets with gates
+closed, the enable paths at SS and the workload window through them (cases 53
+to 59). Every
 fix below is part of *Flip decoder specification* or of the fix's plan,
 *Framing errors by position (release 2.1)*, and the last column names the run
 that covers it.
@@ -519,4 +525,70 @@ that covers it.
      - minor
      - Both cite by title.
      - documents
-
+   * - 53
+     - A unit's check row bank and its flag had no reset and its gate was not
+       opened by the reset. A bank left nonzero by power-up or scan with its
+       flag low never reloads while the rows stay zero, so the unit counts
+       checks that are not there: forced so at 60 ns, the cases run gave 22
+       wrong beats and false fallbacks, also after a core reset.
+     - high
+     - The reset opens every bank's gate and sets its flag, so the first valid
+       step loads every bank. A closed bank must hold a zero row, which the
+       RTL asserts.
+     - ``bank-powerup`` and its planted fault without the reset term, the
+       bank assertion, ``gating-check-test`` fault bank-flag, the sign-off's
+       gatesim from random and all-ones starts (runs r17, r18)
+   * - 54
+     - The new enables sit on S4 paths: a unit's 64-bit OR of its flip mask,
+       routed to up to three groups and five pairs, ahead of a row or write
+       gate's ENA, which its setup makes earlier than the row flops' D. The OR
+       also loaded the mask flops that start the block's worst path.
+     - moderate
+     - The mask is reduced by quarters in S3 into four flops, so an enable sees
+       an OR of four. The setup slack of each kind of gate enable is reported
+       apart by the timing summary.
+     - ``timing-summary`` gate enable rows (run r17)
+   * - 55
+     - The row check compared only the update with zero, so a row enable
+       without the slide passed it, and cut 3 had no check. Mutants that leave
+       a gate open cost only power, so no bench can kill them.
+     - moderate
+     - The row check compares what the write would store (the slide word at
+       block 7) with the held row, a closed bank must hold zero, the workload
+       must hold writes in every pair and in every group that units write,
+       so an enable stuck open fails it too, and four planted faults must
+       fail. The sign-off's mutants that leave a gate open (survivor 104,
+       ``update_any | slide`` stuck at 1) or drop the banks' reset term
+       (survivor 24) cannot be seen at the ports, and these two checks kill
+       them.
+     - ``gating-check``, ``gating-check-test``, ``bank-powerup-test`` (runs
+       r17, r18)
+   * - 56
+     - The saving rests on the workload's error rate and default thresholds.
+       With many flips (the merge run) most decision writes are taken again.
+     - minor
+     - The power section names the workload behind the figure and gives the
+       merge run's power. The grid is release 2.1's, which signed off at the
+       higher power.
+     - ``make power POWER_RUN=+test=merge`` on the final layout (run r17)
+   * - 57
+     - The macro wrapper checks a read and a write of one address only for
+       writes that are taken, so skipped writes lost that check.
+     - minor
+     - ``fd_memory_pair`` asserts it for every decision write.
+     - ``gating-check-test`` fault same-column (run r17)
+   * - 58
+     - The gating check expected twelve reports whatever UNITS is, and counted
+       every step of groups 1 and 2 as held although the ingest's row is
+       still written there.
+     - minor
+     - The count follows UNITS, and held writes are counted per row from the
+       row enables.
+     - ``gating-check`` (run r17)
+   * - 59
+     - The specification did not list the bank gates among the clock gates,
+       nor say that the reset opens them or that the four-state check does
+       not cover them.
+     - minor
+     - Clock gating and scan, and Resets, say so.
+     - documents

@@ -13,8 +13,10 @@ The hand-off holds the views of the routed block (GDS, LEF abstract, final netli
 SPEF and the constraints of both modes), the stack set-up script ``flow/stack/derive_platform.py`` and
 the supply pin pitch and offsets given below.
 
-These notes describe release 2.0 (run r14), and release 2.1 (run r15) where the section Release 2.1
-says so: it is release 2.0 with one register changed in metal. Release 2.0 is a new full layout of the
+These notes describe release 3.0 (run r18) in the section Release 3.0 and in the supply currents,
+clock tables and views that it names. The other sections give release 2.0 (run r14), which release 3.0
+follows in pins, outline, supply pins, grid, register map and interface, and release 2.1 (run r15)
+where the section Release 2.1 says so: it is release 2.0 with one register changed in metal. Release 2.0 is a new full layout of the
 RTL frozen at commit f5d3350. That
 RTL contains the register CORRECTED_BITS at 0x34, which release 1.2 (run r12) had added by a functional
 ECO on the routed database of release 1.1 (commit e956f78, run r11), so the register map is release
@@ -36,6 +38,53 @@ run r13 instead. A figure that was not measured on release 2.0 names the run it 
 Release 1.1 had the outline, pins, supply pin pitch and offsets, interface and views of release 1.0
 (commit b0d11ac, run r09). Its power grid inside the block was new, so its supply currents and its
 share of the IR budget differed. Releases 1.2 and 2.0 keep release 1.1's grid.
+
+
+Release 3.0
+===========
+
+Release 3.0 (run r18) is a new layout of the RTL frozen at commit 8f32500. It keeps release 2.1's
+function, registers, ports and timing budgets: FRAMING_ERRORS counts misframed positions as in release
+2.1, now in the RTL. The block takes less power. A unit's decision write-back without flips is
+skipped, and check rows and the units' check row banks hold when they would not change (*Flip decoder
+specification*, Power). The chip sees these changes only in the block's power and supply currents,
+which now depend more on the error rate: the workload's figure holds at 0 to 4 errors a position, and
+many flips take most decision writes again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (run r18)
+     - Release 2.1 (run r15)
+   * - Power at TT on the workload, 3 mW a memory
+     - 64.2 mW
+     - 70.7 mW
+   * - Power on the merge run (own power run, many flips)
+     - 59.6 mW
+     - 61.0 mW
+   * - Static IR drop inside the block
+     - 8.28 mV (1.18%)
+     - 9.64 mV (1.38%)
+   * - Setup at SS, ``func``
+     - +109.5 ps
+     - +115.8 ps
+   * - Hold at FF, both modes
+     - +10.5 ps
+     - +10.2 ps
+   * - Clock skew and slew (sign-off)
+     - 32.4 ps, 30.4 ps
+     - 38.8 ps, 27.4 ps
+   * - Clock latency at SS
+     - 256.5 ps
+     - 252.1 ps
+
+The pins, pin order, outline, supply pins and pitch are release 2.1's, and the abstract equals release
+2.1's pin by pin (``LEF COMPARE PASS: 248 pins equal, outline 247.59 x 62.1``). The Liberty views pass the Liberty check at SS, TT and FF, all 1,212
+port checks within 1 ps, the largest difference 0.76 ps (``retire_weight[6]``, clock to output at SS).
+The supply currents, the clock tables and the feed below are release 3.0's where they say so. The
+grid is release 2.1's, and the chip's feed that release 2.1 needed also serves release 3.0's lower
+currents.
 
 
 Release 2.1

@@ -1606,6 +1606,126 @@ global route of the revised design, is in the run record of the closure
 (run r08) beside this budget.
 
 
+Power
+=====
+
+The block's power is taken at TT on the bench's sustained workload (the
+workload run, 6,057 ns, whole run), with 3 mW added for each of the ten
+memories, as the sign-off measures it (``power_mw``). The workload runs at the
+default thresholds with 0 to 4 channel errors a position, so 124 bits flip in
+the whole run. Release 2.1 took 70.7 mW. Release 3.0 must take at most 67.0
+mW, which the sign-off configuration holds as a goal.
+
+Where the power goes
+--------------------
+
+A memory access costs 2.69 pJ, 1.345 pJ on each edge of its gated clock pin,
+and the memories' Liberty power is almost all such energy. In release 2.1 each
+decision memory took 0.55 to 0.58 write edges a cycle, of which only the
+ingest's 0.14 to 0.15 stored a new word: a unit writes back the word that it
+read with its flips applied, and almost no bit flips. The registers took
+6.4 mW, 4.2 mW of it at their clock pins, and most of their clock edges
+changed nothing. The budget by group, from the sign-off's per-instance power
+tables of runs r15 (release 2.1) and r18 (release 3.0), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 2.1
+     - Release 3.0
+   * - Memories, assumed 3 mW each
+     - 30.0
+     - 30.0
+   * - Memories, Liberty
+     - 25.7
+     - 20.2
+   * - Registers
+     - 6.4
+     - 5.9
+   * - Clock buffers and gates
+     - 3.4
+     - 3.1
+   * - Combinational logic
+     - 4.6
+     - 4.6
+   * - Hold and port buffers, spares
+     - 0.5
+     - 0.4
+   * - Total
+     - 70.7
+     - 64.2
+
+Cuts of release 3.0
+-------------------
+
+Each cut is made where the breakdown found the waste, and each was measured
+alone on the same workload against the same start, at placement for the RTL
+cuts and after the clock tree for the tree's settings (run r17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Stage
+     - Saved (mW)
+     - Kept
+   * - A unit's decision write without flips is skipped. Its S4 bit
+       ``changed`` (a flip in the word, reduced by quarters in S3) gates the
+       decision memory's write clock, so the macro keeps the word it holds.
+     - placement
+     - 5.62
+     - yes
+   * - A check row written from the units' port holds when no unit that
+       writes it flipped a bit and no slide moves it, since the write would
+       store the row as it is.
+     - placement
+     - 0.63
+     - yes
+   * - Each of a unit's S3 check row banks loads only when its old or new row
+       holds an unsatisfied check, since rotation keeps a zero row zero. A
+       reset opens every bank (Resets).
+     - placement
+     - 0.53
+     - yes
+   * - The clock tree's sink clusters are at most 32 sinks and 40 um across.
+     - clock tree
+     - 0.26
+     - no: with the tree's skew limit it left less room on the skew and
+       more hold buffers
+   * - Larger clusters (40 sinks, 80 um) with a 55 ps slew aim.
+     - clock tree
+     - 0.47
+     - no: register arrivals spread 78 ps against 63 ps, and the slew
+       reaches 55 ps
+   * - An RVT clock tree.
+     - clock tree
+     - 0.21
+     - no: 80 ps more latency, twice the hold buffers
+   * - Power recovery (sizing and threshold voltage) above 30 ps of setup
+       slack.
+     - clock tree
+     - 0.06
+     - no: too small for its resizing of 2,022 cells
+   * - Hold repaired with the kit's hold buffers (HB1 to HB4), which are
+       barred from every other repair.
+     - routed
+     - 0.10
+     - yes
+
+Every other cut that the breakdown names is left out: the clock gates enabled
+by ``advance`` alone, the row reads of groups 0 to 2 while their writes hold,
+and the received word's fanout to the pairs that do not write it are each
+estimated at 0.2 mW. The spare flops stay clocked, as the spare groups need.
+
+The figure holds for the workload. With many flips most decision writes are
+taken again: on the merge run, whose units flip 135,768 bits, the cuts save
+1.4 mW (61.0 mW on release 2.1's layout, 59.6 mW on release 3.0's, our own
+power runs) against 6.5 mW on the workload. The merge run idles more than the
+workload, so its total is lower. The grid is release 2.1's, which met the
+block's share of the drop at release 2.1's 70.7 mW.
+
+
 Power grid
 ==========
 
@@ -1659,9 +1779,13 @@ chip's share asks for.
 RTL freeze
 ==========
 
-The RTL is frozen at commit f5d3350 for release 2.0. That commit takes
-CORRECTED_BITS into the RTL exactly as release 1.2's patch had it, and that
-patch passed release 1.2's sign-off (run r12). The RTL was first frozen at
+The RTL is frozen at commit 8f32500 for release 3.0. It takes release 2.1's
+framing rule into the RTL as that release's patch had it, with
+``position_misframed`` an ordinary register again, and adds the three power
+cuts of run r16's breakdown (Power): the skipped decision writes, the held
+check rows and the gated check row banks. Release 2.0's freeze was commit
+f5d3350, which took CORRECTED_BITS into the RTL exactly as release 1.2's patch
+had it, and that patch passed release 1.2's sign-off (run r12). The RTL was first frozen at
 commit 19a7582, whose code had weight-6 codewords, and after the code revision
 (*Design review*, cases 15 and 18 to 23) commit 23ef696 froze it again with
 every shift below 8 (case 24). The outline, the pin sides and the memory

@@ -2,6 +2,15 @@
 Status
 ======
 
+Release 3.0 (run r18) is a new implementation of the whole block whose RTL, frozen at commit 8f32500,
+takes release 2.1's framing rule and three power cuts. Run r16 broke release 2.1's power down on its
+routed layout and found 5.6 mW of memory writes that store the word already held. The cuts skip those
+writes, hold check rows that would not change and gate the units' check row banks, and the clock tree
+is built with a skew limit of 30 ps and hold is repaired with the kit's hold buffers. The block takes
+64.2 mW at TT on the workload against release 2.1's 70.7 mW, with setup at SS +109.5 ps. Run r17
+gives each cut alone and the layout choices, run r18 the release's figures, which the README's targets
+table lists.
+
 Release 2.0 (commit 8a0d76b, run r14) is a new implementation of the whole block from the RTL frozen at
 commit f5d3350, which takes release 1.2's CORRECTED_BITS patch into the RTL as it stood. Its first
 layout (run r13, commit a8a592d) passed the sign-off, but its Liberty views lay up to 1.14 ps from flat
@@ -16,6 +25,20 @@ added, removed, moved or resized; the masks of V1 to M5 change. Main's RTL, test
 release 2.0's, and the change is a set of patches and a wiring table in ``eco/framing`` that ``make
 signoff`` applies after signing release 2.0 off. *Framing errors by position (release 2.1)* gives the
 plan and the run record r15 the figures, which the README's targets table lists.
+
+
+Release 3.0
+===========
+
+We signed release 3.0 off from a clean checkout of its commit, in an empty build folder beside the locked
+limits, with ``make signoff`` and ``signoff run signoff/flip_decoder.toml --release`` on the same build.
+The results are in run record r18. The sign-off configuration holds the workload's power at 67.0 mW
+with a goal on ``power_mw``, beside the block's 1.5% of IR drop.
+
+Besides release 2.0's own checks, ``make signoff`` now runs the gating check on every bench run with
+its four planted faults, the banks' power-up check with its planted fault, and our own power run of the
+routed layout on the workload and on the merge run, with the refusal of activity under a wrong scope.
+CI adds the gating check. ``eco/framing`` stays as the record of release 2.1 and is not built.
 
 
 Release 2.1
@@ -74,6 +97,7 @@ Checks
 
 - the model's code and schedule checks
 - the sign-off's lock, design, bench, coverage and mutant checks
+- the gating check on every bench run
 - synthesis and the layout through placement, the spare groups included
 - equivalence of the placed netlist with the RTL
 - the early sign-off on the placed DEF
@@ -93,6 +117,9 @@ of them fails. Those checks are:
 - the spare groups and the ports' cells of the routed layout (``make spare-check port-check``)
 - equivalence of the routed netlist with every compare point proved (``make equivalence-final``, after
   its planted fault)
+- the gating check on every bench run and the banks' power-up check, each after its planted faults
+- the power of the routed layout on the workload and on the merge run (``make power``), with the
+  refusal of activity under a wrong scope
 
 The GDS layer check runs whenever the GDS is written. ``make lef-compare REFERENCE_LEF=...`` compares
 the abstract with another release's pin by pin, and ``make ir-grid`` estimates the drop of any stage's
@@ -210,4 +237,13 @@ Power and IR drop
 - Memory timing, power and IR drop rest on the macros' typical-only view, so those figures are
   estimates. The kit has one RC set, so one SPEF serves the slow and the fast corner (run r14, commit
   8a0d76b).
-- No power was cut. The power report of run r14 (70.7 mW at TT) was not searched for waste.
+- Release 3.0's power (64.2 mW) holds for the workload's error rate and default thresholds. On the
+  merge run, with many flips, most decision writes are taken again (run r18 gives its figure). The
+  grid is release 2.1's, which met the block's 1.5% at release 2.1's 70.7 mW.
+- The wastes that run r16 estimated at 0.2 mW or less each were not cut: the gates enabled by
+  ``advance`` alone, the row reads of groups 0 to 2 while their writes hold, and the received word's
+  fanout to the pairs that do not write it. The spare flops stay clocked.
+- The sign-off's mutants 24 and 104 fall in the new gate enables and cannot be seen at the ports; own
+  checks kill them (*Testbench*, Mutants that cannot be observed).
+- The clock tree's larger sink clusters saved 0.26 mW at the tree but were not kept, because with the
+  skew limit they left less room on the skew (run r17).

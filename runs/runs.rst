@@ -49,6 +49,15 @@ r15    2026-12-22  draft    route         n/a     n/a      n/a     0          0 
 r15    2026-12-22  4196949  sign-off      +115.8  0        +10.2   0          n/a    8,965       ECO on group 07, 15 nets: equiv and rtl fail
 r15    2026-12-22  46a0bd5  sign-off      +115.8  0        +10.2   0          0      8,965       ECO, RTL names the gate's term: PASS, recorded
 r15    2026-12-22  46a0bd5  sign-off      +115.8  0        +10.2   0          0      8,965       release 2.1, clean checkout: PASS (and 2.0)
+r16    2026-12-22  46a0bd5  power         +115.8  0        +10.2   0          0      8,965       release 2.1's power broken down: 71.0 mW own
+r17    2026-12-22  61138ce  placement     +74.9   0        n/a     n/a        n/a    n/a         start of 3.0: 68.15 mW at placement
+r17    2026-12-22  draft    placement     +44.5   0        n/a     n/a        n/a    n/a         cut 1 alone: 62.53 mW
+r17    2026-12-22  draft    placement     +101.2  0        n/a     n/a        n/a    n/a         cut 2 alone: 67.52 mW
+r17    2026-12-22  draft    placement     +78.6   0        n/a     n/a        n/a    n/a         cut 3 alone: 67.62 mW
+r17    2026-12-22  draft    clock tree    +52.3   0        +12.0   n/a        n/a    n/a         clusters 32 and 40 um: 70.73 against 71.00 mW
+r17    2026-12-22  draft    sign-off      +107.1  0        +12.3   3 listed   0      8,908       first 3.0 layout: 64.36 mW, skew 50.5 ps, record fails
+r17    2026-12-22  draft    route         +104.4  0        +12.5   n/a        n/a    n/a         skew limit 30 ps: skew 32.9 ps, 64.60 mW own
+r17    2026-12-22  97a01a1  sign-off      +109.5  0        +10.5   2 listed   0      8,879       release layout: 64.24 mW, 674 hold cells, recorded
 =====  ==========  =======  ============  ======  =======  ======  =========  =====  ==========  ============================================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`,

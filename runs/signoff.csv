@@ -3,19 +3,19 @@ flip_decoder,bench_ingest_cycles_per_position,64
 flip_decoder,bench_retire_cycles_per_position,64
 flip_decoder,bench_workload_end_ns,4930
 flip_decoder,bench_workload_start_ns,707
-flip_decoder,cell_area_um2,6531.33
+flip_decoder,cell_area_um2,6537.73
 flip_decoder,core_area_um2,14711.1
 flip_decoder,die_area_um2,15375.3
 flip_decoder,excepted_endpoints,1523
 flip_decoder,exceptions,17
-flip_decoder,hold_slack_ns,0.011599
+flip_decoder,hold_slack_ns,0.010494
 flip_decoder,max_delays_ns,1
 flip_decoder,period_ns,1
-flip_decoder,power_mw,70.7426
-flip_decoder,setup_slack_ns,0.11578
-flip_decoder,synth_cells,30200
-flip_decoder,timed_endpoints,39126
-flip_decoder,wire_length_um,382687
+flip_decoder,power_mw,64.2399
+flip_decoder,setup_slack_ns,0.1095
+flip_decoder,synth_cells,30371
+flip_decoder,timed_endpoints,39248
+flip_decoder,wire_length_um,392350
 flip_decoder_eco,bench_ingest_cycles_per_position,64
 flip_decoder_eco,bench_retire_cycles_per_position,64
 flip_decoder_eco,bench_workload_end_ns,4930
