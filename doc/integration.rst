@@ -13,8 +13,9 @@ The hand-off holds the views of the routed block (GDS, LEF abstract, final netli
 SPEF and the constraints of both modes), the stack set-up script ``flow/stack/derive_platform.py`` and
 the supply pin pitch and offsets given below.
 
-These notes describe release 3.0 (run r18) in the section Release 3.0 and in the supply currents,
-clock tables and views that it names. The other sections give release 2.0 (run r14), which release 3.0
+These notes describe release 3.0 (run r18) in the section Release 3.0, in Supply currents, in the
+release 3.0 figures of IR drop between the levels, in Straps of one column, Feed required from the chip
+and Clocking, and in the views and the Liberty check. The other sections give release 2.0 (run r14), which release 3.0
 follows in pins, outline, supply pins, grid, register map and interface, and release 2.1 (run r15)
 where the section Release 2.1 says so: it is release 2.0 with one register changed in metal. Release 2.0 is a new full layout of the
 RTL frozen at commit f5d3350. That
@@ -82,9 +83,9 @@ many flips take most decision writes again.
 The pins, pin order, outline, supply pins and pitch are release 2.1's, and the abstract equals release
 2.1's pin by pin (``LEF COMPARE PASS: 248 pins equal, outline 247.59 x 62.1``). The Liberty views pass the Liberty check at SS, TT and FF, all 1,212
 port checks within 1 ps, the largest difference 0.76 ps (``retire_weight[6]``, clock to output at SS).
-The supply currents, the clock tables and the feed below are release 3.0's where they say so. The
-grid is release 2.1's, and the chip's feed that release 2.1 needed also serves release 3.0's lower
-currents.
+The supply currents, the column drop, the chip's feed and the clock tables below are release 3.0's (run
+r18), with release 2.0's beside them. The grid is release 2.1's, and the chip's feed that release 2.1
+needed also serves release 3.0's lower currents.
 
 
 Release 2.1
@@ -274,13 +275,19 @@ end. A slice flipped about the x axis keeps the same x positions, so it joins as
 Supply currents
 ===============
 
-The sign-off of run r14 (release 2.0) gives 70.7 mW at TT on the sustained workload, with 3 mW a memory
-added to the memories' own Liberty power (release 1.2, run r12: 71.1 mW; release 1.1, run r11:
-70.8 mW). The pins of each net carry 101.1 mA in all, shared between 68 pins on each long edge. The
+The sign-off of run r18 (release 3.0) gives 64.2 mW at TT on the sustained workload, with 3 mW a memory
+added to the memories' own Liberty power (release 2.0 and 2.1, runs r14 and r15: 70.7 mW). The pins of
+each net carry 91.8 mA in all (release 2.0: 101.1 mA), shared between 68 pins on each long edge. The
 current of each pin is listed in ``doc/supply_pin_currents.csv``, which ``checks/pin_currents.py``
-writes from the sign-off's static IR analysis of run r14. Release 1.2's edge currents are given in
-brackets. The south edges carry 0.13 mA less than in release 1.2 and the north edges 0.33 mA
-(``VDD``) and 0.34 mA (``VSS``) less, and no pin differs from release 1.2's by more than 0.061 mA:
+writes from the sign-off's static IR analysis of run r18:
+
+.. code-block:: text
+
+   python3 checks/pin_currents.py build/signoff/flip_decoder/ir --die-height 62.1 --run r18 \
+     > doc/supply_pin_currents.csv
+
+Release 2.0's edge currents (run r14, which release 2.1 keeps) are given in brackets. Every edge carries
+4.2 to 5.1 mA less than in release 2.0, and no pin differs from release 2.0's by more than 0.56 mA:
 
 .. list-table::
    :header-rows: 1
@@ -289,17 +296,20 @@ brackets. The south edges carry 0.13 mA less than in release 1.2 and the north e
      - South edge (68 pins)
      - North edge (68 pins)
    * - ``VDD``
-     - 46.2 mA (46.3), 0.18 to 2.99 mA a pin
-     - 54.9 mA (55.2), 0.12 to 3.40 mA a pin
+     - 41.9 mA (46.2), 0.16 to 2.57 mA a pin
+     - 49.8 mA (54.9), 0.11 to 2.84 mA a pin
    * - ``VSS``
-     - 45.4 mA (45.5), 0.19 to 2.75 mA a pin
-     - 55.7 mA (56.0), 0.11 to 3.00 mA a pin
+     - 41.2 mA (45.4), 0.16 to 2.30 mA a pin
+     - 50.6 mA (55.7), 0.11 to 2.51 mA a pin
 
-The pins near the memories carry the most, because the memories are the largest loads (55.7 of the
-70.7 mW in run r14). Release 1.1 feeds each memory's M5 straps from M6 at both of its ends, so the
+The pins near the memories carry the most, because the memories are the largest loads (50.2 of the
+64.2 mW in run r18). Release 1.1 feeds each memory's M5 straps from M6 at both of its ends, so the
 memories of the north row draw more of their current from the north edge than in release 1.0 (50.7 mA
 north, 50.5 mA south on ``VDD``). The memories have a typical timing and power view only, and their
-extra 3 mW is assumed, so every current in these notes is an estimate.
+extra 3 mW is assumed, so every current in these notes is an estimate. Release 3.0's power, and with it
+these currents, depend more on the error rate than release 2.0's. On the merge test, whose units flip
+many bits, the block's own power runs read 59.6 mW on release 3.0's layout and 61.0 mW on release 2.1's,
+a saving of 1.4 mW against 6.5 mW on the workload (*Flip decoder specification*, Power).
 
 
 IR drop between the levels
@@ -320,18 +330,21 @@ pins inward, and the chip's drop up to the pins adds to it. The specification (P
    * - Block, pins inward
      - 10.5
      - 1.5
-     - release 2.0 (run r14): 9.63 mV on ``VDD`` and 9.64 mV on ``VSS`` (1.38%). Release 1.2 (run
-       r12): 9.63 and 9.64 mV. Release 1.1 (run r11): 9.64 and 9.66 mV
+     - release 3.0 (run r18): 8.28 mV on ``VDD`` (1.18%) and 8.05 mV on ``VSS`` (1.15%). Release 2.0
+       (run r14) and 2.1 (run r15): 9.63 and 9.64 mV (1.38%). Release 1.2 (run r12): 9.63 and
+       9.64 mV. Release 1.1 (run r11): 9.64 and 9.66 mV
    * - Chip, supply to the block's pins
      - 10.5
      - 1.5
      - the chip's to meet
 
 Release 1.0 took 17.2 mV (2.45%) inside the block and left the chip 3.8 mV. The drop is worst at the
-decision memories, the largest loads, at the centre of a macro 15.1 um from the nearer edge. In run
-r14 that is the macro of pair 0 on ``VDD`` and the macro of pair 1 on ``VSS``. ``make ir-split``
-splits the sign-off's worst drop by layer (run r10 for release 1.0, r11 for release 1.1, r12 for
-release 1.2 and r14 for release 2.0). On ``VSS``, in mV:
+memories, the largest loads, at the centre of a macro 15.1 um from the nearer edge. In run r14 that is
+the decision macro of pair 0 on ``VDD`` and the decision macro of pair 1 on ``VSS``; in run r18 the
+received-word macro of pair 0 on ``VDD`` and again the decision macro of pair 1 on ``VSS``, since release
+3.0 skips most decision writes on the workload. ``make ir-split`` splits the sign-off's worst drop by
+layer (run r10 for release 1.0, r11 for release 1.1, r12 for release 1.2, r14 for release 2.0 and r18
+for release 3.0, which ``make signoff`` runs). On ``VSS``, in mV:
 
 .. list-table::
    :header-rows: 1
@@ -341,56 +354,65 @@ release 1.2 and r14 for release 2.0). On ``VSS``, in mV:
      - Release 1.1
      - Release 1.2
      - Release 2.0
+     - Release 3.0
    * - M7 straps
      - 7.41
      - 2.79
      - 2.78
      - 2.79
+     - 2.42
    * - V6 cuts and M6
      - 2.84
      - 2.48
      - 2.47
      - 2.46
+     - 2.00
    * - V5 cuts, memory M5 straps and V4 cuts
      - 4.88
      - 2.23
      - 2.22
      - 2.23
+     - 1.86
    * - The macro's own M4 rails
      - 1.94
      - 2.16
      - 2.15
      - 2.16
+     - 1.78
    * - The stacks down to M1
      - 0.10
      - 0.01
      - 0.01
      - 0.01
+     - 0.02
    * - Drop
      - 17.18
      - 9.66
      - 9.64
      - 9.64
+     - 8.05
 
 Release 1.1 feeds each memory's M5 straps from M6 pairs at both ends and the middle of its row, and
 widens those straps from 0.12 to 0.408 um. The M7 straps, pins, pitch and offsets, and the number and
 width of the M6 straps, are those of release 1.0. The grids that were weighed are in run r10. Release
 2.0 has release 1.1's grid, and its split differs from release 1.2's by at most 0.01 mV a part.
+Release 3.0 keeps the same grid; each part falls with the lower current (the parts of run r18 add to
+8.06 mV as rounded here, against the sign-off's 8.05 mV).
 
 Straps of one column
 --------------------
 
-The straps of the slices in a column meet only end to end on M7, so we estimated what a column fed only
-at its two outer edges would drop. The M7 sheet resistance is 0.401 ohm per square. The derived
+The straps of the slices in a column meet only end to end on M7, so ``checks/column_drop.py`` estimates
+what a column fed only at its two outer edges would drop. The M7 sheet resistance is 0.401 ohm per square. The derived
 platform's technology LEF gives no resistance for M7, so it comes from ``setRC.tcl`` (12.53 ohm/um at
 the 0.032 um default width), which is also the figure the sign-off's IR analysis uses. A strap of
 0.544 um is then 0.737 ohm/um, or 45.8 ohm over the 62.10 um height of one slice. The 68 straps of a net
 in parallel make 0.673 ohm a slice.
 
-Each slice is taken as 101.1 mA a net (run r14), drawn at its two edges as the pin table gives. Every
+Each slice is taken as 91.8 mA a net (run r18), drawn at its two edges as the pin table gives. Every
 joint between two slices then draws the north pins of one and the south pins of the other. The worst
 joint is the middle one, which drops N\ :sup:`2` / 8 times the current and resistance of one slice for a
-column of N slices, 32 times for sixteen. Release 1.2's figures (run r12) are given in brackets.
+column of N slices, 32 times for sixteen. Release 2.0's figures (run r14) are given in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -399,27 +421,27 @@ column of N slices, 32 times for sixteen. Release 1.2's figures (run r12) are gi
      - ``VDD``
      - ``VSS``
    * - Current of a slice (estimate)
-     - 101.1 mA (101.5)
-     - 101.1 mA (101.5)
+     - 91.8 mA (101.1)
+     - 91.8 mA (101.1)
    * - Resistance of the straps over one slice
      - 0.673 ohm
      - 0.673 ohm
    * - Fed at the two outer edges only, straps sharing the current
-     - 2.18 V (2.19)
-     - 2.18 V (2.19)
+     - 1.98 V (2.18)
+     - 1.98 V (2.18)
    * - Fed at the two outer edges only, worst strap alone
-     - 5.76 V (5.74)
-     - 5.15 V (5.12)
+     - 4.85 V (5.76)
+     - 4.34 V (5.15)
    * - Fed at every second joint
-     - 34.0 mV (34.2)
-     - 34.0 mV (34.2)
+     - 30.9 mV (34.0)
+     - 30.9 mV (34.0)
    * - Fed at every joint and both outer edges
      - 0 in the straps
      - 0 in the straps
 
-A column fed at its ends would drop three times the supply by this linear model, so it cannot work at
-all. Feeding every second joint still drops 34.0 mV at the joints between, more than three times the
-chip's share.
+A column fed at its ends would drop almost three times the supply by this linear model, so it cannot
+work at all. Feeding every second joint still drops 30.9 mV at the joints between, nearly three times
+the chip's share.
 
 Feed required from the chip
 ---------------------------
@@ -430,14 +452,15 @@ The chip must therefore feed every slice at both of its long edges:
 - Every M7 pin of a line is fed (68 ``VDD`` and 68 ``VSS``). With M8 and M9 dropped there is no grid
   above the block, so the current must land on the M7 pin shapes at each line from the chip's package
   connection on M7, not along the straps of the neighbouring slices.
-- An inner joint takes 101.1 mA a net. The south edge of the column takes 46.2 mA of ``VDD`` and
-  45.4 mA of ``VSS``, and the north edge 54.9 mA and 55.7 mA.
-- A single pin pair at a joint takes at most 3.93 mA of ``VDD`` and 3.52 mA of ``VSS``. Where a flipped
-  slice puts two south edges together this is 5.97 mA and 5.50 mA, and where two north edges meet
-  6.80 mA and 6.01 mA.
-- The chip's drop from its supply to every line must stay within its 10.5 mV, which is about 104 mohm
-  at the current of an inner joint (103 mohm with release 1.2, 104 mohm with release 1.1, 38 mohm with
-  release 1.0).
+- An inner joint takes 91.8 mA a net. The south edge of the column takes 41.9 mA of ``VDD`` and
+  41.2 mA of ``VSS``, and the north edge 49.8 mA and 50.6 mA.
+- A single pin pair at a joint takes at most 3.31 mA of ``VDD`` and 2.96 mA of ``VSS``. Where a flipped
+  slice puts two south edges together this is 5.14 mA and 4.61 mA, and where two north edges meet
+  5.68 mA and 5.02 mA.
+- The chip's drop from its supply to every line must stay within its 10.5 mV, which is about 114 mohm
+  at the current of an inner joint (104 mohm with releases 2.0 and 2.1, 103 mohm with release 1.2,
+  104 mohm with release 1.1, 38 mohm with release 1.0). A chip fed for release 2.0 or 2.1 also serves
+  release 3.0.
 
 The figures come from ``checks/column_drop.py``, which reads the pin table, the derived platform and
 the M7 stripe of ``flow/pdn.tcl``, stops on any missing or unreadable input, and fails if the block's
@@ -446,10 +469,10 @@ drop exceeds its share:
 .. code-block:: text
 
    python3 checks/column_drop.py --currents doc/supply_pin_currents.csv --platform build/platform/asap7_m7 \
-     --pdn flow/pdn.tcl --die-height 62.10 --power-mw 70.7 --supply 0.7 --limit-pct 3 \
-     --block-share-pct 1.5 --block-drop-mv 9.64
+     --pdn flow/pdn.tcl --die-height 62.10 --power-mw 64.2 --supply 0.7 --limit-pct 3 \
+     --block-share-pct 1.5 --block-drop-mv 8.28
 
-The figures above are its output for run r14. The currents, the block's 9.64 mV and every drop and feed
+The figures above are its output for run r18. The currents, the block's 8.28 mV and every drop and feed
 current above rest on the memories' typical-only view and the assumed 3 mW a memory, so they are
 estimates. The strap resistance is the kit's. The model takes no account of the chip's own grid, which
 is the chip's to analyse within its 10.5 mV.
@@ -462,9 +485,10 @@ The block holds its own clock trees, one from the ``core_clk`` port and one from
 both on the west edge. Each port drives its root buffer at the pin (see Outline and pins), and the tree
 builder starts below it. The first buffer of the ``core_clk`` tree stands near the middle of the core.
 The figures in the two tables below were measured by the clock-tree check of ``make signoff`` on the
-routed layout of release 2.0 (run r14), with its SPEF, in ``func`` mode and without derates, once with
+routed layout of release 3.0 (run r18), with its SPEF, in ``func`` mode and without derates, once with
 the SS and once with the FF libraries of the cells. They count from the port, through the root buffer.
-Release 1.2's figures (run r12, the ECO layout, by the same check) are given in brackets.
+Release 2.0's figures (run r14, by the same check; release 2.1 keeps release 2.0's tree) are given in
+brackets.
 
 .. list-table::
    :header-rows: 1
@@ -475,39 +499,38 @@ Release 1.2's figures (run r12, the ECO layout, by the same check) are given in 
      - FF, port to sink
      - Spread at FF
    * - ``core_clk``, flip-flops
-     - 244.1 to 282.4 ps (249.0 to 308.6)
-     - 38.3 ps (59.6)
-     - 148.8 to 172.3 ps (147.4 to 191.7)
-     - 23.5 ps (44.3)
+     - 248.1 to 284.0 ps (244.1 to 282.4)
+     - 35.9 ps (38.3)
+     - 151.4 to 174.1 ps (148.8 to 172.3)
+     - 22.7 ps (23.5)
    * - ``core_clk``, memory clock pins
-     - 262.3 to 274.7 ps (189.8 to 258.9)
-     - 12.4 ps (69.2)
-     - 153.8 to 164.6 ps (109.3 to 160.0)
-     - 10.8 ps (50.7)
+     - 260.8 to 276.3 ps (262.3 to 274.7)
+     - 15.4 ps (12.4)
+     - 159.8 to 167.6 ps (153.8 to 164.6)
+     - 7.8 ps (10.8)
    * - ``pclk``, flip-flops
-     - 117.8 to 121.0 ps (109.6 to 120.9)
-     - 3.1 ps (11.3)
-     - 69.0 to 72.3 ps (60.9 to 69.4)
-     - 3.4 ps (8.5)
+     - 125.7 to 129.5 ps (117.8 to 121.0)
+     - 3.8 ps (3.1)
+     - 72.2 to 75.7 ps (69.0 to 72.3)
+     - 3.5 ps (3.4)
 
-The ``core_clk`` tree has 641 buffers and 155 clock gates in 8 levels for 9,315 sinks, and the
-``pclk`` tree 21 buffers and 2 gates in 5 levels for 441 sinks (release 1.2: 653 and 155 in 7 levels,
-28 and 2 in 4 levels; release 1.1: 636 and 154, 27 and 2). The root buffer is one of the buffers and
-its own level in each tree.
+The ``core_clk`` tree has 699 buffers and 164 clock gates in 8 levels for 9,347 sinks, and the
+``pclk`` tree 33 buffers and 2 gates in 5 levels for 441 sinks (release 2.0: 641 and 155 in 8 levels,
+21 and 2 in 5 levels). The root buffer is one of the buffers and its own level in each tree. Release
+3.0's gates include those of the units' check row banks, which are new (*Flip decoder specification*,
+Clock gating and scan), and its tree was built with a skew limit of 30 ps. The largest clock slew at a flip-flop is 38.8 ps at SS and 27.4 ps at
+FF on ``core_clk``, 36.5 ps and 19.9 ps on ``pclk``.
 
-Release 2.0's trees were built with CORRECTED_BITS in the netlist, so the counter's flops and its
-``pclk`` snapshot are balanced with the other sinks. Release 1.2 had hung them on leaf buffers added by
-the ECO, and its 32 snapshot flops were the latest ``pclk`` sinks. The ``pclk`` spread is therefore back
-near release 1.1's (3.9 ps at SS). The 116 spare flops are clocked from the output of the ``core_clk``
-root buffer before the tree is built, and their neighbours are gated, so they hang on leaves of their
-own. In run r14 they sit on 25 leaf nets. Thirteen of these clock spares alone (72 flops), and the
-other 12 also clock 73 other flip-flops.
+The 122 spare flops of the 61 groups are clocked from the output of the ``core_clk`` root buffer before
+the tree is built, and their neighbours are gated, so they hang on leaves of their own. In run r18 they
+sit on 35 leaf nets: 19 of these clock spares alone (81 flops), and the other 16 clock 41 spare flops
+and 68 other flip-flops (release 2.0: 116 spare flops on 25 leaf nets).
 
 The port budgets count from the mean arrival at the flip-flops, so the registers on port paths matter
 most to the chip. The check takes them as the flip-flops at the ends of paths from inputs with a budget
 and at the starts of paths to outputs with a budget, and reports their latency and their largest
 distance from the mean arrival of all flip-flops of their clock. It reports these figures and does not
-judge them.
+judge them. Release 2.0's largest distances are given in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -520,40 +543,42 @@ judge them.
      - Largest distance from the mean, FF
    * - ``core_clk``
      - 360
-     - 255.3 to 274.0 ps (mean of all flip-flops 262.9 ps)
-     - 11.1 ps (14.1)
-     - 154.1 to 167.4 ps (mean 159.8 ps)
-     - 7.6 ps (13.2)
+     - 248.1 to 270.2 ps (mean of all flip-flops 264.2 ps)
+     - 16.2 ps (11.1)
+     - 156.1 to 169.2 ps (mean 164.6 ps)
+     - 8.4 ps (7.6)
    * - ``pclk``
      - 58
-     - 118.1 to 119.9 ps (mean 119.4 ps)
-     - 1.2 ps (1.7)
-     - 69.2 to 70.6 ps (mean 70.5 ps)
-     - 1.3 ps (2.6)
+     - 125.7 to 127.5 ps (mean 128.1 ps)
+     - 2.4 ps (1.2)
+     - 72.2 to 75.6 ps (mean 74.6 ps)
+     - 2.4 ps (1.3)
 
-The largest port register latency is therefore 274.0 ps at SS and 167.4 ps at FF in release 2.0
-(283.8 and 178.8 ps in release 1.2, 276.6 and 174.0 ps in release 1.1). The sign-off of r14 reported a
-``core_clk`` port skew of 10.2 ps at SS (7.2 ps at FF) against its limit of 50 ps, and a clock latency
-of 252.1 ps at SS (r12: 17.8 and 265.6 ps, r11: 14.7 and 260.4 ps). It measures them its own way,
-under the derates, so its figures are not the check's. The worst clock slew of the sign-off is 27.4 ps
-at TT.
+The largest port register latency is therefore 270.2 ps at SS and 169.2 ps at FF in release 3.0
+(274.0 and 167.4 ps in release 2.0, 283.8 and 178.8 ps in release 1.2). The sign-off of r18 reported a
+``core_clk`` port skew of 13.0 ps at SS (7.2 ps at FF) in ``func`` against its limit of 50 ps, 13.3 ps
+at most over both modes, a clock skew of 32.4 ps against the limit of 38.8 ps, and a clock latency of
+256.5 ps at SS (r14: 10.2, 7.2, 38.8 and 252.1 ps). It measures them its own way, under the derates, so
+its figures are not the check's. The worst clock slew of the sign-off is 30.4 ps at TT (r14: 27.4 ps).
 
 Each memory clock passes its own clock gate, which is taken off the tree builder's sinks and hung on
 the register tree after it is built, so that the memories do not form a tree of their own. The gates
-land where the register tree has room. In release 2.0 the memory clock pins fall within the arrivals of
-the flip-flops at both corners (from the table), where in release 1.2 the memories saw ``core_clk`` up
-to 59 ps ahead of the flip-flops at SS and 38 ps at FF (59 and 39 ps in release 1.1). Hold is met in
-every case, with repair buffers where the clock is not early. The worst hold of the sign-off of r14 is
-+11.6 ps at FF, on a scan link between two entries of the ingest FIFO (``g_entry[1].entry_q[9]`` to
-the SI pin of ``g_entry[2].entry_q[0]``), where r12 had +4.2 ps on a scan link in unit 4 and r11
-+9.8 ps. The memory clocks are internal to the block and need nothing from the chip.
+land where the register tree has room. In release 3.0, as in release 2.0, the memory clock pins fall
+within the arrivals of the flip-flops at both corners (from the table), where in release 1.2 the
+memories saw ``core_clk`` up to 59 ps ahead of the flip-flops at SS and 38 ps at FF. Hold is met in
+every case, with repair buffers where the clock is not early: 674 in release 3.0, 276 of them the kit's
+hold cells (release 2.0: 1,115). The worst hold of the sign-off of r18 is +10.5 ps at FF in both modes,
+from the ``pwdata[4]`` port to ``u_registers.threshold[4]``, where r14 had +11.6 ps on a scan link
+between two entries of the ingest FIFO and r15 +10.2 ps on the scan link into the spare flop. The memory
+clocks are internal to the block and need nothing from the chip.
 
 For the chip, the demapper and deframer registers should see ``core_clk`` about as late as the block's
-flip-flops (244 to 282 ps after the block's port at SS and 149 to 172 ps at FF, from the table), since
+flip-flops (248 to 284 ps after the block's port at SS and 151 to 174 ps at FF, from the table), since
 the port budgets count from their mean arrival. Any difference comes out of the budgets. The Liberty
 models time every port from the block's clock port, so a top-level run with them counts the block's
-tree. Hold inside a block can read a few picoseconds worse in flat timing at the top, which the 11.6 ps
-at FF of run r14 leaves room for.
+tree. Hold inside a block can read a few picoseconds worse in flat timing at the top, which the 10.5 ps
+at FF of run r18 leaves room for; the worst hold path starts at an APB input port, whose budget the
+chip's ``pclk`` timing must also meet.
 
 ``make signoff`` runs the check at both corners on the layout that it signs off:
 
@@ -564,7 +589,7 @@ at FF of run r14 leaves room for.
    make -f checks/checks.mk clock-tree CLOCK_CORNER=FF DEF=build/flow/results/asap7/flip_decoder/base/6_final.def \
      SPEF=build/flow/results/asap7/flip_decoder/base/6_final.spef
 
-Both gave ``CLOCK TREE PASS`` on run r14.
+Both gave ``CLOCK TREE PASS`` on run r18 (and on run r14).
 
 
 Resets and scan
@@ -595,18 +620,18 @@ there.
    * - 0 to 7
      - ``core_clk``
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 1,147 or 1,148 flip-flops
+     - 1,150 or 1,151 flip-flops (release 2.0: 1,147 or 1,148)
    * - 8
      - ``pclk``
      - ``scan_in[8]``, ``scan_out[8]``
      - 439 flip-flops
 
-The lengths are those of run r14, the same as in run r13. No chain crosses clocks. The scan flops have
-only an inverted output, so a chain of odd length delivers its pattern inverted (chains 0 to 6 and 8 in
-release 2.0). The scan shift check of ``make signoff`` shifted all nine chains on the routed netlist of
-run r14 and passed.
+The lengths are those of run r18. No chain crosses clocks. The scan flops have only an inverted output,
+so a chain of odd length delivers its pattern inverted (chains 2, 5, 7 and 8 in release 3.0, chains 0
+to 6 and 8 in release 2.0). The scan shift check of ``make signoff`` shifted all nine chains on the
+routed netlist of run r18 in 2,366 cycles and passed (``SCAN SHIFT PASS: 9 chains, 2366 cycles``).
 
-The first two flops of each reset synchronizer and the 116 spare flops are the only registers outside
+The first two flops of each reset synchronizer and the 122 spare flops (release 2.0: 116) are the only registers outside
 the chains. A spare flop has its D, SI and SE tied low by its group's tie cell, so it holds 0 in every
 mode and adds nothing to a pattern. A metal fix that links a spare into a chain lengthens that chain,
 and the chain report is rewritten with the new link (*Flip decoder specification*, Using the spares).
@@ -680,8 +705,11 @@ views. The reference pins are clock pins of flip-flops inside the block, so thes
 netlist and SPEF and not with the Liberty models. The library name of each driving cell is taken out,
 so that they load at any corner. ``make views`` fails if a ``source`` line or a library name is left.
 
-``make views`` (part of ``make signoff``) wrote the views of release 2.0 (run r14) from the routed
-layout. Their sizes, with release 1.2's (run r12, written from the ECO layout) and 1.1's (run r11)
+``make views`` (part of ``make signoff``) wrote the views of release 3.0 (run r18) from the routed
+layout: GDS 63.4 MB, LEF 58 kB, netlist 5.1 MB, SPEF 63.2 MB, Liberty models 600, 608 and 600 kB (SS, TT,
+FF), mode SDCs 113 and 117 kB. The checks listed below for run r14 were not repeated on them by hand;
+``make signoff`` ran the GDS layer check, the SDC guard, the Liberty check and the LEF comparison on
+them. The views of release 2.0 (run r14) were written the same way from its routed layout. Their sizes, with release 1.2's (run r12, written from the ECO layout) and 1.1's (run r11)
 beside them:
 
 .. list-table::
@@ -731,14 +759,16 @@ Both mode SDCs, read back on the final database one corner to a session, gave th
 slack of the source constraints within 0.4 ps at SS and FF. The small difference comes from the
 reference pin, which is chosen over both corners in the written files.
 
-The abstract is compared with release 1.2's pin by pin (name, direction, use and every port shape) and
-by its outline:
+The abstract is compared with an earlier release's pin by pin (name, direction, use and every port
+shape) and by its outline:
 
 .. code-block:: text
 
-   make lef-compare REFERENCE_LEF=PATH/flip_decoder.lef     # release 1.2's abstract
+   make lef-compare REFERENCE_LEF=PATH/flip_decoder.lef     # an earlier release's abstract
 
-We ran it on the abstract of run r14 against release 1.2's, and it passes:
+On run r18 it compared release 3.0's abstract with release 2.1's (written by ``make eco-views
+ECO_NAME=framing`` from a clean checkout of release 2.1's commit) and passed with the line below. On run
+r14 it compared release 2.0's abstract with release 1.2's and passed with the same line:
 
 .. code-block:: text
 
@@ -746,7 +776,8 @@ We ran it on the abstract of run r14 against release 1.2's, and it passes:
 
 Every signal pin keeps release 1.2's layer and shape, because the floorplan draws it from release
 1.2's pin table, and the supply pins and the outline are unchanged. A chip floorplan or route made with
-release 1.2's abstract therefore holds for release 2.0.
+release 1.2's abstract therefore holds for release 2.0, and one made with release 2.0's or 2.1's
+abstract holds for release 3.0.
 
 The sign-off does not judge the views, and no chip-level run has read them yet. The Liberty check below
 compares the SS, TT and FF models with flat timing of the block.
@@ -805,12 +836,21 @@ ports leave launch and capture with no common clock path. A path through a memor
 for its 10% derate, which the model's arcs cannot carry, so the check refuses such a path. No port
 path passes one.
 
-The check ran at SS, TT and FF on the views of release 2.0 (run r14), through ``make
-liberty-check-test`` as ``make signoff`` runs it, and passed:
+The check ran at SS, TT and FF on the views of release 3.0 (run r18), through ``make
+liberty-check-test`` as ``make signoff`` runs it, and passed, as it did on release 2.0's (run r14):
 
 .. code-block:: text
 
    LIBERTY CHECK PASS: 1212 port checks within 1.0 ps
+
+On run r18 the largest difference is -0.76 ps (``retire_weight[6]``, clock-to-output max at SS), at TT
+-0.42 ps (``pready``) and at FF -0.32 ps (``fallback``). Eleven checks differ by more than the model's
+error bound while within 1 ps: the clock-to-output max of ``retire_weight[6]`` and ``[4]`` at SS (-0.76
+and -0.74 ps against 0.71 and 0.72), the setup of ``retire_ready`` at all three corners, the
+clock-to-output max of ``pready`` at TT and of ``prdata[0]``, ``[2]``, ``[25]``, ``[26]`` and ``[28]``
+at FF. The model is pessimistic at every one of them, and the largest excess over the bound is 0.11 ps
+(``pready`` at TT). The rest of this section gives run r14's figures, which were not remeasured for
+release 3.0 group by group beyond the check's own table in ``build/checks/liberty/liberty_check.txt``.
 
 The largest difference is -0.65 ps (``pready``, clock-to-output max at SS), at TT -0.42 ps
 (``pready`` and ``ingest_ready``) and at FF -0.29 ps (``retire_data[5]``). Six checks differ by more

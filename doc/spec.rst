@@ -1720,7 +1720,7 @@ estimated at 0.2 mW. The spare flops stay clocked, as the spare groups need.
 
 The figure holds for the workload. With many flips most decision writes are
 taken again: on the merge run, whose units flip 135,768 bits, the cuts save
-1.4 mW (61.0 mW on release 2.1's layout, 59.6 mW on release 3.0's, our own
+1.4 mW (61.0 mW on release 2.1's layout, 59.6 mW on release 3.0's, the block's own
 power runs) against 6.5 mW on the workload. The merge run idles more than the
 workload, so its total is lower. The grid is release 2.1's, which met the
 block's share of the drop at release 2.1's 70.7 mW.

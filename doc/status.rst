@@ -30,13 +30,14 @@ plan and the run record r15 the figures, which the README's targets table lists.
 Release 3.0
 ===========
 
-We signed release 3.0 off from a clean checkout of its commit, in an empty build folder beside the locked
-limits, with ``make signoff`` and ``signoff run signoff/flip_decoder.toml --release`` on the same build.
-The results are in run record r18. The sign-off configuration holds the workload's power at 67.0 mW
+Release 3.0 was signed off from a clean checkout of its commit 5d1d291, in an empty build folder beside
+the locked limits, with ``make signoff`` (SIGNOFF PASS, 29 passed, every own check passing, 28 min) and
+``signoff run signoff/flip_decoder.toml --release`` on the same build (SIGNOFF PASS). The results are
+in run record r18, whose recorded figures equal the working build's of run r17 to the digit. The sign-off configuration holds the workload's power at 67.0 mW
 with a goal on ``power_mw``, beside the block's 1.5% of IR drop.
 
 Besides release 2.0's own checks, ``make signoff`` now runs the gating check on every bench run with
-its four planted faults, the banks' power-up check with its planted fault, and our own power run of the
+its four planted faults, the banks' power-up check with its planted fault, and the project's own power run of the
 routed layout on the workload and on the merge run, with the refusal of activity under a wrong scope.
 CI adds the gating check. ``eco/framing`` stays as the record of release 2.1 and is not built.
 
@@ -148,14 +149,16 @@ Layout
 - The clock skew at SS rose from 24.7 ps on the first layout (run r13, commit a8a592d) to 38.8 ps
   (run r14, commit 8a0d76b). The tree now starts from the root buffer at the west pin, and its first
   buffer stands near the middle of the core. The skew meets release 1.1's 54.7 ps (run r11, commit
-  e956f78), and no other tree was tried. Hold at FF fell from +14.6 to +11.6 ps between the same runs,
-  on a scan link in the ingest FIFO that the flow repairs to its 12 ps margin.
+  e956f78). Release 3.0 builds its tree with a skew limit of 30 ps: the sign-off's skew is 32.4 ps,
+  against 50.5 ps on release 3.0's first layout without the limit (run r17), within the 38.8 ps target
+  (run r18, commit 5d1d291). Hold at FF fell from +14.6 to +11.6 ps between runs r13 and r14, and is
+  +10.5 ps in release 3.0 on the ``pwdata[4]`` input path (run r18).
 - The memory straps of 0.408 um take M5 over the memories (30.7% of the M5 tracks blocked in run r10,
   commit 3fad765), and M6 is the only horizontal layer there. Keeping a fifth of M6 back over the
   memories overflowed the global route at the edges of pairs 1 to 3 (21 gcell edges on the first full
   layout, run r13, on a draft), so it was taken back.
-- The block has 39,646 instances without the spares against the partition's estimate of 48,000 (run
-  r14, commit 8a0d76b). *Flip decoder specification*, Size and area, gives the count.
+- The block has 39,621 instances without the spares against the partition's estimate of 48,000 (run
+  r18, commit 5d1d291; release 2.0: 39,646). *Flip decoder specification*, Size and area, gives the count.
 
 Spare cells
 -----------
@@ -223,7 +226,7 @@ Power and IR drop
 -----------------
 
 - The block keeps about 10.5 mV of the 3% for the chip, and *Integration notes*, Feed required from
-  the chip, gives the feed that each column needs from the currents of run r14 (commit 8a0d76b). The
+  the chip, gives the feed that each column needs from the currents of run r18 (commit 5d1d291). The
   memories' own M4 rails carry part of the block's worst drop, which no change of the grid reaches. The
   solver draws a macro's current at the middle of each rail, so that part rests on the analysis' model
   of the macro (run r10, commit 3fad765).
@@ -238,7 +241,8 @@ Power and IR drop
   estimates. The kit has one RC set, so one SPEF serves the slow and the fast corner (run r14, commit
   8a0d76b).
 - Release 3.0's power (64.2 mW) holds for the workload's error rate and default thresholds. On the
-  merge run, with many flips, most decision writes are taken again (run r18 gives its figure). The
+  merge run, with many flips, most decision writes are taken again: the cuts save 1.4 mW there
+  (59.6 mW against release 2.1's 61.0 mW, own power runs, run r18) against 6.5 mW on the workload. The
   grid is release 2.1's, which met the block's 1.5% at release 2.1's 70.7 mW.
 - The wastes that run r16 estimated at 0.2 mW or less each were not cut: the gates enabled by
   ``advance`` alone, the row reads of groups 0 to 2 while their writes hold, and the received word's
@@ -247,3 +251,9 @@ Power and IR drop
   checks kill them (*Testbench*, Mutants that cannot be observed).
 - The clock tree's larger sink clusters saved 0.26 mW at the tree but were not kept, because with the
   skew limit they left less room on the skew (run r17).
+- The power session (``flow/power_report.tcl``) loads the layout with the same ten lines as the clock-tree
+  check (``checks/clock_tree.tcl``): read the LEF and Liberty lists and the DEF. The two scripts are kept
+  apart because each runs on its own in ``make signoff`` with its own inputs, and the shared part is only
+  that load.
+- The final DEF of run r18 was not compared byte by byte with the working build of run r17, which was
+  lost with its machine; the sign-off's ``record`` check matched all 19 recorded figures instead.

@@ -58,10 +58,12 @@ r17    2026-12-22  draft    clock tree    +52.3   0        +12.0   n/a        n/
 r17    2026-12-22  draft    sign-off      +107.1  0        +12.3   3 listed   0      8,908       first 3.0 layout: 64.36 mW, skew 50.5 ps, record fails
 r17    2026-12-22  draft    route         +104.4  0        +12.5   n/a        n/a    n/a         skew limit 30 ps: skew 32.9 ps, 64.60 mW own
 r17    2026-12-22  97a01a1  sign-off      +109.5  0        +10.5   2 listed   0      8,879       release layout: 64.24 mW, 674 hold cells, recorded
+r18    2026-12-22  5d1d291  sign-off      +109.5  0        +10.5   2 listed   0      8,879       release 3.0, clean checkout: PASS, own checks too
 =====  ==========  =======  ============  ======  =======  ======  =========  =====  ==========  ============================================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`,
-:doc:`r04_first_route`, :doc:`r05_signoff`, :doc:`r07_code_revision_route`, :doc:`r08_signoff`, :doc:`r09_release`, :doc:`r10_grid`, :doc:`r11_release`, :doc:`r12_release`, :doc:`r13_release`, :doc:`r14_release`, :doc:`r15_release`.
+:doc:`r04_first_route`, :doc:`r05_signoff`, :doc:`r07_code_revision_route`, :doc:`r08_signoff`, :doc:`r09_release`, :doc:`r10_grid`, :doc:`r11_release`, :doc:`r12_release`, :doc:`r13_release`, :doc:`r14_release`, :doc:`r15_release`, :doc:`r16_power_breakdown`, :doc:`r17_power_cuts`,
+:doc:`r18_release`.
 
 The sign-off's own record of the main figures is ``runs/signoff.csv``, written by ``signoff run --record``
 in r05, in r08 and, for the slack figures, on the layout of r09; r10 and r11 passed ``record`` against it.

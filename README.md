@@ -25,7 +25,7 @@ layout.
 
 | Release | Commit | Runs | What changed |
 |---|---|---|---|
-| 3.0 | v3.0 | r16, r17, r18 | power cut from 70.7 to 64.2 mW at TT on the workload: decision write-backs without flips skipped, check rows and the units' check row banks held when they would not change; clock tree with a 30 ps skew limit, hold repaired with the kit's hold buffers; release 2.1's framing rule in the RTL (frozen at 8f32500); new full layout with release 2.1's pins, pin order, outline, supply pins and pitch |
+| 3.0 | 5d1d291 | r16, r17, r18 | power cut from 70.7 to 64.2 mW at TT on the workload: decision write-backs without flips skipped, check rows and the units' check row banks held when they would not change; clock tree with a 30 ps skew limit, hold repaired with the kit's hold buffers; release 2.1's framing rule in the RTL (frozen at 8f32500); new full layout with release 2.1's pins, pin order, outline, supply pins and pitch |
 | 2.1 | 46a0bd5 | r15 | FRAMING_ERRORS counts misframed positions; a metal-only fix on release 2.0's routed layout: eight spares of group 07 wired, 15 nets rerouted on M2 to M5, no cell added, removed, moved or resized; masks V1 to M5 change, the base layers, V5, M6, V6 and M7 keep release 2.0's |
 | 2.0 | 8a0d76b | r13, r14 | new full layout: CORRECTED_BITS in the RTL (frozen at f5d3350), 58 spare-cell groups for metal-only fixes, port buffers, their nets and clock root buffers held at their pins, equivalence of the routed netlist with every point proved; pins, pin order, outline, supply pins and pitch of release 1.2 |
 | 1.2 | f4d8d1d | r12 | register CORRECTED_BITS at 0x34 (input error count for the chip's link monitor), added as a functional ECO on release 1.1's routed database; Liberty check adds the TT view |
@@ -59,30 +59,30 @@ every own check passing, and `signoff run signoff/flip_decoder.toml --release` o
 PASS (run r18). How it got there, what each command checks and the open points in full are in
 [Status](doc/status.rst).
 
-The figures below are release 3.0's (run r18, commit v3.0), with release 2.1's (run r15,
+The figures below are release 3.0's (run r18, commit 5d1d291), with release 2.1's (run r15,
 commit 46a0bd5) in brackets where they differ; earlier releases' are in their run records.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Power at TT on the workload, 3 mW a memory | at most 67.0 mW (a goal of the sign-off) | 64.2 mW (70.7): memories 50.2 mW of it, 20.2 mW their Liberty part (25.7); registers 5.9, clock network 3.1 (3.4), logic 4.6; breakdown before the cuts in run r16, each cut alone in run r17 | r18, v3.0 |
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty; at least +50 ps in `func` | +109.5 ps func, +826.5 ps shift, TNS 0 (+115.8, +823.5); the cuts' clock gate enables +130.1 ps at the least | r18, v3.0 |
-| Setup at FF and TT | | FF +277.7 ps func, +919.0 ps shift; TT +234.7 ps func; TNS 0 | r18, v3.0 |
-| Hold | 8 ps uncertainty; positive at SS and FF in both modes | FF +10.5 ps both modes (+10.2), SS +25.8 ps, TT +18.9 ps; TNS 0; 674 hold buffers (release 2.0: 1,115) | r18, v3.0 |
-| Clock at SS | skew at most 38.8 ps, slew within 60 ps | skew 32.4 ps (38.8), slew 30.4 ps at TT by the sign-off and 38.8 ps at SS by the own check, latency 256.5 ps; clock network 3.1 mW (3.4) | r18, v3.0 |
-| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns | met from the mean clock arrival, port skew 13.3 ps (limit 50) | r18, v3.0 |
-| Threshold voltages | SLVT at most 25% of cells | SLVT 3.00%, LVT 6.66%, RVT 90.34% of 37,153 cells | r18, v3.0 |
-| Outline | 4:1, long edges east-west | 247.59 x 62.10 um (3.99:1), 15,375 um2, as release 2.1 | r18, v3.0 |
-| Signal pins | west and east only, M4 and M6; release 2.1's pins | 246 pins, all west or east; `LEF COMPARE PASS: 248 pins equal, outline 247.59 x 62.1` against release 2.1's abstract; each port's cell within 2.23 um of its pin | r18, v3.0 |
-| Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south, as release 2.1 | r18, v3.0 |
-| Routing | signals M2 to M7, nothing on M8 or M9 | 0 router and 0 DRC violations (33,682 markers in 14 rules that stock blocks break, not judged), LVS pass, GDS layer check passes | r18, v3.0 |
-| Hand-off Liberty | each port within 1 ps of flat timing at SS, TT and FF (own check) | all 1,212 port checks within 1 ps, largest difference 0.76 ps (`retire_weight[6]` at SS) | r18, v3.0 |
-| Static IR drop | 3% per rail from the chip's supply, 3 mW a macro; the block's share 1.5% | 1.18% (8.28 mV) (1.38%, 9.64 mV), at 64.2 mW (estimates) | r18, v3.0 |
-| Throughput | 64 cycles a position in and out | 64.00 and 64.00 | r18, v3.0 |
-| Equivalence | routed netlist proved equal to the RTL, no point left to simulation | the equivalence checker proves the routed netlist equal to the RTL, 2,050 of 2,050 compare points, none open or undecided, after its planted fault; the sign-off's `equiv` passes against synthesis, and its `rtl` check passes with 77 of 30,510 points on 20,000 random cycles | r18, v3.0 |
-| Function | release 2.1's bench; scan shift through every chain; four-state reset | 12 runs pass on the RTL, the synthesized and the final netlist from random and all-ones starts; mutants 28 of 30 and 18 of 20 (29 of 30 and 19 of 20), coverage 100% of lines and branches; scan shift 9 chains, 2,366 cycles; four-state reset passes on the RTL and the netlist; the gating check on every run with 4 planted faults | r18, v3.0 |
-| Spare cells | 1 to 2% of the cells, every core cell within about 20 um of a complete group | 61 groups, 732 cells: 2.0% of the 36,421 function cells (1.97% of all 37,153 cells); farthest core cell 21.90 um against the derived bound of 23 um | r18, v3.0 |
+| Power at TT on the workload, 3 mW a memory | at most 67.0 mW (a goal of the sign-off) | 64.2 mW (70.7): memories 50.2 mW of it, 20.2 mW their Liberty part (25.7); registers 5.9, clock network 3.1 (3.4), logic 4.6; breakdown before the cuts in run r16, each cut alone in run r17 | r18, 5d1d291 |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty; at least +50 ps in `func` | +109.5 ps func, +826.5 ps shift, TNS 0 (+115.8, +823.5); the cuts' clock gate enables +130.1 ps at the least | r18, 5d1d291 |
+| Setup at FF and TT | | FF +277.7 ps func, +919.0 ps shift; TT +234.7 ps func; TNS 0 | r18, 5d1d291 |
+| Hold | 8 ps uncertainty; positive at SS and FF in both modes | FF +10.5 ps both modes (+10.2), SS +25.8 ps, TT +18.9 ps; TNS 0; 674 hold buffers (release 2.0: 1,115) | r18, 5d1d291 |
+| Clock at SS | skew at most 38.8 ps, slew within 60 ps | skew 32.4 ps (38.8), slew 30.4 ps at TT by the sign-off and 38.8 ps at SS by the own check, latency 256.5 ps; clock network 3.1 mW (3.4) | r18, 5d1d291 |
+| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns | met from the mean clock arrival, port skew 13.3 ps (limit 50) | r18, 5d1d291 |
+| Threshold voltages | SLVT at most 25% of cells | SLVT 3.00%, LVT 6.66%, RVT 90.34% of 37,153 cells | r18, 5d1d291 |
+| Outline | 4:1, long edges east-west | 247.59 x 62.10 um (3.99:1), 15,375 um2, as release 2.1 | r18, 5d1d291 |
+| Signal pins | west and east only, M4 and M6; release 2.1's pins | 246 pins, all west or east; `LEF COMPARE PASS: 248 pins equal, outline 247.59 x 62.1` against release 2.1's abstract; each port's cell within 2.23 um of its pin | r18, 5d1d291 |
+| Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south, as release 2.1 | r18, 5d1d291 |
+| Routing | signals M2 to M7, nothing on M8 or M9 | 0 router and 0 DRC violations (33,682 markers in 14 rules that stock blocks break, not judged), LVS pass, GDS layer check passes | r18, 5d1d291 |
+| Hand-off Liberty | each port within 1 ps of flat timing at SS, TT and FF (own check) | all 1,212 port checks within 1 ps, largest difference 0.76 ps (`retire_weight[6]` at SS) | r18, 5d1d291 |
+| Static IR drop | 3% per rail from the chip's supply, 3 mW a macro; the block's share 1.5% | 1.18% (8.28 mV) (1.38%, 9.64 mV), at 64.2 mW (estimates) | r18, 5d1d291 |
+| Throughput | 64 cycles a position in and out | 64.00 and 64.00 | r18, 5d1d291 |
+| Equivalence | routed netlist proved equal to the RTL, no point left to simulation | the equivalence checker proves the routed netlist equal to the RTL, 2,050 of 2,050 compare points, none open or undecided, after its planted fault; the sign-off's `equiv` passes against synthesis, and its `rtl` check passes with 77 of 30,510 points on 20,000 random cycles | r18, 5d1d291 |
+| Function | release 2.1's bench; scan shift through every chain; four-state reset | 12 runs pass on the RTL, the synthesized and the final netlist from random and all-ones starts; mutants 28 of 30 and 18 of 20 (29 of 30 and 19 of 20), coverage 100% of lines and branches; scan shift 9 chains, 2,366 cycles; four-state reset passes on the RTL and the netlist; the gating check on every run with 4 planted faults | r18, 5d1d291 |
+| Spare cells | 1 to 2% of the cells, every core cell within about 20 um of a complete group | 61 groups, 732 cells: 2.0% of the 36,421 function cells (1.97% of all 37,153 cells); farthest core cell 21.90 um against the derived bound of 23 um | r18, 5d1d291 |
 | Code | no codeword of weight 8 or less over one and two positions | none up to weight 8 over one, two and three positions; lightest found weight 10 | model, 23ef696 |
-| Size | about 48,000 instances | 39,621 instances with taps and macros, spares aside (36,421 function cells, 674 of them hold buffers, 30,371 synthesized); 40,353 with the 732 spares | r18, v3.0 |
+| Size | about 48,000 instances | 39,621 instances with taps and macros, spares aside (36,421 function cells, 674 of them hold buffers, 30,371 synthesized); 40,353 with the 732 spares | r18, 5d1d291 |
 
 Short excerpts of the sign-off reports are in `runs/r18_release.rst` and the earlier release records.
 Figures come from the runs in `runs/runs.rst`, each with its commit. Memory timing and power rest on
@@ -121,7 +121,7 @@ The test command is `make ci`. It runs the model's checks, the sign-off's early 
 on every bench run, synthesis and the layout through placement with their checks, and ends with a line
 `N passed, N failed`. `make` builds every result into `build/`, and `make signoff` builds the routed
 layout, runs the whole sign-off and the own checks. `make power POWER_STAGE=3_place|4_cts|6_final` gives
-our own power of a stage on the workload with its breakdown. Only the verdict SIGNOFF PASS of the
+the project's own power of a stage on the workload with its breakdown. Only the verdict SIGNOFF PASS of the
 installed sign-off command `signoff` counts as signed off. [Status](doc/status.rst), Checks, lists what
 each command runs, and [Tools](tools/README.rst) lists the tools and the steps they run.
 
