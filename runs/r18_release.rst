@@ -144,5 +144,7 @@ Not done in r18
 
 - The final DEF was not compared byte by byte with the working build's (lost with its machine); the
   recorded figures were compared instead, as above.
-- The CI run shared the machine with this build; an idle CI run was not timed on 5d1d291.
+- The CI run on 5d1d291 shared the machine with this build. ``.ci/run`` on a clean clone of 9c36476,
+  which adds only this record and the renewed documents to 5d1d291, ran on the idle machine: 10 passed,
+  0 failed in 5 min 43 s.
 - The views of r18 were not read by a chip-level run.
