@@ -8,6 +8,9 @@ TRIAL_UNITS := 3 4
 THREADS ?= 4
 PYTHON3 ?= python3
 FLOW_HOME ?= /opt/orfs/flow
+# Speed grade: the one layout is built at the 0.9 ns grade, and the constraints read the core clock's
+# period in ps from CORE_PERIOD. The 1.0 GHz configuration times the same layout at 1000.
+export CORE_PERIOD ?= 900
 
 # SOURCES
 RTL_FILES := rtl/fd_pkg.sv $(filter-out rtl/fd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -57,7 +60,7 @@ $(KEYS)/stack.key: flow/stack/derive_platform.py FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(KEYS)/synth-u%.key: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(STACK_STAMP) FORCE
-	$(call content_key,units=$*)
+	$(call content_key,units=$* period=$(CORE_PERIOD))
 
 $(KEYS)/equivalence-synth-u%.key: build/synth/u%/flip_decoder.v $(RTL_FILES) tools/equivalence.sh FORCE
 	$(call content_key,units=$*)

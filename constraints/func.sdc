@@ -1,5 +1,14 @@
+# SPEED GRADE
+# The core clock's period in ps is the speed grade's (Flip decoder specification, Speed grades): 1000 for
+# the 1.0 GHz grade and 900 for the 0.9 ns grade. The sign-off sets CORE_PERIOD in each configuration's
+# modes, and the build sets it for synthesis, layout and the checks. Constraints read without it stop here.
+if {![info exists ::env(CORE_PERIOD)] || ![string is integer -strict $::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD (core_clk period in ps) is not set"
+}
+set core_period $::env(CORE_PERIOD)
+
 # CLOCKS
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -94,16 +103,16 @@ if {$scan_en_free} {
 
 # RESETS
 # The bound keeps each reset's asynchronous assertion at the first synchronizer stages within one
-# core_clk period of the port. Hold is false, because the release is synchronized.
+# core_clk period of the port, at the grade's period. Hold is false, because the release is synchronized.
 set resets [get_ports {core_rst_n presetn}]
-set_max_delay 1000 -ignore_clock_latency -from $resets -to [all_registers -async_pins]
+set_max_delay $core_period -ignore_clock_latency -from $resets -to [all_registers -async_pins]
 set_false_path -hold -from $resets
 
 # CROSSINGS
 # The configuration and counter loop crosses through two-flop synchronizers, and its bundles are held
-# until the handshake ends. The bound keeps each crossing within one core_clk period, and hold is
+# until the handshake ends. The bound keeps each crossing within one core_clk period of the grade, and hold is
 # meaningless between the asynchronous clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]

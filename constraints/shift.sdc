@@ -1,3 +1,14 @@
+# SPEED GRADE
+# Shift runs at the tester's 10 ns in both grades. The functional core_clk period in ps is the speed
+# grade's (Flip decoder specification, Speed grades), 1000 for the 1.0 GHz grade and 900 for the 0.9 ns
+# grade, and it bounds the crossings here as in functional mode. The sign-off sets CORE_PERIOD in each
+# configuration's modes, and the build sets it for synthesis, layout and the checks. Constraints read
+# without it stop here.
+if {![info exists ::env(CORE_PERIOD)] || ![string is integer -strict $::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD (core_clk period in ps) is not set"
+}
+set core_period $::env(CORE_PERIOD)
+
 # CLOCKS
 # tester clocks at 100 MHz
 create_clock -name core_clk -period 10000 [get_ports core_clk]
@@ -70,7 +81,7 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # CROSSINGS
 # The functional crossings keep their bound, though no chain crosses clocks, because the two clock trees
 # are not balanced against each other.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
