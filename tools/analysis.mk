@@ -96,3 +96,25 @@ ir-split-test:
 	  $(IR_SPLIT_ARGS) --work $(IR_SPLIT_DIR)/bad/work --out $(IR_SPLIT_DIR)/bad/split.txt \
 	  > $(IR_SPLIT_DIR)/bad/split.log 2>&1
 	grep -h "IR SPLIT FAIL" $(IR_SPLIT_DIR)/bad/split.log
+
+# SETUP PATH CLASSES
+# The endpoints of one stage under a slack target, by module and path class, and the worst paths with
+# their stages, logic levels, wire share and threshold flavours, at the slow corner in functional mode.
+# A placed stage is timed with estimated parasitics and ideal clocks, a routed one with its own.
+SETUP_STAGE ?= 6_final
+SETUP_TARGET_PS ?= 45
+SETUP_PATHS ?= 10
+SETUP_SURVEY ?= 20000
+SETUP_WIRE_SHARE ?= 0.4
+SETUP_REPORT = $(BACKEND_REPORTS)/$(SETUP_STAGE)_setup_classes_$(CORE_PERIOD).txt
+
+.PHONY: setup-classes
+setup-classes: $(LAYOUT_RESULTS)/$(SETUP_STAGE).odb
+	mkdir -p $(BACKEND_REPORTS)
+	rm -f $(SETUP_REPORT)
+	$(BACKEND_FLOW) run RUN_SCRIPT=$(abspath flow/setup_paths.tcl) \
+	  RUN_LOG_NAME_STEM=$(SETUP_STAGE)_setup_classes LAYOUT_STAGE=$(SETUP_STAGE) \
+	  MODE=func CORNERS=slow MODE_SDC=$(abspath constraints/func.sdc) SCAN_EN_FREE=0 \
+	  SETUP_TARGET_PS=$(SETUP_TARGET_PS) SETUP_PATHS=$(SETUP_PATHS) SETUP_SURVEY=$(SETUP_SURVEY) \
+	  WIRE_SHARE=$(SETUP_WIRE_SHARE) SETUP_REPORT=$(SETUP_REPORT) > /dev/null
+	cat $(SETUP_REPORT)

@@ -27,7 +27,7 @@ ECO_SOURCES := flow/eco.tcl flow/eco_procs.tcl
 .PHONY: cts grt route eco final gds gds-test views route-picture timing-summary liberty-check liberty-check-test
 
 $(KEYS)/layout-cts.key: $(CTS_SOURCES) FORCE
-	$(call content_key,cts)
+	$(call content_key,cts period=$(CORE_PERIOD))
 
 $(KEYS)/layout-grt.key: $(GRT_SOURCES) FORCE
 	$(call content_key,grt)

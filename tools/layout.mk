@@ -38,7 +38,7 @@ LAYOUT_SOURCES = flow/config.mk $(LAYOUT_PLATFORM_READY) \
 # The stages below go by dates, so each stands behind a key that changes only with the content of its
 # scripts and settings.
 $(KEYS)/layout-place.key: $(LAYOUT_SOURCES) FORCE
-	$(call content_key,place)
+	$(call content_key,place period=$(CORE_PERIOD))
 
 .PHONY: floorplan place check-floorplan place-picture layout-clean
 
