@@ -116,14 +116,22 @@ $(VIEWS_DIR)/flip_decoder_func_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RES
 
 # The mode constraints are written out with the flow's corners loaded, so
 # that they name their reference pins instead of sourcing the procs that
-# chose them. write_sdc names the slow library of each driving cell, which a
-# session at another corner lacks, so the library name is taken out.
-$(VIEWS_DIR)/flip_decoder_%.sdc: constraints/%.sdc $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef \
-  flow/views.tcl
+# chose them, once for each speed grade (flip_decoder_MODE_PERIODps.sdc, the
+# core clock's period in ps). write_sdc names the slow library of each
+# driving cell, which a session at another corner lacks, so the library name
+# is taken out.
+VIEW_PERIODS := 1000 900
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_period = $(word 2,$(subst _, ,$(1)))
+
+$(VIEWS_DIR)/flip_decoder_%ps.sdc: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef flow/views.tcl \
+  constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(@D)
-	$(VIEW_SESSION) RUN_LOG_NAME_STEM=6_views_sdc_$* VIEW=sdc VIEW_SDC=$(abspath $<) VIEW_FILE=$@.new
+	CORE_PERIOD=$(call view_period,$*) $(VIEW_SESSION) RUN_LOG_NAME_STEM=6_views_sdc_$* VIEW=sdc \
+	  VIEW_SDC=$(abspath constraints/$(call view_mode,$*).sdc) VIEW_FILE=$@.new
 	sed -i -E '/^set_driving_cell/s/ -library [^ ]+//' $@.new
 	! grep -nE '^[[:space:]]*source[[:space:]]|-library' $@.new
+	grep -qE '^create_clock -name core_clk -period $(if $(filter shift,$(call view_mode,$*)),10000,$(call view_period,$*))(\.0+)? ' $@.new
 	mv $@.new $@
 
 $(VIEWS_DIR)/flip_decoder.lef: $(LAYOUT_RESULTS)/6_final.odb flow/views.tcl
@@ -147,7 +155,7 @@ $(VIEWS_DIR)/flip_decoder.gds: $(LAYOUT_RESULTS)/6_final.gds flow/gds_layers.py
 	mv $@.new $@
 
 VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/flip_decoder_func_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/flip_decoder_$(mode).sdc) \
+  $(foreach mode,$(VIEW_MODES),$(foreach period,$(VIEW_PERIODS),$(VIEWS_DIR)/flip_decoder_$(mode)_$(period)ps.sdc)) \
   $(addprefix $(VIEWS_DIR)/flip_decoder,.gds .lef .v _nominal_rc.spef)
 
 # PICTURE
