@@ -19,6 +19,8 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh))
 CASE_FILES := $(sort $(wildcard tests/cases/*.hex))
 SDC_FUNC := constraints/func.sdc
 SIGNOFF_CONFIG := signoff/flip_decoder.toml
+SIGNOFF_FAST_CONFIG := signoff/flip_decoder_fast.toml
+SIGNOFF_COMMON := signoff/flip_decoder_common.toml
 
 # PLATFORM
 KIT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -114,16 +116,22 @@ equivalence-place: build/equivalence/place/pass
 
 bench: build/bench/pass
 
+# The function group runs once, on the 1.0 GHz configuration: both configurations share the design, the
+# bench and its runs, and the 0.9 ns one is checked here for its lock and design entries.
 signoff-function:
-	@grep -q '^units = "$(UNITS)"' $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) names other UNITS than rtl/fd_pkg.sv ($(UNITS))"; exit 1; }
+	@grep -q '^units = "$(UNITS)"' $(SIGNOFF_COMMON) || { echo "$(SIGNOFF_COMMON) names other UNITS than rtl/fd_pkg.sv ($(UNITS))"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_FAST_CONFIG) --only lock,design --out build/signoff/flip_decoder_fast.function
 
 # scan shift, four-state reset and SLVT share of the placed design; its clock tree is not built yet
 placed-checks: $(PLACED_DEF)
 	$(MAKE) --no-print-directory scan-shift four-state slvt-share
 
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) || status=1; \
+	signoff run $(SIGNOFF_FAST_CONFIG) --early $(PLACED_DEF) || status=1; \
+	exit $$status
 
 # MODEL
 # The code check, the schedule checks, the pipeline model and the model's tests all run, and the
@@ -173,29 +181,36 @@ ALL_TARGETS += stack stack-test synth equivalence bench gds gds-test views
 all: $(ALL_TARGETS)
 
 # SIGN-OFF
-# The whole sign-off runs on the routed layout, then the own checks on its netlist, parasitics and views:
-# scan shift, four-state reset, SLVT share, clock tree at SS and FF, Liberty views against flat timing
-# after their planted fault, the split of the IR drop by layer after its planted fault, the spare
-# groups and the ports' cells of the routed layout, equivalence of the routed netlist with every compare point proved,
-# after its planted fault, the gating check and the banks' power-up check with their planted faults, and the power of
-# the routed layout on the workload (with its planted fault) and on the merge run.
+# The one layout, built at the 0.9 ns grade, is signed off in both configurations: the 1.0 GHz grade
+# (signoff/flip_decoder.toml) and the 0.9 ns grade (signoff/flip_decoder_fast.toml). The own checks
+# then run on its netlist, parasitics and views: scan shift, four-state reset, SLVT share, clock tree at
+# SS and FF, Liberty views against flat timing after their planted fault, the split of each grade's IR
+# drop by layer after its planted fault, the spare groups and the ports' cells of the routed layout,
+# equivalence of the routed netlist with every compare point proved, after its planted fault, the
+# gating check and the banks' power-up check with their planted faults (these two kill the sign-off's
+# surviving mutants 24 and 104 in the gate enables), and the power of the routed layout on the
+# workload at both periods (with its planted fault) and on the merge run.
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 
 signoff: gds gds-test views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=$$?; \
+	signoff run $(SIGNOFF_FAST_CONFIG) || status=$$?; \
 	$(MAKE) --no-print-directory scan-shift four-state slvt-share clock-tree \
 	  DEF=$(FINAL_DEF) NETLIST=build/checks/netlist/6_final.v SPEF=$(LAYOUT_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory clock-tree CLOCK_CORNER=FF \
 	  DEF=$(FINAL_DEF) SPEF=$(LAYOUT_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory liberty-check-test || status=1; \
 	$(MAKE) --no-print-directory ir-split ir-split-test || status=1; \
+	$(MAKE) --no-print-directory ir-split ir-split-test IR_SIGNOFF=build/signoff/flip_decoder_fast \
+	  IR_SPLIT_DIR=build/checks/ir-split-fast || status=1; \
 	$(MAKE) --no-print-directory spare-check port-check || status=1; \
 	$(MAKE) --no-print-directory equivalence-final equivalence-final-test || status=1; \
 	$(MAKE) --no-print-directory gating-check gating-check-test bank-powerup bank-powerup-test || status=1; \
-	$(MAKE) --no-print-directory power power-test POWER_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory power POWER_STAGE=6_final POWER_RUN=+test=merge POWER_DIR=build/power/6_final_merge \
-	  || status=1; \
+	$(MAKE) --no-print-directory power power-test POWER_STAGE=6_final POWER_PERIOD=900 || status=1; \
+	$(MAKE) --no-print-directory power POWER_STAGE=6_final POWER_PERIOD=1000 || status=1; \
+	$(MAKE) --no-print-directory power POWER_STAGE=6_final POWER_PERIOD=900 POWER_RUN=+test=merge \
+	  POWER_DIR=build/power/6_final_merge-900ps || status=1; \
 	exit $$status
 
 clean:
