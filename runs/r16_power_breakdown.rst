@@ -94,27 +94,32 @@ Activity
   on the steps whose row write carries no update. The decision write data toggles 436 times in 2,537
   unused cycles, and the memories' read data and the units' selected words toggle only when sampled.
 
-The ten largest wastes
-----------------------
+The largest wastes
+------------------
+
+The wastes are ranked by their power on the workload, largest first. An estimate counts at its
+figure.
 
 =====  ===========================================================  ========  ===============================
 Rank   Cause                                                        mW        Cut
 =====  ===========================================================  ========  ===============================
 1      Units write back decision words without flips                5.6       skip the write (RTL cut 1)
-2      Unit check-row registers reload all-zero rows                0.4 est.  gate each bank (RTL cut 3)
-3      Check rows rewritten with their own value                    0.8       hold the row (RTL cut 2)
-4      Clock tree of 662 LVT buffers                                3.3 all   tree settings (flow, tried)
+2      Check rows rewritten with their own value                    0.8       hold the row (RTL cut 2)
+3      Unit check-row registers reload all-zero rows                0.4 est.  gate each bank (RTL cut 3)
+4      Retire and ingest registers clocked without change           0.4       not cut
 5      Advance-only gates clock in cycles without a valid step      0.2 est.  not cut
 6      Row reads of groups 0 to 2 toggle for held writes            0.2 est.  not cut
-7      Retire and ingest registers clocked without change           0.4       not cut
-8      Received word fans out to four pairs that do not write it    0.2 est.  not cut
-9      Hold buffers (1,115)                                         0.3 all   hold repair settings (flow)
-10     Spare flops clocked on the root (116)                        0.14      not cut: spares as designed
+7      Received word fans out to four pairs that do not write it    0.2 est.  not cut
+8      Spare flops clocked on the root (116)                        0.14      not cut: spares as designed
 =====  ===========================================================  ========  ===============================
+
+Two groups are not ranked, because only a part of each can go and that part was not measured alone:
+the clock tree of 662 LVT buffers (3.3 mW in all, tree settings tried in the flow) and the 1,115 hold
+buffers (0.3 mW in all, hold repair settings in the flow).
 
 Rank 1 is 2.09 write edges a cycle over the five pairs at 2.69 pJ each; the bound gating check counts
 12,549 skipped writes in the workload. Ranks 2 and 3 are the idle clock-pin power of the registers that
-the cuts gate, without the leaf clock buffers that drive them. Ranks 4 and 9 give the whole group, of
-which only a part can go. The estimates of ranks 5, 6 and 8 come from the register and bus counts above
-at 1.2 fJ a flop clock edge; none was measured alone. The LVT cells' 3.64 mW is mostly the clock tree,
-whose LVT buffers were chosen for latency (the flow settings give the reason).
+the cuts gate, without the leaf clock buffers that drive them. The estimates of ranks 5, 6 and 7 come
+from the register and bus counts above at 1.2 fJ a flop clock edge; none was measured alone. The LVT
+cells' 3.64 mW is mostly the clock tree, whose LVT buffers were chosen for latency (the flow settings
+give the reason).
