@@ -6,6 +6,7 @@
 POWER_STAGE ?= 3_place
 POWER_PERIOD ?= $(CORE_PERIOD)
 POWER_PERIOD_NS = $(shell awk 'BEGIN { printf "%.3f", $(POWER_PERIOD) / 1000 }')
+POWER_CLOCK_HZ = $(shell awk 'BEGIN { printf "%.6e", 1e12 / $(POWER_PERIOD) }')
 POWER_DIR ?= build/power/$(POWER_STAGE)-$(POWER_PERIOD)ps
 POWER_RUN ?= +test=workload
 POWER_PLUSARGS = $(POWER_RUN) +period_ns=$(POWER_PERIOD_NS)
@@ -55,7 +56,7 @@ $(POWER_DIR)/instances.txt: $(POWER_DIR)/activity.saif $(LAYOUT_RESULTS)/$(POWER
 
 power-breakdown: $(POWER_DIR)/instances.txt flow/power_breakdown.py
 	$(PYTHON3) flow/power_breakdown.py --instances $< --activity $(POWER_DIR)/activity.tsv \
-	  --def $(LAYOUT_RESULTS)/$(POWER_STAGE).def --out $(POWER_DIR) \
+	  --def $(LAYOUT_RESULTS)/$(POWER_STAGE).def --out $(POWER_DIR) --clock-hz $(POWER_CLOCK_HZ) \
 	  --title "Power at $(POWER_STAGE) on the workload, core_clk at $(POWER_PERIOD_NS) ns" > $(POWER_DIR)/breakdown.log
 	head -40 $(POWER_DIR)/breakdown.rst
 
