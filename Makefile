@@ -188,8 +188,11 @@ all: $(ALL_TARGETS)
 # drop by layer after its planted fault, the spare groups and the ports' cells of the routed layout,
 # equivalence of the routed netlist with every compare point proved, after its planted fault, the
 # gating check and the banks' power-up check with their planted faults (these two kill the sign-off's
-# surviving mutants 24 and 104 in the gate enables), and the power of the routed layout on the
-# workload at both periods (with its planted fault) and on the merge run.
+# surviving mutants 24 and 104 in the gate enables), every kind of gate enable at SS at both periods and
+# at FF, the counter snapshot's age and a core reset with counts in flight at both periods, the supply
+# feed of each grade, each with its planted fault, and the power of the routed layout on the workload at
+# both periods (with its planted fault) and on the merge run. The bench at 0.9 ns (bench-fast) runs
+# beside it, because its core_reset run fails for a reason of the locked bench.
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 
 signoff: gds gds-test views
@@ -207,6 +210,14 @@ signoff: gds gds-test views
 	$(MAKE) --no-print-directory spare-check port-check || status=1; \
 	$(MAKE) --no-print-directory equivalence-final equivalence-final-test || status=1; \
 	$(MAKE) --no-print-directory gating-check gating-check-test bank-powerup bank-powerup-test || status=1; \
+	$(MAKE) --no-print-directory gate-enables CLOCK_CORNER=SS MODE=func || status=1; \
+	$(MAKE) --no-print-directory gate-enables CLOCK_CORNER=SS MODE=func CORE_PERIOD=1000 || status=1; \
+	$(MAKE) --no-print-directory gate-enables CLOCK_CORNER=FF MODE=func gate-enables-test || status=1; \
+	$(MAKE) --no-print-directory snapshot-age snapshot-age-test reset-in-flight reset-in-flight-test || status=1; \
+	$(MAKE) --no-print-directory snapshot-age SNAPSHOT_PERIOD_NS=1.0 || status=1; \
+	$(MAKE) --no-print-directory reset-in-flight RESET_PERIOD_NS=1.0 || status=1; \
+	$(MAKE) --no-print-directory supply-feed supply-feed-test || status=1; \
+	$(MAKE) --no-print-directory supply-feed SUPPLY_RUN=build/signoff/flip_decoder || status=1; \
 	$(MAKE) --no-print-directory power power-test POWER_STAGE=6_final POWER_PERIOD=900 || status=1; \
 	$(MAKE) --no-print-directory power POWER_STAGE=6_final POWER_PERIOD=1000 || status=1; \
 	$(MAKE) --no-print-directory power POWER_STAGE=6_final POWER_PERIOD=900 POWER_RUN=+test=merge \

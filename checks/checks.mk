@@ -234,3 +234,140 @@ bank-powerup-test:
 	  --pass-line "BENCH PASS" --show "RESULT|BENCH" $(addprefix $(BANK_POWERUP)/fault/,$(CHECK_RTL)) \
 	  $(BANK_POWERUP_FILES) +test=cases
 	echo "bank power-up check: the fault without the reset term fails"
+
+# GATE ENABLES
+# The worst setup (SS) or hold (FF) path to the enable of every kind of clock gate, in functional mode at
+# the build's core_clk period, on the routed layout. A kind under GATE_TARGET_PS fails.
+GATE_TARGET_PS ?= 45
+GATE_ENABLES_LOG = $(CHECKS_BUILD)/gate-enables/$(MODE)-$(CLOCK_CORNER)-$(CORE_PERIOD)ps.log
+
+.PHONY: gate-enables gate-enables-test
+gate-enables:
+	mkdir -p $(CHECKS_BUILD)/gate-enables
+	LEF_FILES="$(CHECK_LEFS)" LIBERTY_FILES="$(CHECK_LIBERTY)" CORNER=$(CLOCK_CORNER) MODE=$(MODE) \
+	  DEF=$(CHECKS_RESULTS)/6_final.def SDC=constraints/$(MODE).sdc SPEF=$(CHECKS_RESULTS)/6_final.spef \
+	  GATE_TARGET_PS=$(GATE_TARGET_PS) EXTRA_SDC=$(EXTRA_SDC) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) checks/gate_enables.tcl > $(GATE_ENABLES_LOG) 2>&1; \
+	status=$$?; sed -n '/^gate kind/,/^$$/p' $(GATE_ENABLES_LOG); grep -h '^Error\|^GATE ENABLES' $(GATE_ENABLES_LOG); \
+	[ $$status -eq 0 ] && grep -q '^GATE ENABLES PASS' $(GATE_ENABLES_LOG)
+
+# Another 100 ps of setup uncertainty on core_clk, which the counters' input gate cannot meet at 0.9 ns,
+# must fail the check.
+gate-enables-test:
+	mkdir -p $(CHECKS_BUILD)/gate-enables-fault
+	echo 'set_clock_uncertainty -setup 130 [get_clocks core_clk]' > $(CHECKS_BUILD)/gate-enables-fault/setup.sdc
+	! $(MAKE) --no-print-directory -f checks/checks.mk gate-enables CLOCK_CORNER=SS MODE=func \
+	  CHECKS_BUILD=$(CHECKS_BUILD)/gate-enables-fault EXTRA_SDC=$(CHECKS_BUILD)/gate-enables-fault/setup.sdc \
+	  > $(CHECKS_BUILD)/gate-enables-fault/gate-enables.log 2>&1
+	grep -h '^GATE ENABLES FAIL' $(CHECKS_BUILD)/gate-enables-fault/*.log
+
+# SNAPSHOT AGE
+# The stall counters are read while they count, in traffic, in the first cycles after an APB reset and
+# around a core reset, at core_clk SNAPSHOT_PERIOD_NS. Every read must come from a snapshot at most 10 pclk
+# cycles old, except in the first 6 pclk cycles of pready after an APB reset, where the last snapshot from
+# before the reset is allowed, and reads in the core reset must give 0. +stale_pclk=0 in SNAPSHOT_ARGS holds
+# those reads to the bound too. The planted fault never starts the loop after an APB reset, the first one
+# included, so that no snapshot arrives.
+SNAPSHOT_AGE = $(CHECKS_BUILD)/snapshot-age
+SNAPSHOT_PERIOD_NS ?= 0.9
+SNAPSHOT_ARGS ?=
+SNAPSHOT_AGE_FILES = $(sort $(wildcard sim/*.sv)) checks/snapshot_age_tb.sv
+
+.PHONY: snapshot-age snapshot-age-test
+
+snapshot-age:
+	$(PYTHON3) checks/run_bench.py --simulate $(SIMULATE) --work $(SNAPSHOT_AGE)/rtl-$(SNAPSHOT_PERIOD_NS)ns \
+	  --top snapshot_age_tb --pass-line "SNAPSHOT AGE PASS" --show "ERROR|RESULT|SNAPSHOT" \
+	  $(CHECK_RTL) $(SNAPSHOT_AGE_FILES) +period_ns=$(SNAPSHOT_PERIOD_NS) $(SNAPSHOT_ARGS)
+
+snapshot-age-test:
+	rm -rf $(SNAPSHOT_AGE)/fault
+	mkdir -p $(SNAPSHOT_AGE)/fault/rtl
+	cp rtl/*.sv $(SNAPSHOT_AGE)/fault/rtl/
+	sed -i 's/restart <= apb_rst_sync_n ? {restart\[0\], 1.b1} : 2.b00;/restart <= 2'"'"'b00;/' \
+	  $(SNAPSHOT_AGE)/fault/rtl/fd_config_loop.sv
+	! cmp -s rtl/fd_config_loop.sv $(SNAPSHOT_AGE)/fault/rtl/fd_config_loop.sv
+	! $(PYTHON3) checks/run_bench.py --simulate $(SIMULATE) --work $(SNAPSHOT_AGE)/fault/run \
+	  --top snapshot_age_tb --pass-line "SNAPSHOT AGE PASS" --show "RESULT|SNAPSHOT" \
+	  $(addprefix $(SNAPSHOT_AGE)/fault/,$(CHECK_RTL)) $(SNAPSHOT_AGE_FILES) +period_ns=$(SNAPSHOT_PERIOD_NS)
+	echo "snapshot age check: the loop without its restart after an APB reset fails"
+
+# BENCH AT THE FAST GRADE
+# Every run of the testbench with core_clk at FAST_PERIOD_NS, from a copy of the design description
+# that differs only in the period. The planted fault writes a pair's read column, which the RTL's own
+# assertion must find in the workload run at that period.
+FAST_PERIOD_NS ?= 0.9
+BENCH_FAST = $(CHECKS_BUILD)/bench-fast
+set_period = $(PYTHON3) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  design["clocks"][0]["period_ns"] = float(sys.argv[2]); json.dump(design, open(sys.argv[1], "w"), indent=2)'
+
+.PHONY: bench-fast bench-fast-test
+
+bench-fast:
+	mkdir -p $(BENCH_FAST)
+	cp design.json $(BENCH_FAST)/design.json
+	$(set_period) $(BENCH_FAST)/design.json $(FAST_PERIOD_NS)
+	$(PYTHON3) tools/bench.py --design $(BENCH_FAST)/design.json --out $(BENCH_FAST)/rtl
+
+bench-fast-test:
+	rm -rf $(BENCH_FAST)/fault
+	mkdir -p $(BENCH_FAST)/fault/rtl
+	cp rtl/*.sv $(BENCH_FAST)/fault/rtl/
+	$(PYTHON3) checks/plant_gating_fault.py same-column $(BENCH_FAST)/fault/rtl design.json
+	$(set_period) $(BENCH_FAST)/fault/design.json $(FAST_PERIOD_NS)
+	! $(PYTHON3) tools/bench.py --design $(BENCH_FAST)/fault/design.json --only workload --out $(BENCH_FAST)/fault/run
+	grep -h -m 1 'Assertion failed\|assert' $(BENCH_FAST)/fault/run/*.log
+
+# CORE RESET IN FLIGHT
+# Core resets whose first clearing edge finds flip counts in unit 1's S4 and S5 registers and in the
+# counters' input registers, and retire events in the latter, at core_clk RESET_PERIOD_NS. With no traffic
+# after the release, every counter must read 0. The planted fault leaves the counters' registered flip
+# counts out of the clear.
+RESET_IN_FLIGHT = $(CHECKS_BUILD)/reset-in-flight
+RESET_PERIOD_NS ?= 0.9
+RESET_IN_FLIGHT_FILES = $(sort $(wildcard sim/*.sv)) checks/reset_in_flight_tb.sv
+
+.PHONY: reset-in-flight reset-in-flight-test
+
+reset-in-flight:
+	$(PYTHON3) checks/run_bench.py --simulate $(SIMULATE) --work $(RESET_IN_FLIGHT)/rtl-$(RESET_PERIOD_NS)ns \
+	  --top reset_in_flight_tb --pass-line "RESET IN FLIGHT PASS" --show "ERROR|INFO|RESULT|RESET" \
+	  $(CHECK_RTL) $(RESET_IN_FLIGHT_FILES) +period_ns=$(RESET_PERIOD_NS)
+
+reset-in-flight-test:
+	rm -rf $(RESET_IN_FLIGHT)/fault
+	mkdir -p $(RESET_IN_FLIGHT)/fault/rtl
+	cp rtl/*.sv $(RESET_IN_FLIGHT)/fault/rtl/
+	sed -i "/flips_q <= '0;/d" $(RESET_IN_FLIGHT)/fault/rtl/fd_counters.sv
+	! cmp -s rtl/fd_counters.sv $(RESET_IN_FLIGHT)/fault/rtl/fd_counters.sv
+	! $(PYTHON3) checks/run_bench.py --simulate $(SIMULATE) --work $(RESET_IN_FLIGHT)/fault/run \
+	  --top reset_in_flight_tb --pass-line "RESET IN FLIGHT PASS" --show "RESULT|RESET" \
+	  $(addprefix $(RESET_IN_FLIGHT)/fault/,$(CHECK_RTL)) $(RESET_IN_FLIGHT_FILES) +period_ns=$(RESET_PERIOD_NS)
+	echo "reset in flight check: the counters' flip counts kept through the reset fail"
+
+# SUPPLY FEED OF A GRADE
+# Pin currents of a sign-off run's static IR analysis and what a column of slices then needs from the
+# chip, with the run's own power and worst drop. The integration notes take their feed from this. The
+# planted fault gives the block a drop above its share, which the column check must refuse.
+SUPPLY_RUN ?= build/signoff/flip_decoder_fast
+SUPPLY_FEED = $(CHECKS_BUILD)/supply-feed/$(notdir $(SUPPLY_RUN))
+run_figure = $(shell $(PYTHON3) -c 'import json, sys; print("%.2f" % json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
+  $(SUPPLY_RUN)/report.json $(1))
+COLUMN_DROP = $(PYTHON3) checks/column_drop.py --currents $(SUPPLY_FEED)/supply_pin_currents.csv \
+  --platform $(CHECKS_PLATFORM) --pdn flow/pdn.tcl --die-height 62.10 --supply 0.7 --limit-pct 3 --block-share-pct 1.5
+
+.PHONY: supply-feed supply-feed-test
+
+$(SUPPLY_FEED)/supply_pin_currents.csv: $(SUPPLY_RUN)/ir/VDD.current.csv $(SUPPLY_RUN)/ir/VSS.current.csv checks/pin_currents.py
+	mkdir -p $(@D)
+	$(PYTHON3) checks/pin_currents.py $(SUPPLY_RUN)/ir --die-height 62.10 --run $(notdir $(SUPPLY_RUN)) > $@.new
+	mv $@.new $@
+
+supply-feed: $(SUPPLY_FEED)/supply_pin_currents.csv
+	$(COLUMN_DROP) --power-mw $(call run_figure,power_mw) --block-drop-mv $(call run_figure,ir_drop_mv) \
+	  > $(SUPPLY_FEED)/column_drop.txt
+	cat $(SUPPLY_FEED)/column_drop.txt
+
+supply-feed-test: $(SUPPLY_FEED)/supply_pin_currents.csv
+	! $(COLUMN_DROP) --power-mw $(call run_figure,power_mw) --block-drop-mv 10.6 > $(SUPPLY_FEED)/fault.txt 2>&1
+	grep -h 'column drop' $(SUPPLY_FEED)/fault.txt
