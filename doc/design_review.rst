@@ -27,10 +27,15 @@ the requirements, the specification's power section and the planned cuts with
 their RTL, and worked a memory access after its gate opens, read data of a
 gated memory, merged updates to a gated row, scan, both resets with gates
 closed, the enable paths at SS and the workload window through them (cases 53
-to 59). Every
-fix below is part of *Flip decoder specification* or of the fix's plan,
-*Framing errors by position (release 2.1)*, and the last column names the run
-that covers it.
+to 59). Release 4.0 adds a grade with ``core_clk`` at 0.9 ns, signed off with
+the 1.0 GHz grade on one new layout and the RTL of release 3.0. A reviewer with
+no part in its plan got the requirements, the specification and the plan, and
+worked counter reads after each event and reset, a core reset with counts in
+flight, the flip latency and the merge, scan, the gate enables, hold and the
+constraints of both grades through it (cases 60 to 64). Every fix below is
+part of *Flip decoder specification*, *Flip decoder interface*, the
+integration notes or the fix's plan, *Framing errors by position (release
+2.1)*, and the last column names the run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -592,3 +597,85 @@ that covers it.
      - minor
      - Clock gating and scan, and Resets, say so.
      - documents
+   * - 60
+     - The documents of the plan (commit 49b751b) still give ``core_clk`` as
+       1.0 ns and bound every crossing and asynchronous input at 1.0 ns, and
+       the interface lists a 1.0 ns period and a 1.0 ns bound for both reset
+       ports, while the fast configuration signs off 0.9 ns and a bound of
+       0.9 ns. The constraints and the fast configuration cite a section
+       *Speed grades* that the specification does not have. The minimum reset
+       of 16 cycles is given as 16 ns, which at 0.9 ns is 14.4 ns. The
+       integration notes name the mode constraints ``flip_decoder_func.sdc``
+       and ``flip_decoder_shift.sdc``, which the view rule now writes once
+       for each period.
+     - moderate
+     - The specification takes a section *Speed grades* with both periods and
+       bounds, and states the minimum reset as 16 cycles (14.4 ns at 0.9 ns,
+       still more than one ``pclk`` period, which the loop's reset rule
+       needs). Clocks and modes, the interface's port table and the
+       integration notes' view list give both grades.
+     - documents
+   * - 61
+     - Only the workload run is simulated at 0.9 ns, for power. The fast
+       configuration runs the bench at the design description's 1.0 ns ("the
+       runs applied 1.0 ns"), as the 1.0 GHz one does. At
+       ``+period_ns=0.9`` eleven runs of the locked testbench pass, but
+       core_reset stops at its watchdog (60,000 ns). Its waits after each
+       reset in traffic are in ns, so each takes 64 more words at 0.9 ns.
+       After the reset at column 63, 575 words are left (767 at 1.0 ns), all
+       are taken before the sink stops, the output FIFO never fills and the
+       wait for 20 more ingest stalls never ends.
+     - moderate
+     - The testbench is locked, so the traffic of that run must be sized in
+       words, not ns, where the bench is kept. Until then core_reset at 0.9 ns
+       is a failing run, listed in the open points, and ``make bench-fast``
+       runs every bench run at 0.9 ns beside ``make signoff``.
+     - ``make bench-fast`` (11 of 12 runs pass, core_reset fails),
+       ``bench-fast-test`` (runs r20, r21)
+   * - 62
+     - The chip's feed in the integration notes is release 3.0's at 1.0 GHz,
+       91.8 mA a net and at most 114 mohm to every line of the column. At
+       0.9 ns the workload takes 67.36 mW and each net 96.2 mA, so a chip built
+       to 114 mohm drops 10.97 mV, beyond its share of 10.5 mV. The block's own
+       drop rises to 8.58 mV (1.23%), still within its 1.5%.
+     - moderate
+     - The integration notes give the 0.9 ns grade's currents and feed: 96.2 mA
+       at an inner line and at most 109 mohm to it, and up to 3.47 mA of
+       ``VDD`` on one pin pair (5.93 mA where two north edges meet). A chip fed
+       for release 2.0 or 2.1 (104 mohm) serves both grades. ``make signoff``
+       regenerates the figures from the fast run.
+     - ``make supply-feed`` on the fast configuration's IR analysis,
+       ``supply-feed-test``
+   * - 63
+     - After an APB reset the first reads of a counter return the last
+       snapshot from before the reset, however long the reset lasted, while
+       the interface bounds every counter read to a snapshot at most 10
+       ``pclk`` cycles old. The snapshot and its valid flag are kept through
+       an APB reset, and the loop's request starts two edges after the
+       release, so the first
+       new snapshot arrives 6 ``pclk`` cycles after ``pready`` returns. After
+       a 2 us APB reset, both stall counters read in those cycles were
+       2,086.5 and 2,116.5 ns old at 0.9 ns (2,136.7 and 2,166.7 ns at
+       1.0 ns). The value is whole and never goes back.
+     - minor
+     - The RTL is frozen, so the interface states the exception: a read whose
+       setup phase ends within 6 ``pclk`` cycles of ``pready`` returning may
+       return the last snapshot taken before the APB reset. Reads in the
+       cycle after an event and after a core reset meet the bound (97.2 ns at
+       most at 0.9 ns).
+     - ``make snapshot-age`` at 0.9 and 1.0 ns (fails with
+       ``SNAPSHOT_ARGS=+stale_pclk=0``), ``snapshot-age-test``
+   * - 64
+     - The timing summary reports the enables of the row, decision write and
+       bank gates (+124.1, +134.3 and +161.5 ps at SS at 0.9 ns), but the
+       worst gate enables are elsewhere, all from ``retire_ready``: the
+       counters' input gate at +84.1 ps, through the stall and retire events,
+       the retire pulse gate at +118.4 ps and the output FIFO's control gate
+       at +119.5 ps. All meet the target of 45 ps, but the plan's figures
+       for the gates do not show them.
+     - minor
+     - Every kind of gate enable (38 kinds) is reported and held to 45 ps at
+       SS, and its hold at FF (worst +76.3 ps, the input FIFO's control gate).
+       No gate enable has an exception or multicycle path.
+     - ``make gate-enables`` at SS (0.9 and 1.0 ns) and FF,
+       ``gate-enables-test``

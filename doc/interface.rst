@@ -28,13 +28,13 @@ Ports
      - 1
      -
      - west
-     - 1.0 ns period
+     - 1.0 ns period, 0.9 ns in the faster grade
    * - ``core_rst_n``
      - in
      - 1
      - asynchronous
      - west
-     - 1.0 ns maximum delay to the synchronizer
+     - one ``core_clk`` period (1.0 or 0.9 ns) maximum delay to the synchronizer
    * - ``ingest_valid``
      - in
      - 1
@@ -106,7 +106,7 @@ Ports
      - 1
      - asynchronous
      - west
-     - 1.0 ns maximum delay to the synchronizer
+     - one ``core_clk`` period (1.0 or 0.9 ns) maximum delay to the synchronizer
    * - ``psel``, ``penable``, ``pwrite``
      - in
      - 1 each
@@ -319,7 +319,8 @@ domain and return to their reset values on an APB reset only. CONFIG_POSITION an
 belong to the core. They clear on a core reset only, count up by the event and
 wrap at 32 bits. Every counter that the APB side returns comes from a snapshot
 of all of them taken in one ``core_clk`` cycle, at most 10 ``pclk`` cycles
-before the read.
+before the read, in both speed grades. The one exception follows an APB reset
+(Resets).
 
 CORRECTED_BITS adds, for each position that retires with ``fallback`` low, the
 number of its 4,096 retired bits that differ from the bits received for it.
@@ -390,7 +391,11 @@ CONFIG_POSITION shows. Positions 0 and 1 retire with ``fallback`` either way.
 An APB reset alone returns UNIT_THRESHOLD and FALLBACK_THRESHOLD to their
 reset values. The defaults reach the core through the loop and take effect at
 a slot start, and CONFIG_POSITION shows where. Traffic keeps flowing, and the
-counters are not cleared.
+counters are not cleared. The last snapshot is kept through an APB reset, and
+the loop starts again two ``pclk`` edges after the release, so a counter read
+whose setup phase ends within 6 ``pclk`` cycles of ``pready`` returning may
+return that snapshot, whole, however long the reset lasted. Later reads meet
+the bound of 10 ``pclk`` cycles.
 
 
 Requests that meet

@@ -5,7 +5,7 @@ Flip decoder specification
 ``flip_decoder`` is one slice of the hard-decision decoder column of an 800G
 coherent DSP. It decodes a spatially coupled LDPC stream by bit flipping, 64
 bits per cycle at 1.0 GHz, which is one position every 64 cycles and 64 Gb/s
-coded. Received words come from the demapper on the west edge. Decoded
+coded. A faster speed grade clocks the same layout at 0.9 ns (71.1 Gb/s). Received words come from the demapper on the west edge. Decoded
 positions leave for the deframer on the east edge with their residual weight,
 and a flag sends a position that did not converge to the chip's soft decoder.
 Sibling slices abut north and south. The block is built flat on ASAP7 with the
@@ -998,7 +998,8 @@ resumes.
 Clocks and modes
 ================
 
-``core_clk`` runs at 1.0 ns and ``pclk`` at 10 ns, asynchronous to each other.
+``core_clk`` runs at 1.0 ns, or at 0.9 ns in the faster grade (Speed grades),
+and ``pclk`` at 10 ns, asynchronous to each other.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. Timing closes at SS,
 0.63 V and 100 C with OCV, and hold also closes at FF. The timing modes are
 ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns from the tester,
@@ -1007,8 +1008,45 @@ every port has 5 ns in and out, and no chain crosses clocks.
 Signals cross between the clocks only in the configuration loop (its request,
 acknowledge and two bundles) and in the core's reset status, which the APB side
 uses to read the counters as 0. Every crossing and every asynchronous input is
-bounded at 1.0 ns by a maximum delay constraint.
+bounded at one ``core_clk`` period of the speed grade by a maximum delay
+constraint, in both modes.
 
+Speed grades
+------------
+
+One layout serves two speed grades of the decoder column. It is built at the
+faster one and signed off in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk``
+     - Coded rate a slice
+     - Crossing bound
+     - Power at most
+   * - 1.0 GHz
+     - 1.0 ns
+     - 64 Gb/s
+     - 1.0 ns
+     - 67.0 mW
+   * - 0.9 ns
+     - 0.9 ns (1.11 GHz)
+     - 71.1 Gb/s
+     - 0.9 ns
+     - 70.0 mW
+
+Everything else is the same in both grades: 64 cycles a position in and out,
+the uncertainties, corners and derates, the port budgets in ps (the
+neighbours' own delays do not shrink with the grade), ``pclk`` and the
+``shift`` mode at 10 ns, the outline, the pins, the supply pins and the IR
+limit. The constraints read the grade's period in ps from ``CORE_PERIOD``, so
+one set of files serves both grades, and each sign-off configuration sets it
+in its modes. At 0.9 ns the layout must keep at least 45 ps of setup at SS in
+``func`` (5% of the period), the clock skew at SS within 35 ps and the SLVT
+cells within 25% of all cells. The power bound of the faster grade is about 2%
+under release 3.0's energy a bit, which is 64.24 mW at 64 Gb/s or 71.4 mW at
+71.1 Gb/s.
 
 Resets
 ======
@@ -1037,8 +1075,9 @@ bit. The handshake outputs ``ingest_ready``, ``retire_valid``, ``fallback`` and
 ``pready`` are ANDed with both reset copies of their domain, so they are low
 from the first moment of a reset until both copies release.
 
-A reset of either domain must last at least 16 ``core_clk`` cycles (16 ns) with
-the clocks running. The synchronous copy asserts two edges after the port, and
+A reset of either domain must last at least 16 ``core_clk`` cycles (16 ns, or
+14.4 ns in the 0.9 ns grade) with the clocks running, which is still more than
+one ``pclk`` period. The synchronous copy asserts two edges after the port, and
 the registered and replicated controls (``advance``, row selects) need a few
 more cycles to reach their cleared values. Sixteen cycles cover both with
 margin.
@@ -1614,7 +1653,10 @@ workload run, 6,057 ns, whole run), with 3 mW added for each of the ten
 memories, as the sign-off measures it (``power_mw``). The workload runs at the
 default thresholds with 0 to 4 channel errors a position, so 124 bits flip in
 the whole run. Release 2.1 took 70.7 mW. Release 3.0 must take at most 67.0
-mW, which the sign-off configuration holds as a goal.
+mW, which the sign-off configuration holds as a goal. Release 4.0 keeps that
+bound at 1.0 GHz and must take at most 70.0 mW in the 0.9 ns grade, with the
+workload run at 0.9 ns (5,567 ns), which the fast configuration holds as a
+goal (Speed grades).
 
 Where the power goes
 --------------------
@@ -1626,7 +1668,8 @@ ingest's 0.14 to 0.15 stored a new word: a unit writes back the word that it
 read with its flips applied, and almost no bit flips. The registers took
 6.4 mW, 4.2 mW of it at their clock pins, and most of their clock edges
 changed nothing. The budget by group, from the sign-off's per-instance power
-tables of runs r15 (release 2.1) and r18 (release 3.0), in mW:
+tables of runs r15 (release 2.1), r18 (release 3.0) and r20 (release 4.0 at
+both periods), in mW:
 
 .. list-table::
    :header-rows: 1
@@ -1634,27 +1677,49 @@ tables of runs r15 (release 2.1) and r18 (release 3.0), in mW:
    * - Group
      - Release 2.1
      - Release 3.0
+     - Release 4.0, 1.0 ns
+     - Release 4.0, 0.9 ns
    * - Memories, assumed 3 mW each
+     - 30.0
+     - 30.0
      - 30.0
      - 30.0
    * - Memories, Liberty
      - 25.7
      - 20.2
+     - 20.2
+     - 21.8
    * - Registers
      - 6.4
      - 5.9
+     - 5.9
+     - 6.5
    * - Clock buffers and gates
      - 3.4
      - 3.1
+     - 3.3
+     - 3.6
    * - Combinational logic
      - 4.6
      - 4.6
+     - 4.6
+     - 5.0
    * - Hold and port buffers, spares
      - 0.5
+     - 0.4
+     - 0.4
      - 0.4
    * - Total
      - 70.7
      - 64.2
+     - 64.4
+     - 67.4
+
+The assumed 3 mW a memory does not scale with the clock, and the rest rises by
+9% in the 0.9 ns grade, less than the clock, because the workload run holds
+some of its waits in ns (5,567 ns at 0.9 ns against 6,057 ns at 1.0 ns).
+Release 4.0's layout has more LVT and SLVT cells and hold buffers than release
+3.0's, which costs 0.13 mW at 1.0 ns.
 
 Cuts of release 3.0
 -------------------
@@ -1779,7 +1844,10 @@ chip's share asks for.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 8f32500 for release 3.0. It takes release 2.1's
+The RTL is frozen at commit 8f32500 for release 3.0, and release 4.0 keeps
+it. Laid out at 0.9 ns, that RTL leaves no endpoint under the 45 ps of setup
+that the faster grade asks for (runs r19 and r20), so no report gave a reason
+to change it. It takes release 2.1's
 framing rule into the RTL as that release's patch had it, with
 ``position_misframed`` an ordinary register again, and adds the three power
 cuts of run r16's breakdown (Power): the skipped decision writes, the held
