@@ -2,6 +2,17 @@
 Status
 ======
 
+Release 4.0 (run r21) adds a speed grade with ``core_clk`` at 0.9 ns to the 1.0 GHz grade, on one new
+layout that is signed off in both: ``signoff/flip_decoder.toml`` at 1.0 ns and
+``signoff/flip_decoder_fast.toml`` at 0.9 ns, which share ``signoff/flip_decoder_common.toml``. The
+constraints take the grade's period from ``CORE_PERIOD``, and the layout is built at 0.9 ns. The RTL is
+release 3.0's, frozen at commit 8f32500. Run r19 timed release 3.0's layout at 0.9 ns (setup +9.5 ps at
+SS, 35 endpoints under the 45 ps target, none failing) and laid release 3.0's RTL and floorplan out at
+0.9 ns (+82.5 ps, none under the target). Run r20 judged each kind of fix: synthesis and the layout's
+repairs at 0.9 ns sized and swapped the cells on the short paths, and no change of the RTL, the
+floorplan or the clock tree settings was needed. The block takes 67.4 mW at 0.9 ns and 64.4 mW at
+1.0 ns, with setup at SS +82.5 and +182.5 ps.
+
 Release 3.0 (run r18) is a new implementation of the whole block whose RTL, frozen at commit 8f32500,
 takes release 2.1's framing rule and three power cuts. Run r16 broke release 2.1's power down on its
 routed layout and found 5.6 mW of memory writes that store the word already held. The cuts skip those
@@ -25,6 +36,24 @@ added, removed, moved or resized; the masks of V1 to M5 change. Main's RTL, test
 release 2.0's, and the change is a set of patches and a wiring table in ``eco/framing`` that ``make
 signoff`` applies after signing release 2.0 off. *Framing errors by position (release 2.1)* gives the
 plan and the run record r15 the figures, which the README's targets table lists.
+
+
+Release 4.0
+===========
+
+Release 4.0 is built from a clean checkout of its commit with ``make signoff``, which runs the whole
+sign-off in both configurations and the own checks, and ``signoff run ... --release`` of both on the
+same build (run r21). ``runs/signoff.csv`` holds the rows of both configurations, written with
+``--record`` in run r20. The fast configuration holds the workload's power at 0.9 ns to 70.0 mW with a
+goal on ``power_mw`` and runs the workload for power at 0.9 ns; both hold the block's IR drop to 1.5%.
+
+Besides release 3.0's own checks, ``make signoff`` now runs the IR split and the supply feed of each
+grade, the own power at both periods, every kind of clock-gate enable at SS at both periods and at FF,
+the counter snapshot's age around events and both resets, and a core reset with counts in flight, each
+with its planted fault. The hand-off views hold the resolved constraints of each mode at both grades.
+CI runs the early sign-off of both configurations and the fast one's lock and design checks. The bench
+at 0.9 ns (``make bench-fast``) runs beside ``make signoff`` and is not part of it, because one of its
+runs fails for a reason of the locked bench (Open points, Verification).
 
 
 Release 3.0
@@ -97,30 +126,38 @@ Checks
 ``make ci`` is the test command. It runs the following and ends with a line ``N passed, N failed``:
 
 - the model's code and schedule checks
-- the sign-off's lock, design, bench, coverage and mutant checks
+- the sign-off's lock, design, bench, coverage and mutant checks, and the lock and design checks of the
+  0.9 ns configuration
 - the gating check on every bench run
 - synthesis and the layout through placement, the spare groups included
 - equivalence of the placed netlist with the RTL
-- the early sign-off on the placed DEF
+- the early sign-off of both configurations on the placed DEF
 - the floorplan check with the spare groups, the ports' buffers and its planted faults
 - the own checks of the placed design
 
 ``make`` builds every result from the committed files into ``build/``, the GDS and the hand-off views
 included (``make views``, listed in *Integration notes*, Hand-off views). ``make signoff`` builds the
-routed layout, runs the whole sign-off and then the own checks on the routed layout, and fails if any
-of them fails. Those checks are:
+routed layout, runs the whole sign-off in both configurations and then the own checks on the routed
+layout, and fails if any of them fails. Those checks are:
 
 - scan shift through every chain and four-state reset
 - SLVT share
 - clock skew and insertion delay at SS and FF
-- the Liberty views against flat timing and the split of the sign-off's IR drop by layer, each after
+- the Liberty views against flat timing, and the split of each grade's IR drop by layer, each after
   its planted fault
+- the supply feed that a column needs in each grade (``make supply-feed``), after its planted fault
 - the spare groups and the ports' cells of the routed layout (``make spare-check port-check``)
 - equivalence of the routed netlist with every compare point proved (``make equivalence-final``, after
   its planted fault)
 - the gating check on every bench run and the banks' power-up check, each after its planted faults
-- the power of the routed layout on the workload and on the merge run (``make power``), with the
-  refusal of activity under a wrong scope
+- every kind of clock-gate enable at SS at both periods and at FF (``make gate-enables``), the counter
+  snapshot's age around events and both resets (``make snapshot-age``) and a core reset with counts in
+  flight (``make reset-in-flight``), at 0.9 and 1.0 ns, each after its planted fault
+- the power of the routed layout on the workload at 0.9 and 1.0 ns and on the merge run at 0.9 ns
+  (``make power``), with the refusal of activity under a wrong scope
+
+``make bench-fast`` runs every run of the bench with ``core_clk`` at 0.9 ns, beside ``make signoff``
+(Open points, Verification).
 
 The GDS layer check runs whenever the GDS is written. ``make lef-compare REFERENCE_LEF=...`` compares
 the abstract with another release's pin by pin, and ``make ir-grid`` estimates the drop of any stage's
@@ -146,22 +183,31 @@ Layout
   layout of release 2.0, whose pins were placed anew (run r13, on a draft before commit 950ee5f, which
   added the limit). With release 1.2's pins the route closes well inside the limit, in 44 s of detailed
   routing (run r14, commit 8a0d76b), but a route that ran into it would depend on the machine's speed.
+  Release 4.0's layout took 11 iterations and 11.3 s of detailed routing on 8 threads, with 0
+  violations (run r20, commit 49b751b).
 - The clock skew at SS rose from 24.7 ps on the first layout (run r13, commit a8a592d) to 38.8 ps
   (run r14, commit 8a0d76b). The tree now starts from the root buffer at the west pin, and its first
   buffer stands near the middle of the core. The skew meets release 1.1's 54.7 ps (run r11, commit
   e956f78). Release 3.0 builds its tree with a skew limit of 30 ps: the sign-off's skew is 32.4 ps,
   against 50.5 ps on release 3.0's first layout without the limit (run r17), within the 38.8 ps target
-  (run r18, commit 5d1d291). Hold at FF fell from +14.6 to +11.6 ps between runs r13 and r14, and is
-  +10.5 ps in release 3.0 on the ``pwdata[4]`` input path (run r18).
+  (run r18, commit 5d1d291). Release 4.0 keeps the tree settings, and its skew is 29.6 ps against its
+  35 ps (run r20). Hold at FF fell from +14.6 to +11.6 ps between runs r13 and r14, was +10.5 ps in
+  release 3.0 on the ``pwdata[4]`` input path (run r18), and is +12.7 ps in release 4.0 on a scan link
+  of the counters, with the APB inputs at +22.7 ps (run r20).
 - The memory straps of 0.408 um take M5 over the memories (30.7% of the M5 tracks blocked in run r10,
   commit 3fad765), and M6 is the only horizontal layer there. Keeping a fifth of M6 back over the
   memories overflowed the global route at the edges of pairs 1 to 3 (21 gcell edges on the first full
   layout, run r13, on a draft), so it was taken back.
-- The block has 39,621 instances without the spares against the partition's estimate of 48,000 (run
-  r18, commit 5d1d291; release 2.0: 39,646). *Flip decoder specification*, Size and area, gives the count.
+- The block has 39,625 instances without the spares against the partition's estimate of 48,000 (run
+  r20, commit 49b751b; release 3.0: 39,621, release 2.0: 39,646). *Flip decoder specification*, Size and area, gives the count.
 
 Spare cells
 -----------
+
+Release 4.0's layout has 57 groups of 684 cells, 1.88% of its 36,425 function cells, within the 1 to
+2% of the specification, and its farthest core cell is 21.98 um from a group against the bound of 23
+um (run r20). Release 3.0's 61 groups were 2.01%, above that range (run r18). The count follows the
+placement, which gives two or three groups to a bin of 100 or more registers.
 
 Release 2.1 is the first fix on the spares, with a sign-off configuration that holds the base layers
 (*Design review*, case 40, run r15, commit 46a0bd5). The review of the spare groups on the flow of run
@@ -189,8 +235,8 @@ The review of release 2.1 (cases 45 to 52) left these points:
 Verification
 ------------
 
-- The sign-off's ``rtl`` check rests 77 of 30,432 compare points on 20,000 random cycles instead of a
-  proof (run r14, commit 8a0d76b, against 79 in run r13). They are the next states of units 1 to 4's
+- The sign-off's ``rtl`` check rests 74 of 30,510 compare points on 20,000 random cycles instead of a
+  proof (run r20, commit 49b751b; 77 in runs r14 and r18, 79 in run r13). They are the next states of units 1 to 4's
   ``flips`` counts, unit 4's ``difference`` counts and retire's ``weight_s5`` and ``weight_s6``, all
   popcount and adder logic. The equivalence checker proves the routed netlist equal to the RTL with
   every point settled, so they are not listed as open items. ``signoff/pending`` could not hold them
@@ -198,6 +244,13 @@ Verification
 - The Liberty check compares a port whose model table has an index of two points within 1 ps and
   lists it apart, since no error bound is derived for it (commit 50b721d, run r13). The ``shift`` mode
   and a chip-level run with the views were not checked (run r14, commit 8a0d76b).
+- The sign-off runs the bench at the design's 1.0 ns in both configurations. At 0.9 ns (``make
+  bench-fast``) 11 of its 12 runs pass, and ``core_reset`` stops at its watchdog at 60,000 ns: the
+  bench waits in ns after each core reset in traffic, so each reset takes 64 more words at 0.9 ns, the
+  source runs dry before the last reset, and the wait for 20 more ingest stalls never ends (*Design
+  review*, case 61, run r20). The bench is locked, so the run must be sized in words where the bench is
+  kept. The workload at 0.9 ns passes, with 64 cycles a position in and out. The sign-off takes one
+  list of open items, the locked ``tb/pending``, so this miss stands here and in the README.
 - Mutants 10 and 97 survive and have written reasons in *Testbench*, Mutants that cannot be observed,
   instead of tests. The mutant check catches 29 of 30 mutants of the whole design and 19 of 20 of the
   control logic (run r14, commit 8a0d76b).
@@ -226,7 +279,9 @@ Power and IR drop
 -----------------
 
 - The block keeps about 10.5 mV of the 3% for the chip, and *Integration notes*, Feed required from
-  the chip, gives the feed that each column needs from the currents of run r18 (commit 5d1d291). The
+  the chip, gives the feed that each column needs in each grade from the currents of run r21. The 0.9
+  ns grade needs at most 109 mohm to each line of the column, against 114 mohm at 1.0 GHz (*Design
+  review*, case 62). The
   memories' own M4 rails carry part of the block's worst drop, which no change of the grid reaches. The
   solver draws a macro's current at the middle of each rail, so that part rests on the analysis' model
   of the macro (run r10, commit 3fad765).
@@ -255,5 +310,6 @@ Power and IR drop
   check (``checks/clock_tree.tcl``): read the LEF and Liberty lists and the DEF. The two scripts are kept
   apart because each runs on its own in ``make signoff`` with its own inputs, and the shared part is only
   that load.
-- The final DEF of run r18 was not compared byte by byte with the working build of run r17, which was
-  lost with its machine; the sign-off's ``record`` check matched all 19 recorded figures instead.
+- The final DEF of run r18 could not be compared with the working build of run r17, which was lost with
+  its machine. Run r19 rebuilt release 3.0's layout on another machine (commit 49b751b,
+  ``CORE_PERIOD=1000``) with a final DEF equal byte for byte to run r18's.

@@ -59,11 +59,16 @@ r17    2026-12-22  draft    sign-off      +107.1  0        +12.3   3 listed   0 
 r17    2026-12-22  draft    route         +104.4  0        +12.5   n/a        n/a    n/a         skew limit 30 ps: skew 32.9 ps, 64.60 mW own
 r17    2026-12-22  97a01a1  sign-off      +109.5  0        +10.5   2 listed   0      8,879       release layout: 64.24 mW, 674 hold cells, recorded
 r18    2026-12-22  5d1d291  sign-off      +109.5  0        +10.5   2 listed   0      8,879       release 3.0, clean checkout: PASS, own checks too
+r19    2026-12-22  49b751b  placement     +9.2    0        n/a     n/a        n/a    n/a         release 3.0's placement at 0.9 ns: 16 under +45 ps
+r19    2026-12-22  49b751b  sign-off      +9.5    0        +10.5   n/a        n/a    8,879       release 3.0's layout at 0.9 ns: 35 under +45 ps (own)
+r19    2026-12-22  49b751b  placement     +54.7   0        n/a     n/a        n/a    n/a         release 3.0's RTL laid out at 0.9 ns
+r20    2026-12-22  49b751b  sign-off      +82.5   0        +12.7   1 listed   0      8,886       0.9 ns layout: both grades PASS but record
+r20    2026-12-22  49b751b  sign-off      +82.5   0        +12.7   1 listed   0      8,886       --record of both configurations: PASS
 =====  ==========  =======  ============  ======  =======  ======  =========  =====  ==========  ============================================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`,
 :doc:`r04_first_route`, :doc:`r05_signoff`, :doc:`r07_code_revision_route`, :doc:`r08_signoff`, :doc:`r09_release`, :doc:`r10_grid`, :doc:`r11_release`, :doc:`r12_release`, :doc:`r13_release`, :doc:`r14_release`, :doc:`r15_release`, :doc:`r16_power_breakdown`, :doc:`r17_power_cuts`,
-:doc:`r18_release`.
+:doc:`r18_release`, :doc:`r19_fast_grade_start`, :doc:`r20_fast_grade_closure`, :doc:`r21_release`.
 
 The sign-off's own record of the main figures is ``runs/signoff.csv``, written by ``signoff run --record``
 in r05, in r08 and, for the slack figures, on the layout of r09; r10 and r11 passed ``record`` against it.
