@@ -2,7 +2,8 @@
 
 `flip_decoder` is one slice of the hard-decision bit-flipping decoder of an 800G coherent DSP. It decodes
 a spatially coupled LDPC stream (4,096-bit positions, 512 checks a group, column weight 3, coupling
-memory 2) at 64 bits a cycle and 1.0 GHz. Words arrive from the demapper on the west edge and decoded
+memory 2) at 64 bits a cycle and 1.0 GHz, or 1.11 GHz (0.9 ns) in the faster speed grade, which the
+same layout serves. Words arrive from the demapper on the west edge and decoded
 positions leave for the deframer on the east edge, with a residual weight and a fallback flag for the
 chip's soft decoder. Four flipping units work on a window of five positions, with ten 64x64 register-file
 macros and seven check groups in flops. The block is built flat on ASAP7 with the metal stack cut to
@@ -10,13 +11,13 @@ M1 to M7.
 
 ![floorplan](doc/floorplan.png)
 
-Placement of release 3.0 (run r18), drawn by `flow/placement_picture.py` (`make placement-picture
+Placement of release 4.0 (run r21), drawn by `flow/placement_picture.py` (`make placement-picture
 PLACEMENT_PICTURE=doc/floorplan.png`). Data runs west to east: ingest sits at the west end, the check
 groups run west to east with the units between them, and retire sits at the east end. The memory pairs
 alternate along the north and south edges. The configuration loop, the counters, the APB registers and
 the step control share the north-west corner. Grey cells belong to no module: the scan-enable tree, the
 scan links and scan-out buffers, the two clock root buffers and the output gating of 13 ports whose
-drivers come from more than one module. The black squares are the 61 spare-cell groups. The routed
+drivers come from more than one module. The black squares are the 57 spare-cell groups. The routed
 picture of the same layout is `doc/layout.png`. `doc/eco_framing.png` (`make eco-picture
 ECO_NAME=framing` at release 2.1's commit) shows release 2.1's fix on spare group 07 of release 2.0's
 layout.
@@ -25,6 +26,7 @@ layout.
 
 | Release | Commit | Runs | What changed |
 |---|---|---|---|
+| 4.0 | v4.0 | r19, r20, r21 | a faster speed grade: one new layout, built at 0.9 ns and signed off at 0.9 ns and at 1.0 GHz; the constraints take the grade's period from `CORE_PERIOD`, and the crossing and reset bounds follow it; release 3.0's RTL (frozen at 8f32500), pins, pin order, outline, supply pins and pitch |
 | 3.0 | 5d1d291 | r16, r17, r18 | power cut from 70.7 to 64.2 mW at TT on the workload: decision write-backs without flips skipped, check rows and the units' check row banks held when they would not change; clock tree with a 30 ps skew limit, hold repaired with the kit's hold buffers; release 2.1's framing rule in the RTL (frozen at 8f32500); new full layout with release 2.1's pins, pin order, outline, supply pins and pitch |
 | 2.1 | 46a0bd5 | r15 | FRAMING_ERRORS counts misframed positions; a metal-only fix on release 2.0's routed layout: eight spares of group 07 wired, 15 nets rerouted on M2 to M5, no cell added, removed, moved or resized; masks V1 to M5 change, the base layers, V5, M6, V6 and M7 keep release 2.0's |
 | 2.0 | 8a0d76b | r13, r14 | new full layout: CORRECTED_BITS in the RTL (frozen at f5d3350), 58 spare-cell groups for metal-only fixes, port buffers, their nets and clock root buffers held at their pins, equivalence of the routed netlist with every point proved; pins, pin order, outline, supply pins and pitch of release 1.2 |
@@ -33,12 +35,15 @@ layout.
 | 1.0 | b0d11ac | r09 | first release of the revised code |
 
 Each release builds from its own commit: `git checkout COMMIT`, then `make signoff` beside the locked
-limits. `make signoff` on main builds release 3.0. Each release was signed off beside the locked bench of
+limits. `make signoff` on main builds release 4.0. Each release was signed off beside the locked bench of
 its time, and the sign-off's `lock` check compares `tb/` with the lock beside the checkout, so an older
-release passes that check only beside a lock that holds its own bench:
+release passes that check only beside a lock that holds its own bench. The lock of release 4.0 also
+holds the fast grade's limits (`signoff/flip_decoder_fast.limits.toml`), which no older release has, so
+an older release passes `lock` only beside the lock of its own time:
 
 | Release | `make signoff` at its commit builds | Locked bench it was signed off beside |
 |---|---|---|
+| 4.0 | the layout of main's RTL (frozen at 8f32500) at 0.9 ns, signed off with `signoff/flip_decoder.toml` (1.0 GHz) and `signoff/flip_decoder_fast.toml` (0.9 ns) | the bench of release 3.0 (release 2.1's patched bench), which main's `tb/` holds |
 | 3.0 | the layout of main's RTL (frozen at 8f32500) | release 2.1's patched bench, which main's `tb/` holds |
 | 2.1 | release 2.0's layout, then the metal-only ECO of `eco/framing` on it, signed off with `signoff/flip_decoder_framing.toml` (views: `make eco-views ECO_NAME=framing`) | release 2.0's bench, in 46a0bd5's `tb/`; the ECO's bench runs take the patched copy of `eco/framing/02_tb.patch`, which is the bench locked for release 3.0 |
 | 2.0 | its own layout (RTL frozen at f5d3350) | the bench of 8a0d76b's `tb/` |
@@ -47,44 +52,49 @@ release passes that check only beside a lock that holds its own bench:
 
 `eco/framing` stays in main as the record of release 2.1 and is not built from main. The hand-off views
 of each release (`make views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, resolved SDC
-of each mode) and what the chip must give the block are in the integration notes,
-`doc/integration.rst`. Release 3.0 keeps the pins, pin order, outline, supply pins, pitch and register
-map of release 2.1; its abstract equals release 2.1's pin by pin (run r18), as release 2.1's equals
-release 2.0's (run r15) and release 2.0's equals release 1.2's (run r14).
+of each mode, at both grades from release 4.0) and what the chip must give the block are in the
+integration notes, `doc/integration.rst`. Release 4.0 keeps the pins, pin order, outline, supply pins,
+pitch and register map of release 3.0; its abstract equals release 3.0's pin by pin (run r21), as
+release 3.0's equals release 2.1's (run r18), release 2.1's equals release 2.0's (run r15) and release
+2.0's equals release 1.2's (run r14).
 
 ## Targets
 
-Release 3.0 is signed off: `make signoff` from a clean checkout of its commit gives SIGNOFF PASS with
-every own check passing, and `signoff run signoff/flip_decoder.toml --release` on that build gives SIGNOFF
-PASS (run r18). How it got there, what each command checks and the open points in full are in
-[Status](doc/status.rst).
+Release 4.0 is signed off in both grades: `make signoff` from a clean checkout of its commit gives
+SIGNOFF PASS in both configurations with every own check passing, and `signoff run ... --release` of
+both on that build gives SIGNOFF PASS (run r21). How it got there, what each command checks and the open
+points in full are in [Status](doc/status.rst).
 
-The figures below are release 3.0's (run r18, commit 5d1d291), with release 2.1's (run r15,
-commit 46a0bd5) in brackets where they differ; earlier releases' are in their run records.
+The figures below are release 4.0's (run r21, commit v4.0) in the 0.9 ns grade
+(`flip_decoder_fast`) and the 1.0 GHz grade (`flip_decoder`), one layout timed at each period, with
+release 3.0's (run r18, commit 5d1d291) in brackets where they differ; earlier releases' are in their run
+records. Run r19 gives release 3.0's layout timed at 0.9 ns (+9.5 ps, 35 endpoints under the 45 ps
+target) and run r20 the closure.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | 0.9 ns grade | 1.0 GHz grade |
 |---|---|---|---|
-| Power at TT on the workload, 3 mW a memory | at most 67.0 mW (a goal of the sign-off) | 64.2 mW (70.7): memories 50.2 mW of it, 20.2 mW their Liberty part (25.7); registers 5.9, clock network 3.1 (3.4), logic 4.6; breakdown before the cuts in run r16, each cut alone in run r17 | r18, 5d1d291 |
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, 30 ps uncertainty; at least +50 ps in `func` | +109.5 ps func, +826.5 ps shift, TNS 0 (+115.8, +823.5); the cuts' clock gate enables +130.1 ps at the least | r18, 5d1d291 |
-| Setup at FF and TT | | FF +277.7 ps func, +919.0 ps shift; TT +234.7 ps func; TNS 0 | r18, 5d1d291 |
-| Hold | 8 ps uncertainty; positive at SS and FF in both modes | FF +10.5 ps both modes (+10.2), SS +25.8 ps, TT +18.9 ps; TNS 0; 674 hold buffers (release 2.0: 1,115) | r18, 5d1d291 |
-| Clock at SS | skew at most 38.8 ps, slew within 60 ps | skew 32.4 ps (38.8), slew 30.4 ps at TT by the sign-off and 38.8 ps at SS by the own check, latency 256.5 ps; clock network 3.1 mW (3.4) | r18, 5d1d291 |
-| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns | met from the mean clock arrival, port skew 13.3 ps (limit 50) | r18, 5d1d291 |
-| Threshold voltages | SLVT at most 25% of cells | SLVT 3.00%, LVT 6.66%, RVT 90.34% of 37,153 cells | r18, 5d1d291 |
-| Outline | 4:1, long edges east-west | 247.59 x 62.10 um (3.99:1), 15,375 um2, as release 2.1 | r18, 5d1d291 |
-| Signal pins | west and east only, M4 and M6; release 2.1's pins | 246 pins, all west or east; `LEF COMPARE PASS: 248 pins equal, outline 247.59 x 62.1` against release 2.1's abstract; each port's cell within 2.23 um of its pin | r18, 5d1d291 |
-| Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south, as release 2.1 | r18, 5d1d291 |
-| Routing | signals M2 to M7, nothing on M8 or M9 | 0 router and 0 DRC violations (33,682 markers in 14 rules that stock blocks break, not judged), LVS pass, GDS layer check passes | r18, 5d1d291 |
-| Hand-off Liberty | each port within 1 ps of flat timing at SS, TT and FF (own check) | all 1,212 port checks within 1 ps, largest difference 0.76 ps (`retire_weight[6]` at SS) | r18, 5d1d291 |
-| Static IR drop | 3% per rail from the chip's supply, 3 mW a macro; the block's share 1.5% | 1.18% (8.28 mV) (1.38%, 9.64 mV), at 64.2 mW (estimates) | r18, 5d1d291 |
-| Throughput | 64 cycles a position in and out | 64.00 and 64.00 | r18, 5d1d291 |
-| Equivalence | routed netlist proved equal to the RTL, no point left to simulation | the equivalence checker proves the routed netlist equal to the RTL, 2,050 of 2,050 compare points, none open or undecided, after its planted fault; the sign-off's `equiv` passes against synthesis, and its `rtl` check passes with 77 of 30,510 points on 20,000 random cycles | r18, 5d1d291 |
-| Function | release 2.1's bench; scan shift through every chain; four-state reset | 12 runs pass on the RTL, the synthesized and the final netlist from random and all-ones starts; mutants 28 of 30 and 18 of 20 (29 of 30 and 19 of 20), coverage 100% of lines and branches; scan shift 9 chains, 2,366 cycles; four-state reset passes on the RTL and the netlist; the gating check on every run with 4 planted faults | r18, 5d1d291 |
-| Spare cells | 1 to 2% of the cells, every core cell within about 20 um of a complete group | 61 groups, 732 cells: 2.0% of the 36,421 function cells (1.97% of all 37,153 cells); farthest core cell 21.90 um against the derived bound of 23 um | r18, 5d1d291 |
-| Code | no codeword of weight 8 or less over one and two positions | none up to weight 8 over one, two and three positions; lightest found weight 10 | model, 23ef696 |
-| Size | about 48,000 instances | 39,621 instances with taps and macros, spares aside (36,421 function cells, 674 of them hold buffers, 30,371 synthesized); 40,353 with the 732 spares | r18, 5d1d291 |
+| Power at TT on the workload, 3 mW a memory | at most 70.0 mW at 0.9 ns and 67.0 mW at 1.0 ns (goals of the sign-off) | 67.4 mW: memories 51.8 (21.8 of it Liberty), registers 6.5, clock network 3.6, logic 5.0 | 64.4 mW (64.2): memories 50.2 (20.2), registers 5.9, clock network 3.3 (3.1), logic 4.6 |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | at least +45 ps in `func` at 0.9 ns (+50 ps at 1.0 ns), TNS 0 | +82.5 ps func, +728.5 ps shift; every clock-gate enable +84.1 ps at the least | +182.5 ps func (+109.5), +828.5 ps shift; gate enables +184.1 ps |
+| Setup at TT and FF | | TT +151.7 ps, FF +182.5 ps func, +819.9 ps shift | TT +251.7 ps, FF +282.5 ps func, +919.9 ps shift |
+| Hold, 8 ps uncertainty | positive at SS and FF in both modes | FF +12.7 ps both modes (+10.5), SS +29.0 ps, TT +17.6 ps; APB inputs +22.7 ps at FF (own timer); 863 hold buffers (674) | the same: hold does not depend on the period |
+| Clock at SS | skew at most 35 ps, slew within 60 ps | skew 29.6 ps (32.4), slew 29.5 ps at TT by the sign-off, latency 254.2 ps; clock network 3.6 mW | the same tree; clock network 3.3 mW (3.1) |
+| Crossings and resets | bounded within one core_clk period | `set_max_delay` 900 ps in both modes | 1000 ps in both modes |
+| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns in both grades | met from the mean clock arrival, port skew 8.0 ps (13.3) | met, as at 0.9 ns |
+| Threshold voltages | SLVT at most 25% of cells | SLVT 3.09%, LVT 8.15%, RVT 88.75% of 37,109 cells (3.00%, 6.66%, 90.34% of 37,153) | one layout |
+| Throughput | 64 cycles a position in and out | 64.00 and 64.00 (workload at 0.9 ns) | 64.00 and 64.00 |
+| Static IR drop | 3% a rail from the chip's supply, 3 mW a macro; the block's share 1.5% | 1.23% (8.59 mV) at 67.4 mW | 1.18% (8.28 mV) at 64.4 mW |
+| Outline | 4:1, long edges east-west | 247.59 x 62.10 um (3.99:1), 15,375 um2, as release 3.0 | one layout |
+| Signal pins | west and east only, M4 and M6; release 3.0's pins | `LEF COMPARE PASS: 248 pins equal, outline 247.59 x 62.1` against release 3.0's abstract; each port's cell within 2.23 um of its pin | one layout |
+| Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south, as release 3.0 | one layout |
+| Routing | signals M2 to M7, nothing on M8 or M9 | 0 router and 0 DRC violations (33,285 markers in 14 rules that stock blocks break, not judged), LVS pass, GDS layer check passes; detailed route 11.3 s on 8 threads against the router's limit of 2,400 s | one layout |
+| Hand-off Liberty | each port within 1 ps of flat timing at SS, TT and FF (own check) | all 1,212 port checks within 1 ps, largest difference 0.77 ps (`retire_last`, clock to output at SS) | one set of models |
+| Equivalence | routed netlist proved equal to the RTL, no point left to simulation | the equivalence checker proves the routed netlist equal to the RTL, 2,050 of 2,050 compare points, none open or undecided, after its planted fault; the sign-off's `equiv` passes against synthesis, and its `rtl` check passes with 74 of 30,510 points on 20,000 random cycles | one netlist |
+| Function | release 3.0's bench; scan shift through every chain; four-state reset | 12 runs pass on the RTL, the synthesized and the final netlist from random and all-ones starts (at 1.0 ns, as the bench runs in both configurations); at 0.9 ns 11 of 12 runs pass and `core_reset` fails (open points); mutants 28 of 30 and 18 of 20, coverage 100% of lines and branches; scan shift 9 chains, 2,366 cycles; four-state reset on the RTL and the netlist; the gating check, the banks' power-up check, the snapshot age and a core reset in flight pass, each with its planted faults | the same runs |
+| Spare cells | 1 to 2% of the cells, every core cell within about 20 um of a complete group | 57 groups, 684 cells: 1.88% of the 36,425 function cells (release 3.0: 61 groups, 2.01%); farthest core cell 21.98 um against the derived bound of 23 um | one layout |
+| Code | no codeword of weight 8 or less over one and two positions | none up to weight 8 over one, two and three positions; lightest found weight 10 (model, 23ef696) | |
+| Size | about 48,000 instances | 39,625 instances with taps and macros, spares aside (36,425 function cells, 863 of them hold buffers, 30,413 synthesized); 40,309 with the 684 spares | one layout |
 
-Short excerpts of the sign-off reports are in `runs/r18_release.rst` and the earlier release records.
+Short excerpts of the sign-off reports are in `runs/r21_release.rst` and the earlier release records.
 Figures come from the runs in `runs/runs.rst`, each with its commit. Memory timing and power rest on
 the macros' typical-only view, so the figures that depend on them (memory paths, power, IR drop, supply
 currents) are estimates.
@@ -93,16 +103,26 @@ currents) are estimates.
 
 Each point is given in full, with its run and commit, in [Status](doc/status.rst), Open points.
 
-- The power figure holds for the workload's error rate and default thresholds; with many flips most
-  decision writes are taken again (r16 to r18).
-- Wastes of 0.2 mW or less each were not cut, and the larger clock-tree clusters were not kept (r17).
-- The sign-off's mutants 24 and 104 fall in the new gate enables and cannot be seen at the ports; own
-  checks kill them, and mutants 10 and 97 survive as before with written reasons (r18).
-- The spares are 2.0% of the function cells, at the top of the 1 to 2% range, since the layout has
-  three more dense bins than release 2.0 (r18).
-- The detailed route relies on the router's time limit of 2,400 s (r13 on).
+- The bench runs at the design's 1.0 ns in the sign-off of both grades. At 0.9 ns (`make bench-fast`)
+  11 of its 12 runs pass, and `core_reset` stops at its watchdog, because the locked bench waits in ns
+  after each core reset in traffic and its source runs dry before the last one (review case 61, r20,
+  r21). This miss cannot stand in `tb/pending`, which is locked and the sign-off's only list, and
+  `make bench-fast` runs beside `make signoff`, not in it.
+- After an APB reset, a counter read in the first 6 `pclk` cycles may return the last snapshot from
+  before the reset; the interface now states it (review case 63).
+- The 0.9 ns grade needs a chip feed of at most 109 mohm to each line of the column, against 114 mohm
+  at 1.0 GHz (review case 62, r21).
+- The power figures hold for the workload's error rate and default thresholds; with many flips most
+  decision writes are taken again (r16 to r18, r21).
+- Wastes of 0.2 mW or less each were not cut, and the larger clock-tree clusters were not kept (r17);
+  at 0.9 ns they were judged from r17's figures and not run again (r20).
+- The sign-off's mutants 24 and 104 fall in the gate enables and cannot be seen at the ports. The
+  gating check and the banks' power-up check kill them, and `make signoff` runs both with their planted
+  faults (r21). Mutants 10 and 97 survive as before with written reasons.
+- The detailed route keeps the router's time limit of 2,400 s as a guard; release 4.0 routed in 11.3 s
+  (r20).
 - Review cases 36, 38 and 43 on the spares stay open; 35 was not met in release 2.1.
-- The sign-off's `rtl` check rests 77 of 30,510 compare points on random cycles (r18).
+- The sign-off's `rtl` check rests 74 of 30,510 compare points on random cycles (r20, r21).
 - The lightest codewords have weight 10, and five errors on half of one can retire silently (model, 23ef696).
 - The fallback case keeps 32 errors on position 4, because 35 to 49 errors flip a correct bit of position 2.
 - The chip keeps about 10.5 mV of the 3%, and the memories' own M4 rails carry part of the block's drop.
@@ -113,17 +133,21 @@ Each point is given in full, with its run and commit, in [Status](doc/status.rst
   run with the views was checked.
 - The RTL's parallel-prefix carry trees are not in the netlist, which synthesis maps as it chooses.
 - The IR figures come from OpenROAD's solver, since the router's own reads about 20% more (r10).
-- The block has 39,621 instances without the spares against the estimate of 48,000 (r18).
+- The block has 39,625 instances without the spares against the estimate of 48,000 (r20).
 
 ## Use
 
-The test command is `make ci`. It runs the model's checks, the sign-off's early checks, the gating check
-on every bench run, synthesis and the layout through placement with their checks, and ends with a line
-`N passed, N failed`. `make` builds every result into `build/`, and `make signoff` builds the routed
-layout, runs the whole sign-off and the own checks. `make power POWER_STAGE=3_place|4_cts|6_final` gives
-the project's own power of a stage on the workload with its breakdown. Only the verdict SIGNOFF PASS of the
-installed sign-off command `signoff` counts as signed off. [Status](doc/status.rst), Checks, lists what
-each command runs, and [Tools](tools/README.rst) lists the tools and the steps they run.
+The test command is `make ci`. It runs the model's checks, the sign-off's function checks and the fast
+configuration's lock and design checks, the gating check on every bench run, synthesis and the layout
+through placement with their checks and the early sign-off of both configurations, and ends with a
+line `N passed, N failed`. `make` builds every result into `build/`, and `make signoff` builds the
+routed layout at 0.9 ns, runs the whole sign-off in both configurations and the own checks. The
+constraints read the core clock's period in ps from `CORE_PERIOD`, which the build sets to 900.
+`make power POWER_STAGE=3_place|4_cts|6_final POWER_PERIOD=900|1000` gives the project's own power of a
+stage on the workload at that period with its breakdown, and `make setup-classes SETUP_STAGE=...` the
+setup endpoints of a stage by module and path class. Only the verdict SIGNOFF PASS of the installed
+sign-off command `signoff` counts as signed off. [Status](doc/status.rst), Checks, lists what each
+command runs, and [Tools](tools/README.rst) lists the tools and the steps they run.
 
 ## Contents
 
@@ -139,6 +163,6 @@ each command runs, and [Tools](tools/README.rst) lists the tools and the steps t
 | `flow/` | seven-layer stack set-up, floorplan, pins, macros, power grid, scan, spare cells, placement, routing, ECO and view scripts |
 | `tools/` | synthesis script, make includes and notes of the tools |
 | `checks/` | own checks of what the sign-off does not measure |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configurations of both speed grades, their shared part and the locked limits |
 | `doc/` | specification, interface, design review, integration notes, status and open points, floorplan and routed pictures |
 | `runs/` | table of runs and a record of each run that decided something |
