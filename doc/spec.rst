@@ -1220,6 +1220,11 @@ after scan, the tree and repair (1,115 of them hold buffers), 696 spare cells
 in 58 groups, 3,190 taps and 10 macros: 40,342 instances, or 39,646 without
 the spares, which serve later fixes and do not count toward the estimate. That
 is about 8,400 short of 48,000. The spares are 1.9% of the function cells.
+Release 4.0 (run r21), laid out at 0.9 ns, holds 30,413 synthesized cells,
+36,425 function cells (863 of them hold buffers), 684 spare cells in 57
+groups, 3,190 taps and 10 macros: 40,309 instances, or 39,625 without the
+spares. Its spares are 1.88% of the function cells (release 3.0: 732 in 61
+groups, 2.01%).
 
 
 Floorplan

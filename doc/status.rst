@@ -2,7 +2,7 @@
 Status
 ======
 
-Release 4.0 (run r21) adds a speed grade with ``core_clk`` at 0.9 ns to the 1.0 GHz grade, on one new
+Release 4.0 (commit 3ae5bf5, run r21) adds a speed grade with ``core_clk`` at 0.9 ns to the 1.0 GHz grade, on one new
 layout that is signed off in both: ``signoff/flip_decoder.toml`` at 1.0 ns and
 ``signoff/flip_decoder_fast.toml`` at 0.9 ns, which share ``signoff/flip_decoder_common.toml``. The
 constraints take the grade's period from ``CORE_PERIOD``, and the layout is built at 0.9 ns. The RTL is
@@ -41,9 +41,11 @@ plan and the run record r15 the figures, which the README's targets table lists.
 Release 4.0
 ===========
 
-Release 4.0 is built from a clean checkout of its commit with ``make signoff``, which runs the whole
-sign-off in both configurations and the own checks, and ``signoff run ... --release`` of both on the
-same build (run r21). ``runs/signoff.csv`` holds the rows of both configurations, written with
+Release 4.0 was signed off from a clean checkout of its commit 3ae5bf5, in an empty build folder beside
+the locked limits, with ``make signoff`` (exit 0, SIGNOFF PASS with 29 passed in each configuration,
+every own check passing, 51 min) and ``signoff run ... --release`` of both configurations on the same
+build (SIGNOFF PASS each). The results are in run record r21, whose final DEF equals the working build's
+of run r20 byte for byte. ``runs/signoff.csv`` holds the rows of both configurations, written with
 ``--record`` in run r20. The fast configuration holds the workload's power at 0.9 ns to 70.0 mW with a
 goal on ``power_mw`` and runs the workload for power at 0.9 ns; both hold the block's IR drop to 1.5%.
 
@@ -251,6 +253,10 @@ Verification
   review*, case 61, run r20). The bench is locked, so the run must be sized in words where the bench is
   kept. The workload at 0.9 ns passes, with 64 cycles a position in and out. The sign-off takes one
   list of open items, the locked ``tb/pending``, so this miss stands here and in the README.
+- The own testbenches ``reset_x_tb``, ``scan_shift_tb``, ``snapshot_age_tb`` and ``reset_in_flight_tb``
+  connect the block with the same port list, and ``checks/gate_enables.tcl`` loads the layout with the
+  same dozen lines as ``checks/eco_paths.tcl``. Each runs on its own with its own inputs, and the shared
+  part is only that hookup or load, so it was left in each file.
 - Mutants 10 and 97 survive and have written reasons in *Testbench*, Mutants that cannot be observed,
   instead of tests. The mutant check catches 29 of 30 mutants of the whole design and 19 of 20 of the
   control logic (run r14, commit 8a0d76b).

@@ -64,6 +64,8 @@ r19    2026-12-22  49b751b  sign-off      +9.5    0        +10.5   n/a        n/
 r19    2026-12-22  49b751b  placement     +54.7   0        n/a     n/a        n/a    n/a         release 3.0's RTL laid out at 0.9 ns
 r20    2026-12-22  49b751b  sign-off      +82.5   0        +12.7   1 listed   0      8,886       0.9 ns layout: both grades PASS but record
 r20    2026-12-22  49b751b  sign-off      +82.5   0        +12.7   1 listed   0      8,886       --record of both configurations: PASS
+r21    2026-12-22  bdb814c  sign-off      +82.5   0        +12.7   1 listed   0      8,886       rehearsal, clean checkout: both PASS, own checks too
+r21    2026-12-22  3ae5bf5  sign-off      +82.5   0        +12.7   1 listed   0      8,886       release 4.0, clean checkout: both PASS, --release too
 =====  ==========  =======  ============  ======  =======  ======  =========  =====  ==========  ============================================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`,
@@ -75,7 +77,9 @@ in r05, in r08 and, for the slack figures, on the layout of r09; r10 and r11 pas
 The ECO's rows (``flip_decoder_eco``) were written in r12 on the working build, and r12's release runs
 passed ``record`` against them. Release 2.0's rows were written in r13 on the working build and replace
 release 1.1's, and written again in r14 for its final layout; the ECO's rows stay as release 1.2's record.
-Release 2.1's rows (``flip_decoder_framing``) were written in r15 on the working build. The ECO rows of
+Release 2.1's rows (``flip_decoder_framing``) were written in r15 on the working build. Release 4.0's
+rows replace release 3.0's ``flip_decoder`` rows and add ``flip_decoder_fast``, both written in r20 on
+the working build; r21 passed ``record`` against them. From r19 on, slack is at 0.9 ns. The ECO rows of
 r15 give the ECO route's overflow, and their area is release 2.0's, since no cell changes. For r07 the
 area is the synthesized cells and macros, and "listed" counts
 gcell edges over their layer reserve in gcells that hold no cell, which the global route check

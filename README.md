@@ -26,7 +26,7 @@ layout.
 
 | Release | Commit | Runs | What changed |
 |---|---|---|---|
-| 4.0 | v4.0 | r19, r20, r21 | a faster speed grade: one new layout, built at 0.9 ns and signed off at 0.9 ns and at 1.0 GHz; the constraints take the grade's period from `CORE_PERIOD`, and the crossing and reset bounds follow it; release 3.0's RTL (frozen at 8f32500), pins, pin order, outline, supply pins and pitch |
+| 4.0 | 3ae5bf5 | r19, r20, r21 | a faster speed grade: one new layout, built at 0.9 ns and signed off at 0.9 ns and at 1.0 GHz; the constraints take the grade's period from `CORE_PERIOD`, and the crossing and reset bounds follow it; release 3.0's RTL (frozen at 8f32500), pins, pin order, outline, supply pins and pitch |
 | 3.0 | 5d1d291 | r16, r17, r18 | power cut from 70.7 to 64.2 mW at TT on the workload: decision write-backs without flips skipped, check rows and the units' check row banks held when they would not change; clock tree with a 30 ps skew limit, hold repaired with the kit's hold buffers; release 2.1's framing rule in the RTL (frozen at 8f32500); new full layout with release 2.1's pins, pin order, outline, supply pins and pitch |
 | 2.1 | 46a0bd5 | r15 | FRAMING_ERRORS counts misframed positions; a metal-only fix on release 2.0's routed layout: eight spares of group 07 wired, 15 nets rerouted on M2 to M5, no cell added, removed, moved or resized; masks V1 to M5 change, the base layers, V5, M6, V6 and M7 keep release 2.0's |
 | 2.0 | 8a0d76b | r13, r14 | new full layout: CORRECTED_BITS in the RTL (frozen at f5d3350), 58 spare-cell groups for metal-only fixes, port buffers, their nets and clock root buffers held at their pins, equivalence of the routed netlist with every point proved; pins, pin order, outline, supply pins and pitch of release 1.2 |
@@ -65,7 +65,7 @@ SIGNOFF PASS in both configurations with every own check passing, and `signoff r
 both on that build gives SIGNOFF PASS (run r21). How it got there, what each command checks and the open
 points in full are in [Status](doc/status.rst).
 
-The figures below are release 4.0's (run r21, commit v4.0) in the 0.9 ns grade
+The figures below are release 4.0's (run r21, commit 3ae5bf5) in the 0.9 ns grade
 (`flip_decoder_fast`) and the 1.0 GHz grade (`flip_decoder`), one layout timed at each period, with
 release 3.0's (run r18, commit 5d1d291) in brackets where they differ; earlier releases' are in their run
 records. Run r19 gives release 3.0's layout timed at 0.9 ns (+9.5 ps, 35 endpoints under the 45 ps
