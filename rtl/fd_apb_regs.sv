@@ -3,7 +3,6 @@ module fd_apb_regs #(
   parameter int UNITS = fd_pkg::UNITS
 ) (
   input  logic pclk,
-  input  logic rst_async_n,
   input  logic rst_sync_n,
 
   // APB
@@ -59,9 +58,8 @@ module fd_apb_regs #(
   assign writable = (word == WORD_UNIT_THRESHOLD) || (word == WORD_FALLBACK_THRESHOLD);
   assign error = out_of_range || (pwrite && !writable);
 
-  // Only the synchronous reset copy may reach register inputs. pready also falls with the
-  // asynchronous copy, so the two cycles between them see the bus stall while writes still land
-  // before the clear.
+  // Only the synchronous reset copy reaches register inputs and pready, so a transfer completes only
+  // on an edge before the clear, and pready changes only after a pclk edge.
   assign access = psel & penable & rst_sync_n;
   assign write_unit_threshold = access & pwrite & (word == WORD_UNIT_THRESHOLD);
   assign write_fallback_threshold = access & pwrite & (word == WORD_FALLBACK_THRESHOLD);
@@ -109,6 +107,6 @@ module fd_apb_regs #(
   end
 
   // READY
-  assign pready = rst_async_n & rst_sync_n;
+  assign pready = rst_sync_n;
 
 endmodule

@@ -5,7 +5,6 @@ module fd_core
   parameter int UNITS = fd_pkg::UNITS
 ) (
   input  logic clk,
-  input  logic rst_async_n,
   input  logic rst_sync_n,
   input  logic scan_en,
   input  logic scan_mode,
@@ -134,7 +133,7 @@ module fd_core
     .update(agent_update[0])
   );
 
-  assign ingest_ready = ingest_ready_q & rst_async_n & rst_sync_n;
+  assign ingest_ready = ingest_ready_q & rst_sync_n;
 
   // FLIPPING UNITS
   for (genvar unit = 1; unit <= UNITS; unit++) begin : g_unit
@@ -259,7 +258,6 @@ module fd_core
   ) u_retire (
     .clk(clk),
     .scan_en(scan_en),
-    .rst_async_n(rst_async_n),
     .rst_sync_n(rst_sync_n),
     .advance(advance[ADVANCE_RETIRE]),
     .s4(step[4]),

@@ -3,8 +3,7 @@ module fd_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst_async_n,   // asserted at once, released on the second edge
-  output logic rst_sync_n     // rst_async_n two edges later, both ways
+  output logic rst_sync_n     // asserted on the second edge after rst_n falls, released on the fourth after it rises
 );
 
   logic [1:0] release_stages;
@@ -25,13 +24,6 @@ module fd_reset_sync (
   end
 
   // TEST BYPASS
-  fd_test_mux u_async_bypass (
-    .scan_mode(scan_mode),
-    .test_value(rst_n),
-    .value(release_stages[1]),
-    .selected(rst_async_n)
-  );
-
   fd_test_mux u_sync_bypass (
     .scan_mode(scan_mode),
     .test_value(rst_n),

@@ -7,7 +7,6 @@ module fd_retire
 ) (
   input  logic clk,
   input  logic scan_en,
-  input  logic rst_async_n,
   input  logic rst_sync_n,
   input  logic advance,
   // Stage control words are passed whole, and each block reads only its own fields.
@@ -196,7 +195,7 @@ module fd_retire
   end
 
   // PORTS
-  assign retire_valid = output_valid & rst_async_n & rst_sync_n;
+  assign retire_valid = output_valid & rst_sync_n;
   assign retire_data = output_beat.data;
   assign retire_last = output_beat.last & output_valid;
   assign retire_weight = output_beat.weight & {10{output_valid}};
@@ -215,7 +214,7 @@ module fd_retire
       fallback_event <= pop & output_beat.last & output_beat.fallback;
   end
 
-  assign fallback = fallback_event & rst_async_n & rst_sync_n;
+  assign fallback = fallback_event & rst_sync_n;
 
   // POSITION DIFFERENCE COUNT
   // Each push adds the beat's column count to the position's running count, which restarts at the

@@ -55,9 +55,7 @@ module flip_decoder #(
       status_used[FIRST_FLIPS_WORD + unit] = 1'b0;
   endfunction
 
-  logic core_rst_async_n;
   logic core_rst_sync_n;
-  logic apb_rst_async_n;
   logic apb_rst_sync_n;
   logic [11:0] unit_threshold;
   logic [9:0] fallback_threshold;
@@ -81,7 +79,6 @@ module flip_decoder #(
     .clk(core_clk),
     .rst_n(core_rst_n),
     .scan_mode(scan_mode),
-    .rst_async_n(core_rst_async_n),
     .rst_sync_n(core_rst_sync_n)
   );
 
@@ -89,7 +86,6 @@ module flip_decoder #(
     .clk(pclk),
     .rst_n(presetn),
     .scan_mode(scan_mode),
-    .rst_async_n(apb_rst_async_n),
     .rst_sync_n(apb_rst_sync_n)
   );
 
@@ -98,7 +94,6 @@ module flip_decoder #(
     .UNITS(UNITS)
   ) u_core (
     .clk(core_clk),
-    .rst_async_n(core_rst_async_n),
     .rst_sync_n(core_rst_sync_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
@@ -160,7 +155,6 @@ module flip_decoder #(
     .UNITS(UNITS)
   ) u_registers (
     .pclk(pclk),
-    .rst_async_n(apb_rst_async_n),
     .rst_sync_n(apb_rst_sync_n),
     .psel(psel),
     .penable(penable),

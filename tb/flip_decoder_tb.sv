@@ -322,8 +322,9 @@ module flip_decoder_tb;
     if (!in_reset) reset_cycles = 0;
     else if (reset_cycles < 1_000_000) reset_cycles++;
 
-    // handshakes low in reset
-    if (checks_on && (in_reset || (release_cycles <= 3 && !scan_mode))) begin
+    // handshakes low in reset, from the second rising edge after core_rst_n falls (the registers
+    // clear on the third), and for three cycles after the release
+    if (checks_on && ((in_reset && (reset_cycles >= 3 || scan_mode)) || (!in_reset && release_cycles <= 3 && !scan_mode))) begin
       if (ingest_ready !== 1'b0) report_error($sformatf("ingest_ready is %b in core reset (release cycle %0d)", ingest_ready, release_cycles));
       if (retire_valid !== 1'b0) report_error($sformatf("retire_valid is %b in core reset (release cycle %0d)", retire_valid, release_cycles));
       if (fallback !== 1'b0) report_error($sformatf("fallback is %b in core reset (release cycle %0d)", fallback, release_cycles));
@@ -440,12 +441,16 @@ module flip_decoder_tb;
 
   // APB SIDE MONITOR
   int apb_release_cycles = 0;
+  int apb_reset_cycles = 0;
 
   always @(negedge pclk) begin
     if (presetn !== 1'b1) begin
       apb_release_cycles = 0;
-      if (checks_on && pready !== 1'b0) report_error($sformatf("pready is %b in APB reset", pready));
+      if (apb_reset_cycles < 1_000_000) apb_reset_cycles++;
+      if (checks_on && (apb_reset_cycles >= 3 || scan_mode) && pready !== 1'b0)
+        report_error($sformatf("pready is %b in APB reset", pready));
     end else begin
+      apb_reset_cycles = 0;
       apb_release_cycles++;
       if (checks_on && apb_release_cycles <= 3 && !scan_mode && pready !== 1'b0)
         report_error($sformatf("pready is %b %0d cycles after the APB reset released", pready, apb_release_cycles));
@@ -742,14 +747,18 @@ module flip_decoder_tb;
     #(core_period * 0.25);
   endtask
 
+  // Outside scan mode a core_clk output changes only after a core_clk edge, also at a reset.
   task automatic assert_core_reset();
+    logic [2:0] outputs_before;
     core_edge_quarter();
+    outputs_before = {ingest_ready, retire_valid, fallback};
     core_rst_n = 1'b0;
     core_in_reset = 1;
     core_reset_time = $realtime;
     #0.01;
-    if (ingest_ready !== 1'b0 || retire_valid !== 1'b0 || fallback !== 1'b0)
-      report_error($sformatf("handshake outputs not low at once in core reset (%b %b %b)", ingest_ready, retire_valid, fallback));
+    if (!scan_mode && {ingest_ready, retire_valid, fallback} !== outputs_before)
+      report_error($sformatf("handshake outputs moved at once with core_rst_n (%b to %b)", outputs_before,
+                             {ingest_ready, retire_valid, fallback}));
   endtask
 
   task automatic release_core_reset();
@@ -760,12 +769,14 @@ module flip_decoder_tb;
   endtask
 
   task automatic assert_apb_reset();
+    logic ready_before;
     @(posedge pclk);
     #2.5;
+    ready_before = pready;
     presetn = 1'b0;
     apb_in_reset = 1;
     #0.01;
-    if (pready !== 1'b0) report_error("pready not low at once in APB reset");
+    if (!scan_mode && pready !== ready_before) report_error("pready moved at once with presetn");
     reg_unit = UNIT_DEFAULT;
     reg_fallback = FALLBACK_DEFAULT;
   endtask
@@ -1075,8 +1086,8 @@ module flip_decoder_tb;
       trigger_column = columns[i];
       wait (trigger_hit);
       $display("INFO core reset after ingest column %0d", columns[i]);
-      core_reset_in_traffic(400.0, 1);
-      #300.0;
+      core_reset_in_traffic(400.0 * core_period, 1);
+      #(300.0 * core_period);
       read_check(REG_CONFIG);
       read_all_counters();
     end
