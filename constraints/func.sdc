@@ -80,9 +80,12 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 if {$scan_en_free} {
     # The layout flow times the chains at the functional clocks, so that their ends get hold repair. A free
-    # scan_en is timed on core_clk alone, and its pclk loads are then bounded as a crossing.
+    # scan_en is timed against each domain's clock, as in shift mode, so that its loads in both domains get
+    # hold repair.
     set_input_delay {*}$core -max 500 [concat $core_scan_in [get_ports scan_en]]
     set_input_delay {*}$core -min 0 [concat $core_scan_in [get_ports scan_en]]
+    set_input_delay {*}$apb -max 5000 -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
     set_output_delay {*}$core -max 500 $core_scan_out
     set_output_delay {*}$core -min 0 $core_scan_out
     set_input_delay {*}$apb -max 5000 [get_ports {scan_in[8]}]

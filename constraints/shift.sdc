@@ -33,8 +33,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # TEST CONTROLS
 # Shift mode takes the resets from the ports, past their synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
-# Every flop takes its scan input while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
 
 # resets held released by the tester
 set_case_analysis 1 [get_ports {core_rst_n presetn}]
@@ -62,6 +60,21 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 
+# SCAN ENABLE
+# scan_en is a tester input with the tester's budget, not a constant: held at 1, it would decide every
+# clock gate through the gate's test enable, the timer would then pass no clock edge through the gates,
+# and the flops behind them, with their chain links and chain ends, would go untimed. Each domain's flops
+# take it against their own clock. The tester drives both clocks and scan_en from one timing set, so
+# a change launched against one clock and caught in the other domain must arrive within one tester
+# period, as it does against the domain's own clock. That bound replaces the functional crossing bound
+# on the two mixed pairs, whose hold is false with the crossings'.
+set_input_delay {*}$core -max 5000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$apb -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
 # CORE PORTS
 set core_inputs [get_ports {ingest_valid ingest_data* ingest_last retire_ready}]
 set core_outputs [get_ports {ingest_ready retire_valid retire_data* retire_last retire_weight* fallback}]
@@ -79,8 +92,9 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # CROSSINGS
-# The functional crossings keep their bound, though no chain crosses clocks, because the two clock trees
-# are not balanced against each other.
+# With scan_en free, the functional paths are timed here at the tester's clocks too. The functional
+# crossings keep their bound, though no chain crosses clocks, because the two clock trees are not
+# balanced against each other.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
