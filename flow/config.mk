@@ -104,11 +104,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The tree is built of LVT buffers, which took the latest flop's clock at SS
 # from 412 to 342 ps against the RVT family that it picks on its own. Only the
 # root nets keep the double-spacing rule, because ruled nets took scarce M6
-# tracks at group 3. Without a skew limit the builder balanced the registers
-# to 50.5 ps at sign-off on release 3.0's first layout; a limit of 30 ps, of
-# which it keeps 38 ps back for routing, gave 32.9 ps (run r17).
+# tracks at group 3. The skew limit holds the routed tree under the 35 ps at
+# SS of the specification. The builder keeps about 21 ps of it back for
+# routing and may spend what is left on skew on purpose: with 30 ps it did, and
+# the routed registers spread over 39.4 ps; with 25 ps nothing was left, the
+# tree came out at 9 ps and the routed registers at 20.1 ps (run r22).
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only -max_skew 30 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only -max_skew 25 \
   -buf_list {$(CLOCK_BUFFERS)}
 export SETUP_SLACK_MARGIN = 0
 # Hold is repaired to 12 ps, so that the block keeps 4 to 6 ps in hand for
