@@ -182,17 +182,18 @@ all: $(ALL_TARGETS)
 
 # SIGN-OFF
 # The one layout, built at the 0.9 ns grade, is signed off in both configurations: the 1.0 GHz grade
-# (signoff/flip_decoder.toml) and the 0.9 ns grade (signoff/flip_decoder_fast.toml). The own checks
-# then run on its netlist, parasitics and views: scan shift, four-state reset, SLVT share, clock tree at
-# SS and FF, Liberty views against flat timing after their planted fault, the split of each grade's IR
-# drop by layer after its planted fault, the spare groups and the ports' cells of the routed layout,
-# equivalence of the routed netlist with every compare point proved, after its planted fault, the
+# (signoff/flip_decoder.toml) and the 0.9 ns grade (signoff/flip_decoder_fast.toml). The own checks then
+# run on its netlist, parasitics and views: scan shift, four-state reset after its planted fault (a
+# power-up APB reset of one pclk edge), SLVT share, clock tree at SS and FF with its skew bound of 35 ps after
+# its planted fault, Liberty views against flat timing after their planted fault, the split of each
+# grade's IR drop by layer after its planted fault, the spare groups and the ports' cells of the routed
+# layout, equivalence of the routed netlist with every compare point proved, after its planted fault, the
 # gating check and the banks' power-up check with their planted faults (these two kill the sign-off's
-# surviving mutants 24 and 104 in the gate enables), every kind of gate enable at SS at both periods and
-# at FF, the counter snapshot's age and a core reset with counts in flight at both periods, the supply
-# feed of each grade, each with its planted fault, and the power of the routed layout on the workload at
-# both periods (with its planted fault) and on the merge run. The bench at 0.9 ns (bench-fast) runs
-# beside it, because its core_reset run fails for a reason of the locked bench.
+# surviving mutants 22 and 103 in the gate enables), every kind of gate enable at SS at both periods and
+# at FF, the counter snapshot's age, a core reset with counts in flight and resets between clock edges at
+# both periods, the supply feed of each grade, each with its planted fault, the bench's runs at 0.9 ns
+# (the sign-off runs them at the design's 1.0 ns) with its planted fault, and the power of the routed
+# layout on the workload at both periods (with its planted fault) and on the merge run.
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 
 signoff: gds gds-test views
@@ -201,6 +202,9 @@ signoff: gds gds-test views
 	signoff run $(SIGNOFF_FAST_CONFIG) || status=$$?; \
 	$(MAKE) --no-print-directory scan-shift four-state slvt-share clock-tree \
 	  DEF=$(FINAL_DEF) NETLIST=build/checks/netlist/6_final.v SPEF=$(LAYOUT_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory four-state-test || status=1; \
+	$(MAKE) --no-print-directory clock-tree-test \
+	  DEF=$(FINAL_DEF) SPEF=$(LAYOUT_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory clock-tree CLOCK_CORNER=FF \
 	  DEF=$(FINAL_DEF) SPEF=$(LAYOUT_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory liberty-check-test || status=1; \
@@ -216,6 +220,9 @@ signoff: gds gds-test views
 	$(MAKE) --no-print-directory snapshot-age snapshot-age-test reset-in-flight reset-in-flight-test || status=1; \
 	$(MAKE) --no-print-directory snapshot-age SNAPSHOT_PERIOD_NS=1.0 || status=1; \
 	$(MAKE) --no-print-directory reset-in-flight RESET_PERIOD_NS=1.0 || status=1; \
+	$(MAKE) --no-print-directory reset-edges reset-edges-test || status=1; \
+	$(MAKE) --no-print-directory reset-edges RESET_EDGES_PERIOD_NS=1.0 || status=1; \
+	$(MAKE) --no-print-directory bench-fast bench-fast-test || status=1; \
 	$(MAKE) --no-print-directory supply-feed supply-feed-test || status=1; \
 	$(MAKE) --no-print-directory supply-feed SUPPLY_RUN=build/signoff/flip_decoder || status=1; \
 	$(MAKE) --no-print-directory power power-test POWER_STAGE=6_final POWER_PERIOD=900 || status=1; \

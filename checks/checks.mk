@@ -21,7 +21,8 @@ CLOCKS ?= propagated
 
 # LIMITS
 MAX_SLVT_PCT ?= 25
-MAX_SKEW_PCT ?= 10
+# clock skew at the flip-flops at SS, in ps (Flip decoder specification, Speed grades)
+MAX_SKEW_PS ?= 35
 
 # PLATFORM VIEWS
 CHECK_LEFS = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -36,7 +37,8 @@ KIT_MODELS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard \
   $(CHECKS_PLATFORM)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v)) $(CHECKS_PLATFORM)/verilog/stdcell/empty.v
 CELL_MODELS = $(CHECKS_BUILD)/cells/asap7_cells.v
 
-.PHONY: checks scan-shift four-state four-state-rtl four-state-netlist slvt-share clock-tree check-faults
+.PHONY: checks scan-shift four-state four-state-rtl four-state-test four-state-netlist slvt-share clock-tree clock-tree-test \
+  check-faults
 
 checks: scan-shift four-state slvt-share clock-tree
 
@@ -62,11 +64,20 @@ scan-shift: $(NETLIST) $(CELL_MODELS)
 	  --work $(CHECKS_BUILD)/scan-shift/$(notdir $(basename $(NETLIST))) $(CELL_MODELS) sim/fakeregfile_64x64.sv
 
 # FOUR-STATE RESET
+RESET_X_ARGS ?=
 four-state: four-state-rtl four-state-netlist
 
 four-state-rtl:
 	$(PYTHON3) checks/run_bench.py --simulate $(SIMULATE) --work $(CHECKS_BUILD)/four-state/rtl \
-	  --top reset_x_tb --pass-line "RESET X PASS" $(CHECK_RTL) $(sort $(wildcard sim/*.sv)) checks/reset_x_tb.sv
+	  --top reset_x_tb --pass-line "RESET X PASS" $(CHECK_RTL) $(sort $(wildcard sim/*.sv)) checks/reset_x_tb.sv \
+	  $(RESET_X_ARGS)
+
+# A power-up APB reset that spans one rising edge of pclk, shorter than the specification allows, must
+# leave pready unknown after the release.
+four-state-test:
+	! $(MAKE) --no-print-directory -f checks/checks.mk four-state-rtl CHECKS_BUILD=$(CHECKS_BUILD)/four-state-fault \
+	  RESET_X_ARGS="+apb_edges=1 +pclk_offset_ns=9.9" > $(CHECKS_BUILD)/four-state-fault.log 2>&1
+	grep -h 'reset x: pready unknown' $(CHECKS_BUILD)/four-state-fault.log
 
 GATE_NAME = $(notdir $(patsubst %/,%,$(dir $(GATE_NETLIST))))-$(notdir $(basename $(GATE_NETLIST)))
 
@@ -85,10 +96,16 @@ CLOCK_LOG = $(CHECKS_BUILD)/clock-tree/$(notdir $(basename $(DEF)))-$(CLOCKS)$(i
 clock-tree:
 	mkdir -p $(CHECKS_BUILD)/clock-tree
 	LEF_FILES="$(CHECK_LEFS)" LIBERTY_FILES="$(CHECK_LIBERTY)" CORNER=$(CLOCK_CORNER) DEF=$(DEF) SDC=constraints/func.sdc SPEF=$(SPEF) \
-	  SET_RC=$(CHECKS_PLATFORM)/setRC.tcl CLOCKS=$(CLOCKS) MAX_SKEW_PCT=$(MAX_SKEW_PCT) \
+	  SET_RC=$(CHECKS_PLATFORM)/setRC.tcl CLOCKS=$(CLOCKS) MAX_SKEW_PS=$(MAX_SKEW_PS) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) checks/clock_tree.tcl > $(CLOCK_LOG) 2>&1; \
 	status=$$?; sed -n '/^clock tree:/,$$p' $(CLOCK_LOG); grep '^Error' $(CLOCK_LOG); \
 	[ $$status -eq 0 ] && grep -qE '^CLOCK TREE (PASS|NOT JUDGED)' $(CLOCK_LOG)
+
+# The same tree held to 10 ps, which no tree of this size meets, must fail on its skew.
+clock-tree-test:
+	! $(MAKE) --no-print-directory -f checks/checks.mk clock-tree MAX_SKEW_PS=10 CHECKS_BUILD=$(CHECKS_BUILD)/clock-tree-fault \
+	  > $(CHECKS_BUILD)/clock-tree-fault.log 2>&1
+	grep -h 'skew at the flip-flops .* is above 10 ps' $(CHECKS_BUILD)/clock-tree-fault.log
 
 # FAULTS
 FAULTS = $(CHECKS_BUILD)/faults
@@ -147,20 +164,14 @@ MODE ?= func
 ECO_RECORD ?=
 ECO_PATHS_LOG = $(CHECKS_BUILD)/eco-paths/$(MODE)-$(CLOCK_CORNER).log
 
-# In shift, scan_en is left free: held at 1 it closes the clock gates' paths to the timer, and the gated
-# flops of a chain link would go untimed. EXTRA_SDC is sourced after the constraints.
-ECO_PATHS_SDC = $(if $(filter shift,$(MODE)),$(CHECKS_BUILD)/eco-paths/shift_scan_en_free.sdc,constraints/$(MODE).sdc)
+# EXTRA_SDC is sourced after the constraints.
 EXTRA_SDC ?=
 
-$(CHECKS_BUILD)/eco-paths/shift_scan_en_free.sdc: constraints/shift.sdc
-	mkdir -p $(@D)
-	grep -v 'set_case_analysis 1 \[get_ports scan_en\]' $< > $@
-
 .PHONY: eco-paths eco-paths-test
-eco-paths: $(if $(filter shift,$(MODE)),$(CHECKS_BUILD)/eco-paths/shift_scan_en_free.sdc)
+eco-paths:
 	mkdir -p $(CHECKS_BUILD)/eco-paths
 	LEF_FILES="$(CHECK_LEFS)" LIBERTY_FILES="$(CHECK_LIBERTY)" CORNER=$(CLOCK_CORNER) MODE=$(MODE) DEF=$(DEF) \
-	  SDC=$(ECO_PATHS_SDC) SPEF=$(SPEF) ECO_RECORD=$(ECO_RECORD) EXTRA_SDC=$(EXTRA_SDC) \
+	  SDC=constraints/$(MODE).sdc SPEF=$(SPEF) ECO_RECORD=$(ECO_RECORD) EXTRA_SDC=$(EXTRA_SDC) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) checks/eco_paths.tcl > $(ECO_PATHS_LOG) 2>&1; \
 	status=$$?; sed -n '/^net /,$$p' $(ECO_PATHS_LOG); grep '^Error' $(ECO_PATHS_LOG); \
 	[ $$status -eq 0 ] && grep -q '^ECO PATHS PASS' $(ECO_PATHS_LOG)
@@ -371,3 +382,31 @@ supply-feed: $(SUPPLY_FEED)/supply_pin_currents.csv
 supply-feed-test: $(SUPPLY_FEED)/supply_pin_currents.csv
 	! $(COLUMN_DROP) --power-mw $(call run_figure,power_mw) --block-drop-mv 10.6 > $(SUPPLY_FEED)/fault.txt 2>&1
 	grep -h 'column drop' $(SUPPLY_FEED)/fault.txt
+
+# RESETS BETWEEN EDGES
+# A reset of each domain alone, asserted between clock edges with the handshake outputs high, at core_clk
+# RESET_EDGES_PERIOD_NS. Every output of a domain must change only on a rising edge of its clock, and the
+# handshake outputs must be 0 from the third rising edge after the port falls until the release. The
+# planted fault asserts the reset copy at once with the port, as the port gating of release 4.0 did.
+RESET_EDGES = $(CHECKS_BUILD)/reset-edges
+RESET_EDGES_PERIOD_NS ?= 0.9
+RESET_EDGES_FILES = $(sort $(wildcard sim/*.sv)) checks/reset_edges_tb.sv
+
+.PHONY: reset-edges reset-edges-test
+
+reset-edges:
+	$(PYTHON3) checks/run_bench.py --simulate $(SIMULATE) --work $(RESET_EDGES)/rtl-$(RESET_EDGES_PERIOD_NS)ns \
+	  --top reset_edges_tb --pass-line "RESET EDGES PASS" --show "ERROR|RESULT|RESET" \
+	  $(CHECK_RTL) $(RESET_EDGES_FILES) +period_ns=$(RESET_EDGES_PERIOD_NS)
+
+reset-edges-test:
+	rm -rf $(RESET_EDGES)/fault
+	mkdir -p $(RESET_EDGES)/fault/rtl
+	cp rtl/*.sv $(RESET_EDGES)/fault/rtl/
+	sed -i 's/\.value(clear_stages\[1\]),/.value(clear_stages[1] \& release_stages[1]),/' \
+	  $(RESET_EDGES)/fault/rtl/fd_reset_sync.sv
+	! cmp -s rtl/fd_reset_sync.sv $(RESET_EDGES)/fault/rtl/fd_reset_sync.sv
+	! $(PYTHON3) checks/run_bench.py --simulate $(SIMULATE) --work $(RESET_EDGES)/fault/run \
+	  --top reset_edges_tb --pass-line "RESET EDGES PASS" --show "ERROR|RESULT|RESET" \
+	  $(addprefix $(RESET_EDGES)/fault/,$(CHECK_RTL)) $(RESET_EDGES_FILES) +period_ns=$(RESET_EDGES_PERIOD_NS)
+	echo "reset edges check: the reset copy asserted at once with the port fails"

@@ -155,7 +155,7 @@ proc port_registers { clock ports } {
 }
 
 # FIGURES
-set limit_pct $::env(MAX_SKEW_PCT)
+set limit $::env(MAX_SKEW_PS)
 set failures {}
 set latencies [clock_latencies]
 set budgeted [expr { $ideal ? {} : [budgeted_ports] }]
@@ -235,10 +235,8 @@ foreach clock [all_clocks] {
   puts [format "%-9s %-9s largest clock slew %.1f ps at %s" $name "slew" $slew $slew_pin]
 
   lassign [dict get $spread registers] low high
-  set limit [expr { [get_property $clock period] * $limit_pct / 100.0 }]
   if { $high - $low > $limit } {
-    lappend failures [format "%s skew at the flip-flops %.1f ps is above %.1f ps (%s%% of the period)" \
-      $name [expr { $high - $low }] $limit $limit_pct]
+    lappend failures [format "%s skew at the flip-flops %.1f ps is above %s ps" $name [expr { $high - $low }] $limit]
   }
 }
 

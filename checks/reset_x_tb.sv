@@ -4,8 +4,8 @@ module reset_x_tb;
 
   logic core_clk = 1'b0;
   logic pclk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic core_rst_n;
+  logic presetn;
   logic ingest_valid = 1'b0;
   logic [63:0] ingest_data = '0;
   logic ingest_last = 1'b0;
@@ -31,10 +31,19 @@ module reset_x_tb;
 
   flip_decoder dut (.*);
 
+  real pclk_offset;
+
   always #0.5 core_clk = ~core_clk;
-  always #5 pclk = ~pclk;
+
+  initial begin
+    if (!$value$plusargs("pclk_offset_ns=%f", pclk_offset))
+      pclk_offset = 0.0;
+    #(pclk_offset);
+    forever #5 pclk = ~pclk;
+  end
 
   int reset_cycles;
+  int apb_edges;
   int run_cycles;
   bit checking = 1'b0;
   int unknown [string];
@@ -73,13 +82,24 @@ module reset_x_tb;
   endtask
 
   initial begin
-    // The shortest reset that the specification allows is the default.
+    // The shortest power-up reset that the specification allows is the default: both ports fall from
+    // unknown at once and stay low for 16 core_clk cycles and two rising edges of pclk.
     if (!$value$plusargs("reset_cycles=%d", reset_cycles))
       reset_cycles = 16;
+    if (!$value$plusargs("apb_edges=%d", apb_edges))
+      apb_edges = 2;
     if (!$value$plusargs("run_cycles=%d", run_cycles))
       run_cycles = 400;
 
-    repeat (reset_cycles) @(posedge core_clk);
+    core_rst_n = 1'bx;
+    presetn = 1'bx;
+    #0.1;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      repeat (reset_cycles) @(posedge core_clk);
+      repeat (apb_edges) @(posedge pclk);
+    join
     @(negedge core_clk);
     core_rst_n = 1'b1;
     presetn = 1'b1;
