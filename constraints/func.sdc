@@ -80,12 +80,9 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 if {$scan_en_free} {
     # The layout flow times the chains at the functional clocks, so that their ends get hold repair. A free
-    # scan_en is timed against each domain's clock, as in shift mode, so that its loads in both domains get
-    # hold repair.
-    set_input_delay {*}$core -max 500 [concat $core_scan_in [get_ports scan_en]]
-    set_input_delay {*}$core -min 0 [concat $core_scan_in [get_ports scan_en]]
-    set_input_delay {*}$apb -max 5000 -add_delay [get_ports scan_en]
-    set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
+    # scan_en is bounded as in shift mode, so that its tree is built to that bound.
+    set_input_delay {*}$core -max 500 $core_scan_in
+    set_input_delay {*}$core -min 0 $core_scan_in
     set_output_delay {*}$core -max 500 $core_scan_out
     set_output_delay {*}$core -min 0 $core_scan_out
     set_input_delay {*}$apb -max 5000 [get_ports {scan_in[8]}]
@@ -93,9 +90,12 @@ if {$scan_en_free} {
     set_output_delay {*}$apb -max 5000 [get_ports {scan_out[8]}]
     set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 
-    # Setup from scan_en is false, because it changes only with the tester's 10 ns clocks, which shift
-    # mode times. Its hold is kept.
-    set_false_path -setup -from [get_ports scan_en]
+    # scan_en is bounded within one core_clk period to every load, and its hold is false, for the reasons
+    # given in the shift constraints. Its arrival at the port is put on core_clk, so that its loads count
+    # as constrained endpoints in the flow's checks and repairs.
+    set_input_delay {*}$core 0 [get_ports scan_en]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 } else {
     set_output_delay {*}$core 0 $core_scan_out
     set_output_delay {*}$apb 0 [get_ports {scan_out[8]}]

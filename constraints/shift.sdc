@@ -61,19 +61,14 @@ set_output_delay {*}$apb -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 
 # SCAN ENABLE
-# scan_en is a tester input with the tester's budget, not a constant: held at 1, it would decide every
-# clock gate through the gate's test enable, the timer would then pass no clock edge through the gates,
-# and the flops behind them, with their chain links and chain ends, would go untimed. Each domain's flops
-# take it against their own clock. The tester drives both clocks and scan_en from one timing set, so
-# a change launched against one clock and caught in the other domain must arrive within one tester
-# period, as it does against the domain's own clock. That bound replaces the functional crossing bound
-# on the two mixed pairs, whose hold is false with the crossings'.
-set_input_delay {*}$core -max 5000 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$apb -max 5000 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# scan_en is left free, not held at 1: held at 1, it would decide every clock gate through the gate's
+# test enable, the timer would then pass no clock edge through the gates, and the flops behind them,
+# with their chain links and chain ends, would go untimed. It reaches flops of both clocks, so it is
+# bounded like the resets, as an asynchronous input, within one core_clk period of the grade to every
+# load. Its hold is false: the tester changes it only between shift and capture, away from the clock
+# edges, as the integration notes require.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # CORE PORTS
 set core_inputs [get_ports {ingest_valid ingest_data* ingest_last retire_ready}]
