@@ -32,7 +32,11 @@ the 1.0 GHz grade on one new layout and the RTL of release 3.0. A reviewer with
 no part in its plan got the requirements, the specification and the plan, and
 worked counter reads after each event and reset, a core reset with counts in
 flight, the flip latency and the merge, scan, the gate enables, hold and the
-constraints of both grades through it (cases 60 to 64). Every fix below is
+constraints of both grades through it (cases 60 to 64). Release 4.1 mends
+three faults found in release 4.0 after its release: handshake outputs that
+moved between clock edges at a reset, a ``shift`` mode that did not time the
+flops behind clock gates, and a clock-tree check looser than the skew limit
+(cases 65 to 67). Case 68 came from the first layout of that fix. Every fix below is
 part of *Flip decoder specification*, *Flip decoder interface*, the
 integration notes or the fix's plan, *Framing errors by position (release
 2.1)*, and the last column names the run that covers each case.
@@ -96,8 +100,8 @@ integration notes or the fix's plan, *Framing errors by position (release
        keeps old checks and the weight is unknown from power-up.
      - serious
      - Synchronous clears with every gate forced open, groups cleared through a
-       zero slide word, a reset of at least 16 cycles, handshake outputs forced
-       low at once.
+       zero slide word, a reset of at least 16 cycles, handshake outputs low
+       from the clearing edge.
      - testbench core_reset with non-zero groups, four-state reset
        simulation, scan report
    * - 7
@@ -626,12 +630,12 @@ integration notes or the fix's plan, *Framing errors by position (release
        are taken before the sink stops, the output FIFO never fills and the
        wait for 20 more ingest stalls never ends.
      - moderate
-     - The testbench is locked, so the traffic of that run must be sized in
-       words, not ns, where the bench is kept. Until then core_reset at 0.9 ns
-       is a failing run, listed in the open points, and ``make bench-fast``
-       runs every bench run at 0.9 ns beside ``make signoff``.
-     - ``make bench-fast`` (11 of 12 runs pass, core_reset fails),
-       ``bench-fast-test`` (runs r20, r21)
+     - The locked testbench counts the core reset run's waits in ``core_clk``
+       cycles, so the run takes the same words at both grades. ``make
+       signoff`` runs every bench run at 0.9 ns (``make bench-fast``).
+     - ``make bench-fast`` (12 of 12 runs pass), ``bench-fast-test`` (run
+       r22; in runs r20 and r21, before the bench counted cycles, core_reset
+       failed)
    * - 62
      - The chip's feed in the integration notes is release 3.0's at 1.0 GHz,
        91.8 mA a net and at most 114 mohm to every line of the column. At
@@ -679,3 +683,65 @@ integration notes or the fix's plan, *Framing errors by position (release
        No gate enable has an exception or multicycle path.
      - ``make gate-enables`` at SS (0.9 and 1.0 ns) and FF,
        ``gate-enables-test``
+   * - 65
+     - The handshake outputs were ANDed with the reset synchronizer's first
+       copy, which clears at once when the reset port falls. A core reset
+       700 ps after an edge in the 1.0 GHz grade dropped ``ingest_ready`` and
+       ``retire_valid`` about 300 ps before the next edge, inside the
+       neighbours' 400 and 450 ps output budgets, and cut a running
+       ``fallback`` pulse into a runt. ``pready`` did the same at an APB reset
+       between ``pclk`` edges. A neighbour that is not reset could take such a
+       change in some of its registers and not in others.
+     - serious
+     - The four outputs are ANDed with the synchronous copy ``rst_sync_n``
+       alone, so they fall after the second rising edge after the port falls
+       and are 0 from the third, on which the registers clear. A transfer on
+       the first two edges is lost with the reset. The first copy and its test
+       bypass are gone. Before the first edges of power-up these outputs are
+       undefined, which the interface states.
+     - testbench (locked; 8 of 12 runs fail on release 4.0's RTL, 12 of 12
+       pass at 1.0 and 0.9 ns), ``make reset-edges`` at 0.9 and 1.0 ns and
+       ``reset-edges-test`` (fails on release 4.0's RTL), runs r22 and r25
+   * - 66
+     - ``shift`` held ``scan_en`` at 1 by case analysis. The kit's clock gate
+       then passes no clock edge in the timer (its CLK to GCLK arc is
+       disabled with SE constant), so every flop behind a gate, nearly all of
+       them, had no clock in ``shift``. Chain links into and out of gated
+       flops, chain ends at gated flops and the ``scan_en`` tree were timed in
+       no mode, and the ``shift`` figures rested on the few ungated flops.
+     - serious
+     - ``shift`` leaves ``scan_en`` free. It reaches flops of both clocks,
+       and a tester input timed against both would need a crossing bound
+       beyond the locked 1 ns, so it is bounded like the resets, within one
+       ``core_clk`` period to every load, with its hold false: the tester
+       changes it only between shift and capture, away from the clock edges.
+       The layout builds the scan-enable tree to that bound.
+     - sign-off ``shift`` mode in both configurations, runs r22 to r25
+   * - 67
+     - The clock-tree check held skew at the flip-flops to 10% of the period
+       (90 ps at 0.9 ns, 100 ps at 1.0 ns), while the specification allows
+       35 ps at SS in both grades. The sign-off has no skew limit of its own,
+       so a tree of 60 ps would have passed.
+     - moderate
+     - The check takes its limit in ps, 35 ps, at SS and at FF. The first
+       layout after the fix failed it (39.4 ps), and the tree builder's
+       limit fell from 30 to 25 ps, which leaves it no room for skew on
+       purpose.
+     - ``make clock-tree`` at SS and FF, ``clock-tree-test`` (fails at 10 ps),
+       runs r22 and r25; the sign-off's skew 22.7 ps
+   * - 68
+     - With the handshake outputs on ``rst_sync_n`` alone, they are unknown at
+       power-up until the second rising edge of their clock after the reset
+       port falls. The shortest reset, 16 ``core_clk`` cycles, may hold only
+       one ``pclk`` edge, and ``pready`` is then unknown for up to 10 ns after
+       the release. The four-state check found ``pready`` unknown at 20 ns
+       after a release at 16 ns. It held both ports low from time 0, which the
+       simulator takes as no fall, so the synchronizer cleared only at the
+       first edge.
+     - moderate
+     - A power-up reset must also span two rising edges of its own clock (up
+       to 20 ns for ``presetn``), as the specification and the integration
+       notes state. The four-state check lets both ports fall from unknown and
+       holds ``presetn`` for two ``pclk`` edges.
+     - ``make four-state`` and ``four-state-test`` (``pready`` unknown after an
+       APB reset of one ``pclk`` edge), runs r22 and r25

@@ -140,9 +140,10 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - both, ``shift`` only
+     - asynchronous
      - west
-     - 5 ns input delay, low in ``func``
+     - one ``core_clk`` period maximum delay to every load in ``shift``,
+       low in ``func``
    * - ``scan_mode``
      - in
      - 1
@@ -172,8 +173,12 @@ Minimum port delays are 0, and every delay counts from the mean clock arrival
 at the registers. Inputs are driven by ``BUFx2_ASAP7_75t_R`` (the clocks by
 ``BUFx4_ASAP7_75t_R``) and outputs carry 4 fF, except ``fallback``. Clock
 uncertainty is 30 ps for setup and 8 ps for hold on every clock. In ``shift``
-both clocks run at 10 ns and every port has 5 ns in and out. Signal pins are on
-M4 and M6.
+both clocks run at 10 ns and every scan port but ``scan_en`` has 5 ns in and
+out. Signal pins are on M4 and M6.
+
+Every output changes only after a rising edge of its clock, resets included.
+The one exception is ``scan_mode``, in which the resets are taken straight from
+their ports.
 
 
 Demapper stream
@@ -183,7 +188,8 @@ A word moves on a rising edge of ``core_clk`` with ``ingest_valid`` and
 ``ingest_ready`` both high. ``ingest_ready`` comes from a register and never
 depends on ``ingest_valid`` in the same cycle. It is high whenever the four-word
 input FIFO can take a word, and falls only when the FIFO is full or the core is
-in reset.
+in reset. It is high again within 4 cycles once ``retire_ready`` stays high. A
+word that has not moved may be changed or withdrawn.
 
 ``ingest_last`` marks column 63 of every position. The alignment drop after a
 core reset and the counting of framing errors are given in *Flip decoder
@@ -225,8 +231,8 @@ APB
 The slave has no wait states, and ``pready`` is 1 whenever the APB domain is
 out of reset. ``paddr[7:2]`` selects the register and, inside the
 map, ``paddr[1:0]`` are ignored. ``prdata`` and ``pslverr`` are registered from the setup phase, so
-a read returns the value at the end of the setup phase. Both are 0 outside a
-transfer.
+a read returns the value at the end of the setup phase. Both are 0 outside the
+access phase, from the first ``pclk`` edge on.
 
 ``pslverr`` is 1, in the access phase, for:
 
@@ -289,7 +295,8 @@ Registers
      - RO
      - 0
      - [31:0] ``core_clk`` cycles with ``ingest_valid`` high and
-       ``ingest_ready`` low, outside reset
+       ``ingest_ready`` low, outside reset, from the return of
+       ``ingest_ready``
    * - 0x2C
      - RETIRE_STALLS
      - RO
@@ -335,7 +342,10 @@ beat of a position is transferred. ``fallback`` is high from E to E + 1.
 POSITIONS_RETIRED and CORRECTED_BITS take their new values together on E + 1,
 and FALLBACKS on E + 2. A snapshot taken on E + 1 or earlier holds none of the
 three changes, one taken on E + 2 holds the first two and the old FALLBACKS,
-and one taken on E + 3 or later holds all three.
+and one taken on E + 3 or later holds all three. INGEST_STALLS and
+RETIRE_STALLS count a stalled edge E on E + 1. The edge on which FLIPS_UNITk,
+FRAMING_ERRORS and CONFIG_POSITION change is free while the word concerned is
+inside the block.
 
 A value written to UNIT_THRESHOLD or FALLBACK_THRESHOLD reads back at once. It
 reaches the core within 70 ns of the write and takes effect at the next slot
@@ -348,11 +358,13 @@ CONFIG_POSITION becomes the number of the position ingested in that slot.
 Resets
 ======
 
-The handshake outputs of a domain fall from the moment its reset port falls,
-and its registers clear two clock edges later. The handshake outputs return on
-the fourth rising edge of the domain's clock after the reset port rises, or
-the fifth when the rise meets the first edge's setup window. The minimum reset
-length is given in *Flip decoder specification* (Resets).
+The handshake outputs of a domain fall after the second rising edge of the
+domain's clock after its reset port falls. The domain's registers clear on the
+third, from which the handshake outputs are 0. They return on the fourth rising
+edge after the reset port rises, or the fifth when the rise meets the first
+edge's setup window. At power-up they are undefined until the second rising
+edge after the reset port falls. The minimum reset length is given in *Flip
+decoder specification* (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -361,20 +373,20 @@ length is given in *Flip decoder specification* (Resets).
      - In reset
      - First cycle after reset
    * - ``ingest_ready``
-     - 0 from the moment ``core_rst_n`` falls
+     - 0 from the third rising edge after ``core_rst_n`` falls
      - 1, and a word offered then is taken and dropped as part of the
        alignment
    * - ``retire_valid``, ``fallback``
-     - 0 from the moment ``core_rst_n`` falls
+     - 0 from the third rising edge after ``core_rst_n`` falls
      - 0, until position 0 reaches the last unit
    * - ``retire_last``, ``retire_weight``
      - 0 once the output FIFO is cleared
      - 0
    * - ``pready``
-     - 0 from the moment ``presetn`` falls
+     - 0 from the third rising edge after ``presetn`` falls
      - 1, and an access then completes with the register defaults
    * - ``prdata``, ``pslverr``
-     - 0 outside a transfer
+     - 0 outside the access phase
      - as for any access
 
 A core reset alone empties the window, both FIFOs and the check groups, and
@@ -384,18 +396,23 @@ keeps answering. From at most 4 ``pclk`` cycles after ``core_rst_n`` falls
 until a snapshot taken after the core's release arrives, CONFIG_POSITION and
 every counter read 0. A snapshot from before the reset is never returned after
 it. The core starts with the default thresholds, and a programmed value reaches
-it through the loop and takes effect at a slot start, as a write does. With
+it through the loop within 70 ns of the release of ``core_rst_n`` and takes
+effect at a slot start, as a write does. With
 traffic waiting at the release, that start can be position 0 or 1, which
 CONFIG_POSITION shows. Positions 0 and 1 retire with ``fallback`` either way.
 
 An APB reset alone returns UNIT_THRESHOLD and FALLBACK_THRESHOLD to their
-reset values. The defaults reach the core through the loop and take effect at
-a slot start, and CONFIG_POSITION shows where. Traffic keeps flowing, and the
+reset values. The defaults reach the core through the loop within 8 ``pclk``
+cycles (80 ns) of the release of ``presetn``, or 9 when the release meets the
+first edge's setup window, and take effect at a slot start, and
+CONFIG_POSITION shows where. Traffic keeps flowing, and the
 counters are not cleared. The last snapshot is kept through an APB reset, and
 the loop starts again two ``pclk`` edges after the release, so a counter read
 whose setup phase ends within 6 ``pclk`` cycles of ``pready`` returning may
 return that snapshot, whole, however long the reset lasted. Later reads meet
-the bound of 10 ``pclk`` cycles.
+the bound of 10 ``pclk`` cycles. When a core reset falls inside an APB reset,
+the core reset's rule holds, and from 4 ``pclk`` cycles after ``core_rst_n``
+falls no snapshot from before the core reset is returned.
 
 
 Requests that meet
@@ -439,8 +456,16 @@ Requests that meet
      - The read completes with ``pready`` 1 and ``pslverr`` 0, and returns
        either the last snapshot or 0, whole.
    * - APB reset during an APB transfer
-     - ``pready`` falls at once and the transfer waits. A transfer still held
-       after the release completes then, on the default register values.
+     - An access phase that meets one of the first two rising edges after
+       ``presetn`` falls completes there, and a write then is lost with the
+       reset. From the third, ``pready`` is 0 and the transfer waits. A
+       transfer still held after the release completes then, on the default
+       register values. A held read returns the value of the cycle before
+       ``pready`` returns: the defaults, and for a counter the last snapshot
+       from before the reset, or 0 from 4 ``pclk`` cycles after a core reset
+       falls.
+   * - A write less than 70 ns before an APB reset
+     - The value may never reach the core. The defaults follow.
    * - Access above 0x34
      - ``pslverr`` 1, the read returns 0, a write changes nothing.
    * - Write to ID, CONFIG_POSITION or a counter
@@ -458,9 +483,14 @@ Requests that meet
        the edge. Both come from one ``core_clk`` cycle, so a read never pairs a
        position's count with the other counter's old value.
    * - Word offered in the cycle ``core_rst_n`` falls
-     - Not taken.
+     - Taken on the first or second rising edge after the fall while
+       ``ingest_ready`` is high, and lost with the reset, as the words before
+       the alignment drop are.
    * - Beat waiting when ``core_rst_n`` falls
-     - Withdrawn at once and lost with the rest of its position.
+     - Transferred on the first or second rising edge after the fall if
+       ``retire_ready`` is high, and otherwise withdrawn after the second.
+       The rest of its position is lost, and a ``retire_last`` beat
+       transferred on the second edge gets no ``fallback`` pulse.
    * - ``retire_ready`` low on the ``retire_last`` beat
      - The beat, its weight and the ``fallback`` pulse wait for the transfer.
    * - ``ingest_last`` on a column other than 63, or missing on column 63

@@ -254,7 +254,8 @@ The decoder met a weight-6 word at its block-a half first. Three channel errors
 on the block-a' half left all three checks of each correct bit unsatisfied, so
 the units flipped the correct half and the positions retired with six wrong
 bits and weight 0. The error-rate run tries three errors on either half of
-every such word, starting at position 2 or 3. With the table by block all 448
+every such word of the table by block, with its bits, on a stream of the
+present code, starting at position 2 or 3. With the table by block all 448
 patterns on the higher half went silent for both unit counts. With the present
 table all 896 patterns are corrected for both unit counts. The case ``light6``
 keeps one of them.
@@ -987,10 +988,12 @@ gate. ``retire_valid`` comes from the output FIFO. The decoded output depends
 only on the input stream and the registers, never on the stalls.
 
 The window moves only with input. After a core reset output starts once
-position 0 reaches unit U, about 64 U + 8 cycles after its first word enters
-S0 when nothing stalls. To push out position N, a source sends U further
+position 0 reaches unit U, 64 U + 10 cycles after the transfer of its first
+word, when nothing stalls. To push out position N, a source sends U further
 positions, after which every beat of position N drains with no more input,
-``retire_last`` and the ``fallback`` pulse included. The flush positions are
+``retire_last`` and the ``fallback`` pulse included. When neither stream
+stalls, the last beat of position N is transferred 10 cycles after the last
+word of position N + U. The flush positions are
 ordinary positions of the stream, and they retire in turn when traffic
 resumes.
 
@@ -1003,7 +1006,14 @@ and ``pclk`` at 10 ns, asynchronous to each other.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. Timing closes at SS,
 0.63 V and 100 C with OCV, and hold also closes at FF. The timing modes are
 ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns from the tester,
-every port has 5 ns in and out, and no chain crosses clocks.
+every scan port has 5 ns in and out, and no chain crosses clocks. ``scan_en``
+is left free there and not held high: held high, it would decide every clock
+gate through the gate's test enable, and the timer would pass no clock to the
+flops behind the gates. It reaches flops of both clocks, so it is bounded like
+the resets, within one ``core_clk`` period of the grade to every load, and its
+hold is false, because the tester changes it only between shift and capture,
+away from the clock edges. With ``scan_en`` free, ``shift`` also times the
+functional paths at 10 ns.
 
 Signals cross between the clocks only in the configuration loop (its request,
 acknowledge and two bundles) and in the core's reset status, which the APB side
@@ -1052,15 +1062,15 @@ Resets
 ======
 
 Each domain has its own active-low reset port (``core_rst_n``, ``presetn``) and
-its own synchronizer. The synchronizer asserts its output ``rst_async_n`` at
-once and releases it on the second clock edge. Every synchronous clear and
-every clock-gate override uses ``rst_sync_n``, which is ``rst_async_n`` passed
-through two more ordinary flops, so that both its assertion and release are
-synchronous. An asynchronously asserting edge therefore never reaches a
-register input inside a setup window, and a register can never be cleared in
-part (for example a threshold of 3 moving to its default of 4 through 0).
-``scan_mode`` bypasses both synchronizers, and the reset is then taken straight
-from the port.
+its own synchronizer. The synchronizer's first two flops clear at once when
+the port falls and release on the second clock edge after it rises. Their
+output passes through two more ordinary flops to ``rst_sync_n``, which every
+synchronous clear, every clock-gate override and every handshake output uses,
+so that both its assertion and release are synchronous. An asynchronously
+asserting edge therefore never reaches a register input inside a setup window,
+and a register can never be cleared in part (for example a threshold of 3
+moving to its default of 4 through 0). ``scan_mode`` bypasses the
+synchronizer, and the reset is then taken straight from the port.
 
 Only the synchronizer flops have an asynchronous reset, because ASAP7's scan
 flops have no reset pin. Every other register clears synchronously on
@@ -1072,12 +1082,18 @@ survives. The four-state reset check does not see this, since it runs no
 traffic, and the sign-off's runs from random and all-ones starts cover it. The check groups clear through the slide path, which loads a zero
 word into every row during reset and costs 64 gates a group instead of one a
 bit. The handshake outputs ``ingest_ready``, ``retire_valid``, ``fallback`` and
-``pready`` are ANDed with both reset copies of their domain, so they are low
-from the first moment of a reset until both copies release.
+``pready`` are ANDed with ``rst_sync_n``, so they change only after a rising
+edge of their clock. They fall after the second edge after the reset port
+falls, and are 0 from the third, on which the registers clear, until
+``rst_sync_n`` releases. A transfer on the first two edges is taken by logic
+that is not yet in reset and is lost with it. At power-up these outputs are
+undefined until the second edge after the reset port falls.
 
 A reset of either domain must last at least 16 ``core_clk`` cycles (16 ns, or
 14.4 ns in the 0.9 ns grade) with the clocks running, which is still more than
-one ``pclk`` period. The synchronous copy asserts two edges after the port, and
+one ``pclk`` period. At power-up it must also span two rising edges of its own
+clock, which for ``presetn`` takes up to 20 ns, so that the handshake outputs
+are defined when it is released. The synchronous copy asserts two edges after the port, and
 the registered and replicated controls (``advance``, row selects) need a few
 more cycles to reach their cleared values. Sixteen cycles cover both with
 margin.
@@ -1108,7 +1124,8 @@ Each phase passes one synchronizer and one register of the receiving side, so a
 round trip takes at most 6 ``pclk`` and 6 ``core_clk`` cycles.
 
 The core takes a received copy at the next slot start, when S0 takes column 0
-of a new position. If it differs from the current copy, ``CONFIG_POSITION``
+of a new position. A slot starts after the transfer of its column 0 and before
+that of its column 4. If it differs from the current copy, ``CONFIG_POSITION``
 becomes that slot's position number. Every stage carries the parity of its
 slot and uses the copy of that slot (the core keeps the current and the
 previous slot's copy). In slot n every unit, and the fallback compare of
@@ -1220,11 +1237,11 @@ after scan, the tree and repair (1,115 of them hold buffers), 696 spare cells
 in 58 groups, 3,190 taps and 10 macros: 40,342 instances, or 39,646 without
 the spares, which serve later fixes and do not count toward the estimate. That
 is about 8,400 short of 48,000. The spares are 1.9% of the function cells.
-Release 4.0 (run r21), laid out at 0.9 ns, holds 30,413 synthesized cells,
-36,425 function cells (863 of them hold buffers), 684 spare cells in 57
-groups, 3,190 taps and 10 macros: 40,309 instances, or 39,625 without the
-spares. Its spares are 1.88% of the function cells (release 3.0: 732 in 61
-groups, 2.01%).
+Release 4.1 (run r25), laid out at 0.9 ns, holds 30,451 synthesized cells,
+36,547 function cells (738 of them hold buffers), 732 spare cells in 61
+groups, 3,190 taps and 10 macros: 40,479 instances, or 39,747 without the
+spares. Its spares are 2.00% of the function cells (release 4.0: 684 in 57
+groups, 1.88%; release 3.0: 732 in 61 groups, 2.01%).
 
 
 Floorplan
@@ -1673,7 +1690,7 @@ ingest's 0.14 to 0.15 stored a new word: a unit writes back the word that it
 read with its flips applied, and almost no bit flips. The registers took
 6.4 mW, 4.2 mW of it at their clock pins, and most of their clock edges
 changed nothing. The budget by group, from the sign-off's per-instance power
-tables of runs r15 (release 2.1), r18 (release 3.0) and r20 (release 4.0 at
+tables of runs r15 (release 2.1), r18 (release 3.0) and r25 (release 4.1 at
 both periods), in mW:
 
 .. list-table::
@@ -1682,8 +1699,8 @@ both periods), in mW:
    * - Group
      - Release 2.1
      - Release 3.0
-     - Release 4.0, 1.0 ns
-     - Release 4.0, 0.9 ns
+     - Release 4.1, 1.0 ns
+     - Release 4.1, 0.9 ns
    * - Memories, assumed 3 mW each
      - 30.0
      - 30.0
@@ -1697,18 +1714,18 @@ both periods), in mW:
    * - Registers
      - 6.4
      - 5.9
-     - 5.9
-     - 6.5
+     - 6.0
+     - 6.6
    * - Clock buffers and gates
      - 3.4
      - 3.1
-     - 3.3
-     - 3.6
+     - 3.9
+     - 4.3
    * - Combinational logic
      - 4.6
      - 4.6
-     - 4.6
-     - 5.0
+     - 4.7
+     - 5.1
    * - Hold and port buffers, spares
      - 0.5
      - 0.4
@@ -1717,14 +1734,17 @@ both periods), in mW:
    * - Total
      - 70.7
      - 64.2
-     - 64.4
-     - 67.4
+     - 65.1
+     - 68.1
 
 The assumed 3 mW a memory does not scale with the clock, and the rest rises by
 9% in the 0.9 ns grade, less than the clock, because the workload run holds
 some of its waits in ns (5,567 ns at 0.9 ns against 6,057 ns at 1.0 ns).
-Release 4.0's layout has more LVT and SLVT cells and hold buffers than release
-3.0's, which costs 0.13 mW at 1.0 ns.
+Release 4.0's layout had more LVT and SLVT cells and hold buffers than release
+3.0's, which cost 0.13 mW at 1.0 ns (64.4 mW, and 67.4 mW at 0.9 ns). Release
+4.1's clock tree is balanced to the 35 ps of skew with a limit of 25 ps in the
+tree builder, which adds latency to the early branches and costs 0.6 mW at
+both periods against release 4.0's tree (3.3 and 3.6 mW).
 
 Cuts of release 3.0
 -------------------
@@ -1849,8 +1869,9 @@ chip's share asks for.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 8f32500 for release 3.0, and release 4.0 keeps
-it. Laid out at 0.9 ns, that RTL leaves no endpoint under the 45 ps of setup
+The RTL was frozen at commit 8f32500 for release 3.0, and release 4.0 kept
+it. Release 4.1 changes it once, at commit 4fc8a87, so that the handshake
+outputs change only after a clock edge at a reset (Resets). Laid out at 0.9 ns, that RTL leaves no endpoint under the 45 ps of setup
 that the faster grade asks for (runs r19 and r20), so no report gave a reason
 to change it. It takes release 2.1's
 framing rule into the RTL as that release's patch had it, with

@@ -2,6 +2,17 @@
 Status
 ======
 
+Release 4.1 (run r25) mends three faults of release 4.0 on one new layout, signed off in both grades.
+The handshake outputs fell between clock edges when a reset port fell, because they were ANDed with the
+reset synchronizer's first copy; they now take the synchronous copy alone, change only after a rising
+edge of their clock and are 0 from the edge on which the domain's registers clear. ``shift`` held
+``scan_en`` at 1, which left every flop behind a clock gate without a clock in the timer; it now leaves
+``scan_en`` free and bounds it like the resets. The clock-tree check allowed 10% of the period as skew;
+it now holds the specification's 35 ps, and the tree builder's skew limit fell from 30 to 25 ps to meet
+it on the new layout. Runs r22 to r24 found and closed the faults that these changes brought out. The
+block takes 68.1 mW at 0.9 ns and 65.1 mW at 1.0 ns, with setup at SS +72.8 and +172.8 ps and a skew of
+22.7 ps.
+
 Release 4.0 (commit 3ae5bf5, run r21) adds a speed grade with ``core_clk`` at 0.9 ns to the 1.0 GHz grade, on one new
 layout that is signed off in both: ``signoff/flip_decoder.toml`` at 1.0 ns and
 ``signoff/flip_decoder_fast.toml`` at 0.9 ns, which share ``signoff/flip_decoder_common.toml``. The
@@ -38,6 +49,21 @@ signoff`` applies after signing release 2.0 off. *Framing errors by position (re
 plan and the run record r15 the figures, which the README's targets table lists.
 
 
+Release 4.1
+===========
+
+Release 4.1 was signed off from a clean checkout of its commit, in an empty build folder beside the
+locked limits, with ``make signoff`` and ``signoff run ... --release`` of both configurations on the
+same build (run r25). ``runs/signoff.csv`` holds both configurations' rows, written with ``--record``
+on the working build of run r24: the bound on ``scan_en`` adds excepted endpoints in ``shift``.
+
+Besides release 4.0's own checks, ``make signoff`` now runs resets between clock edges at both periods,
+the clock tree at the specification's 35 ps with its planted fault, the four-state reset from a real
+fall of both ports with its planted fault (an APB reset of one ``pclk`` edge), and every run of the
+bench at 0.9 ns, which now passes, since the locked bench counts the core reset run's waits in
+``core_clk`` cycles.
+
+
 Release 4.0
 ===========
 
@@ -54,8 +80,8 @@ grade, the own power at both periods, every kind of clock-gate enable at SS at b
 the counter snapshot's age around events and both resets, and a core reset with counts in flight, each
 with its planted fault. The hand-off views hold the resolved constraints of each mode at both grades.
 CI runs the early sign-off of both configurations and the fast one's lock and design checks. The bench
-at 0.9 ns (``make bench-fast``) runs beside ``make signoff`` and is not part of it, because one of its
-runs fails for a reason of the locked bench (Open points, Verification).
+at 0.9 ns (``make bench-fast``) ran beside ``make signoff``, because one of its runs failed for a reason
+of the locked bench of the time (run r21).
 
 
 Release 3.0
@@ -142,9 +168,9 @@ included (``make views``, listed in *Integration notes*, Hand-off views). ``make
 routed layout, runs the whole sign-off in both configurations and then the own checks on the routed
 layout, and fails if any of them fails. Those checks are:
 
-- scan shift through every chain and four-state reset
+- scan shift through every chain, and four-state reset after its planted fault
 - SLVT share
-- clock skew and insertion delay at SS and FF
+- clock skew at SS and FF, held to 35 ps after its planted fault, and insertion delay
 - the Liberty views against flat timing, and the split of each grade's IR drop by layer, each after
   its planted fault
 - the supply feed that a column needs in each grade (``make supply-feed``), after its planted fault
@@ -154,12 +180,11 @@ layout, and fails if any of them fails. Those checks are:
 - the gating check on every bench run and the banks' power-up check, each after its planted faults
 - every kind of clock-gate enable at SS at both periods and at FF (``make gate-enables``), the counter
   snapshot's age around events and both resets (``make snapshot-age``) and a core reset with counts in
-  flight (``make reset-in-flight``), at 0.9 and 1.0 ns, each after its planted fault
+  flight (``make reset-in-flight``) and resets of each domain between clock edges (``make
+  reset-edges``), at 0.9 and 1.0 ns, each after its planted fault
+- every run of the bench with ``core_clk`` at 0.9 ns (``make bench-fast``), after its planted fault
 - the power of the routed layout on the workload at 0.9 and 1.0 ns and on the merge run at 0.9 ns
   (``make power``), with the refusal of activity under a wrong scope
-
-``make bench-fast`` runs every run of the bench with ``core_clk`` at 0.9 ns, beside ``make signoff``
-(Open points, Verification).
 
 The GDS layer check runs whenever the GDS is written. ``make lef-compare REFERENCE_LEF=...`` compares
 the abstract with another release's pin by pin, and ``make ir-grid`` estimates the drop of any stage's
@@ -185,30 +210,34 @@ Layout
   layout of release 2.0, whose pins were placed anew (run r13, on a draft before commit 950ee5f, which
   added the limit). With release 1.2's pins the route closes well inside the limit, in 44 s of detailed
   routing (run r14, commit 8a0d76b), but a route that ran into it would depend on the machine's speed.
-  Release 4.0's layout took 11 iterations and 11.3 s of detailed routing on 8 threads, with 0
-  violations (run r20, commit 49b751b).
+  Release 4.1's layout took 11 iterations and 29 s of detailed routing on 8 threads, with 0
+  violations (run r24).
 - The clock skew at SS rose from 24.7 ps on the first layout (run r13, commit a8a592d) to 38.8 ps
   (run r14, commit 8a0d76b). The tree now starts from the root buffer at the west pin, and its first
   buffer stands near the middle of the core. The skew meets release 1.1's 54.7 ps (run r11, commit
   e956f78). Release 3.0 builds its tree with a skew limit of 30 ps: the sign-off's skew is 32.4 ps,
   against 50.5 ps on release 3.0's first layout without the limit (run r17), within the 38.8 ps target
-  (run r18, commit 5d1d291). Release 4.0 keeps the tree settings, and its skew is 29.6 ps against its
-  35 ps (run r20). Hold at FF fell from +14.6 to +11.6 ps between runs r13 and r14, was +10.5 ps in
-  release 3.0 on the ``pwdata[4]`` input path (run r18), and is +12.7 ps in release 4.0 on a scan link
-  of the counters, with the APB inputs at +22.7 ps (run r20).
+  (run r18, commit 5d1d291). Release 4.0 kept the tree settings, and its skew was 29.6 ps against its
+  35 ps (run r20), but the same settings gave 41.7 ps on the first layout of release 4.1 (run r22): the
+  builder spends what its routing reserve leaves of the limit on skew on purpose. With a limit of 25 ps
+  nothing is left, and the skew is 22.7 ps (run r24), for 0.64 mW more clock power at 0.9 ns (4.26
+  against 3.62 mW) and a latency of 267.8 ps (254.2). Hold at FF fell from +14.6 to +11.6 ps between
+  runs r13 and r14, was +10.5 ps in release 3.0 on the ``pwdata[4]`` input path (run r18), +12.7 ps in
+  release 4.0 (run r20), and is +11.9 ps in release 4.1 on a retire weight link, in both modes (run
+  r24).
 - The memory straps of 0.408 um take M5 over the memories (30.7% of the M5 tracks blocked in run r10,
   commit 3fad765), and M6 is the only horizontal layer there. Keeping a fifth of M6 back over the
   memories overflowed the global route at the edges of pairs 1 to 3 (21 gcell edges on the first full
   layout, run r13, on a draft), so it was taken back.
-- The block has 39,625 instances without the spares against the partition's estimate of 48,000 (run
-  r20, commit 49b751b; release 3.0: 39,621, release 2.0: 39,646). *Flip decoder specification*, Size and area, gives the count.
+- The block has 39,747 instances without the spares against the partition's estimate of 48,000 (run
+  r24; release 4.0: 39,625, release 3.0: 39,621, release 2.0: 39,646). *Flip decoder specification*, Size and area, gives the count.
 
 Spare cells
 -----------
 
-Release 4.0's layout has 57 groups of 684 cells, 1.88% of its 36,425 function cells, within the 1 to
-2% of the specification, and its farthest core cell is 21.98 um from a group against the bound of 23
-um (run r20). Release 3.0's 61 groups were 2.01%, above that range (run r18). The count follows the
+Release 4.1's layout has 61 groups of 732 cells, 2.003% of its 36,547 function cells, just above the 1
+to 2% of the specification, and its farthest core cell is 22.22 um from a group against the bound of 23
+um (run r24). Release 4.0's 57 groups were 1.88% (run r20), release 3.0's 61 groups 2.01% (run r18). The count follows the
 placement, which gives two or three groups to a bin of 100 or more registers.
 
 Release 2.1 is the first fix on the spares, with a sign-off configuration that holds the base layers
@@ -237,8 +266,8 @@ The review of release 2.1 (cases 45 to 52) left these points:
 Verification
 ------------
 
-- The sign-off's ``rtl`` check rests 74 of 30,510 compare points on 20,000 random cycles instead of a
-  proof (run r20, commit 49b751b; 77 in runs r14 and r18, 79 in run r13). They are the next states of units 1 to 4's
+- The sign-off's ``rtl`` check rests 76 of 30,510 compare points on 20,000 random cycles instead of a
+  proof (run r24; 74 in run r20, 77 in runs r14 and r18, 79 in run r13). They are the next states of units 1 to 4's
   ``flips`` counts, unit 4's ``difference`` counts and retire's ``weight_s5`` and ``weight_s6``, all
   popcount and adder logic. The equivalence checker proves the routed netlist equal to the RTL with
   every point settled, so they are not listed as open items. ``signoff/pending`` could not hold them
@@ -246,20 +275,25 @@ Verification
 - The Liberty check compares a port whose model table has an index of two points within 1 ps and
   lists it apart, since no error bound is derived for it (commit 50b721d, run r13). The ``shift`` mode
   and a chip-level run with the views were not checked (run r14, commit 8a0d76b).
-- The sign-off runs the bench at the design's 1.0 ns in both configurations. At 0.9 ns (``make
-  bench-fast``) 11 of its 12 runs pass, and ``core_reset`` stops at its watchdog at 60,000 ns: the
-  bench waits in ns after each core reset in traffic, so each reset takes 64 more words at 0.9 ns, the
-  source runs dry before the last reset, and the wait for 20 more ingest stalls never ends (*Design
-  review*, case 61, run r20). The bench is locked, so the run must be sized in words where the bench is
-  kept. The workload at 0.9 ns passes, with 64 cycles a position in and out. The sign-off takes one
-  list of open items, the locked ``tb/pending``, so this miss stands here and in the README.
-- The own testbenches ``reset_x_tb``, ``scan_shift_tb``, ``snapshot_age_tb`` and ``reset_in_flight_tb``
-  connect the block with the same port list, and ``checks/gate_enables.tcl`` loads the layout with the
+- The sign-off runs the bench at the design's 1.0 ns in both configurations. ``make signoff`` runs it
+  at 0.9 ns too (``make bench-fast``), where all 12 runs pass since the locked bench counts the core
+  reset run's waits in cycles (run r24; in runs r20 and r21 ``core_reset`` failed, *Design review*,
+  case 61).
+- ``scan_en``'s hold is not timed in ``shift``. It reaches flops of both clocks, the locked limits allow
+  no crossing bound above one ``core_clk`` period and give every ``shift`` port 5 ns against a tester
+  clock, so it cannot be timed as a tester input against both clocks. It is bounded like the resets,
+  within one period to every load, and the tester must change it only between shift and capture,
+  away from the clock edges (*Integration notes*, Resets and scan; runs r23 and r24).
+- At power-up the handshake outputs are unknown until the second rising edge of their clock after the
+  reset port falls, so a power-up reset must span two such edges (up to 20 ns for ``presetn``), beyond
+  the 16 ``core_clk`` cycles that any later reset needs (*Design review*, case 68, run r22).
+- The own testbenches ``reset_x_tb``, ``scan_shift_tb``, ``snapshot_age_tb``, ``reset_in_flight_tb``
+  and ``reset_edges_tb`` connect the block with the same port list, and ``checks/gate_enables.tcl`` loads the layout with the
   same dozen lines as ``checks/eco_paths.tcl``. Each runs on its own with its own inputs, and the shared
   part is only that hookup or load, so it was left in each file.
-- Mutants 10 and 97 survive and have written reasons in *Testbench*, Mutants that cannot be observed,
-  instead of tests. The mutant check catches 29 of 30 mutants of the whole design and 19 of 20 of the
-  control logic (run r14, commit 8a0d76b).
+- Mutants 10 and 96 survive and have written reasons in *Testbench*, Mutants that cannot be observed,
+  instead of tests. The mutant check catches 28 of 30 mutants of the whole design and 18 of 20 of the
+  control logic on the present RTL (run r24), with mutants 22 and 103 killed by own checks.
 
 Code and model
 --------------
@@ -308,7 +342,7 @@ Power and IR drop
 - The wastes that run r16 estimated at 0.2 mW or less each were not cut: the gates enabled by
   ``advance`` alone, the row reads of groups 0 to 2 while their writes hold, and the received word's
   fanout to the pairs that do not write it. The spare flops stay clocked.
-- The sign-off's mutants 24 and 104 fall in the new gate enables and cannot be seen at the ports; own
+- The sign-off's mutants 22 and 103 fall in the gate enables and cannot be seen at the ports; own
   checks kill them (*Testbench*, Mutants that cannot be observed).
 - The clock tree's larger sink clusters saved 0.26 mW at the tree but were not kept, because with the
   skew limit they left less room on the skew (run r17).

@@ -66,11 +66,17 @@ r20    2026-12-22  49b751b  sign-off      +82.5   0        +12.7   1 listed   0 
 r20    2026-12-22  49b751b  sign-off      +82.5   0        +12.7   1 listed   0      8,886       --record of both configurations: PASS
 r21    2026-12-22  bdb814c  sign-off      +82.5   0        +12.7   1 listed   0      8,886       rehearsal, clean checkout: both PASS, own checks too
 r21    2026-12-22  3ae5bf5  sign-off      +82.5   0        +12.7   1 listed   0      8,886       release 4.0, clean checkout: both PASS, --release too
+r22    2026-12-23  draft    sign-off      +77.5   0        +11.9   3 listed   0      8,988       first 4.1 layout: crossings in shift, skew 41.7 ps
+r22    2026-12-23  draft    route         +97.2   0        +13.1   1 listed   0      9,026       trial, tree skew limit 25 ps: registers 20.1 ps
+r23    2026-12-23  ba58fa3  sign-off      +97.8   0        +12.3   1 listed   0      9,026       limit 25 ps: skew 20.2 ps; scan_en bound of 10 ns
+r24    2026-12-23  8366a7e  sign-off      +72.8   0        +11.9   3 listed   0      9,023       scan_en bounded like the resets: both PASS but record
+r24    2026-12-23  8366a7e  sign-off      +72.8   0        +11.9   3 listed   0      9,023       --record of both configurations: PASS
 =====  ==========  =======  ============  ======  =======  ======  =========  =====  ==========  ============================================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`,
 :doc:`r04_first_route`, :doc:`r05_signoff`, :doc:`r07_code_revision_route`, :doc:`r08_signoff`, :doc:`r09_release`, :doc:`r10_grid`, :doc:`r11_release`, :doc:`r12_release`, :doc:`r13_release`, :doc:`r14_release`, :doc:`r15_release`, :doc:`r16_power_breakdown`, :doc:`r17_power_cuts`,
-:doc:`r18_release`, :doc:`r19_fast_grade_start`, :doc:`r20_fast_grade_closure`, :doc:`r21_release`.
+:doc:`r18_release`, :doc:`r19_fast_grade_start`, :doc:`r20_fast_grade_closure`, :doc:`r21_release`,
+:doc:`r22_reset_ports`, :doc:`r23_scan_enable_bound`, :doc:`r24_release_layout`, :doc:`r25_release`.
 
 The sign-off's own record of the main figures is ``runs/signoff.csv``, written by ``signoff run --record``
 in r05, in r08 and, for the slack figures, on the layout of r09; r10 and r11 passed ``record`` against it.
@@ -79,7 +85,8 @@ passed ``record`` against them. Release 2.0's rows were written in r13 on the wo
 release 1.1's, and written again in r14 for its final layout; the ECO's rows stay as release 1.2's record.
 Release 2.1's rows (``flip_decoder_framing``) were written in r15 on the working build. Release 4.0's
 rows replace release 3.0's ``flip_decoder`` rows and add ``flip_decoder_fast``, both written in r20 on
-the working build; r21 passed ``record`` against them. From r19 on, slack is at 0.9 ns. The ECO rows of
+the working build; r21 passed ``record`` against them. Release 4.1's rows replace those, both written
+in r24 on the working build. From r19 on, slack is at 0.9 ns. The ECO rows of
 r15 give the ECO route's overflow, and their area is release 2.0's, since no cell changes. For r07 the
 area is the synthesized cells and macros, and "listed" counts
 gcell edges over their layer reserve in gcells that hold no cell, which the global route check
