@@ -104,12 +104,12 @@ Release 4.0's figures (run r21) are given in brackets where they differ.
 The workload runs 5,567 ns at 0.9 ns and 6,057 ns at 1.0 ns, as in release 4.0. Hold, skew, slew and
 latency are those of the one layout and do not change with the grade.
 
-The abstract equals release 4.0's pin by pin (``LEF COMPARE PASS: 248 pins equal, outline 247.59 x
-62.1``). The Liberty views pass the Liberty check at SS, TT and FF, all 1,212 port checks within 1 ps,
-the largest difference 0.74 ps (``retire_weight[1]``, clock to output at SS). The layout holds 61 groups
-of spare cells, 732 cells in all (release 4.0: 57 groups). The supply currents, the column drop, the
-chip's feed, the clock tables and the scan chains below are release 4.1's (run r25) at both grades, with
-release 4.0's beside them.
+The abstract equals release 4.0's pin by pin, and is the same file byte for byte (``LEF COMPARE PASS:
+248 pins equal, outline 247.59 x 62.1``). The Liberty views pass the Liberty check at SS, TT and FF, all
+1,212 port checks within 1 ps, the largest difference 0.74 ps (``retire_weight[1]``, clock to output at
+SS). The layout holds 61 groups of spare cells, 732 cells in all (release 4.0: 57 groups). The supply
+currents, the column drop, the chip's feed, the clock tables and the scan chains below are release 4.1's
+(run r25) at both grades, with release 4.0's beside them.
 
 
 Release 4.0
@@ -1026,7 +1026,7 @@ layout:
      - 62.2 MB
      - 63.4 MB
    * - ``flip_decoder.lef``
-     - 58 kB
+     - 58 kB, the same bytes as release 4.0's
      - 58 kB, the same bytes as release 3.0's
      - 58 kB
    * - ``flip_decoder.v``
@@ -1106,8 +1106,8 @@ shape) and by its outline:
 
    make lef-compare REFERENCE_LEF=PATH/flip_decoder.lef     # an earlier release's abstract
 
-On run r25 it compared release 4.1's abstract with release 4.0's and passed with the lines below. On
-run r21 it compared release 4.0's abstract with release 3.0's (written by ``make views`` from a clean
+On run r25 it compared release 4.1's abstract with release 4.0's (written by ``make views`` from a clean
+checkout of release 4.0's commit 3ae5bf5) and passed with the lines below. On run r21 it compared release 4.0's abstract with release 3.0's (written by ``make views`` from a clean
 checkout of release 3.0's commit 5d1d291), on run r18 release 3.0's with release 2.1's (written by
 ``make eco-views ECO_NAME=framing`` from a clean checkout of release 2.1's commit), and on run r14
 release 2.0's with release 1.2's, and all three passed with the same last line:

@@ -2,7 +2,7 @@
 Status
 ======
 
-Release 4.1 (run r25) mends three faults of release 4.0 on one new layout, signed off in both grades.
+Release 4.1 (commit a7c5e91, run r25) mends three faults of release 4.0 on one new layout, signed off in both grades.
 The handshake outputs fell between clock edges when a reset port fell, because they were ANDed with the
 reset synchronizer's first copy; they now take the synchronous copy alone, change only after a rising
 edge of their clock and are 0 from the edge on which the domain's registers clear. ``shift`` held
@@ -52,9 +52,11 @@ plan and the run record r15 the figures, which the README's targets table lists.
 Release 4.1
 ===========
 
-Release 4.1 was signed off from a clean checkout of its commit, in an empty build folder beside the
-locked limits, with ``make signoff`` and ``signoff run ... --release`` of both configurations on the
-same build (run r25). ``runs/signoff.csv`` holds both configurations' rows, written with ``--record``
+Release 4.1 was signed off from a clean checkout of its commit a7c5e91, in an empty build folder beside
+the locked limits, with ``make signoff`` (exit 0, SIGNOFF PASS with 29 passed in each configuration,
+every own check passing, 52 min) and ``signoff run ... --release`` of both configurations on the same
+build (SIGNOFF PASS each). The results are in run record r25, whose final DEF equals the working build's
+of run r24 byte for byte. ``runs/signoff.csv`` holds both configurations' rows, written with ``--record``
 on the working build of run r24: the bound on ``scan_en`` adds excepted endpoints in ``shift``.
 
 Besides release 4.0's own checks, ``make signoff`` now runs resets between clock edges at both periods,

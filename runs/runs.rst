@@ -71,6 +71,8 @@ r22    2026-12-23  draft    route         +97.2   0        +13.1   1 listed   0 
 r23    2026-12-23  ba58fa3  sign-off      +97.8   0        +12.3   1 listed   0      9,026       limit 25 ps: skew 20.2 ps; scan_en bound of 10 ns
 r24    2026-12-23  8366a7e  sign-off      +72.8   0        +11.9   3 listed   0      9,023       scan_en bounded like the resets: both PASS but record
 r24    2026-12-23  8366a7e  sign-off      +72.8   0        +11.9   3 listed   0      9,023       --record of both configurations: PASS
+r25    2026-12-23  c2af1f4  sign-off      +72.8   0        +11.9   3 listed   0      9,023       rehearsal, clean checkout: both PASS, own checks too
+r25    2026-12-23  a7c5e91  sign-off      +72.8   0        +11.9   3 listed   0      9,023       release 4.1, clean checkout: both PASS, --release too
 =====  ==========  =======  ============  ======  =======  ======  =========  =====  ==========  ============================================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`,
@@ -86,7 +88,7 @@ release 1.1's, and written again in r14 for its final layout; the ECO's rows sta
 Release 2.1's rows (``flip_decoder_framing``) were written in r15 on the working build. Release 4.0's
 rows replace release 3.0's ``flip_decoder`` rows and add ``flip_decoder_fast``, both written in r20 on
 the working build; r21 passed ``record`` against them. Release 4.1's rows replace those, both written
-in r24 on the working build. From r19 on, slack is at 0.9 ns. The ECO rows of
+in r24 on the working build; r25 passed ``record`` against them. From r19 on, slack is at 0.9 ns. The ECO rows of
 r15 give the ECO route's overflow, and their area is release 2.0's, since no cell changes. For r07 the
 area is the synthesized cells and macros, and "listed" counts
 gcell edges over their layer reserve in gcells that hold no cell, which the global route check

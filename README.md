@@ -26,7 +26,7 @@ layout.
 
 | Release | Commit | Runs | What changed |
 |---|---|---|---|
-| 4.1 | v4.1 | r22, r23, r24, r25 | the handshake outputs change only after a rising edge of their clock, also at a reset (RTL change at 4fc8a87); `shift` times the flops behind clock gates, with `scan_en` free and bounded like the resets; the clock-tree check holds the specification's 35 ps, and the tree is built with a 25 ps limit; tb/ is the locked bench that checks the reset rule; one new layout with release 4.0's pins, pin order, outline, supply pins and pitch, signed off in both grades |
+| 4.1 | a7c5e91 | r22, r23, r24, r25 | the handshake outputs change only after a rising edge of their clock, also at a reset (RTL change at 4fc8a87); `shift` times the flops behind clock gates, with `scan_en` free and bounded like the resets; the clock-tree check holds the specification's 35 ps, and the tree is built with a 25 ps limit; tb/ is the locked bench that checks the reset rule; one new layout with release 4.0's pins, pin order, outline, supply pins and pitch, signed off in both grades |
 | 4.0 | 3ae5bf5 | r19, r20, r21 | a faster speed grade: one new layout, built at 0.9 ns and signed off at 0.9 ns and at 1.0 GHz; the constraints take the grade's period from `CORE_PERIOD`, and the crossing and reset bounds follow it; release 3.0's RTL (frozen at 8f32500), pins, pin order, outline, supply pins and pitch |
 | 3.0 | 5d1d291 | r16, r17, r18 | power cut from 70.7 to 64.2 mW at TT on the workload: decision write-backs without flips skipped, check rows and the units' check row banks held when they would not change; clock tree with a 30 ps skew limit, hold repaired with the kit's hold buffers; release 2.1's framing rule in the RTL (frozen at 8f32500); new full layout with release 2.1's pins, pin order, outline, supply pins and pitch |
 | 2.1 | 46a0bd5 | r15 | FRAMING_ERRORS counts misframed positions; a metal-only fix on release 2.0's routed layout: eight spares of group 07 wired, 15 nets rerouted on M2 to M5, no cell added, removed, moved or resized; masks V1 to M5 change, the base layers, V5, M6, V6 and M7 keep release 2.0's |
@@ -68,7 +68,7 @@ SIGNOFF PASS in both configurations with every own check passing, and `signoff r
 both on that build gives SIGNOFF PASS (run r25). How it got there, what each command checks and the open
 points in full are in [Status](doc/status.rst).
 
-The figures below are release 4.1's (run r25, commit v4.1) in the 0.9 ns grade (`flip_decoder_fast`) and
+The figures below are release 4.1's (run r25, commit a7c5e91) in the 0.9 ns grade (`flip_decoder_fast`) and
 the 1.0 GHz grade (`flip_decoder`), one layout timed at each period, with release 4.0's (run r21, commit
 3ae5bf5) in brackets where they differ; earlier releases' are in their run records. Release 4.1's
 `shift` figures time every flop, the gated ones included, and release 4.0's are not comparable.
