@@ -214,7 +214,9 @@ module fd_retire
       fallback_event <= pop & output_beat.last & output_beat.fallback;
   end
 
-  assign fallback = fallback_event & rst_sync_n;
+  // The pulse is the register itself, so that a retire_last beat transferred on the edge on which the
+  // reset copy asserts still gets its pulse; the clear on the next edge ends it.
+  assign fallback = fallback_event;
 
   // POSITION DIFFERENCE COUNT
   // Each push adds the beat's column count to the position's running count, which restarts at the

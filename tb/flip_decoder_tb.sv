@@ -179,6 +179,7 @@ module flip_decoder_tb;
   int idle_cycles = 0;
   int open_cycles = 0;
   bit pulse_due = 0;
+  bit last_moved_in_reset = 0;  // a retire_last beat moved on the rising edge after the last falling edge, in a core reset
   bit retire_held = 0;
   logic [63:0] held_data = '0;
   logic held_last = 1'b0;
@@ -327,7 +328,10 @@ module flip_decoder_tb;
     if (checks_on && ((in_reset && (reset_cycles >= 3 || scan_mode)) || (!in_reset && release_cycles <= 3 && !scan_mode))) begin
       if (ingest_ready !== 1'b0) report_error($sformatf("ingest_ready is %b in core reset (release cycle %0d)", ingest_ready, release_cycles));
       if (retire_valid !== 1'b0) report_error($sformatf("retire_valid is %b in core reset (release cycle %0d)", retire_valid, release_cycles));
-      if (fallback !== 1'b0) report_error($sformatf("fallback is %b in core reset (release cycle %0d)", fallback, release_cycles));
+      // A retire_last beat that moves on the second rising edge after core_rst_n falls leaves whole, so
+      // its fallback pulse may follow until the third.
+      if (fallback !== 1'b0 && !(in_reset && reset_cycles == 3 && last_moved_in_reset))
+        report_error($sformatf("fallback is %b in core reset (release cycle %0d)", fallback, release_cycles));
     end
 
     // fallback pulse
@@ -380,6 +384,7 @@ module flip_decoder_tb;
       sink_pause = 1;
     end
     retire_ready = sink_enable && (sink_pause == 0) && !(stall_period > 0 && core_cycle % stall_period == 0);
+    last_moved_in_reset = in_reset && !scan_mode && retire_valid === 1'b1 && retire_ready && retire_last === 1'b1;
     if (checks_on && !in_reset && retire_valid === 1'b1) begin
       if (retire_ready) begin
         out_data.push_back(retire_data);
