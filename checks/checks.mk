@@ -386,8 +386,10 @@ supply-feed-test: $(SUPPLY_FEED)/supply_pin_currents.csv
 # RESETS BETWEEN EDGES
 # A reset of each domain alone, asserted between clock edges with the handshake outputs high, at core_clk
 # RESET_EDGES_PERIOD_NS. Every output of a domain must change only on a rising edge of its clock, and the
-# handshake outputs must be 0 from the third rising edge after the port falls until the release. The
-# planted fault asserts the reset copy at once with the port, as the port gating of release 4.0 did.
+# handshake outputs must be 0 from the third rising edge after the port falls until the release. A
+# retire_last beat transferred on the second rising edge after core_rst_n falls must get its fallback
+# pulse. The first planted fault asserts the reset copy at once with the port, as the port gating of
+# release 4.0 did; the second gates fallback with the reset copy, as release 4.1 did.
 RESET_EDGES = $(CHECKS_BUILD)/reset-edges
 RESET_EDGES_PERIOD_NS ?= 0.9
 RESET_EDGES_FILES = $(sort $(wildcard sim/*.sv)) checks/reset_edges_tb.sv
@@ -410,3 +412,14 @@ reset-edges-test:
 	  --top reset_edges_tb --pass-line "RESET EDGES PASS" --show "ERROR|RESULT|RESET" \
 	  $(addprefix $(RESET_EDGES)/fault/,$(CHECK_RTL)) $(RESET_EDGES_FILES) +period_ns=$(RESET_EDGES_PERIOD_NS)
 	echo "reset edges check: the reset copy asserted at once with the port fails"
+	rm -rf $(RESET_EDGES)/fault-pulse
+	mkdir -p $(RESET_EDGES)/fault-pulse/rtl
+	cp rtl/*.sv $(RESET_EDGES)/fault-pulse/rtl/
+	sed -i 's/^  assign fallback = fallback_event;/  assign fallback = fallback_event \& rst_sync_n;/' \
+	  $(RESET_EDGES)/fault-pulse/rtl/fd_retire.sv
+	! cmp -s rtl/fd_retire.sv $(RESET_EDGES)/fault-pulse/rtl/fd_retire.sv
+	! $(PYTHON3) checks/run_bench.py --simulate $(SIMULATE) --work $(RESET_EDGES)/fault-pulse/run \
+	  --top reset_edges_tb --pass-line "RESET EDGES PASS" --show "ERROR|RESULT|RESET" \
+	  $(addprefix $(RESET_EDGES)/fault-pulse/,$(CHECK_RTL)) $(RESET_EDGES_FILES) +period_ns=$(RESET_EDGES_PERIOD_NS)
+	grep -q "no fallback pulse after the retire_last beat moved on the second edge" $(RESET_EDGES)/fault-pulse/run/run.log
+	echo "reset edges check: fallback gated with the reset copy fails"

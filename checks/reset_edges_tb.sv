@@ -1,6 +1,7 @@
 // Resets of each domain alone, asserted between clock edges while the handshake outputs are high: every
 // output of a domain may change only on a rising edge of its clock, and the handshake outputs are 0 from
-// the third rising edge after the reset port falls until the release.
+// the third rising edge after the reset port falls until the release. A retire_last beat transferred on
+// the second rising edge after core_rst_n falls gets its fallback pulse, from the second edge to the third.
 `timescale 1ns/1ps
 module reset_edges_tb;
 
@@ -16,7 +17,7 @@ module reset_edges_tb;
   logic ingest_valid = 1'b0;
   logic [63:0] ingest_data = '0;
   logic ingest_last;
-  logic retire_ready = 1'b1;
+  logic retire_ready = 1'b1;                          // the sink holds it low only for the last-beat cases
   logic psel = 1'b0;
   logic penable = 1'b0;
   logic pwrite = 1'b0;
@@ -139,6 +140,56 @@ module reset_edges_tb;
     core_resets++;
   endtask
 
+  // LAST BEAT ON THE SECOND EDGE
+  // The retire_last beat of position 0 or 1 after a release waits at the port with retire_ready low. The
+  // port falls at the given share of the period after the next rising edge (E0), retire_ready is low
+  // for E0 + 1 and high for E0 + 2, so the beat is transferred on the second rising edge after the fall.
+  // Positions 0 and 1 always fall back, so fallback must be high from E0 + 2 to E0 + 3.
+  int lasts_since_release = 0;
+  int last_beats = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1)
+      lasts_since_release <= 0;
+    else if (retire_valid === 1'b1 && retire_ready === 1'b1 && retire_last === 1'b1)
+      lasts_since_release <= lasts_since_release + 1;
+  end
+
+  task automatic core_reset_last_beat(input string what, input real phase);
+    @(negedge core_clk iff (core_rst_n === 1'b1 && lasts_since_release < 2 && retire_valid === 1'b1 &&
+                            retire_last === 1'b1));
+    retire_ready = 1'b0;
+    @(posedge core_clk);
+    #(phase * core_period);
+    fork
+      check_cleared_core(what);
+      begin
+        core_rst_n = 1'b0;
+        #(CORE_RESET_CYCLES * core_period);
+        core_rst_n = 1'b1;
+      end
+      begin
+        @(posedge core_clk);
+        @(negedge core_clk);
+        if ({retire_valid, retire_last} !== 2'b11) begin
+          $display("ERROR %0.3f ns: %s: the retire_last beat no longer waits after the first edge (retire_valid %b, retire_last %b)",
+                   $realtime, what, retire_valid, retire_last);
+          errors++;
+        end
+        retire_ready = 1'b1;
+        @(negedge core_clk);
+        if (fallback !== 1'b1) begin
+          $display("ERROR %0.3f ns: %s: no fallback pulse after the retire_last beat moved on the second edge (fallback %b)",
+                   $realtime, what, fallback);
+          errors++;
+        end
+        else
+          last_beats++;
+      end
+    join
+    core_resets++;
+  endtask
+
   // APB RESET BETWEEN EDGES
   // The port falls at the given share of the pclk period after a rising edge, in the access phase of a
   // read when access is set, with pready high.
@@ -179,7 +230,8 @@ module reset_edges_tb;
     core_rst_n = 1'b1;
     ingest_valid = 1'b1;
 
-    // the issue's case: 700 ps after an edge in the 1.0 GHz grade, then other phases
+    core_reset_last_beat("retire_last beat on the second edge, core reset 0.3 of a period after the edge", 0.3);
+    core_reset_last_beat("retire_last beat on the second edge, core reset 0.8 of a period after the edge", 0.8);
     core_reset("core reset with both handshakes high, 0.7 of a period after the edge", 1'b0, 0.7);
     core_reset("core reset with both handshakes high, 0.9 of a period after the edge", 1'b0, 0.9);
     core_reset("core reset in a fallback pulse, 0.7 of a period after the edge", 1'b1, 0.7);
@@ -189,10 +241,10 @@ module reset_edges_tb;
     apb_reset("APB reset in the access phase of a read, 0.9 of a period after the edge", 1'b1, 0.9);
     #200.0;
 
-    $display("RESULT %0d core resets, %0d APB resets, core_clk %0.3f ns, errors %0d", core_resets, apb_resets,
-             core_period, errors);
-    if (core_resets != 4 || apb_resets != 3) begin
-      $display("ERROR not every reset was reached");
+    $display("RESULT %0d core resets, %0d APB resets, %0d last-beat pulses, core_clk %0.3f ns, errors %0d",
+             core_resets, apb_resets, last_beats, core_period, errors);
+    if (core_resets != 6 || apb_resets != 3 || last_beats != 2) begin
+      $display("ERROR not every reset or fallback pulse was reached");
       errors++;
     end
     if (errors == 0) $display("RESET EDGES PASS");
