@@ -61,6 +61,8 @@ export M6_ROW_PITCH = 13.5
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR_PROJECT)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR_PROJECT)/place_anchors.tcl
+export PLACE_ANCHOR_STEP = 8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_PROJECT)/place_global_post.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR_PROJECT)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR_PROJECT)/place_checks.tcl
