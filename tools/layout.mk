@@ -33,7 +33,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_PLATFORM_READY ?= $(if $(STACK_STAMP),$(STACK_STAMP),$(LAYOUT_PLATFORM)/config.mk)
 LAYOUT_SOURCES = flow/config.mk $(LAYOUT_PLATFORM_READY) \
   $(addprefix flow/,floorplan.tcl pins.tcl pins_release_1_2.tsv scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl supply_pins.tcl \
-  scan_stitch.tcl place_global_post.tcl read_registers.tcl port_buffers.tcl spares.tcl place_repair.tcl place_checks.tcl)
+  scan_stitch.tcl place_anchors.tcl place_global_post.tcl read_registers.tcl port_buffers.tcl spares.tcl place_repair.tcl place_checks.tcl)
 
 # The stages below go by dates, so each stands behind a key that changes only with the content of its
 # scripts and settings.
