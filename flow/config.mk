@@ -135,6 +135,10 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR_PROJECT)/route.tcl
 # INVx1 rebuffer with slews over 150 ps) left setup at SS at +63 ps.
 export ECO_SETUP_MARGIN = 100
 export ECO_HOLD_MARGIN = 10
+# The gate-enable check asks 45 ps of hold at FF, and the ECO keeps 5 ps more
+# for the wires of the cells that it adds.
+export ECO_GATE_HOLD_MARGIN = 50
+export ECO_GATE_HOLD_CELL = HB2xp67_ASAP7_75t_R
 export ECO_REROUTE_REACH = 2
 
 # FINISH

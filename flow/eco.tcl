@@ -77,7 +77,26 @@ set setup_short [expr { [sta::worst_slack -max] < $setup_margin }]
 set hold_short [expr { [sta::worst_slack -min] < $hold_margin }]
 set limits_broken [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 }]
 
-if { !$setup_short && !$hold_short && !$limits_broken } {
+# CLOCK GATE ENABLES
+# An enable that an input port reaches through a few gates can meet hold by
+# less than the 45 ps that the gate-enable check asks, when its gate hangs on
+# a late branch of the tree (the retire pulse gate from retire_ready read
+# +32.8 ps at FF on the first layout of release 4.2). Such enables get hold
+# cells of their own, up to ECO_GATE_HOLD_MARGIN.
+set gate_margin $::env(ECO_GATE_HOLD_MARGIN)
+proc short_gate_enables { margin } {
+  set pins {}
+  foreach pin [get_pins -hierarchical -filter "lib_pin_name == ENA" *] {
+    set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1]
+    if { [llength $paths] > 0 && [get_property [lindex $paths 0] slack] < $margin } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set gates_short [expr { [llength [short_gate_enables $gate_margin]] > 0 }]
+
+if { !$setup_short && !$hold_short && !$limits_broken && !$gates_short } {
   puts "ECO: timing and limits are met, and the routed design is kept as it is"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -122,6 +141,25 @@ if { $setup_short } {
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# one hold cell at a time before each short enable, at most four
+set added 0
+for { set round 1 } { $round <= 4 } { incr round } {
+  set pins [short_gate_enables $gate_margin]
+  if { [llength $pins] == 0 } {
+    break
+  }
+  foreach pin $pins {
+    insert_buffer -buffer_cell $::env(ECO_GATE_HOLD_CELL) -load_pins $pin \
+      -buffer_name gate_hold -net_name gate_hold
+    incr added
+  }
+}
+puts "ECO: $added hold cells before clock gate enables"
+set pins [short_gate_enables $gate_margin]
+if { [llength $pins] > 0 } {
+  utl::error FLW 989 "Clock gate enables below $gate_margin ps of hold after four cells: [get_full_name [lindex $pins 0]]."
+}
 detailed_placement
 check_placement -verbose
 
