@@ -3,19 +3,19 @@ flip_decoder,bench_ingest_cycles_per_position,64
 flip_decoder,bench_retire_cycles_per_position,64
 flip_decoder,bench_workload_end_ns,4930
 flip_decoder,bench_workload_start_ns,707
-flip_decoder,cell_area_um2,6589.1
+flip_decoder,cell_area_um2,6631.73
 flip_decoder,core_area_um2,14711.1
 flip_decoder,die_area_um2,15375.3
 flip_decoder,excepted_endpoints,21179
 flip_decoder,exceptions,18
-flip_decoder,hold_slack_ns,0.011925
+flip_decoder,hold_slack_ns,0.014138
 flip_decoder,max_delays_ns,1
 flip_decoder,period_ns,1
-flip_decoder,power_mw,65.0662
-flip_decoder,setup_slack_ns,0.172775
-flip_decoder,synth_cells,30451
+flip_decoder,power_mw,65.1536
+flip_decoder,setup_slack_ns,0.203323
+flip_decoder,synth_cells,30476
 flip_decoder,timed_endpoints,50476
-flip_decoder,wire_length_um,386453
+flip_decoder,wire_length_um,406696
 flip_decoder_eco,bench_ingest_cycles_per_position,64
 flip_decoder_eco,bench_retire_cycles_per_position,64
 flip_decoder_eco,bench_workload_end_ns,4930
@@ -37,19 +37,19 @@ flip_decoder_fast,bench_ingest_cycles_per_position,64
 flip_decoder_fast,bench_retire_cycles_per_position,64
 flip_decoder_fast,bench_workload_end_ns,4930
 flip_decoder_fast,bench_workload_start_ns,707
-flip_decoder_fast,cell_area_um2,6589.1
+flip_decoder_fast,cell_area_um2,6631.73
 flip_decoder_fast,core_area_um2,14711.1
 flip_decoder_fast,die_area_um2,15375.3
 flip_decoder_fast,excepted_endpoints,21179
 flip_decoder_fast,exceptions,18
-flip_decoder_fast,hold_slack_ns,0.011925
+flip_decoder_fast,hold_slack_ns,0.014138
 flip_decoder_fast,max_delays_ns,0.9
 flip_decoder_fast,period_ns,0.9
-flip_decoder_fast,power_mw,68.1213
-flip_decoder_fast,setup_slack_ns,0.072775
-flip_decoder_fast,synth_cells,30451
+flip_decoder_fast,power_mw,68.2101
+flip_decoder_fast,setup_slack_ns,0.103323
+flip_decoder_fast,synth_cells,30476
 flip_decoder_fast,timed_endpoints,50476
-flip_decoder_fast,wire_length_um,386453
+flip_decoder_fast,wire_length_um,406696
 flip_decoder_framing,bench_ingest_cycles_per_position,64
 flip_decoder_framing,bench_retire_cycles_per_position,64
 flip_decoder_framing,bench_workload_end_ns,4930
