@@ -36,7 +36,10 @@ constraints of both grades through it (cases 60 to 64). Release 4.1 mends
 three faults found in release 4.0 after its release: handshake outputs that
 moved between clock edges at a reset, a ``shift`` mode that did not time the
 flops behind clock gates, and a clock-tree check looser than the skew limit
-(cases 65 to 67). Case 68 came from the first layout of that fix. Every fix below is
+(cases 65 to 67). Case 68 came from the first layout of that fix. Release 4.2
+mends one fault found in release 4.1 after its release: a ``retire_last`` beat
+transferred on the second rising edge after ``core_rst_n`` falls got no
+``fallback`` pulse (case 69). Every fix below is
 part of *Flip decoder specification*, *Flip decoder interface*, the
 integration notes or the fix's plan, *Framing errors by position (release
 2.1)*, and the last column names the run that covers each case.
@@ -745,3 +748,22 @@ integration notes or the fix's plan, *Framing errors by position (release
        holds ``presetn`` for two ``pclk`` edges.
      - ``make four-state`` and ``four-state-test`` (``pready`` unknown after an
        APB reset of one ``pclk`` edge), runs r22 and r25
+   * - 69
+     - ``fallback`` was ANDed with ``rst_sync_n``, which asserts on the second
+       rising edge after ``core_rst_n`` falls, while ``retire_valid`` still
+       stands before that edge. A ``retire_last`` beat transferred on it left
+       its position whole, and the pulse register loaded on the same edge, but
+       the gate held ``fallback`` at 0. Positions 0 and 1 after a core reset,
+       and any position over FALLBACK_THRESHOLD, then reached the deframer as
+       decoded and never reached the soft decoder.
+     - serious
+     - ``fallback`` is the pulse register alone. A ``retire_last`` beat
+       transferred on the first or second edge after the fall gets its pulse,
+       and the clear on the third edge ends the pulse of the second, so
+       ``fallback`` is 0 from the fourth edge and, at power-up, undefined
+       until the third, which the 16-cycle reset holds.
+     - testbench (locked; lets that pulse run to the third edge),
+       ``make reset-edges`` at 0.9 and 1.0 ns (the beat of position 0 held by
+       ``retire_ready`` and moved on the second edge, with the fall 0.3 and
+       0.8 of a period after an edge; fails on release 4.1's RTL) and
+       ``reset-edges-test`` (the old gating planted), runs r26 and r27

@@ -358,12 +358,18 @@ CONFIG_POSITION becomes the number of the position ingested in that slot.
 Resets
 ======
 
-The handshake outputs of a domain fall after the second rising edge of the
-domain's clock after its reset port falls. The domain's registers clear on the
-third, from which the handshake outputs are 0. They return on the fourth rising
-edge after the reset port rises, or the fifth when the rise meets the first
-edge's setup window. At power-up they are undefined until the second rising
-edge after the reset port falls. The minimum reset length is given in *Flip
+``ingest_ready``, ``retire_valid`` and ``pready`` fall after the second
+rising edge of their clock after the domain's reset port falls, so the third
+and later edges take them as 0. The domain's registers clear on the third.
+``fallback`` comes straight from its register: a ``retire_last`` beat
+transferred on the first or second rising edge after ``core_rst_n`` falls gets
+its pulse like any other, and the pulse of one transferred on the second runs
+to the third, whose clear ends it, so the fourth and later edges take
+``fallback`` as 0. The handshake outputs return on the fourth rising edge after
+the reset port rises, or the fifth when the rise meets the first edge's setup
+window. At power-up ``ingest_ready``, ``retire_valid`` and ``pready`` are
+undefined until the second rising edge after the reset port falls, and
+``fallback`` until the third. The minimum reset length is given in *Flip
 decoder specification* (Resets).
 
 .. list-table::
@@ -376,9 +382,13 @@ decoder specification* (Resets).
      - 0 from the third rising edge after ``core_rst_n`` falls
      - 1, and a word offered then is taken and dropped as part of the
        alignment
-   * - ``retire_valid``, ``fallback``
+   * - ``retire_valid``
      - 0 from the third rising edge after ``core_rst_n`` falls
      - 0, until position 0 reaches the last unit
+   * - ``fallback``
+     - the pulse of a ``retire_last`` beat transferred on the second rising
+       edge after ``core_rst_n`` falls runs to the third; 0 from the fourth
+     - 0, until position 0 retires
    * - ``retire_last``, ``retire_weight``
      - 0 once the output FIFO is cleared
      - 0
@@ -489,8 +499,10 @@ Requests that meet
    * - Beat waiting when ``core_rst_n`` falls
      - Transferred on the first or second rising edge after the fall if
        ``retire_ready`` is high, and otherwise withdrawn after the second.
-       The rest of its position is lost, and a ``retire_last`` beat
-       transferred on the second edge gets no ``fallback`` pulse.
+       The rest of its position is lost. A ``retire_last`` beat transferred on
+       either edge gets its ``fallback`` pulse, from that edge to the next,
+       when its position falls back, as positions 0 and 1 after a core reset
+       always do.
    * - ``retire_ready`` low on the ``retire_last`` beat
      - The beat, its weight and the ``fallback`` pulse wait for the transfer.
    * - ``ingest_last`` on a column other than 63, or missing on column 63

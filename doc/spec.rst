@@ -1081,19 +1081,23 @@ after the reset loads every bank and no row left from power-up or scan
 survives. The four-state reset check does not see this, since it runs no
 traffic, and the sign-off's runs from random and all-ones starts cover it. The check groups clear through the slide path, which loads a zero
 word into every row during reset and costs 64 gates a group instead of one a
-bit. The handshake outputs ``ingest_ready``, ``retire_valid``, ``fallback`` and
-``pready`` are ANDed with ``rst_sync_n``, so they change only after a rising
-edge of their clock. They fall after the second edge after the reset port
-falls, and are 0 from the third, on which the registers clear, until
-``rst_sync_n`` releases. A transfer on the first two edges is taken by logic
-that is not yet in reset and is lost with it. At power-up these outputs are
-undefined until the second edge after the reset port falls.
+bit. The handshake outputs ``ingest_ready``, ``retire_valid`` and ``pready``
+are ANDed with ``rst_sync_n``, so they change only after a rising edge of their
+clock. They fall after the second edge after the reset port falls, and are 0
+from the third, on which the registers clear, until ``rst_sync_n`` releases. A
+transfer on the first two edges is taken by logic that is not yet in reset and
+is lost with it. ``fallback`` is its pulse register alone, so a ``retire_last``
+beat transferred on the second edge gets its pulse, from that edge to the
+third, whose clear ends it. At power-up ``ingest_ready``, ``retire_valid`` and
+``pready`` are undefined until the second edge after the reset port falls, and
+``fallback`` until the third.
 
 A reset of either domain must last at least 16 ``core_clk`` cycles (16 ns, or
 14.4 ns in the 0.9 ns grade) with the clocks running, which is still more than
 one ``pclk`` period. At power-up it must also span two rising edges of its own
 clock, which for ``presetn`` takes up to 20 ns, so that the handshake outputs
-are defined when it is released. The synchronous copy asserts two edges after the port, and
+are defined when it is released; ``fallback`` needs three edges of
+``core_clk``, which the 16 cycles hold. The synchronous copy asserts two edges after the port, and
 the registered and replicated controls (``advance``, row selects) need a few
 more cycles to reach their cleared values. Sixteen cycles cover both with
 margin.
@@ -1237,11 +1241,12 @@ after scan, the tree and repair (1,115 of them hold buffers), 696 spare cells
 in 58 groups, 3,190 taps and 10 macros: 40,342 instances, or 39,646 without
 the spares, which serve later fixes and do not count toward the estimate. That
 is about 8,400 short of 48,000. The spares are 1.9% of the function cells.
-Release 4.1 (run r25), laid out at 0.9 ns, holds 30,451 synthesized cells,
-36,547 function cells (738 of them hold buffers), 732 spare cells in 61
-groups, 3,190 taps and 10 macros: 40,479 instances, or 39,747 without the
-spares. Its spares are 2.00% of the function cells (release 4.0: 684 in 57
-groups, 1.88%; release 3.0: 732 in 61 groups, 2.01%).
+Release 4.2 (run r27), laid out at 0.9 ns, holds 30,476 synthesized cells,
+36,495 function cells (717 of them hold cells), 708 spare cells in 59
+groups, 3,190 taps and 10 macros: 40,403 instances, or 39,695 without the
+spares. Its spares are 1.94% of the function cells (release 4.1: 732 in 61
+groups, 2.00%; release 4.0: 684 in 57 groups, 1.88%; release 3.0: 732 in 61
+groups, 2.01%).
 
 
 Floorplan
@@ -1253,7 +1258,12 @@ at RTL freeze. The placement follows the data flow, which runs west to east:
 - The input FIFO, the ingest and the APB block sit at the west edge, next to
   their pins.
 - The check groups form a spine along the middle of the core in the order
-  g = 0 to G - 1.
+  g = 0 to G - 1. Global placement starts every cell near the middle of the
+  core, from where the chain can spread mirrored, with group 0 by the retire
+  pins and the ingest's and retire's buses across the die. While the cells
+  are spread, one register in eight of group 0 and of group G - 1 is held on
+  the middle line of its zone (G zones of equal width, west to east), and
+  these anchors are freed once global placement ends.
 - Unit k should sit over group k + 1, the middle one of the three it writes.
   The placer is left to find this from the connections. Region guides were
   not used, because the placer treats every region as a fence, and the
@@ -1690,7 +1700,7 @@ ingest's 0.14 to 0.15 stored a new word: a unit writes back the word that it
 read with its flips applied, and almost no bit flips. The registers took
 6.4 mW, 4.2 mW of it at their clock pins, and most of their clock edges
 changed nothing. The budget by group, from the sign-off's per-instance power
-tables of runs r15 (release 2.1), r18 (release 3.0) and r25 (release 4.1 at
+tables of runs r15 (release 2.1), r18 (release 3.0) and r27 (release 4.2 at
 both periods), in mW:
 
 .. list-table::
@@ -1699,8 +1709,8 @@ both periods), in mW:
    * - Group
      - Release 2.1
      - Release 3.0
-     - Release 4.1, 1.0 ns
-     - Release 4.1, 0.9 ns
+     - Release 4.2, 1.0 ns
+     - Release 4.2, 0.9 ns
    * - Memories, assumed 3 mW each
      - 30.0
      - 30.0
@@ -1715,7 +1725,7 @@ both periods), in mW:
      - 6.4
      - 5.9
      - 6.0
-     - 6.6
+     - 6.5
    * - Clock buffers and gates
      - 3.4
      - 3.1
@@ -1725,7 +1735,7 @@ both periods), in mW:
      - 4.6
      - 4.6
      - 4.7
-     - 5.1
+     - 5.2
    * - Hold and port buffers, spares
      - 0.5
      - 0.4
@@ -1734,8 +1744,8 @@ both periods), in mW:
    * - Total
      - 70.7
      - 64.2
-     - 65.1
-     - 68.1
+     - 65.2
+     - 68.2
 
 The assumed 3 mW a memory does not scale with the clock, and the rest rises by
 9% in the 0.9 ns grade, less than the clock, because the workload run holds
@@ -1744,7 +1754,8 @@ Release 4.0's layout had more LVT and SLVT cells and hold buffers than release
 3.0's, which cost 0.13 mW at 1.0 ns (64.4 mW, and 67.4 mW at 0.9 ns). Release
 4.1's clock tree is balanced to the 35 ps of skew with a limit of 25 ps in the
 tree builder, which adds latency to the early branches and costs 0.6 mW at
-both periods against release 4.0's tree (3.3 and 3.6 mW).
+both periods against release 4.0's tree (3.3 and 3.6 mW). Release 4.2's
+layout takes 0.1 mW more than release 4.1's (65.1 and 68.1 mW, run r25).
 
 Cuts of release 3.0
 -------------------
@@ -1871,7 +1882,9 @@ RTL freeze
 
 The RTL was frozen at commit 8f32500 for release 3.0, and release 4.0 kept
 it. Release 4.1 changes it once, at commit 4fc8a87, so that the handshake
-outputs change only after a clock edge at a reset (Resets). Laid out at 0.9 ns, that RTL leaves no endpoint under the 45 ps of setup
+outputs change only after a clock edge at a reset (Resets), and release 4.2
+once, at commit 6f20491, so that a ``retire_last`` beat transferred on the
+second edge after ``core_rst_n`` falls gets its ``fallback`` pulse. Laid out at 0.9 ns, that RTL leaves no endpoint under the 45 ps of setup
 that the faster grade asks for (runs r19 and r20), so no report gave a reason
 to change it. It takes release 2.1's
 framing rule into the RTL as that release's patch had it, with

@@ -2,7 +2,18 @@
 Status
 ======
 
-Release 4.1 (commit a7c5e91, run r25) mends three faults of release 4.0 on one new layout, signed off in both grades.
+Release 4.2 (runs r26 to r28) mends one fault of release 4.1 on one new layout, signed off in both grades.
+``fallback`` was ANDed with the reset copy that asserts on the second rising edge after ``core_rst_n``
+falls, while ``retire_valid`` still stood before that edge, so a ``retire_last`` beat transferred on it
+got no pulse and its position never reached the soft decoder. ``fallback`` is now its pulse register
+alone, and the clear on the third edge ends that pulse. The new synthesis spread the check groups
+mirrored in global placement, and the global route overflowed (run r26). The flow now anchors a share
+of the first and last groups' registers on their zones while the cells are spread, and its routed ECO
+gives every clock gate enable 50 ps of hold at FF, because the first sign-off of the new layout read
+the retire pulse gate's enable at +32.8 ps against the own check's 45 ps. The block takes 68.2 mW at
+0.9 ns and 65.2 mW at 1.0 ns, with setup at SS +103.3 and +203.3 ps and a skew of 34.4 ps.
+
+Release 4.1 (commit a7c5e91, run r25) mended three faults of release 4.0 on one new layout, signed off in both grades.
 The handshake outputs fell between clock edges when a reset port fell, because they were ANDed with the
 reset synchronizer's first copy; they now take the synchronous copy alone, change only after a rising
 edge of their clock and are 0 from the edge on which the domain's registers clear. ``shift`` held
@@ -49,6 +60,22 @@ signoff`` applies after signing release 2.0 off. *Framing errors by position (re
 plan and the run record r15 the figures, which the README's targets table lists.
 
 
+Release 4.2
+===========
+
+Release 4.2 was built by ``make signoff`` from a clean checkout of commit 9f56caf, in an empty build
+folder beside the locked limits (run r28, 53 min). Both configurations passed every check but
+``record``, and every own check passed. ``signoff run ... --record`` of both configurations on the
+working build of run r27, whose final DEF run r28 reproduces byte for byte, gave SIGNOFF PASS (28
+passed each) and wrote ``runs/signoff.csv`` at commit 1f60b5c, which changes nothing else. ``signoff
+run ... --release`` of both configurations on run r28's build at that commit gave SIGNOFF PASS. The
+release commit changes documents only. The results are in run records r27 and r28.
+
+Besides release 4.1's own checks, the reset-edges check holds the ``retire_last`` beat of position 0 or
+1 at the port while ``core_rst_n`` falls, moves it on the second edge and requires its ``fallback``
+pulse, with release 4.1's gating planted as a second fault.
+
+
 Release 4.1
 ===========
 
@@ -56,7 +83,7 @@ Release 4.1 was signed off from a clean checkout of its commit a7c5e91, in an em
 the locked limits, with ``make signoff`` (exit 0, SIGNOFF PASS with 29 passed in each configuration,
 every own check passing, 52 min) and ``signoff run ... --release`` of both configurations on the same
 build (SIGNOFF PASS each). The results are in run record r25, whose final DEF equals the working build's
-of run r24 byte for byte. ``runs/signoff.csv`` holds both configurations' rows, written with ``--record``
+of run r24 byte for byte. ``runs/signoff.csv`` held both configurations' rows, written with ``--record``
 on the working build of run r24: the bound on ``scan_en`` adds excepted endpoints in ``shift``.
 
 Besides release 4.0's own checks, ``make signoff`` now runs resets between clock edges at both periods,
@@ -182,8 +209,9 @@ layout, and fails if any of them fails. Those checks are:
 - the gating check on every bench run and the banks' power-up check, each after its planted faults
 - every kind of clock-gate enable at SS at both periods and at FF (``make gate-enables``), the counter
   snapshot's age around events and both resets (``make snapshot-age``) and a core reset with counts in
-  flight (``make reset-in-flight``) and resets of each domain between clock edges (``make
-  reset-edges``), at 0.9 and 1.0 ns, each after its planted fault
+  flight (``make reset-in-flight``) and resets of each domain between clock edges, with a
+  ``retire_last`` beat moved on the second edge after the fall (``make reset-edges``), at 0.9 and
+  1.0 ns, each after its planted faults
 - every run of the bench with ``core_clk`` at 0.9 ns (``make bench-fast``), after its planted fault
 - the power of the routed layout on the workload at 0.9 and 1.0 ns and on the merge run at 0.9 ns
   (``make power``), with the refusal of activity under a wrong scope
@@ -213,7 +241,7 @@ Layout
   added the limit). With release 1.2's pins the route closes well inside the limit, in 44 s of detailed
   routing (run r14, commit 8a0d76b), but a route that ran into it would depend on the machine's speed.
   Release 4.1's layout took 11 iterations and 29 s of detailed routing on 8 threads, with 0
-  violations (run r24).
+  violations (run r24), and release 4.2's 14 s (run r27).
 - The clock skew at SS rose from 24.7 ps on the first layout (run r13, commit a8a592d) to 38.8 ps
   (run r14, commit 8a0d76b). The tree now starts from the root buffer at the west pin, and its first
   buffer stands near the middle of the core. The skew meets release 1.1's 54.7 ps (run r11, commit
@@ -223,23 +251,25 @@ Layout
   35 ps (run r20), but the same settings gave 41.7 ps on the first layout of release 4.1 (run r22): the
   builder spends what its routing reserve leaves of the limit on skew on purpose. With a limit of 25 ps
   nothing is left, and the skew is 22.7 ps (run r24), for 0.64 mW more clock power at 0.9 ns (4.26
-  against 3.62 mW) and a latency of 267.8 ps (254.2). Hold at FF fell from +14.6 to +11.6 ps between
+  against 3.62 mW) and a latency of 267.8 ps (254.2). Release 4.2's layout, with the same limit, reads
+  34.4 ps by the sign-off and a register spread of 32.3 ps at SS in the own check, within 0.6 ps of the
+  specification's 35 ps, at a latency of 274.5 ps (run r27). A tighter limit was not tried on it. Hold at FF fell from +14.6 to +11.6 ps between
   runs r13 and r14, was +10.5 ps in release 3.0 on the ``pwdata[4]`` input path (run r18), +12.7 ps in
-  release 4.0 (run r20), and is +11.9 ps in release 4.1 on a retire weight link, in both modes (run
-  r24).
+  release 4.0 (run r20), +11.9 ps in release 4.1 on a retire weight link (run r24), and is +14.1 ps
+  in release 4.2 on a retire difference link, in both modes (run r27).
 - The memory straps of 0.408 um take M5 over the memories (30.7% of the M5 tracks blocked in run r10,
   commit 3fad765), and M6 is the only horizontal layer there. Keeping a fifth of M6 back over the
   memories overflowed the global route at the edges of pairs 1 to 3 (21 gcell edges on the first full
   layout, run r13, on a draft), so it was taken back.
-- The block has 39,747 instances without the spares against the partition's estimate of 48,000 (run
-  r24; release 4.0: 39,625, release 3.0: 39,621, release 2.0: 39,646). *Flip decoder specification*, Size and area, gives the count.
+- The block has 39,695 instances without the spares against the partition's estimate of 48,000 (run
+  r27; release 4.1: 39,747, release 4.0: 39,625, release 3.0: 39,621, release 2.0: 39,646). *Flip decoder specification*, Size and area, gives the count.
 
 Spare cells
 -----------
 
-Release 4.1's layout has 61 groups of 732 cells, 2.003% of its 36,547 function cells, just above the 1
-to 2% of the specification, and its farthest core cell is 22.22 um from a group against the bound of 23
-um (run r24). Release 4.0's 57 groups were 1.88% (run r20), release 3.0's 61 groups 2.01% (run r18). The count follows the
+Release 4.2's layout has 59 groups of 708 cells, 1.9% of its 36,495 function cells, and its farthest
+core cell is 21.98 um from a group against the bound of 23 um (run r27). Release 4.1's 61 groups were
+2.003%, just above the 1 to 2% of the specification (run r24). Release 4.0's 57 groups were 1.88% (run r20), release 3.0's 61 groups 2.01% (run r18). The count follows the
 placement, which gives two or three groups to a bin of 100 or more registers.
 
 Release 2.1 is the first fix on the spares, with a sign-off configuration that holds the base layers
@@ -268,8 +298,8 @@ The review of release 2.1 (cases 45 to 52) left these points:
 Verification
 ------------
 
-- The sign-off's ``rtl`` check rests 76 of 30,510 compare points on 20,000 random cycles instead of a
-  proof (run r24; 74 in run r20, 77 in runs r14 and r18, 79 in run r13). They are the next states of units 1 to 4's
+- The sign-off's ``rtl`` check rests 74 of 30,510 compare points on 20,000 random cycles instead of a
+  proof (run r27; 76 in run r24, 74 in run r20, 77 in runs r14 and r18, 79 in run r13). They are the next states of units 1 to 4's
   ``flips`` counts, unit 4's ``difference`` counts and retire's ``weight_s5`` and ``weight_s6``, all
   popcount and adder logic. The equivalence checker proves the routed netlist equal to the RTL with
   every point settled, so they are not listed as open items. ``signoff/pending`` could not hold them
@@ -279,7 +309,7 @@ Verification
   and a chip-level run with the views were not checked (run r14, commit 8a0d76b).
 - The sign-off runs the bench at the design's 1.0 ns in both configurations. ``make signoff`` runs it
   at 0.9 ns too (``make bench-fast``), where all 12 runs pass since the locked bench counts the core
-  reset run's waits in cycles (run r24; in runs r20 and r21 ``core_reset`` failed, *Design review*,
+  reset run's waits in cycles (runs r24 and r27; in runs r20 and r21 ``core_reset`` failed, *Design review*,
   case 61).
 - ``scan_en``'s hold is not timed in ``shift``. It reaches flops of both clocks, the locked limits allow
   no crossing bound above one ``core_clk`` period and give every ``shift`` port 5 ns against a tester
@@ -287,15 +317,16 @@ Verification
   within one period to every load, and the tester must change it only between shift and capture,
   away from the clock edges (*Integration notes*, Resets and scan; runs r23 and r24).
 - At power-up the handshake outputs are unknown until the second rising edge of their clock after the
-  reset port falls, so a power-up reset must span two such edges (up to 20 ns for ``presetn``), beyond
-  the 16 ``core_clk`` cycles that any later reset needs (*Design review*, case 68, run r22).
+  reset port falls, and ``fallback`` until the third, so a power-up reset must span two such edges (up
+  to 20 ns for ``presetn``), beyond the 16 ``core_clk`` cycles that any later reset needs, which hold
+  the three edges of ``fallback`` (*Design review*, cases 68 and 69, runs r22 and r27).
 - The own testbenches ``reset_x_tb``, ``scan_shift_tb``, ``snapshot_age_tb``, ``reset_in_flight_tb``
   and ``reset_edges_tb`` connect the block with the same port list, and ``checks/gate_enables.tcl`` loads the layout with the
   same dozen lines as ``checks/eco_paths.tcl``. Each runs on its own with its own inputs, and the shared
   part is only that hookup or load, so it was left in each file.
 - Mutants 10 and 96 survive and have written reasons in *Testbench*, Mutants that cannot be observed,
   instead of tests. The mutant check catches 28 of 30 mutants of the whole design and 18 of 20 of the
-  control logic on the present RTL (run r24), with mutants 22 and 103 killed by own checks.
+  control logic on the present RTL (run r27), with mutants 22 and 103 killed by own checks.
 
 Code and model
 --------------

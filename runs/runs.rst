@@ -73,12 +73,19 @@ r24    2026-12-23  8366a7e  sign-off      +72.8   0        +11.9   3 listed   0 
 r24    2026-12-23  8366a7e  sign-off      +72.8   0        +11.9   3 listed   0      9,023       --record of both configurations: PASS
 r25    2026-12-23  c2af1f4  sign-off      +72.8   0        +11.9   3 listed   0      9,023       rehearsal, clean checkout: both PASS, own checks too
 r25    2026-12-23  a7c5e91  sign-off      +72.8   0        +11.9   3 listed   0      9,023       release 4.1, clean checkout: both PASS, --release too
+r26    2026-12-23  8162a0d  global route  n/a     n/a      n/a     128 edges  n/a    n/a         mended RTL: check groups spread mirrored
+r26    2026-12-23  3224252  global route  +27.6   0        +12.6   2 listed   n/a    9,055       anchors at the chain's ends (flow's timing)
+r26    2026-12-23  fa7f169  sign-off      +103.3  0        +14.1   2 listed   0      9,066       both PASS but record; gate enable hold 32.8 ps
+r27    2026-12-23  9f56caf  sign-off      +103.3  0        +14.1   2 listed   0      9,066       enables get hold cells: both PASS but record
+r27    2026-12-23  9f56caf  sign-off      +103.3  0        +14.1   2 listed   0      9,066       --record of both configurations: PASS
+r28    2026-12-23  1f60b5c  sign-off      +103.3  0        +14.1   2 listed   0      9,066       release 4.2, clean checkout: both --release PASS
 =====  ==========  =======  ============  ======  =======  ======  =========  =====  ==========  ============================================
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`, :doc:`r03_reset_bypass`,
 :doc:`r04_first_route`, :doc:`r05_signoff`, :doc:`r07_code_revision_route`, :doc:`r08_signoff`, :doc:`r09_release`, :doc:`r10_grid`, :doc:`r11_release`, :doc:`r12_release`, :doc:`r13_release`, :doc:`r14_release`, :doc:`r15_release`, :doc:`r16_power_breakdown`, :doc:`r17_power_cuts`,
 :doc:`r18_release`, :doc:`r19_fast_grade_start`, :doc:`r20_fast_grade_closure`, :doc:`r21_release`,
-:doc:`r22_reset_ports`, :doc:`r23_scan_enable_bound`, :doc:`r24_release_layout`, :doc:`r25_release`.
+:doc:`r22_reset_ports`, :doc:`r23_scan_enable_bound`, :doc:`r24_release_layout`, :doc:`r25_release`,
+:doc:`r26_fallback_layout`, :doc:`r27_release_layout`, :doc:`r28_release`.
 
 The sign-off's own record of the main figures is ``runs/signoff.csv``, written by ``signoff run --record``
 in r05, in r08 and, for the slack figures, on the layout of r09; r10 and r11 passed ``record`` against it.
@@ -88,7 +95,8 @@ release 1.1's, and written again in r14 for its final layout; the ECO's rows sta
 Release 2.1's rows (``flip_decoder_framing``) were written in r15 on the working build. Release 4.0's
 rows replace release 3.0's ``flip_decoder`` rows and add ``flip_decoder_fast``, both written in r20 on
 the working build; r21 passed ``record`` against them. Release 4.1's rows replace those, both written
-in r24 on the working build; r25 passed ``record`` against them. From r19 on, slack is at 0.9 ns. The ECO rows of
+in r24 on the working build; r25 passed ``record`` against them. Release 4.2's rows replace those, both
+written in r27 on the working build; r28's ``--release`` runs passed ``record`` against them. From r19 on, slack is at 0.9 ns. The ECO rows of
 r15 give the ECO route's overflow, and their area is release 2.0's, since no cell changes. For r07 the
 area is the synthesized cells and macros, and "listed" counts
 gcell edges over their layer reserve in gcells that hold no cell, which the global route check

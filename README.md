@@ -11,13 +11,13 @@ M1 to M7.
 
 ![floorplan](doc/floorplan.png)
 
-Placement of release 4.1 (run r25), drawn by `flow/placement_picture.py` (`make placement-picture
+Placement of release 4.2 (run r27), drawn by `flow/placement_picture.py` (`make placement-picture
 PLACEMENT_PICTURE=doc/floorplan.png`). Data runs west to east: ingest sits at the west end, the check
 groups run west to east with the units between them, and retire sits at the east end. The memory pairs
 alternate along the north and south edges. The configuration loop, the counters, the APB registers and
 the step control share the north-west corner. Grey cells belong to no module: the scan-enable tree, the
 scan links and scan-out buffers, the two clock root buffers and the output gating of 13 ports whose
-drivers come from more than one module. The black squares are the 61 spare-cell groups. The routed
+drivers come from more than one module. The black squares are the 59 spare-cell groups. The routed
 picture of the same layout is `doc/layout.png`. `doc/eco_framing.png` (`make eco-picture
 ECO_NAME=framing` at release 2.1's commit) shows release 2.1's fix on spare group 07 of release 2.0's
 layout.
@@ -26,6 +26,7 @@ layout.
 
 | Release | Commit | Runs | What changed |
 |---|---|---|---|
+| 4.2 | v4.2 | r26, r27, r28 | a `retire_last` beat transferred on the second rising edge after `core_rst_n` falls gets its `fallback` pulse (RTL change at 6f20491); tb/ is the locked bench that lets that pulse run; placement anchors at both ends of the check-group chain; the routed ECO gives clock gate enables 50 ps of hold at FF; one new layout with release 4.1's pins, pin order, outline, supply pins and pitch, signed off in both grades |
 | 4.1 | a7c5e91 | r22, r23, r24, r25 | the handshake outputs change only after a rising edge of their clock, also at a reset (RTL change at 4fc8a87); `shift` times the flops behind clock gates, with `scan_en` free and bounded like the resets; the clock-tree check holds the specification's 35 ps, and the tree is built with a 25 ps limit; tb/ is the locked bench that checks the reset rule; one new layout with release 4.0's pins, pin order, outline, supply pins and pitch, signed off in both grades |
 | 4.0 | 3ae5bf5 | r19, r20, r21 | a faster speed grade: one new layout, built at 0.9 ns and signed off at 0.9 ns and at 1.0 GHz; the constraints take the grade's period from `CORE_PERIOD`, and the crossing and reset bounds follow it; release 3.0's RTL (frozen at 8f32500), pins, pin order, outline, supply pins and pitch |
 | 3.0 | 5d1d291 | r16, r17, r18 | power cut from 70.7 to 64.2 mW at TT on the workload: decision write-backs without flips skipped, check rows and the units' check row banks held when they would not change; clock tree with a 30 ps skew limit, hold repaired with the kit's hold buffers; release 2.1's framing rule in the RTL (frozen at 8f32500); new full layout with release 2.1's pins, pin order, outline, supply pins and pitch |
@@ -36,15 +37,16 @@ layout.
 | 1.0 | b0d11ac | r09 | first release of the revised code |
 
 Each release builds from its own commit: `git checkout COMMIT`, then `make signoff` beside the locked
-limits. `make signoff` on main builds release 4.1. Each release was signed off beside the locked bench of
+limits. `make signoff` on main builds release 4.2. Each release was signed off beside the locked bench of
 its time, and the sign-off's `lock` check compares `tb/` with the lock beside the checkout, so an older
-release passes that check only beside a lock that holds its own bench. The locks of releases 4.0 and
-4.1 also hold the fast grade's limits (`signoff/flip_decoder_fast.limits.toml`), which no older release has, so
+release passes that check only beside a lock that holds its own bench. The locks of releases 4.0 to
+4.2 also hold the fast grade's limits (`signoff/flip_decoder_fast.limits.toml`), which no older release has, so
 an older release passes `lock` only beside the lock of its own time:
 
 | Release | `make signoff` at its commit builds | Locked bench it was signed off beside |
 |---|---|---|
-| 4.1 | the layout of main's RTL at 0.9 ns, signed off with `signoff/flip_decoder.toml` (1.0 GHz) and `signoff/flip_decoder_fast.toml` (0.9 ns) | the bench that checks the handshake outputs at a reset and counts the core reset run's waits in cycles, which main's `tb/` holds |
+| 4.2 | the layout of main's RTL at 0.9 ns, signed off with `signoff/flip_decoder.toml` (1.0 GHz) and `signoff/flip_decoder_fast.toml` (0.9 ns) | the bench that lets the `fallback` pulse of a `retire_last` beat on the second edge after a core reset run, which main's `tb/` holds |
+| 4.1 | the layout of the RTL at 4fc8a87 at 0.9 ns, with the same two configurations | the bench that checks the handshake outputs at a reset and counts the core reset run's waits in cycles, in a7c5e91's `tb/` |
 | 4.0 | the layout of the RTL frozen at 8f32500 at 0.9 ns, signed off with `signoff/flip_decoder.toml` (1.0 GHz) and `signoff/flip_decoder_fast.toml` (0.9 ns) | the bench of release 3.0 (release 2.1's patched bench), in 3ae5bf5's `tb/` |
 | 3.0 | the layout of the RTL frozen at 8f32500 | release 2.1's patched bench, in 5d1d291's `tb/` |
 | 2.1 | release 2.0's layout, then the metal-only ECO of `eco/framing` on it, signed off with `signoff/flip_decoder_framing.toml` (views: `make eco-views ECO_NAME=framing`) | release 2.0's bench, in 46a0bd5's `tb/`; the ECO's bench runs take the patched copy of `eco/framing/02_tb.patch`, which is the bench locked for release 3.0 |
@@ -55,48 +57,49 @@ an older release passes `lock` only beside the lock of its own time:
 `eco/framing` stays in main as the record of release 2.1 and is not built from main. The hand-off views
 of each release (`make views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, resolved SDC
 of each mode, at both grades from release 4.0) and what the chip must give the block are in the
-integration notes, `doc/integration.rst`. Release 4.1 keeps the pins, pin order, outline, supply pins,
-pitch and register map of release 4.0, and release 4.0 those of release 3.0. Release 4.1's abstract
-equals release 4.0's pin by pin (run r25), release 4.0's equals release 3.0's (run r21), release 3.0's
+integration notes, `doc/integration.rst`. Releases 4.2 and 4.1 keep the pins, pin order, outline, supply
+pins, pitch and register map of release 4.0, and release 4.0 those of release 3.0. Release 4.2's abstract
+is release 4.1's byte for byte (run r27), release 4.1's equals release 4.0's pin by pin (run r25), release 4.0's equals release 3.0's (run r21), release 3.0's
 equals release 2.1's (run r18), release 2.1's equals release 2.0's (run r15) and release
 2.0's equals release 1.2's (run r14).
 
 ## Targets
 
-Release 4.1 is signed off in both grades: `make signoff` from a clean checkout of its commit gives
-SIGNOFF PASS in both configurations with every own check passing, and `signoff run ... --release` of
-both on that build gives SIGNOFF PASS (run r25). How it got there, what each command checks and the open
-points in full are in [Status](doc/status.rst).
+Release 4.2 is signed off in both grades. `make signoff` from a clean checkout of commit 9f56caf passed
+every own check and every check of both configurations but `record`, whose rows the working build then
+wrote (commit 1f60b5c, which changes nothing else), and `signoff run ... --release` of both
+configurations on that clean build at commit 1f60b5c gives SIGNOFF PASS (run r28).
+How it got there, what each command checks and the open points in full are in [Status](doc/status.rst).
 
-The figures below are release 4.1's (run r25, commit a7c5e91) in the 0.9 ns grade (`flip_decoder_fast`) and
-the 1.0 GHz grade (`flip_decoder`), one layout timed at each period, with release 4.0's (run r21, commit
-3ae5bf5) in brackets where they differ; earlier releases' are in their run records. Release 4.1's
-`shift` figures time every flop, the gated ones included, and release 4.0's are not comparable.
+The figures below are release 4.2's (run r27, whose final DEF run r28 reproduces byte for byte) in the
+0.9 ns grade (`flip_decoder_fast`) and the 1.0 GHz grade (`flip_decoder`), one layout timed at each
+period, with release 4.1's (run r25, commit a7c5e91) in brackets where they differ; earlier releases'
+are in their run records.
 
 | Target | Limit | 0.9 ns grade | 1.0 GHz grade |
 |---|---|---|---|
-| Power at TT on the workload, 3 mW a memory | at most 70.0 mW at 0.9 ns and 67.0 mW at 1.0 ns (goals of the sign-off) | 68.1 mW (67.4): memories 51.8 (21.8 of it Liberty), registers 6.6, clock network 4.3 (3.6), logic 5.1 | 65.1 mW (64.4): memories 50.2 (20.2), registers 6.0, clock network 3.9 (3.3), logic 4.7 |
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | at least +45 ps in `func` at 0.9 ns (+50 ps at 1.0 ns), TNS 0 | +72.8 ps func (+82.5), at the enable of the counters' input gate from `retire_ready`, +407.1 ps shift; the own gate-enable check reads that enable at +76.8 ps on the flow's parasitics | +172.8 ps func (+182.5), +507.1 ps shift; gate enables +176.8 ps |
-| Setup at TT and FF | | TT +152.2 ps, FF +181.0 ps func, +620.8 ps shift | TT +252.2 ps, FF +281.0 ps func, +720.8 ps shift |
-| Hold, 8 ps uncertainty | positive at SS and FF in both modes | FF +11.9 ps in both modes (+12.7), SS +31.5 ps, TT +19.8 ps; 738 hold buffers (863) | the same: hold does not depend on the period |
-| Clock at SS | skew at most 35 ps, slew within 60 ps | skew 22.7 ps (29.6), slew 32.2 ps at TT by the sign-off, latency 267.8 ps (254.2); the own check's register spread 25.8 ps at SS and 18.8 ps at FF, held to 35 ps | the same tree |
+| Power at TT on the workload, 3 mW a memory | at most 70.0 mW at 0.9 ns and 67.0 mW at 1.0 ns (goals of the sign-off) | 68.2 mW (68.1): memories 51.8 (21.8 of it Liberty), registers 6.5 (6.6), clock network 4.3, logic 5.2 (5.1) | 65.2 mW (65.1): memories 50.2 (20.2), registers 6.0, clock network 3.9, logic 4.7 |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | at least +45 ps in `func` at 0.9 ns (+50 ps at 1.0 ns), TNS 0 | +103.3 ps func (+72.8), from the retire stage's weight register to the next, +408.6 ps shift (+407.1); the own gate-enable check reads the counters' input gate, now from `ingest_valid`, at +105.2 ps (+76.8) | +203.3 ps func (+172.8), +508.6 ps shift; gate enables +205.2 ps |
+| Setup at TT and FF | | TT +189.8 ps, FF +235.4 ps func, +590.5 ps shift | TT +289.8 ps, FF +335.4 ps func, +690.5 ps shift |
+| Hold, 8 ps uncertainty | positive at SS and FF in both modes | FF +14.1 ps in both modes (+11.9), SS +32.7 ps, TT +21.6 ps; 716 hold buffers from repair and one before the retire pulse gate's enable (738); gate enables at FF +51.3 ps (own check, at least 45 ps) | the same: hold does not depend on the period |
+| Clock at SS | skew at most 35 ps, slew within 60 ps | skew 34.4 ps (22.7), slew 30.6 ps at TT by the sign-off, latency 274.5 ps (267.8); the own check's register spread 32.3 ps at SS and 28.9 ps at FF (25.8 and 18.8), held to 35 ps | the same tree |
 | Crossings, resets and `scan_en` | bounded within one core_clk period | `set_max_delay` 900 ps in both modes, `scan_en` in `shift` too | 1000 ps |
-| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns in both grades | met from the mean clock arrival, port skew 8.3 ps (8.0) | met, as at 0.9 ns |
-| Threshold voltages | SLVT at most 25% of cells | SLVT 4.32%, LVT 8.08%, RVT 87.60% of 37,279 cells (3.09%, 8.15%, 88.75% of 37,109) | one layout |
+| Port budgets | demapper 400 ps, deframer 450 ps, fallback 550 ps, APB 5 ns in both grades | met from the mean clock arrival, port skew 9.3 ps (8.3) | met, as at 0.9 ns |
+| Threshold voltages | SLVT at most 25% of cells | SLVT 4.53%, LVT 9.06%, RVT 86.40% of 37,203 cells (4.32%, 8.08%, 87.60% of 37,279) | one layout |
 | Throughput | 64 cycles a position in and out | 64.00 and 64.00 (workload at 0.9 ns) | 64.00 and 64.00 |
-| Static IR drop | 3% a rail from the chip's supply, 3 mW a macro; the block's share 1.5% | 1.22% (8.57 mV) at 68.1 mW | 1.18% (8.26 mV) at 65.1 mW |
+| Static IR drop | 3% a rail from the chip's supply, 3 mW a macro; the block's share 1.5% | 1.23% (8.61 mV) at 68.2 mW (1.22%) | 1.19% (8.30 mV) at 65.2 mW (1.18%) |
 | Outline | 4:1, long edges east-west | 247.59 x 62.10 um (3.99:1), 15,375 um2, as release 4.0 | one layout |
-| Signal pins | west and east only, M4 and M6; release 4.0's pins | `LEF COMPARE PASS: 248 pins equal, outline 247.59 x 62.1` against release 4.0's abstract; each port's cell within 2.23 um of its pin | one layout |
+| Signal pins | west and east only, M4 and M6; release 4.0's pins | `LEF COMPARE PASS: 248 pins equal, outline 247.59 x 62.1` against release 4.1's abstract, and the same file byte for byte; each port's cell within 2.23 um of its pin | one layout |
 | Supply pins | M7 on both long edges | 68 VDD and 68 VSS straps at 3.6 um pitch, pins north and south, as release 4.0 | one layout |
-| Routing | signals M2 to M7, nothing on M8 or M9 | 0 router and 0 DRC violations (33,698 markers in 12 rules that stock blocks break, not judged), LVS pass, GDS layer check passes; detailed route 29 s on 8 threads against the router's limit of 2,400 s | one layout |
-| Hand-off Liberty | each port within 1 ps of flat timing at SS, TT and FF (own check) | all 1,212 port checks within 1 ps, largest difference 0.74 ps (`retire_weight[1]`, clock to output at SS) | one set of models |
-| Equivalence | routed netlist proved equal to the RTL, no point left to simulation | the equivalence checker proves the routed netlist equal to the RTL, 2,050 of 2,050 compare points, none open or undecided, after its planted fault; the sign-off's `equiv` passes against synthesis, and its `rtl` check passes with 76 of 30,510 points on 20,000 random cycles | one netlist |
-| Function | the locked bench; scan shift through every chain; four-state reset | 12 runs pass on the RTL, the synthesized and the final netlist from random and all-ones starts (at 1.0 ns, as the bench runs in both configurations), and all 12 pass on the RTL at 0.9 ns; mutants 28 of 30 and 18 of 20, coverage 100% of lines and branches; scan shift 9 chains, 2,366 cycles; four-state reset on the RTL and the netlist; resets between clock edges, the gating check, the banks' power-up check, the snapshot age and a core reset in flight pass, each with its planted faults | the same runs |
-| Spare cells | 1 to 2% of the cells, every core cell within about 20 um of a complete group | 61 groups, 732 cells: 2.003% of the 36,547 function cells, just above the range (release 4.0: 57 groups, 1.88%); farthest core cell 22.22 um against the derived bound of 23 um | one layout |
+| Routing | signals M2 to M7, nothing on M8 or M9 | 0 router and 0 DRC violations (34,690 markers in 14 rules that stock blocks break, not judged), LVS pass, GDS layer check passes; detailed route 14 s on 8 threads against the router's limit of 2,400 s | one layout |
+| Hand-off Liberty | each port within 1 ps of flat timing at SS, TT and FF (own check) | all 1,212 port checks within 1 ps, largest difference 0.80 ps (`retire_weight[0]`, clock to output at SS) | one set of models |
+| Equivalence | routed netlist proved equal to the RTL, no point left to simulation | the equivalence checker proves the routed netlist equal to the RTL, 2,050 of 2,050 compare points, none open or undecided, after its planted fault; the sign-off's `equiv` passes against synthesis, and its `rtl` check passes with 74 of 30,510 points on 20,000 random cycles | one netlist |
+| Function | the locked bench; scan shift through every chain; four-state reset | 12 runs pass on the RTL, the synthesized and the final netlist from random and all-ones starts (at 1.0 ns, as the bench runs in both configurations), and all 12 pass on the RTL at 0.9 ns; mutants 28 of 30 and 18 of 20, coverage 100% of lines and branches; scan shift 9 chains, 2,366 cycles; four-state reset on the RTL and the netlist; resets between clock edges (with a `retire_last` beat on the second edge), the gating check, the banks' power-up check, the snapshot age and a core reset in flight pass, each with its planted faults | the same runs |
+| Spare cells | 1 to 2% of the cells, every core cell within about 20 um of a complete group | 59 groups, 708 cells: 1.9% of the 36,495 function cells (release 4.1: 61 groups, 2.003%); farthest core cell 21.98 um against the derived bound of 23 um | one layout |
 | Code | no codeword of weight 8 or less over one and two positions | none up to weight 8 over one, two and three positions; lightest found weight 10 (model, 23ef696) | |
-| Size | about 48,000 instances | 39,747 instances with taps and macros, spares aside (36,547 function cells, 738 of them hold buffers, 30,451 synthesized); 40,479 with the 732 spares | one layout |
+| Size | about 48,000 instances | 39,695 instances with taps and macros, spares aside (36,495 function cells, 717 of them hold cells, 30,476 synthesized); 40,403 with the 708 spares | one layout |
 
-Short excerpts of the sign-off reports are in `runs/r25_release.rst` and the earlier release records.
+Short excerpts of the sign-off reports are in `runs/r28_release.rst` and the earlier release records.
 Figures come from the runs in `runs/runs.rst`, each with its commit. Memory timing and power rest on
 the macros' typical-only view, so the figures that depend on them (memory paths, power, IR drop, supply
 currents) are estimates.
@@ -106,32 +109,34 @@ currents) are estimates.
 Each point is given in full, with its run and commit, in [Status](doc/status.rst), Open points.
 
 - The bench runs at the design's 1.0 ns in the sign-off of both grades; `make signoff` runs it at 0.9 ns
-  as well, where all 12 runs pass (r24, r25).
+  as well, where all 12 runs pass (r27, r28).
 - `scan_en`'s hold is not timed in `shift`: it reaches flops of both clocks, and the locked limits
   leave no crossing bound that a tester input timed against both clocks could meet, so it is bounded
   like the resets and the tester must change it away from the clock edges (r23, r24).
 - At power-up the handshake outputs are unknown until the second rising edge of their clock after the
-  reset port falls, so a power-up reset must span two such edges, up to 20 ns for `presetn` (review
-  case 68, r22).
+  reset port falls (`fallback` until the third), so a power-up reset must span two such edges, up to
+  20 ns for `presetn` (review cases 68 and 69, r22).
+- The clock tree's skew is 34.4 ps by the sign-off and its register spread 32.3 ps at SS, within 0.6 and
+  2.7 ps of the specification's 35 ps. The tree is built to the same 25 ps limit as release 4.1 (22.7
+  ps), and a tighter limit was not tried on this layout (r27).
 - The clock tree balanced to the 35 ps of skew costs 0.6 mW more clock power than release 4.0's (r22,
   r24).
-- The spares are 2.003% of the function cells, just above the 1 to 2% (r24, r25).
 - After an APB reset, a counter read in the first 6 `pclk` cycles may return the last snapshot from
   before the reset; the interface now states it (review case 63).
 - The 0.9 ns grade needs a chip feed of at most 108 mohm to each line of the column, against 113 mohm
-  at 1.0 GHz (review case 62, r25).
+  at 1.0 GHz (review case 62, r27).
 - The power figures hold for the workload's error rate and default thresholds; with many flips most
-  decision writes are taken again (r16 to r18, r21, r25).
+  decision writes are taken again (r16 to r18, r21, r25, r27).
 - Wastes of 0.2 mW or less each were not cut, and the larger clock-tree clusters were not kept (r17);
   at 0.9 ns they were judged from r17's figures and not run again (r20).
 - The sign-off's mutants 22 and 103 fall in the gate enables and cannot be seen at the ports. The
   gating check and the banks' power-up check kill them, and `make signoff` runs both with their planted
-  faults (r25). Mutants 10 and 96 survive as before with written reasons (numbered as drawn on the
+  faults (r27). Mutants 10 and 96 survive as before with written reasons (numbered as drawn on the
   present RTL).
-- The detailed route keeps the router's time limit of 2,400 s as a guard; release 4.1 routed in 29 s
-  (r24).
+- The detailed route keeps the router's time limit of 2,400 s as a guard; release 4.2 routed in 14 s
+  (r27).
 - Review cases 36, 38 and 43 on the spares stay open; 35 was not met in release 2.1.
-- The sign-off's `rtl` check rests 76 of 30,510 compare points on random cycles (r24, r25).
+- The sign-off's `rtl` check rests 74 of 30,510 compare points on random cycles (r27).
 - The lightest codewords have weight 10, and five errors on half of one can retire silently (model, 23ef696).
 - The fallback case keeps 32 errors on position 4, because 35 to 49 errors flip a correct bit of position 2.
 - The chip keeps about 10.5 mV of the 3%, and the memories' own M4 rails carry part of the block's drop.
@@ -142,7 +147,7 @@ Each point is given in full, with its run and commit, in [Status](doc/status.rst
   run with the views was checked.
 - The RTL's parallel-prefix carry trees are not in the netlist, which synthesis maps as it chooses.
 - The IR figures come from OpenROAD's solver, since the router's own reads about 20% more (r10).
-- The block has 39,747 instances without the spares against the estimate of 48,000 (r24).
+- The block has 39,695 instances without the spares against the estimate of 48,000 (r27).
 
 ## Use
 
