@@ -2,7 +2,7 @@
 Status
 ======
 
-Release 4.2 (runs r26 to r28) mends one fault of release 4.1 on one new layout, signed off in both grades.
+Release 4.2 (commit 4c3def5, runs r26 to r28) mends one fault of release 4.1 on one new layout, signed off in both grades.
 ``fallback`` was ANDed with the reset copy that asserts on the second rising edge after ``core_rst_n``
 falls, while ``retire_valid`` still stood before that edge, so a ``retire_last`` beat transferred on it
 got no pulse and its position never reached the soft decoder. ``fallback`` is now its pulse register
@@ -69,7 +69,8 @@ folder beside the locked limits (run r28, 53 min). Both configurations passed ev
 working build of run r27, whose final DEF run r28 reproduces byte for byte, gave SIGNOFF PASS (28
 passed each) and wrote ``runs/signoff.csv`` at commit 1f60b5c, which changes nothing else. ``signoff
 run ... --release`` of both configurations on run r28's build at that commit gave SIGNOFF PASS. The
-release commit changes documents only. The results are in run records r27 and r28.
+release commit 4c3def5 (tagged ``v4.2``) changes documents only. The results are in run records r27
+and r28.
 
 Besides release 4.1's own checks, the reset-edges check holds the ``retire_last`` beat of position 0 or
 1 at the port while ``core_rst_n`` falls, moves it on the second edge and requires its ``fallback``

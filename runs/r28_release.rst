@@ -6,7 +6,7 @@ limits beside the checkout. ``make signoff`` builds the one layout at 0.9 ns. Bo
 every check but ``record``, whose rows the working build of run r27 had not yet written, and every own
 check passes. The clone was then brought to commit 1f60b5c, which changes ``runs/signoff.csv`` alone,
 and ``signoff run ... --release`` of both configurations on the same build gave SIGNOFF PASS. The
-release commit that follows changes documents only. The final DEF equals the working build's of run r27
+release commit 4c3def5 (tagged ``v4.2``) changes documents only. The final DEF equals the working build's of run r27
 byte for byte (SHA-256 ``3a1e5096…1ecfd3``), and the supply pin tables written from its IR analysis
 equal ``doc/supply_pin_currents*.csv``.
 

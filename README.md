@@ -26,7 +26,7 @@ layout.
 
 | Release | Commit | Runs | What changed |
 |---|---|---|---|
-| 4.2 | v4.2 | r26, r27, r28 | a `retire_last` beat transferred on the second rising edge after `core_rst_n` falls gets its `fallback` pulse (RTL change at 6f20491); tb/ is the locked bench that lets that pulse run; placement anchors at both ends of the check-group chain; the routed ECO gives clock gate enables 50 ps of hold at FF; one new layout with release 4.1's pins, pin order, outline, supply pins and pitch, signed off in both grades |
+| 4.2 | 4c3def5 | r26, r27, r28 | a `retire_last` beat transferred on the second rising edge after `core_rst_n` falls gets its `fallback` pulse (RTL change at 6f20491); tb/ is the locked bench that lets that pulse run; placement anchors at both ends of the check-group chain; the routed ECO gives clock gate enables 50 ps of hold at FF; one new layout with release 4.1's pins, pin order, outline, supply pins and pitch, signed off in both grades |
 | 4.1 | a7c5e91 | r22, r23, r24, r25 | the handshake outputs change only after a rising edge of their clock, also at a reset (RTL change at 4fc8a87); `shift` times the flops behind clock gates, with `scan_en` free and bounded like the resets; the clock-tree check holds the specification's 35 ps, and the tree is built with a 25 ps limit; tb/ is the locked bench that checks the reset rule; one new layout with release 4.0's pins, pin order, outline, supply pins and pitch, signed off in both grades |
 | 4.0 | 3ae5bf5 | r19, r20, r21 | a faster speed grade: one new layout, built at 0.9 ns and signed off at 0.9 ns and at 1.0 GHz; the constraints take the grade's period from `CORE_PERIOD`, and the crossing and reset bounds follow it; release 3.0's RTL (frozen at 8f32500), pins, pin order, outline, supply pins and pitch |
 | 3.0 | 5d1d291 | r16, r17, r18 | power cut from 70.7 to 64.2 mW at TT on the workload: decision write-backs without flips skipped, check rows and the units' check row banks held when they would not change; clock tree with a 30 ps skew limit, hold repaired with the kit's hold buffers; release 2.1's framing rule in the RTL (frozen at 8f32500); new full layout with release 2.1's pins, pin order, outline, supply pins and pitch |
